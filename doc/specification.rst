@@ -1,0 +1,321 @@
+FEC specification
+=================
+
+FEC computes fogging and long-range dose correction for one frame of a VSB mask writer. Shot
+records stream in, and each adds its dose-weighted area to a coarse density map of up to
+176 x 176 pixels. When the frame's last shot is in, four tile engines convolve dose times
+density with the combined fogging and develop-loading kernel by a 2-D FFT, the results are
+overlap-added into an exposure map, and a dose update moves each pixel's dose a damped step
+toward the target exposure. The loop repeats until the largest dose change falls under a
+threshold or an iteration limit is reached, and the final dose factors stream out.
+
+The design is built in ASAP7 with a 1.35 GHz core clock and a 100 MHz register ring. Ports and
+registers are specified in the interface document (FEC interface); this document gives the
+function, the arithmetic bit for bit, the units and the sizes. The reference model
+(``model/fec_model.py``) implements the sections Arithmetic and Frame sequence and is the
+expected result for every test case.
+
+Frame sequence
+--------------
+
+A frame runs through these phases in the core:
+
+#. **Idle.** ``shot_ready`` is low. After a core reset the four row-sum regfiles are cleared
+   first (88 cycles); a frame cannot start before that is done.
+#. **Start.** A START written through the ring crosses into the core with the configuration
+   registers' values. The core takes them (frame start), clears its status counters and
+   opens the shot port.
+#. **Intake.** Shots accumulate into the row sums; finished rows are flushed to the map as
+   density, with the configured initial dose. After the record with the end bit the port
+   closes and the remaining rows up to the map's last row are written.
+#. **Iterations.** Each iteration clears the exposure map, runs every tile of the map through
+   the engines and overlap-adds their outputs, and then runs the dose pass. After the dose pass
+   the iteration count goes up by one. The loop ends when the pass's largest change is below
+   THRESHOLD (converged) or the count has reached ITERATION_LIMIT (0 acts as 1).
+#. **Readout.** The final doses leave on the dose port in raster order. When the last beat
+   has been taken, BUSY falls and the core returns to Idle.
+
+A map of n tiles a side is 44n x 44n pixels, n = MAP_SIZE + 1. Map pixel (r, c) belongs to
+tile (r div 44, c div 44). The map is split into four quadrants of 88 x 88 pixels, one for
+each engine (north-west rows and columns 0 to 87, north-east columns 88 to 175, and so on);
+an engine runs the tiles of its own quadrant that lie inside the map, so with n = 1 only the
+north-west engine works and with n = 3 the engines run 4, 2, 2 and 1 tiles.
+
+Arithmetic
+----------
+
+All quantities are integers. ``>>`` is an arithmetic right shift (floor division by a power
+of two), ``sat16(x)`` clamps to [-32768, 32767], and ``clamp(x, lo, hi)`` clamps to [lo, hi].
+
+Intake
+~~~~~~
+
+For a kept shot with width w, height h and dose d, the weighted area ``a = w x h x d`` is exact
+in 40 bits. The sum S(r, c) of its pixel becomes ``(S(r, c) + a) mod 2^40``. Sums start at 0 for
+every frame. The density of a pixel is ``min(S >> DENSITY_SHIFT, 65535)`` (a shift of 40 or more
+gives 0), and its dose starts at INITIAL_DOSE. Every pixel of the map is written at frame start,
+including rows and columns that received no shot.
+
+Tile input
+~~~~~~~~~~
+
+Tile (ty, tx) covers map rows 44 ty to 44 ty + 43 and columns 44 tx to 44 tx + 43. Its input is
+a 64 x 64 complex array x with
+
+    x[i][j] = ((dose x density) >> 17) + 0j   for i, j < 44, using map pixel (44 ty + i, 44 tx + j)
+
+and x[i][j] = 0 for i >= 44 or j >= 44. The product is unsigned 32-bit, so x fits in 15 bits.
+
+One 64-point transform
+~~~~~~~~~~~~~~~~~~~~~~
+
+``fft64(v, inverse)`` transforms 64 complex points with 16-bit signed parts in place, radix-2
+decimation in frequency, six stages. The twiddle table is
+
+    tw[k] = (floor(16384 cos(2 pi k / 64) + 0.5), floor(-16384 sin(2 pi k / 64) + 0.5)),  k = 0 to 31
+
+and the inverse uses the conjugate (re, -im). In stage s = 0 to 5 with half-span h = 32 >> s,
+for every group start g (a multiple of 2h) and i = 0 to h - 1, with a = v[g + i] and
+b = v[g + i + h]:
+
+* ``v[g + i] = ((a.re + b.re) >> 1, (a.im + b.im) >> 1)``
+* ``d = ((a.re - b.re) >> 1, (a.im - b.im) >> 1)``
+* with W = tw[i << s] (or its conjugate), ``p.re = d.re W.re - d.im W.im`` and
+  ``p.im = d.re W.im + d.im W.re`` exactly, and
+  ``v[g + i + h] = (sat16((p.re + 8192) >> 14), sat16((p.im + 8192) >> 14))``.
+
+After stage 5, v[m] holds frequency bitrev6(m). The result is returned in natural order. The
+halving in every stage means that no sum overflows and the transform carries a gain of 1/64:
+the forward transform gives the DFT / 64 and the inverse the exact inverse DFT.
+
+Block scaling
+~~~~~~~~~~~~~
+
+After each of the first three passes the engine finds the block shift of everything the pass
+wrote: with m the bitwise OR over every real and imaginary part p of ``p`` if p >= 0 and
+``-p - 1`` otherwise (a 15-bit value), the shift n is the number of leading zeros of m in 15
+bits (n = 15 for m = 0). The next pass reads every part shifted left by n, which cannot
+overflow.
+
+The four passes
+~~~~~~~~~~~~~~~
+
+#. Row FFT: for rows i = 0 to 43, ``R[i] = fft64(x[i], forward)``. Rows 44 to 63 of R are 0.
+   Block shift n1 over all of R.
+#. Column FFT and kernel: for each column j, ``C = fft64(R[.][j] << n1, forward)``, then for
+   each u, ``Y[u][j] = (sat16((C[u].re K[u][j] + 16384) >> 15), sat16((C[u].im K[u][j] + 16384) >> 15))``.
+   Block shift n2 over all of Y.
+#. Column IFFT: for each column j, ``Z[.][j] = fft64(Y[.][j] << n2, inverse)``. Block shift n3
+   over all of Z.
+#. Row IFFT and output: for each row i, ``z = fft64(Z[i] << n3, inverse)``, of which only the
+   real parts are used.
+
+The kernel spectrum is real and even: ``K[u][v] = Kf[fold(u)][fold(v)]`` with
+``fold(t) = min(t, 64 - t)``, where Kf is the 33 x 33 folded spectrum written through the ring
+(signed 16-bit, index u x 33 + v).
+
+The output exponent is ``e = 12 - n1 - n2 - n3``. Each real part z.re becomes
+
+    o = clamp(z.re << e, 0, 65535)                          for e >= 0
+    o = clamp((z.re + 2^(-e - 1)) >> -e, 0, 65535)          for e < 0
+
+Point (i, j) of the tile's output lands on exposure pixel (44 ty + (i + 10) mod 64,
+44 tx + (j + 10) mod 64). The exposure map is 196 x 196 pixels, map pixel (r, c) sitting at
+exposure pixel (r + 10, c + 10); the kernel reaches 10 pixels, so a 44-pixel tile's linear
+convolution is 64 pixels wide and the modulo only moves the 10 columns and rows that lie left
+of and above the tile to the front of the output.
+
+Exposure
+~~~~~~~~
+
+Each iteration starts with every exposure pixel at 0. Each output point adds to its pixel with
+saturation: ``E = min(E + o, 65535)``. All o are non-negative, so the result does not depend on
+the order of the additions.
+
+Dose update
+~~~~~~~~~~~
+
+For each map pixel with non-zero density, with x = E(r + 10, c + 10):
+
+    delta = (GAIN x (TARGET - x) + 2048) >> 12
+    new   = clamp(dose + delta, 0, 65535)
+
+GAIN x (TARGET - x) is a signed 33-bit product and delta rounds to nearest with halves rounded
+up. The pixel counts as clamped when dose + delta lies outside [0, 65535]. Its change is
+``|new - dose|``. Pixels with zero density keep their dose and count neither way. The pass's
+largest change and clamped count go to LAST_CHANGE and CLAMPED, and the iteration is converged
+when the largest change is below THRESHOLD.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Job
+   * - ``ring_stop``, ``ring_regs``
+     - top, ``ring_clk``
+     - ring beats, configuration and status registers, kernel write window
+   * - ``ring_cdc``
+     - top
+     - start and configuration, kernel writes and status between the clocks
+   * - ``intake``
+     - top
+     - shot port, weighted area, accumulate loop, row flush and density
+   * - ``map_ctrl``
+     - top
+     - the 16 map macros: flush writes, tile reads, dose read-modify-write, readout
+   * - ``exposure``
+     - top
+     - the 10 exposure macros: clear, read-add-write of the engine streams, dose-pass reads
+   * - ``dose_update``
+     - top
+     - four lanes, one pixel a cycle each, largest change and clamp count
+   * - ``sequencer``
+     - top
+     - frame phases and tile scheduling
+   * - ``tile_engine``
+     - partition, 4 copies
+     - input multiply, 2-D FFT through the transpose buffers, kernel multiply, output scaling
+
+Intake
+~~~~~~
+
+A shot takes two cycles for the weighted area (a 12 x 12 multiply, then 24 x 16) and then enters
+the accumulate loop. The sums of two rows live in four regfiles (two rows x even and odd
+columns), 88 words of 40 bits used in each. The regfile samples the read address at edge t,
+its data is registered at t+1, the sum register loads at t+2 and the regfile writes it at t+3.
+A read therefore misses up to three writes in flight, so a shot whose pixel matches one of the
+three shots before it takes its old sum from the newest of those instead of the regfile; the
+bypass is three deep. A shot in the previous shot's pixel adds in the very next cycle.
+
+The loop is first built plainly: compare against the three previous pixels, four-way select,
+40-bit add, register. It is then restructured with the same cycles at the ports: the compares
+and the select decode move one stage earlier, so the loop holds only a select from registers and
+the 40-bit add.
+
+When the first shot of row r + 1 or later arrives, row r is complete; its flush starts once its
+last write has landed. A flush reads two sums a cycle (even and odd column), converts them to
+density and writes map words of 8 pixels, and writes zeros back so that the pair is clean for
+row r + 2. It takes 88 cycles for a full row. Meanwhile shots accumulate into the other pair.
+Intake stalls when a shot reaches row r + 2 before row r has flushed. A row of k shots at one
+shot a cycle lasts k cycles, and the flush of the row before it needs 88 cycles plus 4 cycles
+of pipeline from the last write, so rows of at least 92 shots never stall; the workload's
+rows carry 176. Rows that no shot touches are written as zero density and the initial dose
+without a flush, 11 words a row-quadrant.
+
+Tile engine
+~~~~~~~~~~~
+
+Each engine holds two tile buffers of 64 x 64 complex points (16 + 16 bits, four points a
+word) in eight 256x128 macros, and the folded kernel in a ninth. With LANES = 2 its pipe takes
+two points a cycle. Each pass reads its source buffer in the order that gives the next
+consumer its order, so that every write to a buffer is a whole word of four collected points
+and the two reads and one write of a cycle fall in three different macros; an assertion checks
+this. The kernel macro holds the coefficients as the pairs that the two lanes use in one cycle.
+Pass lengths at two points a cycle: row FFT of the 44 loaded rows 1,408 cycles, column FFT with
+kernel 2,048, column IFFT 2,048, row IFFT with output 2,048.
+
+The engine takes pixels two a beat in tile raster order (44 rows of 22 beats) and delivers its
+output two points a beat, rows of exposure order 0 to 63 in increasing order and, within a row,
+columns in increasing order (engine port list in the section Tile engine ports).
+
+Exposure
+~~~~~~~~
+
+Ten 256x256 macros hold 196 x 196 16-bit pixels, 16 pixels a word: five west banks hold
+exposure columns 0 to 97 and five east banks columns 98 to 195, so each dose lane reads only
+its side. A row side is 13 groups of 8 pixels. The bank of group g of row R is (R + g) mod 5,
+so no bank holds whole rows and the rows of one tile spread over the banks. The read-add-write
+of a word is atomic: a second contribution to the same word waits until the first has been
+written.
+
+Dose update
+~~~~~~~~~~~
+
+Four lanes, one a quadrant, each take one pixel a cycle from the map word and exposure word
+that hold it, and write the new dose back into the map word. The pass over a full map takes
+176 x 176 / 4 = 7,744 cycles plus the pipeline.
+
+Tile engine ports
+-----------------
+
+All engine ports are registered on both sides, and each side takes half of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``tile_start``
+     - in
+     - 1
+     - one-cycle pulse: a tile begins; its pixels follow on ``pixel_*``
+   * - ``tile_done``
+     - out
+     - 1
+     - one-cycle pulse after the tile's last output beat
+   * - ``idle``
+     - out
+     - 1
+     - no tile in the engine
+   * - ``pixel_valid``, ``pixel_data``
+     - in
+     - 1, 64
+     - two pixels a beat, {density, dose} of column 2k in bits 31:0 and of 2k + 1 in bits 63:32
+   * - ``pixel_hold``
+     - out
+     - 1
+     - the source sends at most 8 more beats after the edge at which it sees this high
+   * - ``kernel_valid``, ``kernel_index``, ``kernel_value``
+     - in
+     - 1, 11, 16
+     - one folded coefficient; at most one every 4 cycles, never while a tile runs
+   * - ``out_valid``, ``out_data``
+     - out
+     - 1, 32
+     - output points of columns 2k (bits 15:0) and 2k + 1, unsigned
+   * - ``out_row``, ``out_pair``
+     - out
+     - 6, 5
+     - the beat's output row (0 to 63) and k (0 to 31), tile-local, in exposure order
+   * - ``out_hold``
+     - in
+     - 1
+     - the engine sends at most 8 more beats after the edge at which it sees this high
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     - the engine's scan chains, stitched by the flow
+
+Clocks and resets
+-----------------
+
+The core clock ``clk`` (740.7 ps) runs everything but the ring stop, which runs on ``ring_clk``
+(10 ns), asynchronous to it. Each reset has a ``reset_sync`` in its own domain: two non-scan
+flops with asynchronous set assert at once and release on the clock, and their output only forces
+the domain's handshake outputs low. Two plain flops behind them give a reset that also asserts
+synchronously, and all other logic uses that as a synchronous reset, so that every flop of the
+domain enters and leaves reset on the same edge. A reset that reached flops asynchronously
+could catch a crossing request flop set and its data flops cleared, and write a coefficient that
+nobody sent.
+
+Clock gates (``clock_gate``, ICGx1 with its test enable on ``scan_en``) gate the engine passes,
+the intake, the dose lanes and the readout. The enable of each gate includes its domain's reset,
+so the synchronous reset reaches the registers behind it.
+
+Crossings
+~~~~~~~~~
+
+* Start: a four-phase request and acknowledge. The configuration sits in a ring-side shadow
+  from the START write until the acknowledge, and the core copies it when it sees the request.
+* Kernel write: one at a time, also four-phase; index pair and values held in the ring domain
+  until the acknowledge.
+* Status: the core holds a snapshot register, which a ring-side request copies every few ring
+  cycles (four-phase).
+* Reset flags: each side synchronizes the other's reset state; a pending request is withdrawn
+  when the core is seen in reset, and the core ignores requests while the ring is seen in reset.
