@@ -1,0 +1,73 @@
+# fec, layout constraints (mission timing with scan_en left free)
+
+# core clock
+create_clock -name clk -period 740.7 [get_ports clk]
+set_clock_uncertainty -setup 22 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# register ring clock
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The map SRAM and the row-sum regfile have only a typical view, so they take
+# twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeregfile_128x64}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# shot port; shot_ready takes the dose port's output figure
+set_input_delay {*}$core -max 300 [get_ports {shot_valid shot_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {shot_valid shot_data[*]}]
+set_output_delay {*}$core -max 330 [get_ports shot_ready]
+set_output_delay {*}$core -min 0 [get_ports shot_ready]
+
+# dose factor port; dose_ready takes the shot port's input figure
+set_output_delay {*}$core -max 330 [get_ports {dose_valid dose_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {dose_valid dose_data[*]}]
+set_input_delay {*}$core -max 300 [get_ports dose_ready]
+set_input_delay {*}$core -min 0 [get_ports dose_ready]
+
+# register ring
+set_input_delay {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# Scan ports get a quarter of the period, because the engines' own scan ports
+# already take half of it inside. The ring chain (the last one) is timed on its
+# own clock.
+set_input_delay {*}$core -max 185 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core -max 185 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# resets
+# rst_n and ring_rst_n set the synchronizers' first flops directly, so they
+# are asynchronous. One core period bounds them, with no hold check.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+set_max_delay 740.7 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# clock domain crossings
+# Core and ring registers meet only through two-flop synchronizers and
+# handshake-held words. One core period bounds every crossing, so that a held
+# word settles before its request is seen, and hold is not checked across them.
+set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 740.7 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
