@@ -1,0 +1,103 @@
+# FEC build: synthesis and layout of both levels
+#
+#   make synth LEVEL=tile_engine      netlist of one level
+#   make floorplan LEVEL=fec          outline, macros, pins, taps and grid
+#   make place LEVEL=fec              scan-stitched, placed and repaired
+#   make ci-flow                      both levels as far as the flow goes
+
+LEVEL ?= tile_engine
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+B ?= build/flow/$(LEVEL)
+
+include flow/settings/platform.mk
+include flow/settings/$(LEVEL).mk
+include tools/tools.mk
+
+export LEVEL TOP FLOW_HOME TECH_LEF CELL_LEF MACRO_LEF SLOW_LIBS FAST_LIBS MACRO_SLOW_LIBS \
+       MACRO_FAST_LIBS SDC RC_TCL TRACKS_TCL DONT_USE PNR_HOOKS
+export BUILD_DIR := $(B)
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place abstract flow ci-flow check-floorplan check-floorplan-bad signoff clean-level FORCE
+
+# A stage is redone when the content of its inputs changes. Its stamp holds
+# the hashes of its inputs and settings, and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(dir $@) $(B)/logs
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SETTINGS := flow/settings/platform.mk flow/settings/$(LEVEL).mk flow/settings/$(LEVEL).tcl tools/tools.mk
+STAMP_WORDS := $(LEVEL) $(THREADS) $(TOOL_VERSIONS)
+LAYOUT_INPUTS := flow/common.tcl $(SETTINGS) $(SDC) $(wildcard $(PNR_HOOKS)/*.tcl)
+
+# synthesis
+ifeq ($(LEVEL),fec)
+SYNTH_VIEWS := $(ENGINE_VIEWS)
+$(ENGINE_VIEWS): FORCE
+	$(MAKE) --no-print-directory abstract LEVEL=tile_engine THREADS=$(THREADS)
+endif
+
+$(B)/stamps/1_synth: $(SYNTH_VIEWS) FORCE
+	$(call stamp,$(RTL) $(SDC) $(SYNTH_SCRIPT) $(SETTINGS) $(SYNTH_VIEWS),$(STAMP_WORDS) $(RTL))
+
+$(B)/1_synth.v: $(B)/stamps/1_synth
+	@echo "== $(LEVEL) 1_synth"
+	$(run_synthesis)
+
+# layout stages: name, checkpoint before, script, further inputs
+define layout_stage
+$(B)/stamps/$(1): $(2) FORCE
+	$$(call stamp,$(2) $(3) $(4) $$(LAYOUT_INPUTS),$$(STAMP_WORDS))
+
+$(B)/$(1).odb: $(B)/stamps/$(1)
+	@echo "== $$(LEVEL) $(1)"
+	$$(call run_layout,$(1),$(3))
+endef
+
+$(eval $(call layout_stage,2_1_floorplan,$(B)/1_synth.v,flow/$(LEVEL)/floorplan.tcl,$(SYNTH_VIEWS)))
+$(eval $(call layout_stage,2_2_scan_swap,$(B)/2_1_floorplan.odb,flow/scan_swap.tcl))
+$(eval $(call layout_stage,2_3_macros,$(B)/2_2_scan_swap.odb,flow/$(LEVEL)/macros.tcl))
+$(eval $(call layout_stage,2_4_pins,$(B)/2_3_macros.odb,flow/$(LEVEL)/pins.tcl))
+$(eval $(call layout_stage,2_5_taps,$(B)/2_4_pins.odb,flow/taps.tcl))
+$(eval $(call layout_stage,2_6_pdn,$(B)/2_5_taps.odb,flow/$(LEVEL)/pdn.tcl))
+$(eval $(call layout_stage,3_1_place_initial,$(B)/2_6_pdn.odb,flow/place_initial.tcl))
+$(eval $(call layout_stage,3_2_scan_stitch,$(B)/3_1_place_initial.odb,flow/scan_stitch.tcl))
+$(eval $(call layout_stage,3_3_place,$(B)/3_2_scan_stitch.odb,flow/place.tcl))
+
+# the engine's views for the top: abstract and one timing view a corner,
+# each in a session of its own
+$(B)/stamps/abstract: $(B)/3_3_place.odb FORCE
+	$(call stamp,$(B)/3_3_place.odb flow/tile_engine/abstract.tcl $(LAYOUT_INPUTS),$(STAMP_WORDS))
+
+$(B)/tile_engine.lef $(B)/tile_engine_slow.lib: $(B)/stamps/abstract
+	@echo "== $(LEVEL) abstract, slow"
+	$(call run_layout,4_abstract_slow,flow/tile_engine/abstract.tcl)
+
+$(B)/tile_engine_fast.lib: $(B)/stamps/abstract
+	@echo "== $(LEVEL) abstract, fast"
+	CORNER=fast $(call run_layout,4_abstract_fast,flow/tile_engine/abstract.tcl)
+
+# targets
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_6_pdn.odb
+place: $(B)/3_3_place.odb
+abstract: $(B)/tile_engine.lef $(B)/tile_engine_slow.lib $(B)/tile_engine_fast.lib
+
+check-floorplan: $(B)/3_3_place.odb
+	$(call run_layout,check_floorplan,scripts/check_floorplan.tcl)
+
+flow: place check-floorplan
+
+ci-flow:
+	$(MAKE) --no-print-directory flow LEVEL=tile_engine THREADS=$(THREADS)
+	$(MAKE) --no-print-directory flow LEVEL=fec THREADS=$(THREADS)
+
+signoff:
+	@echo "signoff: the flow ends at placement so far; sign-off runs once both levels are routed"
+	@exit 1
+
+clean-level:
+	rm -rf $(B)

@@ -1,0 +1,377 @@
+# Scan stitch by location
+#
+# The scan flops of each clock domain are cut into chains of equal length by
+# recursive bisection of their placed positions, and each chain runs through
+# its part in lanes along the longer side. Chains go to the free scan ports
+# in the order in which they lie along the ports' edge. A chain never ends on
+# a synchronizer's first stage, nor on a flop that also drives a port.
+
+source flow/common.tcl
+source flow/settings/$level.tcl
+load_checkpoint 3_1_place_initial
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return {}
+}
+
+# clock domain: the clock port behind the flop's clock pin, through buffers,
+# inverters and clock gates
+array set root_of_net {}
+proc clock_root {net} {
+    set start $net
+    set seen {}
+    while {$net ne "NULL"} {
+        if {[info exists ::root_of_net($net)]} {
+            set root $::root_of_net($net)
+            break
+        }
+        lappend seen $net
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            set root [[lindex $ports 0] getName]
+            break
+        }
+        set driver [driver_of $net]
+        if {$driver eq {}} {
+            set root {}
+            break
+        }
+        set inst [$driver getInst]
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} {
+            set clock_pin [$inst findITerm A]
+        }
+        if {$clock_pin eq "NULL"} {
+            set root {}
+            break
+        }
+        set net [$clock_pin getNet]
+    }
+    if {![info exists root]} {
+        set root {}
+    }
+    foreach visited $seen {
+        set ::root_of_net($visited) $root
+    }
+    return $root
+}
+
+proc is_flop {inst} {
+    return [expr {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]}]
+}
+
+# the flop whose D samples a flop of another domain, through buffers
+proc first_stage {inst domain} {
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq {}} {
+            return 0
+        }
+        set source [$driver getInst]
+        if {[is_flop $source]} {
+            return [expr {[clock_root [[$source findITerm CLK] getNet]] ne $domain}]
+        }
+        if {![regexp {^(BUF|HB|INV)} [[$source getMaster] getName]]} {
+            return 0
+        }
+        set net [[$source findITerm A] getNet]
+    }
+    return 0
+}
+
+proc drives_port {inst} {
+    set net [[$inst findITerm QN] getNet]
+    return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+
+# recursive bisection into parts of equal count
+proc bisect {flops parts} {
+    if {$parts == 1} {
+        return [list $flops]
+    }
+    set xs {}
+    set ys {}
+    foreach flop $flops {
+        lassign [center $flop] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set keyed {}
+    foreach flop $flops {
+        lassign [center $flop] x y
+        lappend keyed [list [expr {$wide ? $x : $y}] $flop]
+    }
+    set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+    set first [expr {$parts / 2}]
+    set cut [expr {round(double([llength $flops]) * $first / $parts)}]
+    return [concat [bisect [lrange $sorted 0 $cut-1] $first] \
+                   [bisect [lrange $sorted $cut end] [expr {$parts - $first}]]]
+}
+
+# lanes along the longer side, in alternating directions
+proc lane_order {flops} {
+    set xs {}
+    set ys {}
+    foreach flop $flops {
+        lassign [center $flop] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x0)}]
+    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y0)}]
+    set long_is_x [expr {$width >= $height}]
+    set long [expr {$long_is_x ? $width : $height}]
+    set short [expr {$long_is_x ? $height : $width}]
+    set lanes [expr {max(1, round(sqrt([llength $flops] * double($short) / $long)))}]
+    if {$lanes % 2} {
+        incr lanes
+    }
+    set keyed {}
+    foreach flop $flops {
+        lassign [center $flop] x y
+        set along [expr {$long_is_x ? $x - $x0 : $y - $y0}]
+        set across [expr {$long_is_x ? $y - $y0 : $x - $x0}]
+        set lane [expr {min($lanes - 1, int(double($across) / $short * $lanes))}]
+        set key [expr {$lane % 2 ? -$along : $along}]
+        lappend keyed [list $lane $key $flop]
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+proc distance {inst bterm} {
+    lassign [center $inst] x y
+    set box [$bterm getBBox]
+    return [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+}
+
+# position along the edge of the scan ports: north to south, or west to east
+proc edge_key {x y} {
+    if {$::scan_port_edge in {left right}} {
+        return [expr {-$y}]
+    }
+    return $x
+}
+
+proc port_key {bterm} {
+    set box [$bterm getBBox]
+    return [edge_key [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The cells that hold a net at a constant: a tie cell, and the buffers that
+# synthesis may put after it. Empty if the net carries logic.
+proc tie_cells {net} {
+    set cells {}
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq {}} {
+            return $cells
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        lappend cells $inst
+        if {[string match TIE* $master]} {
+            return $cells
+        }
+        if {![regexp {^(BUF|HB)} $master]} {
+            return {}
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return {}
+}
+
+# free scan ports: inputs that reach no cell, outputs held at a constant
+set free_inputs {}
+set free_outputs {}
+foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[string match {scan_in\[*\]} $name]} {
+        if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+            lappend free_inputs $bterm
+        }
+    } elseif {[string match {scan_out\[*\]} $name]} {
+        if {$net eq "NULL" || [driver_of $net] eq {} || [llength [tie_cells $net]]} {
+            lappend free_outputs $bterm
+        }
+    }
+}
+set by_index {}
+foreach bterm $free_inputs {
+    regexp {\[(\d+)\]} [$bterm getName] -> index
+    dict set by_index $index in $bterm
+}
+foreach bterm $free_outputs {
+    regexp {\[(\d+)\]} [$bterm getName] -> index
+    dict set by_index $index out $bterm
+}
+set port_pairs {}
+dict for {index ends} $by_index {
+    if {[dict exists $ends in] && [dict exists $ends out]} {
+        lappend port_pairs [list [dict get $ends in] [dict get $ends out]]
+    }
+}
+puts "scan: [llength $port_pairs] free chain port pairs"
+
+# scan flops by domain
+set domains {}
+foreach inst [[block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict lappend domains [clock_root [[$inst findITerm CLK] getNet]] $inst
+    }
+}
+if {[dict exists $domains {}]} {
+    error "[llength [dict get $domains {}]] scan flops reach no clock port"
+}
+
+# chains for each domain, at least enough for the length limit, the rest
+# shared out by flop count
+set total 0
+dict for {domain flops} $domains {
+    incr total [llength $flops]
+}
+set chains_of {}
+set assigned 0
+dict for {domain flops} $domains {
+    set least [expr {int(ceil(double([llength $flops]) / $scan_chain_limit))}]
+    dict set chains_of $domain $least
+    incr assigned $least
+}
+if {$assigned > [llength $port_pairs]} {
+    error "$total scan flops need $assigned chains of at most $scan_chain_limit, but only [llength $port_pairs] port pairs are free"
+}
+while {$assigned < [llength $port_pairs]} {
+    set longest {}
+    set worst 0
+    dict for {domain count} $chains_of {
+        set length [expr {double([llength [dict get $domains $domain]]) / $count}]
+        if {$length > $worst} {
+            set worst $length
+            set longest $domain
+        }
+    }
+    dict incr chains_of $longest
+    incr assigned
+}
+
+# The largest domain takes the lowest free ports, in the order in which its
+# parts lie along the port edge; the others take the highest ports, so that
+# the constraints can name their chains.
+set port_pairs [lsort -integer -index 2 [lmap pair $port_pairs {
+    regexp {\[(\d+)\]} [[lindex $pair 0] getName] -> index
+    list {*}$pair $index
+}]]
+set domain_order [lmap item [lsort -integer -decreasing -index 1 [lmap {domain flops} $domains {list $domain [llength $flops]}]] {lindex $item 0}]
+set main_domain [lindex $domain_order 0]
+set main_count [dict get $chains_of $main_domain]
+set main_ports [lsort -real -index 3 [lmap pair [lrange $port_pairs 0 $main_count-1] {list {*}$pair [port_key [lindex $pair 0]]}]]
+set other_ports [lrange $port_pairs $main_count end]
+
+set chains {}
+foreach domain $domain_order {
+    set keyed {}
+    foreach part [bisect [dict get $domains $domain] [dict get $chains_of $domain]] {
+        lassign {0.0 0.0} sum_x sum_y
+        foreach flop $part {
+            lassign [center $flop] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set n [llength $part]
+        lappend keyed [list [edge_key [expr {$sum_x / $n}] [expr {$sum_y / $n}]] $part]
+    }
+    set keyed [lsort -real -index 0 $keyed]
+    if {$domain eq $main_domain} {
+        set ports $main_ports
+    } else {
+        set ports [lrange $other_ports 0 [llength $keyed]-1]
+        set other_ports [lrange $other_ports [llength $keyed] end]
+    }
+    foreach item $keyed pair $ports {
+        lappend chains [list $domain [lindex $pair 0] [lindex $pair 1] [lindex $item 1]]
+    }
+}
+
+proc new_net {name} {
+    return [odb::dbNet_create [block] $name]
+}
+
+set file [open $build_dir/scan_chains.tsv w]
+puts $file "chain\tdomain\tscan_in\tscan_out\tposition\tinstance"
+foreach chain $chains {
+    lassign $chain domain scan_in scan_out flops
+    regexp {\[(\d+)\]} [$scan_in getName] -> index
+    set order [lane_order $flops]
+
+    # start near scan_in, end near scan_out
+    set ahead [expr {[distance [lindex $order 0] $scan_in] + [distance [lindex $order end] $scan_out]}]
+    set reverse [expr {[distance [lindex $order end] $scan_in] + [distance [lindex $order 0] $scan_out]}]
+    if {$reverse < $ahead} {
+        set order [lreverse $order]
+    }
+
+    # the last flop nearest the end that may end a chain moves to the end
+    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+        set flop [lindex $order $last]
+        if {![first_stage $flop $domain] && ![drives_port $flop]} {
+            break
+        }
+    }
+    if {$last < 0} {
+        error "chain $index has no flop that may end it"
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+    # wire it
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [new_net scan_in_$index]
+        $scan_in connect $net
+    }
+    set position 0
+    foreach flop $order {
+        [$flop findITerm SI] connect $net
+        set output [$flop findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [new_net scan_${index}_$position]
+            $output connect $net
+        }
+        puts $file "$index\t$domain\t[$scan_in getName]\t[$scan_out getName]\t$position\t[$flop getName]"
+        incr position
+    }
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+
+    # drop the cells that held the port low, as far as nothing else reads them
+    if {$tied ne "NULL"} {
+        foreach inst [tie_cells $tied] {
+            set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+            set held [$output getNet]
+            if {[llength [$held getBTerms]] || [llength [$held getITerms]] > 1} {
+                break
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $held
+        }
+    }
+    puts [format "  chain %2d %-10s %4d flops  %s -> %s" $index $domain [llength $order] [$scan_in getName] [$scan_out getName]]
+}
+close $file
+
+save_checkpoint 3_2_scan_stitch

@@ -1,0 +1,25 @@
+# tile_engine layout settings, by stage
+
+# floorplan
+set utilization 0.66
+set core_margin 1.08
+set macro_master fakeram_256x128
+set macro_share_of_width [expr {2.0 / 3.0}]
+set kernel_pattern *kernel*
+
+# pins and routing
+set pin_layer M4
+set min_routing_layer M2
+set max_routing_layer M6
+
+# taps and grid
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_halo 2.0
+
+# placement
+set place_density 0.70
+
+# scan
+set scan_port_edge left
+set scan_chain_limit 500
