@@ -1,0 +1,74 @@
+// Four dose lanes, one a quadrant (north-west, north-east, south-west,
+// south-east), and the reduction of their largest change and clamp count. The
+// west pair and the east pair are reduced on their own side and meet after one
+// more register, the stage that crosses between the sides.
+module dose_update (
+  input  logic             clk,
+  input  logic             scan_en,
+  input  logic             reset_n,
+
+  input  logic             active,
+  input  logic             start,
+  input  logic [15:0]      gain,
+  input  logic [15:0]      target,
+
+  input  logic [3:0]       pixel_valid,
+  input  logic [3:0][15:0] density,
+  input  logic [3:0][15:0] dose,
+  input  logic [3:0][15:0] exposure,
+  output logic [3:0][31:0] result,
+
+  output logic [15:0]      largest_change,
+  output logic [15:0]      clamped_count
+);
+
+  logic [3:0][15:0] lane_largest;
+  logic [3:0][15:0] lane_clamped;
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    dose_lane u_lane (
+      .clk            (clk),
+      .scan_en        (scan_en),
+      .reset_n        (reset_n),
+      .active         (active),
+      .start          (start),
+      .gain           (gain),
+      .target         (target),
+      .pixel_valid    (pixel_valid[l]),
+      .density        (density[l]),
+      .dose           (dose[l]),
+      .exposure       (exposure[l]),
+      .result         (result[l]),
+      .largest_change (lane_largest[l]),
+      .clamped_count  (lane_clamped[l])
+    );
+  end
+
+  // each side's pair, west from lanes 0 and 2, east from 1 and 3
+  logic [1:0][15:0] side_largest;
+  logic [1:0][15:0] side_clamped;
+  logic [1:0][15:0] cross_largest;
+  logic [1:0][15:0] cross_clamped;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      side_largest <= '0;
+      side_clamped <= '0;
+      cross_largest <= '0;
+      cross_clamped <= '0;
+      largest_change <= 16'd0;
+      clamped_count <= 16'd0;
+    end
+    else begin
+      for (int s = 0; s < 2; s++) begin
+        side_largest[s] <= (lane_largest[s] > lane_largest[s + 2]) ? lane_largest[s] : lane_largest[s + 2];
+        side_clamped[s] <= lane_clamped[s] + lane_clamped[s + 2];
+      end
+      cross_largest <= side_largest;
+      cross_clamped <= side_clamped;
+      largest_change <= (cross_largest[0] > cross_largest[1]) ? cross_largest[0] : cross_largest[1];
+      clamped_count <= cross_clamped[0] + cross_clamped[1];
+    end
+  end
+
+endmodule
