@@ -1,0 +1,109 @@
+{
+  "top": "tile_engine",
+  "files": [
+    "rtl/fec_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/regfile_128x64.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_256x128.sv",
+    "rtl/common/sram_256x256.sv",
+    "rtl/common/sync_bit.sv",
+    "rtl/engine/complex_multiplier.sv",
+    "rtl/engine/delay_line.sv",
+    "rtl/engine/engine_control.sv",
+    "rtl/engine/engine_input.sv",
+    "rtl/engine/engine_output.sv",
+    "rtl/engine/engine_read.sv",
+    "rtl/engine/engine_write.sv",
+    "rtl/engine/fft_pipe.sv",
+    "rtl/engine/fft_stage.sv",
+    "rtl/engine/kernel_multiplier.sv",
+    "rtl/engine/kernel_store.sv",
+    "rtl/engine/multiplier_16x16.sv",
+    "rtl/engine/output_scaler.sv",
+    "rtl/engine/tile_buffers.sv",
+    "rtl/engine/tile_engine.sv",
+    "rtl/engine/twiddle_rom.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "fec_tb",
+    "files": [
+      "rtl/top/accumulate_loop.sv",
+      "rtl/top/dose_lane.sv",
+      "rtl/top/dose_update.sv",
+      "rtl/top/engine_port.sv",
+      "rtl/top/exposure.sv",
+      "rtl/top/exposure_address.sv",
+      "rtl/top/exposure_bank.sv",
+      "rtl/top/exposure_collector.sv",
+      "rtl/top/exposure_side.sv",
+      "rtl/top/intake.sv",
+      "rtl/top/map_ctrl.sv",
+      "rtl/top/map_quadrant.sv",
+      "rtl/top/readout.sv",
+      "rtl/top/ring_cdc.sv",
+      "rtl/top/ring_cdc_core.sv",
+      "rtl/top/ring_cdc_ring.sv",
+      "rtl/top/ring_regs.sv",
+      "rtl/top/ring_stop.sv",
+      "rtl/top/row_flush.sv",
+      "rtl/top/row_split.sv",
+      "rtl/top/sequencer.sv",
+      "rtl/top/shot_skid.sv",
+      "rtl/top/tile_reader.sv",
+      "rtl/fec.sv",
+      "tb/fec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_engine_nw",
+    "plusargs": [
+      "+test=workload",
+      "+test=accumulate",
+      "+test=sizes",
+      "+test=ring",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets",
+      "+test=drops"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fec_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/tile_engine.mk",
+    "sdc": [
+      "constraints/tile_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,39 @@
+include = "signoff/fec.limits.toml"
+design = "designs/fec.json"
+
+[files]
+synth = "build/flow/fec/1_synth.v"
+def = "build/flow/fec/final.def"
+gds = "build/flow/fec/final.gds"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "tile_engine"
+lef = "build/flow/tile_engine/tile_engine.lef"
+gds = "build/flow/tile_engine/final.gds"
+lib = { slow = "build/flow/tile_engine/tile_engine_slow.lib", fast = "build/flow/tile_engine/tile_engine_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fec_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "outside reset pins, each synchronized in its own domain"
