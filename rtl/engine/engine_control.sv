@@ -149,12 +149,7 @@ module engine_control (
     else begin
       idle <= state_next == STATE_IDLE;
       tile_done <= finished;
-      if (state_next == STATE_IDLE) begin
-        pixel_hold <= 1'b0;
-      end
-      else if (last_beat) begin
-        pixel_hold <= 1'b1;
-      end
+      pixel_hold <= state_next != STATE_IDLE && (last_beat || (loaded_q && !tile_begin));
     end
   end
 

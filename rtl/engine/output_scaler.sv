@@ -1,5 +1,6 @@
 // Row IFFT output scaling of both lanes' real parts by 2^exponent, rounding
-// half up when the exponent is negative, then clamping to [0, 65535]
+// half up when the exponent is negative, then clamping to [0, 65535]. The shift
+// settings are registered from the exponent, which holds through the pass.
 module output_scaler (
   input  logic        clk,
   input  logic [6:0]  exponent,
@@ -9,36 +10,50 @@ module output_scaler (
   output logic [15:0] lower_out
 );
 
+  // shift settings; right shifts past 16 give 0 like a shift by 17
+  logic        left_q;
+  logic [3:0]  left_shift_q;
+  logic [4:0]  right_shift_q;
+  logic [17:0] rounding_q;
+
+  always_ff @(posedge clk) begin
+    left_q <= !exponent[6];
+    left_shift_q <= exponent[3:0];
+    if (exponent[6]) begin
+      right_shift_q <= ($signed(exponent) < -7'sd17) ? 5'd17 : 5'(-exponent);
+      rounding_q <= ($signed(exponent) < -7'sd17) ? 18'h10000 : 18'(1) << (5'(-exponent) - 5'd1);
+    end
+    else begin
+      right_shift_q <= 5'd0;
+      rounding_q <= 18'd0;
+    end
+  end
+
   logic [1:0][15:0] value;
-  logic [1:0][28:0] scaled_q;
-  logic [4:0]       right;
+  logic [1:0][15:0] result;
 
   assign value[0] = upper_in;
   assign value[1] = lower_in;
 
-  // right shifts past 16 give 0 like a shift by 17
-  assign right = ($signed(exponent) < -7'sd17) ? 5'd17 : 5'(-exponent);
-
   for (genvar k = 0; k < 2; k++) begin : g_lane
+    logic [17:0] rounded_q;
     logic [28:0] extended;
-    logic [28:0] rounding;
+    logic [28:0] shifted;
 
-    assign extended = {{13{value[k][15]}}, value[k]};
-    assign rounding = 29'(1) << (right - 5'd1);
-
+    // rounding
     always_ff @(posedge clk) begin
-      if (!exponent[6]) begin
-        scaled_q[k] <= extended << exponent[3:0];
-      end
-      else begin
-        scaled_q[k] <= 29'($signed(extended + rounding) >>> right);
-      end
+      rounded_q <= {{2{value[k][15]}}, value[k]} + rounding_q;
     end
+
+    // shift and clamp
+    assign extended = {{11{rounded_q[17]}}, rounded_q};
+    assign shifted = left_q ? extended << left_shift_q : 29'($signed(extended) >>> right_shift_q);
+    assign result[k] = clamp(shifted);
   end
 
   always_ff @(posedge clk) begin
-    upper_out <= clamp(scaled_q[0]);
-    lower_out <= clamp(scaled_q[1]);
+    upper_out <= result[0];
+    lower_out <= result[1];
   end
 
   function automatic logic [15:0] clamp(input logic [28:0] wide);

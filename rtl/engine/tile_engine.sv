@@ -37,6 +37,14 @@ module tile_engine
   // chains are stitched after placement
   assign scan_out = '0;
 
+  // The reset port is registered like every other input, so that its wide fan-out
+  // starts at a flop; the top's reset is synchronous already.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // input port registers
   logic        tile_start_q;
   logic        pixel_valid_q;
@@ -46,6 +54,8 @@ module tile_engine
   logic [15:0] kernel_value_q;
   logic        out_hold_q;
 
+  // Cleared by rst_n itself, so that a transfer in the first cycle after rst_n
+  // rises reaches the logic just as it leaves reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_start_q <= 1'b0;
@@ -83,7 +93,7 @@ module tile_engine
 
   engine_control u_control (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n            (reset_n),
     .tile_start     (tile_start_q),
     .pixel_valid    (pixel_valid_q),
     .kernel_valid   (kernel_valid_q),
@@ -116,35 +126,35 @@ module tile_engine
 
   clock_gate u_input_gate (
     .clk         (clk),
-    .enable      (tile_begin | (pass_running && pass == 2'd0) | !rst_n),
+    .enable      (tile_begin | (pass_running && pass == 2'd0) | !reset_n),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
 
   clock_gate u_pass_gate (
     .clk         (clk),
-    .enable      (tile_begin | pass_running | !rst_n),
+    .enable      (tile_begin | pass_running | !reset_n),
     .test_enable (scan_en),
     .gated_clk   (pass_clk)
   );
 
   clock_gate u_kernel_gate (
     .clk         (clk),
-    .enable      ((pass_running && pass == 2'd1) | !rst_n),
+    .enable      ((pass_running && pass == 2'd1) | !reset_n),
     .test_enable (scan_en),
     .gated_clk   (kernel_clk)
   );
 
   clock_gate u_scale_gate (
     .clk         (clk),
-    .enable      ((pass_running && pass == 2'd3) | !rst_n),
+    .enable      ((pass_running && pass == 2'd3) | !reset_n),
     .test_enable (scan_en),
     .gated_clk   (scale_clk)
   );
 
   clock_gate u_drain_gate (
     .clk         (clk),
-    .enable      (draining | drain_start | !rst_n),
+    .enable      (draining | drain_start | !reset_n),
     .test_enable (scan_en),
     .gated_clk   (drain_clk)
   );
@@ -159,7 +169,7 @@ module tile_engine
 
   engine_input u_input (
     .clk          (input_clk),
-    .rst_n        (rst_n),
+    .rst_n          (reset_n),
     .start        (tile_begin),
     .loading      (loading),
     .pixel_valid  (pixel_valid_q),
@@ -190,7 +200,7 @@ module tile_engine
 
   tile_buffers u_buffers (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n           (reset_n),
     .scan_en       (scan_en),
     .read_request  (read_request),
     .read_buffer   (read_buffer),
@@ -221,7 +231,7 @@ module tile_engine
 
   engine_read u_read (
     .clk          (pass_clk),
-    .rst_n        (rst_n),
+    .rst_n          (reset_n),
     .start        (pass_start),
     .pass         (pass),
     .read_shift   (read_shift),
@@ -257,7 +267,7 @@ module tile_engine
 
   kernel_store u_kernel (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n               (reset_n),
     .scan_en           (scan_en),
     .write_valid       (kernel_write),
     .write_index       (kernel_index_q),
@@ -296,7 +306,7 @@ module tile_engine
 
   engine_write u_write (
     .clk            (pass_clk),
-    .rst_n          (rst_n),
+    .rst_n            (reset_n),
     .start          (pass_start),
     .pass           (pass),
     .issue_valid    (issue_valid),
@@ -321,7 +331,7 @@ module tile_engine
   engine_output u_output (
     .clk            (clk),
     .drain_clk      (drain_clk),
-    .rst_n          (rst_n),
+    .rst_n            (reset_n),
     .start          (drain_start),
     .active         (draining),
     .rows_written   (rows_written),

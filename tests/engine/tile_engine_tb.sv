@@ -97,7 +97,7 @@ module tile_engine_tb;
   int  tile_cycles;
   int  pixel_count;
   int  tiles_finished;
-  bit  in_reset;
+  int  settle;
 
   // output checks at every edge
   int          out_count;
@@ -112,9 +112,9 @@ module tile_engine_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    if (!rst_n || in_reset) begin
-      // checks resume one edge after the reset is released
-      in_reset = !rst_n;
+    if (!rst_n) begin
+      // the engine registers rst_n, so its outputs are checked again two edges after the release
+      settle = 2;
       tile_running = 1'b0;
       out_count = 0;
       hold_edges = 0;
@@ -135,59 +135,64 @@ module tile_engine_tb;
         end
       end
 
-      // beats: order, data and the hold limit
-      if (out_valid) begin
-        if (!tile_running || out_count >= BEATS_OUT) begin
-          fail("beat outside a tile");
-        end
-        else begin
-          if (out_row != 6'(out_count / 32) || out_pair != 5'(out_count % 32)) begin
-            fail($sformatf("beat %0d carries row %0d pair %0d", out_count, out_row, out_pair));
-          end
-          if (out_data !== expected[tile_number*BEATS_OUT + out_count]) begin
-            fail($sformatf("tile %0d row %0d pair %0d: %h, expected %h", tile_number, out_row, out_pair,
-                           out_data, expected[tile_number*BEATS_OUT + out_count]));
-          end
-          out_count++;
-          if (out_count == BEATS_OUT) begin
-            last_out_edge = cycle;
-          end
-        end
-        if (hold_edges > 0) begin
-          beats_after_hold++;
-          if (beats_after_hold > HOLD_SLACK) begin
-            fail("more than 8 beats after out_hold");
-          end
-        end
-      end
-      else if (out_previous !== {out_data, out_row, out_pair} && out_count > 0) begin
-        fail("beat fields change without out_valid");
-      end
-      out_previous = {out_data, out_row, out_pair};
-      if (out_hold) begin
-        hold_edges++;
+      if (settle > 0) begin
+        settle--;
       end
       else begin
-        hold_edges = 0;
-        beats_after_hold = 0;
-      end
+        // beats: order, data and the hold limit
+        if (out_valid) begin
+          if (!tile_running || out_count >= BEATS_OUT) begin
+            fail("beat outside a tile");
+          end
+          else begin
+            if (out_row != 6'(out_count / 32) || out_pair != 5'(out_count % 32)) begin
+              fail($sformatf("beat %0d carries row %0d pair %0d", out_count, out_row, out_pair));
+            end
+            if (out_data !== expected[tile_number*BEATS_OUT + out_count]) begin
+              fail($sformatf("tile %0d row %0d pair %0d: %h, expected %h", tile_number, out_row, out_pair,
+                             out_data, expected[tile_number*BEATS_OUT + out_count]));
+            end
+            out_count++;
+            if (out_count == BEATS_OUT) begin
+              last_out_edge = cycle;
+            end
+          end
+          if (hold_edges > 0) begin
+            beats_after_hold++;
+            if (beats_after_hold > HOLD_SLACK) begin
+              fail("more than 8 beats after out_hold");
+            end
+          end
+        end
+        else if (out_previous !== {out_data, out_row, out_pair} && out_count > 0) begin
+          fail("beat fields change without out_valid");
+        end
+        out_previous = {out_data, out_row, out_pair};
+        if (out_hold) begin
+          hold_edges++;
+        end
+        else begin
+          hold_edges = 0;
+          beats_after_hold = 0;
+        end
 
-      // tile_done one cycle after the last beat, together with idle
-      if (tile_done !== (tile_running && out_count == BEATS_OUT && cycle == last_out_edge + 1)) begin
-        fail($sformatf("tile_done %b", tile_done));
-      end
-      if (tile_running && tile_done) begin
-        tile_cycles = cycle - start_edge;
-        tile_running = 1'b0;
-        tiles_finished++;
-      end
+        // tile_done one cycle after the last beat, together with idle
+        if (tile_done !== (tile_running && out_count == BEATS_OUT && cycle == last_out_edge + 1)) begin
+          fail($sformatf("tile_done %b", tile_done));
+        end
+        if (tile_running && tile_done) begin
+          tile_cycles = cycle - start_edge;
+          tile_running = 1'b0;
+          tiles_finished++;
+        end
 
-      // idle and pixel_hold
-      if (idle !== !(tile_running && cycle >= start_edge + 2)) begin
-        fail($sformatf("idle %b start %0d", idle, start_edge));
-      end
-      if (pixel_hold !== (tile_running && last_pixel_edge >= 0 && cycle >= last_pixel_edge + 2)) begin
-        fail($sformatf("pixel_hold %b last %0d", pixel_hold, last_pixel_edge));
+        // idle and pixel_hold
+        if (idle !== !(tile_running && cycle >= start_edge + 2)) begin
+          fail($sformatf("idle %b start %0d", idle, start_edge));
+        end
+        if (pixel_hold !== (tile_running && last_pixel_edge >= 0 && cycle >= last_pixel_edge + 2)) begin
+          fail($sformatf("pixel_hold %b last %0d", pixel_hold, last_pixel_edge));
+        end
       end
     end
   end
@@ -260,7 +265,6 @@ module tile_engine_tb;
     kernel_valid <= 1'b0;
     repeat (length) @(posedge clk);
     rst_n <= 1'b1;
-    @(posedge clk);
   endtask
 
   initial begin
@@ -271,7 +275,7 @@ module tile_engine_tb;
     cycle = 0;
     tile_running = 1'b0;
     tiles_finished = 0;
-    in_reset = 1'b1;
+    settle = 2;
     scan_en = 1'b0;
     scan_in = '0;
     rst_n = 1'b0;
