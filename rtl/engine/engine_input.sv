@@ -54,77 +54,63 @@ module engine_input (
     end
   end
 
-  // multiply, stage 1: partial products of the density bytes
+  // multiply in two stages, x = product >> 17
+  logic             point_valid_q;
+  logic [4:0]       point_beat_q;
+  logic [5:0]       point_row_q;
   logic             product_valid_q;
   logic [4:0]       product_beat_q;
   logic [5:0]       product_row_q;
-  logic [1:0][23:0] low_q;
-  logic [1:0][23:0] high_q;
+  logic [1:0][14:0] point;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid_q <= 1'b0;
-    end
-    else begin
-      product_valid_q <= accept;
-    end
-    product_beat_q <= beat;
-    product_row_q <= row;
-  end
-
-  for (genvar k = 0; k < 2; k++) begin : g_pixel
-    always_ff @(posedge clk) begin
-      low_q[k] <= pixel_data[32*k +: 16] * pixel_data[32*k+16 +: 8];
-      high_q[k] <= pixel_data[32*k +: 16] * pixel_data[32*k+24 +: 8];
-    end
-  end
-
-  // multiply, stage 2: x = product >> 17
-  logic             point_valid_q;
-  logic [4:0]       point_beat_q;
-  logic [5:0]       point_row_q;
-  logic [1:0][14:0] point_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       point_valid_q <= 1'b0;
     end
     else begin
+      product_valid_q <= accept;
       point_valid_q <= product_valid_q;
     end
+    product_beat_q <= beat;
+    product_row_q <= row;
     point_beat_q <= product_beat_q;
     point_row_q <= product_row_q;
   end
 
-  for (genvar k = 0; k < 2; k++) begin : g_point
+  for (genvar k = 0; k < 2; k++) begin : g_pixel
     logic [31:0] product;
 
-    assign product = {high_q[k], 8'd0} + {8'd0, low_q[k]};
+    multiplier_16x16 #(.SIGNED(1'b0)) u_multiply (
+      .clk     (clk),
+      .a       (pixel_data[32*k +: 16]),
+      .b       (pixel_data[32*k+16 +: 16]),
+      .product (product)
+    );
 
-    always_ff @(posedge clk) begin
-      point_q[k] <= product[31:17];
-    end
+    assign point[k] = product[31:17];
   end
 
   // word assembly
   logic [29:0]  half_q;
   logic         word_ready;
-  logic [127:0] word;
+  logic [59:0]  points;
+  logic [59:0]  word;
   logic [1:0]   word_macro;
   logic [7:0]   word_address;
   logic         pending_q;
-  logic [127:0] pending_data_q;
+  logic [59:0]  pending_points_q;
   logic [1:0]   pending_macro_q;
   logic [7:0]   pending_address_q;
 
   assign word_ready = point_valid_q & point_beat_q[0];
-  assign word = {17'd0, point_q[1], 17'd0, point_q[0], 17'd0, half_q[29:15], 17'd0, half_q[14:0]};
+  assign points = {point[1], point[0], half_q};
   assign word_macro = point_beat_q[4:3];
   assign word_address = {point_row_q, point_beat_q[2:1]};
 
   always_ff @(posedge clk) begin
     if (point_valid_q && !point_beat_q[0]) begin
-      half_q <= {point_q[1], point_q[0]};
+      half_q <= {point[1], point[0]};
     end
   end
 
@@ -132,16 +118,21 @@ module engine_input (
     load_request = 1'b0;
     load_macro = word_macro;
     load_address = word_address;
-    load_data = word;
+    word = points;
     if (pending_q) begin
       load_macro = pending_macro_q;
       load_address = pending_address_q;
-      load_data = pending_data_q;
+      word = pending_points_q;
       load_request = !busy_macros[pending_macro_q];
     end
     else if (word_ready) begin
       load_request = !busy_macros[word_macro];
     end
+  end
+
+  // four points, imaginary parts 0
+  for (genvar k = 0; k < 4; k++) begin : g_point
+    assign load_data[32*k +: 32] = {17'd0, word[15*k +: 15]};
   end
 
   always_ff @(posedge clk) begin
@@ -155,7 +146,7 @@ module engine_input (
       pending_q <= word_ready & !load_request;
     end
     if (!pending_q && word_ready) begin
-      pending_data_q <= word;
+      pending_points_q <= points;
       pending_macro_q <= word_macro;
       pending_address_q <= word_address;
     end

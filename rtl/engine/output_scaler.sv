@@ -1,6 +1,8 @@
 // Row IFFT output scaling of both lanes' real parts by 2^exponent, rounding
-// half up when the exponent is negative, then clamping to [0, 65535]. The shift
-// settings are registered from the exponent, which holds through the pass.
+// half up when the exponent is negative, then clamping to [0, 65535]. A right
+// shift by k is done as a shift by k - 1 and then (value + 1) >> 1, which rounds
+// the same way. The shift settings are registered from the exponent, which holds
+// through the pass.
 module output_scaler (
   input  logic        clk,
   input  logic [6:0]  exponent,
@@ -11,22 +13,14 @@ module output_scaler (
 );
 
   // shift settings; right shifts past 16 give 0 like a shift by 17
-  logic        left_q;
-  logic [3:0]  left_shift_q;
-  logic [4:0]  right_shift_q;
-  logic [17:0] rounding_q;
+  logic       left_q;
+  logic [3:0] left_shift_q;
+  logic [4:0] right_shift_q;
 
   always_ff @(posedge clk) begin
     left_q <= !exponent[6];
     left_shift_q <= exponent[3:0];
-    if (exponent[6]) begin
-      right_shift_q <= ($signed(exponent) < -7'sd17) ? 5'd17 : 5'(-exponent);
-      rounding_q <= ($signed(exponent) < -7'sd17) ? 18'h10000 : 18'(1) << (5'(-exponent) - 5'd1);
-    end
-    else begin
-      right_shift_q <= 5'd0;
-      rounding_q <= 18'd0;
-    end
+    right_shift_q <= ($signed(exponent) < -7'sd17) ? 5'd16 : 5'(-exponent) - 5'd1;
   end
 
   logic [1:0][15:0] value;
@@ -36,19 +30,25 @@ module output_scaler (
   assign value[1] = lower_in;
 
   for (genvar k = 0; k < 2; k++) begin : g_lane
-    logic [17:0] rounded_q;
     logic [28:0] extended;
-    logic [28:0] shifted;
+    logic [28:0] shifted_q;
+    logic [28:0] rounded;
 
-    // rounding
+    // shift
+    assign extended = {{13{value[k][15]}}, value[k]};
+
     always_ff @(posedge clk) begin
-      rounded_q <= {{2{value[k][15]}}, value[k]} + rounding_q;
+      if (left_q) begin
+        shifted_q <= extended << left_shift_q;
+      end
+      else begin
+        shifted_q <= 29'($signed(extended) >>> right_shift_q);
+      end
     end
 
-    // shift and clamp
-    assign extended = {{11{rounded_q[17]}}, rounded_q};
-    assign shifted = left_q ? extended << left_shift_q : 29'($signed(extended) >>> right_shift_q);
-    assign result[k] = clamp(shifted);
+    // rounding and clamp
+    assign rounded = left_q ? shifted_q : 29'($signed(shifted_q + 29'd1) >>> 1);
+    assign result[k] = clamp(rounded);
   end
 
   always_ff @(posedge clk) begin

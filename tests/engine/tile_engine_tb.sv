@@ -103,6 +103,7 @@ module tile_engine_tb;
   int          out_count;
   int          hold_edges;
   int          beats_after_hold;
+  int          most_after_hold;
   logic [42:0] out_previous;
 
   always @(posedge clk) begin
@@ -159,6 +160,9 @@ module tile_engine_tb;
           end
           if (hold_edges > 0) begin
             beats_after_hold++;
+          if (beats_after_hold > most_after_hold) begin
+            most_after_hold = beats_after_hold;
+          end
             if (beats_after_hold > HOLD_SLACK) begin
               fail("more than 8 beats after out_hold");
             end
@@ -275,6 +279,7 @@ module tile_engine_tb;
     cycle = 0;
     tile_running = 1'b0;
     tiles_finished = 0;
+    most_after_hold = 0;
     settle = 2;
     scan_en = 1'b0;
     scan_in = '0;
@@ -331,6 +336,9 @@ module tile_engine_tb;
       end
       if (!stalls) begin
         $display("FIGURE cycles %0d", figure);
+      end
+      else begin
+        $display("at most %0d beats after out_hold", most_after_hold);
       end
     end
 
