@@ -1,7 +1,7 @@
 // Read side of the passes. Each 32-cycle slot issues one transform: the reads
 // of its slot times t, in the order and from the macros that the pass's layout
 // gives, then three cycles later the selection of the two lanes' points from the
-// read data registers and the block shift into the pipe's input registers. Row 1
+// read data registers and the block shift into the pipe's input registers. Pass 1
 // slots wait for their pixel row; all other slots follow each other directly.
 module engine_read (
   input  logic                   clk,
@@ -68,7 +68,7 @@ module engine_read (
   assign issue_valid = valid;
 
   // requests and lane selection per pass
-  logic [5:0]  pass4_row;
+  logic [5:0]  tile_row;
   logic        zero_lower;
   logic        select_buffer;
   logic [1:0]  upper_macro;
@@ -76,7 +76,7 @@ module engine_read (
   logic [1:0]  lower_macro;
   logic [1:0]  lower_slot;
 
-  assign pass4_row = vector_q[5:0] + 6'd54;
+  assign tile_row = vector_q[5:0] + 6'd54;
 
   always_comb begin
     read_request = 2'b00;
@@ -124,12 +124,12 @@ module engine_read (
         read_request = {valid, valid};
         read_buffer = 2'b11;
         read_macro[1] = {1'b1, time_q[4]};
-        read_address[0] = {time_q[3:0], pass4_row[3:0]};
-        read_address[1] = {time_q[3:0], pass4_row[3:0]};
+        read_address[0] = {time_q[3:0], tile_row[3:0]};
+        read_address[1] = {time_q[3:0], tile_row[3:0]};
         select_buffer = 1'b1;
         lower_macro = {1'b1, time_q[4]};
-        upper_slot = pass4_row[5:4];
-        lower_slot = pass4_row[5:4];
+        upper_slot = tile_row[5:4];
+        lower_slot = tile_row[5:4];
         zero_lower = 1'b0;
       end
     endcase
