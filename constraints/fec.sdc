@@ -48,12 +48,22 @@ set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data[*]}
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Scan ports get a quarter of the period, because the engines' own scan ports
-# already take half of it inside. The ring chain (the last one) is timed on its
-# own clock.
-set_input_delay {*}$core -max 185 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 185 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# already take half of it inside. The last chain holds the ring domain's flops
+# and is timed on the ring clock.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 87} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 185 [get_ports [list scan_en {*}$core_scan_in]]
+set_input_delay {*}$core -min 0 [get_ports [list scan_en {*}$core_scan_in]]
+set_output_delay {*}$core -max 185 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring -max 4000 [get_ports {scan_in[87]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[87]}]
+set_output_delay {*}$ring -max 4000 [get_ports {scan_out[87]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[87]}]
 
 # resets
 # rst_n and ring_rst_n set the synchronizers' first flops directly, so they
