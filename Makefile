@@ -14,8 +14,8 @@ include flow/settings/platform.mk
 include flow/settings/$(LEVEL).mk
 include tools/tools.mk
 
-export LEVEL TOP FLOW_HOME TECH_LEF CELL_LEF MACRO_LEF SLOW_LIBS FAST_LIBS MACRO_SLOW_LIBS \
-       MACRO_FAST_LIBS SDC RC_TCL TRACKS_TCL DONT_USE PNR_HOOKS
+export LEVEL TOP FLOW_HOME TECH_LEF CELL_LEF MACRO_LEF SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_SLOW_LIBS \
+       MACRO_TYPICAL_LIBS MACRO_FAST_LIBS SDC RC_TCL TRACKS_TCL DONT_USE PNR_HOOKS
 export BUILD_DIR := $(B)
 
 .DELETE_ON_ERROR:
@@ -37,7 +37,7 @@ LAYOUT_INPUTS := flow/common.tcl $(SETTINGS) $(SDC) $(wildcard $(PNR_HOOKS)/*.tc
 ifeq ($(LEVEL),fec)
 SYNTH_VIEWS := $(ENGINE_VIEWS)
 $(ENGINE_VIEWS): FORCE
-	$(MAKE) --no-print-directory abstract LEVEL=tile_engine THREADS=$(THREADS)
+	@$(MAKE) --no-print-directory abstract LEVEL=tile_engine B=$(ENGINE_DIR) THREADS=$(THREADS) MAKEOVERRIDES=
 endif
 
 $(B)/stamps/1_synth: $(SYNTH_VIEWS) FORCE
@@ -45,7 +45,7 @@ $(B)/stamps/1_synth: $(SYNTH_VIEWS) FORCE
 
 $(B)/1_synth.v: $(B)/stamps/1_synth
 	@echo "== $(LEVEL) 1_synth"
-	$(run_synthesis)
+	@$(run_synthesis)
 
 # layout stages: name, checkpoint before, script, further inputs
 define layout_stage
@@ -54,7 +54,7 @@ $(B)/stamps/$(1): $(2) FORCE
 
 $(B)/$(1).odb: $(B)/stamps/$(1)
 	@echo "== $$(LEVEL) $(1)"
-	$$(call run_layout,$(1),$(3))
+	@$$(call run_layout,$(1),$(3))
 endef
 
 $(eval $(call layout_stage,2_1_floorplan,$(B)/1_synth.v,flow/$(LEVEL)/floorplan.tcl,$(SYNTH_VIEWS)))
@@ -74,21 +74,39 @@ $(B)/stamps/abstract: $(B)/3_3_place.odb FORCE
 
 $(B)/tile_engine.lef $(B)/tile_engine_slow.lib: $(B)/stamps/abstract
 	@echo "== $(LEVEL) abstract, slow"
-	$(call run_layout,4_abstract_slow,flow/tile_engine/abstract.tcl)
+	@$(call run_layout,4_abstract_slow,flow/tile_engine/abstract.tcl)
+
+$(B)/tile_engine_typical.lib: $(B)/stamps/abstract
+	@echo "== $(LEVEL) abstract, typical"
+	@CORNER=typical $(call run_layout,4_abstract_typical,flow/tile_engine/abstract.tcl)
 
 $(B)/tile_engine_fast.lib: $(B)/stamps/abstract
 	@echo "== $(LEVEL) abstract, fast"
-	CORNER=fast $(call run_layout,4_abstract_fast,flow/tile_engine/abstract.tcl)
+	@CORNER=fast $(call run_layout,4_abstract_fast,flow/tile_engine/abstract.tcl)
 
 # targets
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_6_pdn.odb
 place: $(B)/3_3_place.odb
-abstract: $(B)/tile_engine.lef $(B)/tile_engine_slow.lib $(B)/tile_engine_fast.lib
+abstract: $(B)/tile_engine.lef $(B)/tile_engine_slow.lib $(B)/tile_engine_typical.lib $(B)/tile_engine_fast.lib
 
 check-floorplan: $(B)/3_3_place.odb
-	$(call run_layout,check_floorplan,scripts/check_floorplan.tcl)
+	@$(call run_check,check_floorplan,scripts/check_floorplan.tcl); status=$$?; \
+	    grep -E '^(FAIL|floorplan check)' $(B)/logs/check_floorplan.log || tail -5 $(B)/logs/check_floorplan.log; \
+	    exit $$status
 
+# The check must fail on a deliberately wrong engine floorplan, at each
+# expected item.
+BAD_CASE := tests/cases/floorplan_bad
+check-floorplan-bad: $(B)/3_3_place.odb
+	@if [ "$(LEVEL)" != tile_engine ]; then echo "check-floorplan-bad: the case is for LEVEL=tile_engine"; exit 1; fi
+	@FLOORPLAN_CASE=$(BAD_CASE)/case.tcl $(call run_check,check_floorplan_bad,scripts/check_floorplan.tcl); \
+	    if [ $$? -eq 0 ]; then echo "check-floorplan-bad: the check passed a wrong floorplan"; exit 1; fi; \
+	    missed=0; while read -r item; do \
+	        grep -q "^FAIL  $$item" $(B)/logs/check_floorplan_bad.log || { echo "not caught: $$item"; missed=1; }; \
+	    done < $(BAD_CASE)/expected.txt; \
+	    grep -E '^FAIL' $(B)/logs/check_floorplan_bad.log; \
+	    [ $$missed -eq 0 ] && echo "check-floorplan-bad: every planted fault failed the check"
 flow: place check-floorplan
 
 ci-flow:

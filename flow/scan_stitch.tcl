@@ -238,34 +238,28 @@ if {[dict exists $domains {}]} {
     error "[llength [dict get $domains {}]] scan flops reach no clock port"
 }
 
-# chains for each domain, at least enough for the length limit, the rest
-# shared out by flop count
+# chains for each domain: the other domains get as many as their length
+# limit asks for, the largest domain the rest
 set total 0
+set largest {}
 dict for {domain flops} $domains {
     incr total [llength $flops]
+    if {$largest eq {} || [llength $flops] > [llength [dict get $domains $largest]]} {
+        set largest $domain
+    }
 }
 set chains_of {}
 set assigned 0
 dict for {domain flops} $domains {
-    set least [expr {int(ceil(double([llength $flops]) / $scan_chain_limit))}]
-    dict set chains_of $domain $least
-    incr assigned $least
-}
-if {$assigned > [llength $port_pairs]} {
-    error "$total scan flops need $assigned chains of at most $scan_chain_limit, but only [llength $port_pairs] port pairs are free"
-}
-while {$assigned < [llength $port_pairs]} {
-    set longest {}
-    set worst 0
-    dict for {domain count} $chains_of {
-        set length [expr {double([llength [dict get $domains $domain]]) / $count}]
-        if {$length > $worst} {
-            set worst $length
-            set longest $domain
-        }
+    if {$domain ne $largest} {
+        set count [expr {int(ceil(double([llength $flops]) / $scan_chain_limit))}]
+        dict set chains_of $domain $count
+        incr assigned $count
     }
-    dict incr chains_of $longest
-    incr assigned
+}
+dict set chains_of $largest [expr {[llength $port_pairs] - $assigned}]
+if {[llength [dict get $domains $largest]] > [dict get $chains_of $largest] * $scan_chain_limit} {
+    error "$total scan flops do not fit [llength $port_pairs] chains of at most $scan_chain_limit"
 }
 
 # The largest domain takes the lowest free ports, in the order in which its

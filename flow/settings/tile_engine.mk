@@ -6,6 +6,7 @@ BLACKBOXES :=
 
 MACRO_LEF := $(LEF_DIR)/fakeram_256x128.lef
 MACRO_SLOW_LIBS := $(LIB_DIR)/fakeram_256x128.lib
+MACRO_TYPICAL_LIBS := $(LIB_DIR)/fakeram_256x128.lib
 MACRO_FAST_LIBS := $(LIB_DIR)/fakeram_256x128.lib
 
 SDC := constraints/tile_engine.sdc

@@ -1,0 +1,136 @@
+# fec macro placement
+#
+# Engines: a 2 x 2 array in the middle, channels of engine_channel between
+# them. Each engine's port edge (west in its own frame) faces its map macros:
+# the west engines stand in R0, the east ones mirrored (MY), and the lower row
+# is mirrored about x (MX, R180), so that the engines' own SRAM tiers meet at
+# the array's outer corners.
+#
+# Fields: beside each engine column, three columns of five slots. The inner
+# column holds two map macros of each engine of that column, with their pins
+# towards the engines. The outer pair faces a channel that holds the exposure
+# read-add-write and the dose lanes: the column next to the inner one holds
+# the other two map macros of each engine and one exposure bank, the outer
+# column the other four exposure banks. Slot 2 (the middle) of the inner and
+# outer columns stays free.
+#
+#   west:  regfiles R0 | outer MY | channel | next R0 | inner MY | band | engines
+#   east:  engines | band | inner R0 | next MY | channel | outer R0
+#
+# The row-sum regfiles stand west of the field, at mid-height, with their pins
+# towards the intake strip at the west edge.
+
+source flow/common.tcl
+source flow/settings/$level.tcl
+load_checkpoint 2_2_scan_swap
+
+# a macro's size in whole sites and rows, so that all positions stay on the grid
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    set site [find_site asap7sc7p5t]
+    set site_width [microns [$site getWidth]]
+    set row_height [microns [$site getHeight]]
+    return [list [expr {ceil([microns [$master getWidth]] / $site_width - 1e-6) * $site_width}] \
+                 [expr {ceil([microns [$master getHeight]] / $row_height - 1e-6) * $row_height}]]
+}
+lassign [master_size $engine_master] engine_width engine_height
+lassign [master_size $sram_master] sram_width sram_height
+lassign [master_size $regfile_master] regfile_width regfile_height
+
+set site [find_site asap7sc7p5t]
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+# Positions snap down to the site and row grid, which keeps the engine
+# channels within their width.
+proc on_grid {value step} {
+    return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+set core [[block] getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set middle_y [expr {($core_y0 + $core_y1) / 2}]
+
+proc place {name x y orientation} {
+    set x [on_grid $x $::site_width]
+    set y [on_grid $y $::row_height]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    [[block] findInst $name] setPlacementStatus FIRM
+    puts [format "  %-50s %8.3f %8.3f %s" $name $x $y $orientation]
+}
+
+# band positions, west to east
+set regfile_x [on_grid [expr {$core_x0 + $intake_strip}] $site_width]
+set west_outer_x [on_grid [expr {$regfile_x + $regfile_width + 2 * $macro_halo}] $site_width]
+set west_next_x [on_grid [expr {$west_outer_x + $sram_width + $field_channel}] $site_width]
+set west_inner_x [expr {$west_next_x + $sram_width}]
+set array_x [on_grid [expr {$west_inner_x + $sram_width + $engine_band}] $site_width]
+set east_inner_x [on_grid [expr {$array_x + 2 * $engine_width + $engine_channel + $engine_band}] $site_width]
+set east_next_x [expr {$east_inner_x + $sram_width}]
+set east_outer_x [on_grid [expr {$east_next_x + $sram_width + $field_channel}] $site_width]
+if {$east_outer_x + $sram_width + $merge_strip > $core_x1 + $site_width} {
+    error "east field ends at [expr {$east_outer_x + $sram_width}] um, leaving less than the merge strip"
+}
+
+# engines
+set array_y [on_grid [expr {$middle_y - $engine_height - $engine_channel / 2}] $row_height]
+set upper_y [expr {$array_y + $engine_height + [on_grid $engine_channel $row_height]}]
+set east_x [expr {$array_x + $engine_width + [on_grid $engine_channel $site_width]}]
+place [dict get $engines nw] $array_x $upper_y R0
+place [dict get $engines ne] $east_x $upper_y MY
+place [dict get $engines sw] $array_x $array_y MX
+place [dict get $engines se] $east_x $array_y R180
+
+# map and exposure fields
+proc matching {pattern} {
+    set found {}
+    foreach inst [instances_of $::sram_master] {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+            lappend found [$inst getName]
+        }
+    }
+    return $found
+}
+set slot_y {}
+set column_y0 [expr {$middle_y - (5 * $sram_height + 4 * $slot_gap) / 2}]
+for {set slot 4} {$slot >= 0} {incr slot -1} {
+    lappend slot_y [expr {$column_y0 + (4 - $slot) * ($sram_height + $slot_gap)}]
+}
+set slot_y [lreverse $slot_y]
+
+foreach {side north south inner_x next_x outer_x inner_orientation} [list \
+        west nw sw $west_inner_x $west_next_x $west_outer_x MY \
+        east ne se $east_inner_x $east_next_x $east_outer_x R0] {
+    set next_orientation [expr {$inner_orientation eq "MY" ? "R0" : "MY"}]
+    set upper [matching [dict get $map_macros $north]]
+    set lower [matching [dict get $map_macros $south]]
+    set banks [matching [dict get $exposure_macros $side]]
+    if {[llength $upper] != 4 || [llength $lower] != 4 || [llength $banks] != 5} {
+        error "$side field: [llength $upper] + [llength $lower] map macros and [llength $banks] exposure banks, expected 4 + 4 and 5"
+    }
+    place [lindex $upper 0] $inner_x [lindex $slot_y 0] $inner_orientation
+    place [lindex $upper 1] $inner_x [lindex $slot_y 1] $inner_orientation
+    place [lindex $lower 0] $inner_x [lindex $slot_y 3] $inner_orientation
+    place [lindex $lower 1] $inner_x [lindex $slot_y 4] $inner_orientation
+    place [lindex $upper 2] $next_x [lindex $slot_y 0] $next_orientation
+    place [lindex $upper 3] $next_x [lindex $slot_y 1] $next_orientation
+    place [lindex $banks 0] $next_x [lindex $slot_y 2] $next_orientation
+    place [lindex $lower 2] $next_x [lindex $slot_y 3] $next_orientation
+    place [lindex $lower 3] $next_x [lindex $slot_y 4] $next_orientation
+    foreach bank [lrange $banks 1 end] slot {0 1 3 4} {
+        place $bank $outer_x [lindex $slot_y $slot] $inner_orientation
+    }
+}
+
+# row-sum regfiles, stacked at mid-height
+set regfiles [instances_of $regfile_master]
+set stack_height [expr {[llength $regfiles] * $regfile_height + ([llength $regfiles] - 1) * $slot_gap}]
+set y [expr {$middle_y + $stack_height / 2 - $regfile_height}]
+foreach inst $regfiles {
+    place [$inst getName] $regfile_x $y R0
+    set y [expr {$y - $regfile_height - $slot_gap}]
+}
+
+save_checkpoint 2_3_macros

@@ -1,0 +1,38 @@
+# fec layout settings, by stage
+
+# floorplan
+set aspect_ratio 1.4
+set core_margin 2.16
+set engine_master tile_engine
+set engine_channel 10.0
+set engine_band 25.0
+set field_channel 20.0
+set intake_strip 20.0
+set merge_strip 20.0
+set slot_gap 2.16
+set sram_master fakeram7_256x256
+set regfile_master fakeregfile_128x64
+
+# macros by instance name
+set engines {nw u_engine_nw ne u_engine_ne sw u_engine_sw se u_engine_se}
+set map_macros {nw {*quadrant\[0\]*} ne {*quadrant\[1\]*} sw {*quadrant\[2\]*} se {*quadrant\[3\]*}}
+set exposure_macros {west {*side\[0\]*} east {*side\[1\]*}}
+
+# pins and routing
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_pitch 1.0
+set min_routing_layer M2
+set max_routing_layer M7
+
+# taps and grid
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_halo 2.0
+
+# scan
+set scan_port_edge bottom
+set scan_chain_limit 499
+
+# placement
+set place_density 0.60
