@@ -18,3 +18,6 @@ run_synthesis = env SYNTH_TOP='$(TOP)' SYNTH_OUTPUT='$@' SYNTH_THREADS='$(THREAD
 PNR_HOOKS := tools/hooks
 run_layout = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log $(B)/logs/$(1).log $(2) > /dev/null 2>&1 \
 	    || { tail -30 $(B)/logs/$(1).log; exit 1; }
+
+# checks that print their own verdict
+run_check = $(PNR_TOOL) -threads 1 -no_splash -exit -log $(B)/logs/$(1).log $(2) > /dev/null 2>&1
