@@ -19,7 +19,7 @@ export LEVEL TOP FLOW_HOME TECH_LEF CELL_LEF MACRO_LEF SLOW_LIBS TYPICAL_LIBS FA
 export BUILD_DIR := $(B)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place abstract flow ci-flow check-floorplan check-floorplan-bad signoff clean-level FORCE
+.PHONY: synth floorplan place abstract flow ci-flow check-floorplan check-floorplan-bad picture signoff clean-level FORCE
 
 # A stage is redone when the content of its inputs changes. Its stamp holds
 # the hashes of its inputs and settings, and is rewritten only when they differ.
@@ -108,6 +108,12 @@ check-floorplan-bad: $(B)/3_3_place.odb
 	    grep -E '^FAIL' $(B)/logs/check_floorplan_bad.log; \
 	    [ $$missed -eq 0 ] && echo "check-floorplan-bad: every planted fault failed the check"
 flow: place check-floorplan
+
+# picture of the placed level for runs/, by the open layout viewer
+picture: $(B)/3_3_place.odb
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/3_3_place.def PICTURE_PNG=runs/$(LEVEL)_placed.png PICTURE_WIDTH=600 \
+	    openroad -exit -no_splash scripts/layout_picture.tcl > $(B)/logs/picture.log 2>&1 \
+	    || { tail -5 $(B)/logs/picture.log; exit 1; }
 
 ci-flow:
 	$(MAKE) --no-print-directory flow LEVEL=tile_engine THREADS=$(THREADS)

@@ -11,6 +11,10 @@ global_placement -timing_driven -density $place_density -skip_initial_place
 
 estimate_parasitics -placement
 repair_design
+
+# Setup is repaired here already, so that the placed slack shows what the
+# netlist can reach; hold waits for the clock tree.
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

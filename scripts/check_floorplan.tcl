@@ -187,6 +187,21 @@ foreach edge [lsort [array names pins_on]] {
     verdict 1 pin_side/$edge "[llength $pins_on($edge)] pins"
 }
 
+# threshold mix: SLVT in at most a quarter of the cells, taps left out
+set slvt_max 25.0
+array set flavour_count {L 0 R 0 SL 0}
+foreach inst $cells {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP"} continue
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+        incr flavour_count($flavour)
+    }
+}
+set counted [expr {$flavour_count(L) + $flavour_count(R) + $flavour_count(SL)}]
+set slvt_share [expr {100.0 * $flavour_count(SL) / $counted}]
+verdict [expr {$slvt_share <= $slvt_max}] slvt_share [format "%.1f%% of %d cells (LVT %d, RVT %d, SLVT %d; at most %.0f%%)" \
+    $slvt_share $counted $flavour_count(L) $flavour_count(R) $flavour_count(SL) $slvt_max]
+
 # routing layers
 verdict [expr {$max_routing_layer eq $top_layer($level)}] routing_layers \
     "$min_routing_layer to $max_routing_layer (top layer $top_layer($level))"

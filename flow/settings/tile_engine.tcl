@@ -4,7 +4,8 @@
 set utilization 0.66
 set core_margin 1.08
 set macro_master fakeram_256x128
-set macro_share_of_width [expr {2.0 / 3.0}]
+set macro_share_of_width 0.70
+set tier_strip 12.0
 set kernel_pattern *kernel*
 
 # pins and routing

@@ -28,22 +28,20 @@ foreach inst [[block] getInsts] {
     }
 }
 
-# square core at the planned utilization, on the site grid
+# Core at the planned utilization, square where the two macro tiers fit its
+# height with a strip for the FFT pipe between them, else just tall enough for
+# them and narrower, so that the utilization holds.
 set site [find_site asap7sc7p5t]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set side [expr {sqrt($core_area)}]
+set height [expr {max($side, 2 * $macro_height + $tier_strip)}]
+set core_height [expr {ceil($height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 puts [format "outline: cells %.0f um2 (scan), macros %.0f um2, core %.2f x %.2f um at %.1f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-
-# The two macro tiers stand along the north and south edges, with a strip for
-# the FFT pipe between them.
-if {$core_height < 2 * $macro_height + 5.0} {
-    error "core of $core_height um leaves no strip between two tiers of $macro_height um macros"
-}
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
