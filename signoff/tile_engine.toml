@@ -22,3 +22,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+# the engine's own bench: every beat of nine tiles against the model, with stalls and resets
+[[extra_bench]]
+top = "tile_engine_tb"
+files = ["tests/engine/tile_engine_tb.sv"]
+plusargs = ["+test=basic", "+test=stalls +seed=1", "+test=reset +seed=3"]
