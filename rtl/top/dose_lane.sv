@@ -36,12 +36,22 @@ module dose_lane (
     .gated_clk   (gated_clk)
   );
 
-  // pass constants
+  // pass constants, taken a cycle after the start
+  logic        starting;
   logic [15:0] lane_gain;
   logic [15:0] lane_target;
 
   always_ff @(posedge gated_clk) begin
-    if (start) begin
+    if (!reset_n) begin
+      starting <= 1'b0;
+    end
+    else begin
+      starting <= start;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (starting) begin
       lane_gain <= gain;
       lane_target <= target;
     end
@@ -178,7 +188,7 @@ module dose_lane (
 
   // pass figures
   always_ff @(posedge gated_clk) begin
-    if (!reset_n || start) begin
+    if (!reset_n || starting) begin
       largest_change <= 16'd0;
       clamped_count <= 16'd0;
     end

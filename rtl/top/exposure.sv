@@ -1,7 +1,7 @@
 // Exposure map: ten banks in a west and an east side, fed by one collector for
 // each engine. A collector sends groups that fall on its own side straight to
-// that side's arbiter and groups of the other side through two register stages
-// each way (they cross the north and south bands), against two credits.
+// that side's arbiter, and groups of the other side through a register stage
+// each way in the north or south band, against two credits.
 module exposure (
   input  logic              clk,
   input  logic              reset_n,
@@ -27,13 +27,13 @@ module exposure (
   output logic [3:0][15:0]  lane_exposure
 );
 
-  localparam int CROSSING_STAGES = 2;
+  localparam int CROSSING_STAGES = 1;
 
   logic [3:0]         local_valid;
-  logic [3:0][143:0]  local_request;
+  logic [3:0][139:0]  local_request;
   logic [3:0]         local_grant;
   logic [3:0]         remote_valid;
-  logic [3:0][143:0]  remote_request;
+  logic [3:0][139:0]  remote_request;
   logic [3:0]         remote_credit;
   logic [3:0]         collector_busy;
   logic [1:0]         clearing;
@@ -69,7 +69,7 @@ module exposure (
 
   // crossing stages, requests one way and credits the other
   logic [CROSSING_STAGES-1:0][3:0]         cross_valid;
-  logic [CROSSING_STAGES-1:0][3:0][143:0]  cross_request;
+  logic [CROSSING_STAGES-1:0][3:0][139:0]  cross_request;
   logic [CROSSING_STAGES-1:0][3:0]         credit_back;
   logic [3:0]                              side_credit;
 
@@ -99,10 +99,10 @@ module exposure (
 
   // sides: engine e is local to side e mod 2 and remote to the other
   logic [1:0][1:0]        side_local_valid;
-  logic [1:0][1:0][143:0] side_local_request;
+  logic [1:0][1:0][139:0] side_local_request;
   logic [1:0][1:0]        side_local_grant;
   logic [1:0][1:0]        side_remote_valid;
-  logic [1:0][1:0][143:0] side_remote_request;
+  logic [1:0][1:0][139:0] side_remote_request;
   logic [1:0][1:0]        side_remote_credit;
   logic [1:0][1:0][15:0]  side_lane_exposure;
   logic [1:0]             side_busy;

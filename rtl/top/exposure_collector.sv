@@ -27,42 +27,64 @@ module exposure_collector
 
   // requests to the own side
   output logic         local_valid,
-  output logic [143:0] local_request,
+  output logic [139:0] local_request,
   input  logic         local_grant,
 
   // requests to the other side
   output logic         remote_valid,
-  output logic [143:0] remote_request,
+  output logic [139:0] remote_request,
   input  logic         remote_credit,
 
   output logic         busy
 );
 
-  localparam int DEPTH = 20;
+  localparam int DEPTH = 21;
   // beats that can still arrive once the count reaches the hold level: the
-  // engine's own slack, the hold register on both sides, and four stages back
-  localparam int ARRIVALS = HOLD_SLACK + 6;
+  // engine's own slack, the hold register on both sides, and six stages back
+  localparam int ARRIVALS = HOLD_SLACK + 8;
   localparam int HOLD_LEVEL = DEPTH - ARRIVALS - 2;
   localparam int REMOTE_CREDITS = 2;
+  localparam int LOCAL_DEPTH = 3;
   localparam logic LOCAL_SIDE = QUADRANT_COLUMN[0];
 
-  // tile origin
-  logic [7:0] base_row;
+  // tile origin: the first exposure row as the slot of its block of five
+  // (13 x row div 5) and its remainder, and the first column pair
+  logic [8:0] base_slot;
+  logic [2:0] base_remainder;
+  logic       base_bottom;
   logic [6:0] base_column;
 
   always_ff @(posedge clk) begin
     if (tile_begin) begin
-      base_row <= (QUADRANT_ROW != 0) ? (tile_row_index ? 8'd132 : 8'd88) : (tile_row_index ? 8'd44 : 8'd0);
+      case ({QUADRANT_ROW[0], tile_row_index})
+        2'b00: begin
+          base_slot <= 9'd0;
+          base_remainder <= 3'd0;
+        end
+        2'b01: begin
+          base_slot <= 9'd104;
+          base_remainder <= 3'd4;
+        end
+        2'b10: begin
+          base_slot <= 9'd221;
+          base_remainder <= 3'd3;
+        end
+        default: begin
+          base_slot <= 9'd338;
+          base_remainder <= 3'd2;
+        end
+      endcase
+      base_bottom <= QUADRANT_ROW != 0 && tile_row_index;
       base_column <= (QUADRANT_COLUMN != 0) ? (tile_column_index ? 7'd66 : 7'd44) : (tile_column_index ? 7'd22 : 7'd0);
     end
   end
 
-  // entry stage 1: exposure row and column pair
+  // entry stage 1: column pair
   logic        first_valid;
-  logic [7:0]  first_row;
+  logic [5:0]  first_row;
   logic [6:0]  first_column;
   logic        first_last;
-  logic        first_edge;
+  logic        first_start;
   logic [31:0] first_data;
 
   always_ff @(posedge clk) begin
@@ -75,36 +97,78 @@ module exposure_collector
   end
 
   always_ff @(posedge clk) begin
-    first_row <= base_row + {2'b00, beat_row};
+    first_row <= beat_row;
     first_column <= base_column + {2'b00, beat_pair};
     first_last <= beat_pair == 5'd31;
-    first_edge <= (beat_pair == 5'd31) || (beat_pair == 5'd0);
+    first_start <= beat_pair == 5'd0;
     first_data <= beat_data;
   end
 
-  // entry stage 2: side, group and place in the group
-  logic       first_side;
-  logic [5:0] first_offset;
-  logic [5:0] first_quotient;
-  logic [2:0] first_remainder;
-
-  assign first_side = first_column >= 7'd49;
-  assign first_offset = first_side ? 6'(first_column - 7'd49) : first_column[5:0];
+  // entry stage 2: tile row split by five, side, group and place
+  logic [7:0] row_slot;
+  logic [2:0] row_remainder;
+  logic       side;
+  logic [5:0] offset;
 
   row_split u_split (
-    .row       (first_row),
-    .quotient  (first_quotient),
-    .remainder (first_remainder)
+    .row        (first_row),
+    .block_slot (row_slot),
+    .remainder  (row_remainder)
   );
 
+  assign side = first_column >= 7'd49;
+  assign offset = side ? 6'(first_column - 7'd49) : first_column[5:0];
+
+  logic        split_valid;
+  logic [7:0]  split_slot;
+  logic [2:0]  split_remainder;
+  logic        split_bottom_row;
+  logic        split_side;
+  logic [3:0]  split_group;
+  logic [1:0]  split_place;
+  logic        split_end;
+  logic        split_start;
+  logic [31:0] split_data;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      split_valid <= 1'b0;
+    end
+    else begin
+      split_valid <= first_valid;
+    end
+  end
+
+  // the 49th pair of a side is the two-pixel group 12
+  always_ff @(posedge clk) begin
+    split_slot <= row_slot;
+    split_remainder <= row_remainder;
+    split_bottom_row <= first_row == 6'd63;
+    split_side <= side;
+    split_group <= offset[5:2];
+    split_place <= offset[1:0];
+    split_end <= (offset[1:0] == 2'd3) || first_last || (offset == 6'd48);
+    split_start <= first_start;
+    split_data <= first_data;
+  end
+
+  // entry stage 3: the exposure row's block slot and remainder; row 195 is
+  // the bottom tiles' last output row
+  logic [3:0] remainder_sum;
+  logic       remainder_carry;
+
+  assign remainder_sum = {1'b0, base_remainder} + {1'b0, split_remainder};
+  assign remainder_carry = remainder_sum >= 4'd5;
+
   logic        second_valid;
-  logic [5:0]  second_quotient;
+  logic [8:0]  second_slot;
+  logic        second_last_block;
   logic [2:0]  second_remainder;
   logic        second_side;
   logic [3:0]  second_group;
   logic [1:0]  second_place;
   logic        second_end;
-  logic        second_edge;
+  logic        second_start;
   logic [31:0] second_data;
 
   always_ff @(posedge clk) begin
@@ -112,53 +176,96 @@ module exposure_collector
       second_valid <= 1'b0;
     end
     else begin
-      second_valid <= first_valid;
+      second_valid <= split_valid;
     end
   end
 
-  // the 49th pair of a side is the two-pixel group 12
   always_ff @(posedge clk) begin
-    second_quotient <= first_quotient;
-    second_remainder <= first_remainder;
-    second_side <= first_side;
-    second_group <= first_offset[5:2];
-    second_place <= first_offset[1:0];
-    second_end <= (first_offset[1:0] == 2'd3) || first_last || (first_offset == 6'd48);
-    second_edge <= first_edge || (first_offset == 6'd48);
-    second_data <= first_data;
+    second_slot <= base_slot + {1'b0, split_slot} + (remainder_carry ? 9'd13 : 9'd0);
+    second_last_block <= base_bottom && split_bottom_row;
+    second_remainder <= remainder_carry ? 3'(remainder_sum - 4'd5) : remainder_sum[2:0];
+    second_side <= split_side;
+    second_group <= split_group;
+    second_place <= split_place;
+    second_end <= split_end;
+    second_start <= split_start;
+    second_data <= split_data;
   end
 
-  // entry stage 3: bank, word and half into the FIFO
+  // entry stage 4: bank, word and half, then into the FIFO
   logic [2:0] second_bank;
   logic [7:0] second_word;
   logic       second_half;
 
   exposure_address u_address (
-    .quotient  (second_quotient),
-    .remainder (second_remainder),
-    .group     (second_group),
-    .bank      (second_bank),
-    .word      (second_word),
-    .half      (second_half)
+    .block_slot (second_slot),
+    .last_block (second_last_block),
+    .remainder  (second_remainder),
+    .group      (second_group),
+    .bank       (second_bank),
+    .word       (second_word),
+    .half       (second_half)
   );
 
-  // FIFO entry: edge, end, place, side, half, word, bank, data
-  logic [48:0]       entries [DEPTH];
+  logic        third_valid;
+  logic [2:0]  third_bank;
+  logic [7:0]  third_word;
+  logic        third_half;
+  logic        third_side;
+  logic [1:0]  third_place;
+  logic        third_end;
+  logic [31:0] third_data;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      third_valid <= 1'b0;
+    end
+    else begin
+      third_valid <= second_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    third_bank <= second_bank;
+    third_word <= second_word;
+    third_half <= second_half;
+    third_side <= second_side;
+    third_place <= second_place;
+    third_end <= second_end;
+    third_data <= second_data;
+  end
+
+  // FIFO entry: end, place, side, half, word, bank, data. The oldest entry
+  // waits in a head register so that the builder does not see the array's
+  // read multiplexer.
+  logic [47:0]       entries [DEPTH-1];
+  logic [47:0]       incoming;
   logic [4:0]        write_pointer;
   logic [4:0]        read_pointer;
+  logic [5:0]        stored;
   logic [5:0]        count;
   logic              push;
   logic              pop;
-  logic [48:0]       head;
+  logic [47:0]       head;
   logic              head_valid;
+  logic              head_load;
+  logic              to_array;
 
-  assign push = second_valid;
-  assign head = entries[read_pointer];
-  assign head_valid = count != 6'd0;
+  assign push = third_valid;
+  assign incoming = {third_end, third_place, third_side, third_half, third_word, third_bank, third_data};
+  assign head_load = !head_valid || pop;
+  assign to_array = push && !(head_load && stored == 6'd0);
+  assign count = stored + {5'd0, head_valid};
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= {second_edge, second_end, second_place, second_side, second_half, second_word, second_bank, second_data};
+    if (to_array) begin
+      entries[write_pointer] <= incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head <= (stored != 6'd0) ? entries[read_pointer] : incoming;
     end
   end
 
@@ -166,16 +273,20 @@ module exposure_collector
     if (!reset_n) begin
       write_pointer <= 5'd0;
       read_pointer <= 5'd0;
-      count <= 6'd0;
+      stored <= 6'd0;
+      head_valid <= 1'b0;
     end
     else begin
-      if (push) begin
-        write_pointer <= (write_pointer == 5'(DEPTH - 1)) ? 5'd0 : write_pointer + 5'd1;
+      if (to_array) begin
+        write_pointer <= (write_pointer == 5'(DEPTH - 2)) ? 5'd0 : write_pointer + 5'd1;
       end
-      if (pop) begin
-        read_pointer <= (read_pointer == 5'(DEPTH - 1)) ? 5'd0 : read_pointer + 5'd1;
+      if (head_load && stored != 6'd0) begin
+        read_pointer <= (read_pointer == 5'(DEPTH - 2)) ? 5'd0 : read_pointer + 5'd1;
       end
-      count <= count + {5'd0, push} - {5'd0, pop};
+      stored <= stored + {5'd0, to_array} - {5'd0, head_load && stored != 6'd0};
+      if (head_load) begin
+        head_valid <= (stored != 6'd0) || push;
+      end
     end
   end
 
@@ -189,96 +300,95 @@ module exposure_collector
   logic        head_side;
   logic [1:0]  head_place;
   logic        head_end;
-  logic        head_edge;
 
   assign head_data = head[31:0];
   assign head_bank = head[34:32];
   assign head_word = head[42:35];
   assign head_half = head[43];
   assign head_side = head[44];
-  assign head_place = head[46:45];
+  assign head_place = head[45 +: 2];
   assign head_end = head[47];
-  assign head_edge = head[48];
 
-  // group builder
-  logic [127:0] group_data;
-  logic [3:0]   group_mask;
-  logic         group_edge;
-  logic [127:0] merged_data;
-  logic [3:0]   merged_mask;
-  logic         merged_edge;
-  logic [143:0] merged_request;
+  // Groups are built in place, in the local queue's tail entry or in the remote
+  // register. The first beat of a group clears the other places, because the
+  // banks add every place of a request.
+  logic         building;
+  logic [1:0]   local_count;
+  logic [1:0]   local_write;
+  logic [1:0]   local_read;
+  logic [1:0]   credits;
+  logic         to_local;
+  logic         can_start;
+  logic         finish;
+  logic [127:0] first_beat;
+  logic [127:0] next_beat;
+
+  assign to_local = head_side == LOCAL_SIDE;
+  assign can_start = to_local ? (local_count != 2'(LOCAL_DEPTH)) : (credits != 2'd0);
+  assign pop = head_valid && (building || can_start);
+  assign finish = pop && head_end;
 
   always_comb begin
-    merged_data = group_data;
-    merged_data[32 * head_place +: 32] = head_data;
+    first_beat = '0;
+    first_beat[32 * head_place +: 32] = head_data;
   end
-
-  assign merged_mask = group_mask | (4'b0001 << head_place);
-  assign merged_edge = group_edge || head_edge;
-  assign merged_request = {head_bank, head_word, head_half, merged_mask, merged_data};
-
-  // destinations
-  logic [1:0]   local_count;
-  logic [143:0] local_second;
-  logic [1:0]   credits;
-  logic         local_space;
-  logic         to_local;
-  logic         finish;
-
-  assign local_space = (local_count != 2'd2) || local_grant;
-  assign to_local = head_side == LOCAL_SIDE;
-  assign pop = head_valid && (!head_end || (to_local ? local_space : credits != 2'd0));
-  assign finish = pop && head_end;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      group_mask <= 4'd0;
-      group_edge <= 1'b0;
+      building <= 1'b0;
     end
     else if (pop) begin
-      group_mask <= head_end ? 4'd0 : merged_mask;
-      group_edge <= head_end ? 1'b0 : merged_edge;
+      building <= !head_end;
     end
+  end
+
+  // local queue, the group being built included
+  logic [LOCAL_DEPTH-1:0][139:0] local_entries;
+
+  assign local_valid = local_count != 2'd0;
+  assign local_request = local_entries[local_read];
+
+  always_comb begin
+    next_beat = local_entries[local_write][127:0];
+    next_beat[32 * head_place +: 32] = head_data;
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      group_data <= merged_data;
+    if (pop && to_local) begin
+      local_entries[local_write] <= {head_bank, head_word, head_half, building ? next_beat : first_beat};
     end
   end
-
-  // local queue of two, head first
-  logic local_push;
-
-  assign local_push = finish && to_local;
-  assign local_valid = local_count != 2'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       local_count <= 2'd0;
+      local_write <= 2'd0;
+      local_read <= 2'd0;
     end
     else begin
-      local_count <= local_count + {1'b0, local_push} - {1'b0, local_grant};
+      local_count <= local_count + {1'b0, finish && to_local} - {1'b0, local_grant};
+      if (finish && to_local) begin
+        local_write <= (local_write == 2'(LOCAL_DEPTH - 1)) ? 2'd0 : local_write + 2'd1;
+      end
+      if (local_grant) begin
+        local_read <= (local_read == 2'(LOCAL_DEPTH - 1)) ? 2'd0 : local_read + 2'd1;
+      end
     end
+  end
+
+  // remote groups go out as pulses against credits
+  logic [127:0] remote_beat;
+
+  always_comb begin
+    remote_beat = remote_request[127:0];
+    remote_beat[32 * head_place +: 32] = head_data;
   end
 
   always_ff @(posedge clk) begin
-    if (local_grant) begin
-      local_request <= (local_count == 2'd2) ? local_second : merged_request;
-    end
-    else if (local_push && local_count == 2'd0) begin
-      local_request <= merged_request;
-    end
-    if (local_push && ((local_count == 2'd2) || (local_count == 2'd1 && !local_grant))) begin
-      local_second <= merged_request;
+    if (pop && !to_local) begin
+      remote_request <= {head_bank, head_word, head_half, building ? remote_beat : first_beat};
     end
   end
-
-  // remote requests go out as pulses against credits
-  logic remote_push;
-
-  assign remote_push = finish && !to_local;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -286,22 +396,34 @@ module exposure_collector
       credits <= 2'(REMOTE_CREDITS);
     end
     else begin
-      remote_valid <= remote_push;
-      credits <= credits - {1'b0, remote_push} + {1'b0, remote_credit};
+      remote_valid <= finish && !to_local;
+      credits <= credits - {1'b0, finish && !to_local} + {1'b0, remote_credit};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (remote_push) begin
-      remote_request <= merged_request;
-    end
-  end
-
-  assign busy = first_valid || second_valid || head_valid || (group_mask != 4'd0) || local_valid || remote_valid || (credits != 2'(REMOTE_CREDITS));
+  assign busy = first_valid || split_valid || second_valid || third_valid || head_valid || building || local_valid || remote_valid || (credits != 2'(REMOTE_CREDITS));
 
   // checks
-  full_group : assert property (@(posedge clk) disable iff (!reset_n) finish |-> (merged_mask == 4'b1111) || merged_edge);
-  no_overflow : assert property (@(posedge clk) disable iff (!reset_n) (count == 6'(DEPTH)) |-> !push);
+  // Every request carries a full group except at tile edges: a group starts at
+  // place 0 unless it holds the tile's first column, runs without a gap, and
+  // ends at place 3 unless the tile row or the side ends.
+  logic       group_open;
+  logic [1:0] open_place;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      group_open <= 1'b0;
+      open_place <= 2'd0;
+    end
+    else if (second_valid) begin
+      group_open <= !second_end;
+      open_place <= second_place;
+    end
+  end
+
+  group_start : assert property (@(posedge clk) disable iff (!reset_n) second_valid && !group_open |-> (second_place == 2'd0) || second_start);
+  group_runs : assert property (@(posedge clk) disable iff (!reset_n) second_valid && group_open |-> second_place == open_place + 2'd1);
+  no_overflow : assert property (@(posedge clk) disable iff (!reset_n) (count == 6'(DEPTH)) |-> !push || pop);
   grant_only_valid : assert property (@(posedge clk) disable iff (!reset_n) local_grant |-> local_valid);
 
 endmodule

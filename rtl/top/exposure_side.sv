@@ -16,12 +16,12 @@ module exposure_side #(
 
   // requests from the own collectors, north then south
   input  logic [1:0]          local_valid,
-  input  logic [1:0][143:0]   local_request,
+  input  logic [1:0][139:0]   local_request,
   output logic [1:0]          local_grant,
 
   // requests from the other side's collectors
   input  logic [1:0]          remote_valid,
-  input  logic [1:0][143:0]   remote_request,
+  input  logic [1:0][139:0]   remote_request,
   output logic [1:0]          remote_credit,
 
   // dose pass
@@ -35,72 +35,70 @@ module exposure_side #(
 
   localparam int REMOTE_DEPTH = 2;
 
-  // remote FIFOs, two entries each
+  // remote FIFOs, two entries each; a pop only moves the read pointer
   logic [1:0][1:0]        remote_count;
-  logic [1:0][143:0]      remote_head;
-  logic [1:0][143:0]      remote_second;
+  logic [1:0][1:0][139:0] remote_entries;
+  logic [1:0]             remote_write;
+  logic [1:0]             remote_read;
+  logic [1:0][139:0]      remote_head;
   logic [1:0]             remote_pop;
 
   for (genvar s = 0; s < 2; s++) begin : g_remote
+    assign remote_head[s] = remote_entries[s][remote_read[s]];
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         remote_count[s] <= 2'd0;
+        remote_write[s] <= 1'b0;
+        remote_read[s] <= 1'b0;
         remote_credit[s] <= 1'b0;
       end
       else begin
         remote_count[s] <= remote_count[s] + {1'b0, remote_valid[s]} - {1'b0, remote_pop[s]};
+        remote_write[s] <= remote_write[s] ^ remote_valid[s];
+        remote_read[s] <= remote_read[s] ^ remote_pop[s];
         remote_credit[s] <= remote_pop[s];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (remote_pop[s]) begin
-        remote_head[s] <= (remote_count[s] == 2'd2) ? remote_second[s] : remote_request[s];
-      end
-      else if (remote_valid[s] && remote_count[s] == 2'd0) begin
-        remote_head[s] <= remote_request[s];
-      end
-      if (remote_valid[s] && ((remote_count[s] == 2'd2) || (remote_count[s] == 2'd1 && !remote_pop[s]))) begin
-        remote_second[s] <= remote_request[s];
+      if (remote_valid[s]) begin
+        remote_entries[s][remote_write[s]] <= remote_request[s];
       end
     end
 
-    remote_fits : assert property (@(posedge clk) disable iff (!reset_n) remote_valid[s] |-> (remote_count[s] != 2'(REMOTE_DEPTH)) || remote_pop[s]);
+    remote_fits : assert property (@(posedge clk) disable iff (!reset_n) remote_valid[s] |-> remote_count[s] != 2'(REMOTE_DEPTH));
   end
 
   // request heads: local north, local south, remote north, remote south
   logic [3:0]         head_valid;
-  logic [3:0][143:0]  head_request;
+  logic [3:0][139:0]  head_request;
   logic [3:0][2:0]    head_bank;
 
   assign head_valid = {remote_count[1] != 2'd0, remote_count[0] != 2'd0, local_valid};
   assign head_request = {remote_head[1], remote_head[0], local_request[1], local_request[0]};
 
   for (genvar s = 0; s < 4; s++) begin : g_head
-    assign head_bank[s] = head_request[s][143:141];
+    assign head_bank[s] = head_request[s][139:137];
   end
 
-  // one grant a free bank, lowest source first
+  // One grant a free bank, lowest source first. Grants are registered: the
+  // bank issues and the source pops in the next cycle, so a source just granted
+  // sits out one round.
   logic [4:0]         bank_busy;
   logic [4:0][3:0]    grant;
-  logic [4:0]         issue;
-  logic [4:0][143:0]  issue_request;
   logic [3:0]         source_grant;
+  logic [4:0][3:0]    issue_source;
+  logic [4:0]         issue;
+  logic [3:0]         granted;
+  logic [4:0][139:0]  issue_request;
 
   always_comb begin
     grant = '0;
-    issue = '0;
-    issue_request = '0;
     for (int b = 0; b < 5; b++) begin
       for (int s = 3; s >= 0; s--) begin
-        if (head_valid[s] && head_bank[s] == 3'(b) && !bank_busy[b]) begin
+        if (head_valid[s] && !granted[s] && head_bank[s] == 3'(b) && !bank_busy[b] && !issue[b]) begin
           grant[b] = 4'b0001 << s;
-        end
-      end
-      issue[b] = grant[b] != 4'd0;
-      for (int s = 0; s < 4; s++) begin
-        if (grant[b][s]) begin
-          issue_request[b] = head_request[s];
         end
       end
     end
@@ -113,8 +111,34 @@ module exposure_side #(
     end
   end
 
-  assign local_grant = source_grant[1:0];
-  assign remote_pop = source_grant[3:2];
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      issue_source <= '0;
+      issue <= '0;
+      granted <= '0;
+    end
+    else begin
+      issue_source <= grant;
+      for (int b = 0; b < 5; b++) begin
+        issue[b] <= grant[b] != 4'd0;
+      end
+      granted <= source_grant;
+    end
+  end
+
+  always_comb begin
+    issue_request = '0;
+    for (int b = 0; b < 5; b++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (issue_source[b][s]) begin
+          issue_request[b] = issue_request[b] | head_request[s];
+        end
+      end
+    end
+  end
+
+  assign local_grant = granted[1:0];
+  assign remote_pop = granted[3:2];
 
   // clear: one word of every bank a cycle
   logic [7:0] clear_word;
@@ -134,49 +158,118 @@ module exposure_side #(
     end
   end
 
-  // dose reads: step registers
-  logic       step_valid;
-  logic [6:0] step_row;
-  logic [3:0] step_word;
+  // dose reads: the step registered first
+  logic       entry_valid;
+  logic [6:0] entry_row;
+  logic [3:0] entry_word;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      entry_valid <= 1'b0;
+    end
+    else begin
+      entry_valid <= dose_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_row <= dose_row;
+    entry_word <= dose_word;
+  end
+
+  // Each lane's exposure row moves on by one with every new map row, so its
+  // block slot (13 x row div 5) and remainder are counted rather than divided.
+  logic            step_valid;
+  logic [1:0][8:0] step_slot;
+  logic [1:0][8:0] next_block_slot;
+  logic [1:0][2:0] step_remainder;
+  logic [3:0]      step_word;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       step_valid <= 1'b0;
     end
     else begin
-      step_valid <= dose_step;
+      step_valid <= entry_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    step_row <= dose_row;
-    step_word <= dose_word;
+    step_word <= entry_word;
+    if (entry_valid && entry_word == 4'd0) begin
+      if (entry_row == 7'd0) begin
+        step_slot[0] <= 9'd26;
+        next_block_slot[0] <= 9'd39;
+        step_remainder[0] <= 3'd0;
+        step_slot[1] <= 9'd247;
+        next_block_slot[1] <= 9'd260;
+        step_remainder[1] <= 3'd3;
+      end
+      else begin
+        for (int l = 0; l < 2; l++) begin
+          if (step_remainder[l] == 3'd4) begin
+            step_slot[l] <= next_block_slot[l];
+            next_block_slot[l] <= next_block_slot[l] + 9'd13;
+            step_remainder[l] <= 3'd0;
+          end
+          else begin
+            step_remainder[l] <= step_remainder[l] + 3'd1;
+          end
+        end
+      end
+    end
   end
 
-  // exposure rows of the two lanes, split by five
-  logic [1:0][5:0] split_quotient;
-  logic [1:0][2:0] split_remainder;
+  counted_north : assert property (@(posedge clk) disable iff (!reset_n) step_valid |-> (step_slot[0] == 9'(13 * (($past(entry_row) + 10) / 5))) && (step_remainder[0] == 3'(($past(entry_row) + 10) % 5)));
+  counted_south : assert property (@(posedge clk) disable iff (!reset_n) step_valid |-> (step_slot[1] == 9'(13 * (($past(entry_row) + 98) / 5))) && (step_remainder[1] == 3'(($past(entry_row) + 98) % 5)));
 
-  row_split u_split_north (
-    .row       ({1'b0, step_row} + 8'd10),
-    .quotient  (split_quotient[0]),
-    .remainder (split_remainder[0])
-  );
+  // group A (west: pixels 0 to 5, east: all eight) and group B (west only:
+  // pixels 6 and 7), read a cycle apart
+  logic [3:0]      group_a;
+  logic [3:0]      group_b;
+  logic [1:0][2:0] step_bank_a;
+  logic [1:0][7:0] step_word_a;
+  logic [1:0]      step_half_a;
+  logic [1:0][2:0] step_bank_b;
+  logic [1:0][7:0] step_word_b;
+  logic [1:0]      step_half_b;
 
-  row_split u_split_south (
-    .row       ({1'b0, step_row} + 8'd98),
-    .quotient  (split_quotient[1]),
-    .remainder (split_remainder[1])
-  );
+  assign group_a = (SIDE == 0) ? step_word + 4'd1 : step_word;
+  assign group_b = step_word + 4'd2;
+
+  for (genvar l = 0; l < 2; l++) begin : g_lane_address
+    exposure_address u_address_a (
+      .block_slot (step_slot[l]),
+      .last_block (1'b0),
+      .remainder  (step_remainder[l]),
+      .group      (group_a),
+      .bank       (step_bank_a[l]),
+      .word       (step_word_a[l]),
+      .half       (step_half_a[l])
+    );
+
+    exposure_address u_address_b (
+      .block_slot (step_slot[l]),
+      .last_block (1'b0),
+      .remainder  (step_remainder[l]),
+      .group      (group_b),
+      .bank       (step_bank_b[l]),
+      .word       (step_word_b[l]),
+      .half       (step_half_b[l])
+    );
+  end
 
   logic            first_valid;
-  logic [1:0][5:0] first_quotient;
-  logic [1:0][2:0] first_remainder;
-  logic [3:0]      first_word;
+  logic [1:0][2:0] bank_a;
+  logic [1:0][7:0] word_a;
+  logic [1:0]      half_a;
   logic            second_valid;
-  logic [1:0][5:0] second_quotient;
-  logic [1:0][2:0] second_remainder;
-  logic [3:0]      second_word;
+  logic [1:0][2:0] first_bank_b;
+  logic [1:0][7:0] first_word_b;
+  logic [1:0]      first_half_b;
+  logic [1:0][2:0] bank_b;
+  logic [1:0][7:0] word_b;
+  logic [1:0]      half_b;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -190,46 +283,15 @@ module exposure_side #(
   end
 
   always_ff @(posedge clk) begin
-    first_quotient <= split_quotient;
-    first_remainder <= split_remainder;
-    first_word <= step_word;
-    second_quotient <= first_quotient;
-    second_remainder <= first_remainder;
-    second_word <= first_word;
-  end
-
-  // group A (west: pixels 0 to 5, east: all eight), one cycle later group B
-  // (west only: pixels 6 and 7)
-  logic [3:0]      group_a;
-  logic [3:0]      group_b;
-  logic [1:0][2:0] bank_a;
-  logic [1:0][7:0] word_a;
-  logic [1:0]      half_a;
-  logic [1:0][2:0] bank_b;
-  logic [1:0][7:0] word_b;
-  logic [1:0]      half_b;
-
-  assign group_a = (SIDE == 0) ? first_word + 4'd1 : first_word;
-  assign group_b = second_word + 4'd2;
-
-  for (genvar l = 0; l < 2; l++) begin : g_lane_address
-    exposure_address u_address_a (
-      .quotient  (first_quotient[l]),
-      .remainder (first_remainder[l]),
-      .group     (group_a),
-      .bank      (bank_a[l]),
-      .word      (word_a[l]),
-      .half      (half_a[l])
-    );
-
-    exposure_address u_address_b (
-      .quotient  (second_quotient[l]),
-      .remainder (second_remainder[l]),
-      .group     (group_b),
-      .bank      (bank_b[l]),
-      .word      (word_b[l]),
-      .half      (half_b[l])
-    );
+    bank_a <= step_bank_a;
+    word_a <= step_word_a;
+    half_a <= step_half_a;
+    first_bank_b <= step_bank_b;
+    first_word_b <= step_word_b;
+    first_half_b <= step_half_b;
+    bank_b <= first_bank_b;
+    word_b <= first_word_b;
+    half_b <= first_half_b;
   end
 
   logic [4:0]      dose_read;
@@ -260,9 +322,8 @@ module exposure_side #(
       .clk         (clk),
       .reset_n     (reset_n),
       .issue       (issue[b]),
-      .issue_word  (issue_request[b][140:133]),
-      .issue_half  (issue_request[b][132]),
-      .issue_mask  (issue_request[b][131:128]),
+      .issue_word  (issue_request[b][136:129]),
+      .issue_half  (issue_request[b][128]),
       .issue_data  (issue_request[b][127:0]),
       .busy        (bank_busy[b]),
       .clear_write (clearing),
@@ -294,7 +355,7 @@ module exposure_side #(
     place_b[2:1] <= place_b[1:0];
   end
 
-  // lane registers, loaded four cycles after the group B read and shifted a pixel a cycle
+  // lane registers, loaded when group B is in and shifted a pixel a cycle
   logic [1:0][127:0] lane_pixels;
   logic [1:0][127:0] lane_group_a;
   logic [1:0][127:0] lane_group_b;
@@ -321,7 +382,7 @@ module exposure_side #(
     assign lane_exposure[l] = lane_pixels[l][15:0];
   end
 
-  assign busy = clearing || (bank_busy != 5'd0) || (head_valid[3:2] != 2'd0);
+  assign busy = clearing || (bank_busy != 5'd0) || (issue != 5'd0) || (head_valid[3:2] != 2'd0);
 
   dose_banks_apart : assert property (@(posedge clk) disable iff (!reset_n) first_valid |-> bank_a[0] != bank_a[1]);
   no_traffic_in_dose : assert property (@(posedge clk) disable iff (!reset_n) (dose_read != 5'd0) |-> (issue == 5'd0) && (bank_busy == 5'd0));

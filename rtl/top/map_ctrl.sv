@@ -1,5 +1,5 @@
 // The map: four quadrants of four macros each, one for each engine. Flush
-// writes from intake and readout traffic to the far side pass register stages,
+// writes from intake and readout traffic to the far side pass a register stage,
 // and the dose pass drives all four quadrants in lockstep from one scan, so one
 // address serves every lane. A dose word is read, shifted out to the lane a
 // pixel a cycle, and written back from the shifted-in results 17 cycles later.
@@ -46,82 +46,84 @@ module map_ctrl (
   output logic [127:0]      readout_doses
 );
 
-  localparam int CROSSING_STAGES = 2;
-  localparam int WRITE_BACK = 17;
+  localparam int CROSSING_STAGES = 1;
+  // dose pass cycles after the step: macro read, lane load, write-back
+  localparam int READ = 4;
   localparam int LANE_LOAD = 4;
+  localparam int WRITE_BACK = 17;
 
-  // quadrant row and word address of a map row and word
+  // macro address of a quadrant row and word: 11 words a row, a row in four
   function automatic logic [7:0] word_address(input logic [6:0] quadrant_row, input logic [3:0] quadrant_word);
     logic [4:0] group;
     group = quadrant_row[6:2];
     return {group, 3'b000} + {2'b00, group, 1'b0} + {3'b000, group} + {4'd0, quadrant_word};
   endfunction
 
-  // flush stage, then two more toward the east quadrants
+  // a map row's first word in its quadrant's macros, from a table of constants
+  logic [7:0] row_base [256];
+
+  for (genvar r = 0; r < 256; r++) begin : g_row_base
+    assign row_base[r] = 8'(11 * (((r >= 88) ? r - 88 : r) / 4));
+  end
+
+  function automatic logic [3:0] quadrant_word(input logic [4:0] word);
+    return (word >= 5'd11) ? 4'(word - 5'd11) : word[3:0];
+  endfunction
+
+  // flush writes: an address stage, then a crossing stage toward the east quadrants
   logic         flush_1;
-  logic [1:0]   flush_quadrant_1;
+  logic         flush_south_1;
+  logic         flush_right_1;
   logic [1:0]   flush_macro_1;
+  logic [7:0]   flush_base_1;
+  logic [3:0]   flush_word_1;
   logic [7:0]   flush_address_1;
   logic [255:0] flush_data_1;
-  logic [CROSSING_STAGES-1:0]         flush_east;
-  logic [CROSSING_STAGES-1:0]         flush_south_east;
-  logic [CROSSING_STAGES-1:0][1:0]    flush_macro_east;
-  logic [CROSSING_STAGES-1:0][7:0]    flush_address_east;
-  logic [CROSSING_STAGES-1:0][255:0]  flush_data_east;
-  logic         flush_south;
-  logic         flush_right;
-  logic [6:0]   flush_quadrant_row;
-  logic [3:0]   flush_quadrant_word;
-
-  assign flush_south = flush_row >= 8'd88;
-  assign flush_right = flush_word >= 5'd11;
-  assign flush_quadrant_row = flush_south ? 7'(flush_row - 8'd88) : flush_row[6:0];
-  assign flush_quadrant_word = flush_right ? 4'(flush_word - 5'd11) : flush_word[3:0];
+  logic         flush_east;
+  logic         flush_south_east;
+  logic [1:0]   flush_macro_east;
+  logic [7:0]   flush_address_east;
+  logic [255:0] flush_data_east;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       flush_1 <= 1'b0;
-      flush_east <= '0;
+      flush_east <= 1'b0;
     end
     else begin
       flush_1 <= flush_valid;
-      flush_east[0] <= flush_1 && flush_quadrant_1[0];
-      for (int i = 1; i < CROSSING_STAGES; i++) begin
-        flush_east[i] <= flush_east[i - 1];
-      end
+      flush_east <= flush_1 && flush_right_1;
     end
   end
 
   always_ff @(posedge clk) begin
-    flush_quadrant_1 <= {flush_south, flush_right};
+    flush_south_1 <= flush_row >= 8'd88;
+    flush_right_1 <= flush_word >= 5'd11;
     flush_macro_1 <= flush_row[1:0];
-    flush_address_1 <= word_address(flush_quadrant_row, flush_quadrant_word);
+    flush_base_1 <= row_base[flush_row];
+    flush_word_1 <= quadrant_word(flush_word);
     flush_data_1 <= flush_data;
-    flush_south_east[0] <= flush_quadrant_1[1];
-    flush_macro_east[0] <= flush_macro_1;
-    flush_address_east[0] <= flush_address_1;
-    flush_data_east[0] <= flush_data_1;
-    for (int i = 1; i < CROSSING_STAGES; i++) begin
-      flush_south_east[i] <= flush_south_east[i - 1];
-      flush_macro_east[i] <= flush_macro_east[i - 1];
-      flush_address_east[i] <= flush_address_east[i - 1];
-      flush_data_east[i] <= flush_data_east[i - 1];
-    end
+    flush_south_east <= flush_south_1;
+    flush_macro_east <= flush_macro_1;
+    flush_address_east <= flush_address_1;
+    flush_data_east <= flush_data_1;
   end
 
-  // the last row is written once it has passed the longest path
-  logic [CROSSING_STAGES+2:0] done_delay;
+  assign flush_address_1 = flush_base_1 + {4'd0, flush_word_1};
+
+  // the last row is written once it has passed the longer path
+  logic [3:0] done_delay;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      done_delay <= '0;
+      done_delay <= 4'd0;
     end
     else begin
-      done_delay <= {done_delay[CROSSING_STAGES+1:0], intake_done};
+      done_delay <= {done_delay[2:0], intake_done};
     end
   end
 
-  assign intake_written = done_delay[CROSSING_STAGES + 2];
+  assign intake_written = done_delay[3];
 
   logic [3:0]          quadrant_flush;
   logic [3:0][1:0]     quadrant_flush_macro;
@@ -130,16 +132,16 @@ module map_ctrl (
 
   for (genvar q = 0; q < 4; q++) begin : g_flush
     if (q % 2 == 0) begin : g_west
-      assign quadrant_flush[q] = flush_1 && flush_quadrant_1 == 2'(q);
+      assign quadrant_flush[q] = flush_1 && !flush_right_1 && (flush_south_1 == (q >= 2));
       assign quadrant_flush_macro[q] = flush_macro_1;
       assign quadrant_flush_address[q] = flush_address_1;
       assign quadrant_flush_data[q] = flush_data_1;
     end
     else begin : g_east
-      assign quadrant_flush[q] = flush_east[CROSSING_STAGES - 1] && (flush_south_east[CROSSING_STAGES - 1] == (q >= 2));
-      assign quadrant_flush_macro[q] = flush_macro_east[CROSSING_STAGES - 1];
-      assign quadrant_flush_address[q] = flush_address_east[CROSSING_STAGES - 1];
-      assign quadrant_flush_data[q] = flush_data_east[CROSSING_STAGES - 1];
+      assign quadrant_flush[q] = flush_east && (flush_south_east == (q >= 2));
+      assign quadrant_flush_macro[q] = flush_macro_east;
+      assign quadrant_flush_address[q] = flush_address_east;
+      assign quadrant_flush_data[q] = flush_data_east;
     end
   end
 
@@ -149,10 +151,14 @@ module map_ctrl (
   logic [3:0] step_word_1;
   logic       step_last_1;
   logic       step_2;
-  logic [1:0] step_macro_2;
-  logic [7:0] step_address_2;
-  logic [3:0][7:0] step_mask_2;
+  logic [6:0] step_row_2;
+  logic [3:0] step_word_2;
   logic       step_last_2;
+  logic       step_3;
+  logic [1:0] step_macro_3;
+  logic [7:0] step_address_3;
+  logic [3:0][7:0] step_mask_3;
+  logic       step_last_3;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -162,6 +168,7 @@ module map_ctrl (
     else begin
       step_1 <= dose_step;
       step_2 <= step_1;
+      step_3 <= step_2;
     end
   end
 
@@ -195,27 +202,31 @@ module map_ctrl (
     step_row_1 <= dose_row;
     step_word_1 <= dose_word;
     step_last_1 <= dose_last;
-    step_macro_2 <= step_row_1[1:0];
-    step_address_2 <= word_address(step_row_1, step_word_1);
+    step_row_2 <= step_row_1;
+    step_word_2 <= step_word_1;
     step_last_2 <= step_last_1;
+    step_macro_3 <= step_row_2[1:0];
+    step_address_3 <= word_address(step_row_2, step_word_2);
+    step_last_3 <= step_last_2;
     for (int q = 0; q < 4; q++) begin
-      if (!(full_rows[q] || (half_rows[q] && step_row_1 < 7'd44))) begin
-        step_mask_2[q] <= 8'h00;
+      if (!(full_rows[q] || (half_rows[q] && step_row_2 < 7'd44))) begin
+        step_mask_3[q] <= 8'h00;
       end
-      else if (full_columns[q] || (half_columns[q] && step_word_1 < 4'd5)) begin
-        step_mask_2[q] <= 8'hFF;
+      else if (full_columns[q] || (half_columns[q] && step_word_2 < 4'd5)) begin
+        step_mask_3[q] <= 8'hFF;
       end
-      else if (half_columns[q] && step_word_1 == 4'd5) begin
-        step_mask_2[q] <= 8'h0F;
+      else if (half_columns[q] && step_word_2 == 4'd5) begin
+        step_mask_3[q] <= 8'h0F;
       end
       else begin
-        step_mask_2[q] <= 8'h00;
+        step_mask_3[q] <= 8'h00;
       end
     end
   end
 
-  // words in flight, from read to write-back
-  logic [WRITE_BACK+2:3]  step_delay;
+  // words in flight, from read to write-back; the entries for the lane load
+  // and the write-back are taken out a cycle early
+  logic [WRITE_BACK+READ:READ+1] step_delay;
   logic [3:0][1:0]        queue_macro;
   logic [3:0][7:0]        queue_address;
   logic [3:0][3:0][7:0]   queue_mask;
@@ -225,10 +236,14 @@ module map_ctrl (
   logic [1:0]             write_pointer;
   logic                   lane_load;
   logic                   write_back;
+  logic [1:0]             load_macro;
+  logic [3:0][7:0]        load_mask;
+  logic [1:0]             write_macro;
+  logic [7:0]             write_address;
   logic [3:0]             write_quadrant;
 
-  assign lane_load = step_delay[LANE_LOAD + 2];
-  assign write_back = step_delay[WRITE_BACK + 2];
+  assign lane_load = step_delay[READ + LANE_LOAD];
+  assign write_back = step_delay[READ + WRITE_BACK];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -236,92 +251,83 @@ module map_ctrl (
       push_pointer <= 2'd0;
       load_pointer <= 2'd0;
       write_pointer <= 2'd0;
+      write_quadrant <= 4'd0;
       dose_written <= 1'b0;
     end
     else begin
-      step_delay <= {step_delay[WRITE_BACK+1:3], step_2};
-      push_pointer <= push_pointer + {1'b0, step_2};
-      load_pointer <= load_pointer + {1'b0, lane_load};
-      write_pointer <= write_pointer + {1'b0, write_back};
-      dose_written <= write_back && queue_last[write_pointer];
+      step_delay <= {step_delay[WRITE_BACK+READ-1:READ+1], step_3};
+      push_pointer <= push_pointer + {1'b0, step_3};
+      load_pointer <= load_pointer + {1'b0, step_delay[READ + LANE_LOAD - 1]};
+      write_pointer <= write_pointer + {1'b0, step_delay[READ + WRITE_BACK - 1]};
+      for (int q = 0; q < 4; q++) begin
+        write_quadrant[q] <= step_delay[READ + WRITE_BACK - 1] && (queue_mask[write_pointer][q] != 8'd0);
+      end
+      dose_written <= step_delay[READ + WRITE_BACK - 1] && queue_last[write_pointer];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step_2) begin
-      queue_macro[push_pointer] <= step_macro_2;
-      queue_address[push_pointer] <= step_address_2;
-      queue_mask[push_pointer] <= step_mask_2;
-      queue_last[push_pointer] <= step_last_2;
+    if (step_3) begin
+      queue_macro[push_pointer] <= step_macro_3;
+      queue_address[push_pointer] <= step_address_3;
+      queue_mask[push_pointer] <= step_mask_3;
+      queue_last[push_pointer] <= step_last_3;
+    end
+    if (step_delay[READ + LANE_LOAD - 1]) begin
+      load_macro <= queue_macro[load_pointer];
+      load_mask <= queue_mask[load_pointer];
+    end
+    if (step_delay[READ + WRITE_BACK - 1]) begin
+      write_macro <= queue_macro[write_pointer];
+      write_address <= queue_address[write_pointer];
     end
   end
 
-  for (genvar q = 0; q < 4; q++) begin : g_write
-    assign write_quadrant[q] = write_back && (queue_mask[write_pointer][q] != 8'd0);
-  end
-
-  // readout: two stages toward the map, two more for the east quadrants
-  // so that both sides answer after the same number of cycles
+  // readout: a crossing stage and an address stage toward the west quadrants,
+  // and one more on the way to the east ones so that both sides answer after
+  // the same time
   logic       readout_1;
   logic [7:0] readout_row_1;
   logic [4:0] readout_word_1;
   logic       readout_2;
-  logic [1:0] readout_quadrant_2;
-  logic [1:0] readout_macro_2;
-  logic [7:0] readout_address_2;
   logic       readout_south;
   logic       readout_right;
-
-  assign readout_south = readout_row_1 >= 8'd88;
-  assign readout_right = readout_word_1 >= 5'd11;
+  logic [1:0] readout_macro;
+  logic [7:0] readout_base;
+  logic [3:0] readout_quadrant_word;
+  logic [7:0] readout_address;
+  logic       readout_east;
+  logic       readout_south_east;
+  logic [1:0] readout_macro_east;
+  logic [7:0] readout_address_east;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       readout_1 <= 1'b0;
       readout_2 <= 1'b0;
+      readout_east <= 1'b0;
     end
     else begin
       readout_1 <= readout_request;
       readout_2 <= readout_1;
+      readout_east <= readout_2 && readout_right;
     end
   end
 
   always_ff @(posedge clk) begin
     readout_row_1 <= readout_row;
     readout_word_1 <= readout_word;
-    readout_quadrant_2 <= {readout_south, readout_right};
-    readout_macro_2 <= readout_row_1[1:0];
-    readout_address_2 <= word_address(readout_south ? 7'(readout_row_1 - 8'd88) : readout_row_1[6:0],
-                                      readout_right ? 4'(readout_word_1 - 5'd11) : readout_word_1[3:0]);
+    readout_south <= readout_row_1 >= 8'd88;
+    readout_right <= readout_word_1 >= 5'd11;
+    readout_macro <= readout_row_1[1:0];
+    readout_base <= row_base[readout_row_1];
+    readout_quadrant_word <= quadrant_word(readout_word_1);
+    readout_south_east <= readout_south;
+    readout_macro_east <= readout_macro;
+    readout_address_east <= readout_address;
   end
 
-  logic [CROSSING_STAGES-1:0]       readout_east;
-  logic [CROSSING_STAGES-1:0]       readout_south_east;
-  logic [CROSSING_STAGES-1:0][1:0]  readout_macro_east;
-  logic [CROSSING_STAGES-1:0][7:0]  readout_address_east;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      readout_east <= '0;
-    end
-    else begin
-      readout_east[0] <= readout_2 && readout_quadrant_2[0];
-      for (int i = 1; i < CROSSING_STAGES; i++) begin
-        readout_east[i] <= readout_east[i - 1];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    readout_south_east[0] <= readout_quadrant_2[1];
-    readout_macro_east[0] <= readout_macro_2;
-    readout_address_east[0] <= readout_address_2;
-    for (int i = 1; i < CROSSING_STAGES; i++) begin
-      readout_south_east[i] <= readout_south_east[i - 1];
-      readout_macro_east[i] <= readout_macro_east[i - 1];
-      readout_address_east[i] <= readout_address_east[i - 1];
-    end
-  end
+  assign readout_address = readout_base + {4'd0, readout_quadrant_word};
 
   logic [3:0]       quadrant_readout;
   logic [3:0][1:0]  quadrant_readout_macro;
@@ -329,42 +335,38 @@ module map_ctrl (
 
   for (genvar q = 0; q < 4; q++) begin : g_readout
     if (q % 2 == 0) begin : g_west
-      assign quadrant_readout[q] = readout_2 && readout_quadrant_2 == 2'(q);
-      assign quadrant_readout_macro[q] = readout_macro_2;
-      assign quadrant_readout_address[q] = readout_address_2;
+      assign quadrant_readout[q] = readout_2 && !readout_right && (readout_south == (q >= 2));
+      assign quadrant_readout_macro[q] = readout_macro;
+      assign quadrant_readout_address[q] = readout_address;
     end
     else begin : g_east
-      assign quadrant_readout[q] = readout_east[CROSSING_STAGES - 1] && (readout_south_east[CROSSING_STAGES - 1] == (q >= 2));
-      assign quadrant_readout_macro[q] = readout_macro_east[CROSSING_STAGES - 1];
-      assign quadrant_readout_address[q] = readout_address_east[CROSSING_STAGES - 1];
+      assign quadrant_readout[q] = readout_east && (readout_south_east == (q >= 2));
+      assign quadrant_readout_macro[q] = readout_macro_east;
+      assign quadrant_readout_address[q] = readout_address_east;
     end
   end
 
-  // answers: which quadrant and macro, until the read register holds the word
-  logic [1:0][2:0]      answer_valid;
-  logic [1:0][2:0]      answer_south;
-  logic [1:0][2:0][1:0] answer_macro;
+  // answers: which macro of which quadrant, until the read register holds the word
+  logic [1:0][2:0]       answer_valid;
+  logic [3:0][2:0][3:0]  answer_select;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       answer_valid <= '0;
+      answer_select <= '0;
     end
     else begin
       for (int s = 0; s < 2; s++) begin
         answer_valid[s] <= {answer_valid[s][1:0], quadrant_readout[s] || quadrant_readout[s + 2]};
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      answer_south[s] <= {answer_south[s][1:0], quadrant_readout[s + 2]};
-      answer_macro[s] <= {answer_macro[s][1:0], quadrant_readout[s + 2] ? quadrant_readout_macro[s + 2] : quadrant_readout_macro[s]};
+      for (int q = 0; q < 4; q++) begin
+        answer_select[q] <= {answer_select[q][1:0], quadrant_readout[q] ? (4'b0001 << quadrant_readout_macro[q]) : 4'b0000};
+      end
     end
   end
 
   // quadrants
-  logic [3:0][255:0] selected_word;
+  logic [3:0][127:0] selected_doses;
   logic [3:0]        reader_busy;
 
   for (genvar q = 0; q < 4; q++) begin : g_quadrant
@@ -383,13 +385,13 @@ module map_ctrl (
       .pixel_valid       (pixel_valid[q]),
       .pixel_data        (pixel_data[q]),
       .tile_busy         (reader_busy[q]),
-      .dose_read         (step_2),
+      .dose_read         (step_3),
       .dose_write        (write_quadrant[q]),
-      .dose_macro        (write_back ? queue_macro[write_pointer] : step_macro_2),
-      .dose_address      (write_back ? queue_address[write_pointer] : step_address_2),
+      .dose_macro        (write_back ? write_macro : step_macro_3),
+      .dose_address      (write_back ? write_address : step_address_3),
       .dose_load         (lane_load),
-      .dose_load_macro   (queue_macro[load_pointer]),
-      .dose_load_mask    (queue_mask[load_pointer][q]),
+      .dose_load_macro   (load_macro),
+      .dose_load_mask    (load_mask[q]),
       .dose_shift        (dose_active),
       .lane_valid        (lane_valid[q]),
       .lane_density      (lane_density[q]),
@@ -398,8 +400,8 @@ module map_ctrl (
       .readout_read      (quadrant_readout[q]),
       .readout_macro     (quadrant_readout_macro[q]),
       .readout_address   (quadrant_readout_address[q]),
-      .select_macro      (answer_macro[q % 2][2]),
-      .selected_word     (selected_word[q])
+      .select_macro      (answer_select[q][2]),
+      .selected_doses    (selected_doses[q])
     );
   end
 
@@ -429,9 +431,7 @@ module map_ctrl (
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      for (int p = 0; p < 8; p++) begin
-        side_doses[s][16 * p +: 16] <= answer_south[s][2] ? selected_word[s + 2][32 * p +: 16] : selected_word[s][32 * p +: 16];
-      end
+      side_doses[s] <= selected_doses[s] | selected_doses[s + 2];
     end
     west_doses[0] <= side_doses[0];
     for (int i = 1; i < CROSSING_STAGES; i++) begin
@@ -442,7 +442,7 @@ module map_ctrl (
   assign readout_valid = west_valid[CROSSING_STAGES - 1] || side_valid[1];
   assign readout_doses = west_valid[CROSSING_STAGES - 1] ? west_doses[CROSSING_STAGES - 1] : side_doses[1];
 
-  read_write_apart : assert property (@(posedge clk) disable iff (!reset_n) !(step_2 && write_back));
+  read_write_apart : assert property (@(posedge clk) disable iff (!reset_n) !(step_3 && write_back));
   sides_apart : assert property (@(posedge clk) disable iff (!reset_n) !(west_valid[CROSSING_STAGES - 1] && side_valid[1]));
 
 endmodule

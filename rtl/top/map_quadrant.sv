@@ -41,8 +41,8 @@ module map_quadrant (
   input  logic            readout_read,
   input  logic [1:0]      readout_macro,
   input  logic [7:0]      readout_address,
-  input  logic [1:0]      select_macro,
-  output logic [255:0]    selected_word
+  input  logic [3:0]      select_macro,
+  output logic [127:0]    selected_doses
 );
 
   // macro input registers
@@ -55,7 +55,10 @@ module map_quadrant (
   logic [3:0]   read_landing;
 
   // tile reads
-  logic       reader_request;
+  logic         reader_load;
+  logic [1:0]   reader_macro_load;
+  logic [255:0] stream;
+  logic         reader_request;
   logic [1:0] reader_macro;
   logic [7:0] reader_address;
 
@@ -69,7 +72,9 @@ module map_quadrant (
     .read_request      (reader_request),
     .read_macro        (reader_macro),
     .read_address      (reader_address),
-    .read_data         (read_data),
+    .stream_load       (reader_load),
+    .stream_macro      (reader_macro_load),
+    .stream            (stream),
     .pixel_hold        (pixel_hold),
     .tile_start        (tile_start),
     .pixel_valid       (pixel_valid),
@@ -160,9 +165,9 @@ module map_quadrant (
     end
   end
 
-  // dose lane feed, a pixel a cycle
-  logic [255:0] lane_word;
-  logic [7:0]   lane_mask;
+  // The stream register feeds the engine a word at a time in the tile pass and
+  // the dose lane a pixel a cycle in the dose pass.
+  logic [7:0] lane_mask;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -178,18 +183,29 @@ module map_quadrant (
 
   always_ff @(posedge clk) begin
     if (dose_load) begin
-      lane_word <= read_data[dose_load_macro];
+      stream <= read_data[dose_load_macro];
+    end
+    else if (reader_load) begin
+      stream <= read_data[reader_macro_load];
     end
     else if (dose_shift) begin
-      lane_word <= {32'd0, lane_word[255:32]};
+      stream <= {32'd0, stream[255:32]};
     end
   end
 
   assign lane_valid = lane_mask[0];
-  assign lane_density = lane_word[31:16];
-  assign lane_dose = lane_word[15:0];
+  assign lane_density = stream[31:16];
+  assign lane_dose = stream[15:0];
 
-  assign selected_word = read_data[select_macro];
+  // doses of the selected read register, zero when none is selected
+  always_comb begin
+    selected_doses = '0;
+    for (int m = 0; m < 4; m++) begin
+      for (int p = 0; p < 8; p++) begin
+        selected_doses[16 * p +: 16] = selected_doses[16 * p +: 16] | (read_data[m][32 * p +: 16] & {16{select_macro[m]}});
+      end
+    end
+  end
 
   one_user : assert property (@(posedge clk) disable iff (!reset_n) $onehot0({flush_write, dose_write, dose_read, reader_request, readout_read}));
 

@@ -59,28 +59,29 @@ module readout (
   logic [4:0] last_word;
   logic       half_word;
 
-  always_comb begin
-    case (cfg_tiles_minus_one)
-      2'd0: begin
-        last_row = 8'd43;
-        last_word = 5'd5;
-      end
-      2'd1: begin
-        last_row = 8'd87;
-        last_word = 5'd10;
-      end
-      2'd2: begin
-        last_row = 8'd131;
-        last_word = 5'd16;
-      end
-      default: begin
-        last_row = 8'd175;
-        last_word = 5'd21;
-      end
-    endcase
+  always_ff @(posedge gated_clk) begin
+    if (start) begin
+      half_word <= !cfg_tiles_minus_one[0];
+      case (cfg_tiles_minus_one)
+        2'd0: begin
+          last_row <= 8'd43;
+          last_word <= 5'd5;
+        end
+        2'd1: begin
+          last_row <= 8'd87;
+          last_word <= 5'd10;
+        end
+        2'd2: begin
+          last_row <= 8'd131;
+          last_word <= 5'd16;
+        end
+        default: begin
+          last_row <= 8'd175;
+          last_word <= 5'd21;
+        end
+      endcase
+    end
   end
-
-  assign half_word = !cfg_tiles_minus_one[0];
 
   // requests against credits
   logic [7:0] next_row;

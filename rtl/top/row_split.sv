@@ -1,17 +1,18 @@
-// Exposure row as quotient and remainder by five
+// A tile output row split by five, as the exposure slot of its block of five
+// rows (13 x quotient) and the remainder, from a table of constants
 module row_split (
-  input  logic [7:0] row,
-  output logic [5:0] quotient,
+  input  logic [5:0] row,
+  output logic [7:0] block_slot,
   output logic [2:0] remainder
 );
 
-  logic [15:0] scaled;
-  logic [7:0]  multiple;
+  logic [10:0] split [64];
 
-  // 205 / 1024 is exact for rows 0 to 255
-  assign scaled = row * 16'd205;
-  assign quotient = scaled[15:10];
-  assign multiple = {quotient, 2'b00} + {2'b00, quotient};
-  assign remainder = 3'(row - multiple);
+  for (genvar r = 0; r < 64; r++) begin : g_table
+    assign split[r] = {8'(13 * (r / 5)), 3'(r % 5)};
+  end
+
+  assign block_slot = split[row][10:3];
+  assign remainder = split[row][2:0];
 
 endmodule

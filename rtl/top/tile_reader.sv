@@ -1,8 +1,8 @@
 // Streams one tile from a quadrant's map macros to its engine, two pixels a
 // beat in tile raster order. One word is fetched at a time into the macro's
-// read register and moves into the emit register as the previous word's last
-// beat leaves, so a run of full words goes out at a beat a cycle. pixel_hold
-// stops the beats at once; the engine allows eight.
+// read register and moves into the quadrant's stream register as the previous
+// word's last beat leaves, so a run of full words goes out at a beat a cycle.
+// pixel_hold stops the beats at once; the engine allows eight.
 module tile_reader (
   input  logic            clk,
   input  logic            reset_n,
@@ -17,7 +17,9 @@ module tile_reader (
   output logic            read_request,
   output logic [1:0]      read_macro,
   output logic [7:0]      read_address,
-  input  logic [3:0][255:0] read_data,
+  output logic            stream_load,
+  output logic [1:0]      stream_macro,
+  input  logic [255:0]    stream,
 
   // engine pixel port
   input  logic            pixel_hold,
@@ -34,7 +36,7 @@ module tile_reader (
   logic       right_tile;
   logic [5:0] row;
   logic [2:0] word;
-  logic [7:0] row_address;
+  logic [7:0] next_address;
 
   // fetch tags: address registered, macro read, data in the read register
   logic       fetch_1;
@@ -50,9 +52,8 @@ module tile_reader (
   logic [1:0] last_2;
   logic [1:0] last_3;
 
-  // emit register
+  // the word in the stream register
   logic         emit_valid;
-  logic [255:0] emit_word;
   logic [1:0]   emit_place;
   logic [1:0]   emit_last;
   logic         send;
@@ -62,9 +63,9 @@ module tile_reader (
   assign send = emit_valid && !pixel_hold;
   assign finishing = send && (emit_place == emit_last);
   assign transfer = fetch_3 && (!emit_valid || finishing);
-  assign read_request = issuing && !fetch_1 && !fetch_2 && (!fetch_3 || transfer);
+  assign read_request = issuing && !fetch_1 && !fetch_2 && !fetch_3;
   assign read_macro = row[1:0];
-  assign read_address = row_address + (right_tile ? 8'd5 : 8'd0) + {5'd0, word};
+  assign read_address = next_address;
 
   // a left tile ends each row with half a word, a right tile starts with one
   always_ff @(posedge clk) begin
@@ -105,24 +106,24 @@ module tile_reader (
     end
   end
 
-  // walk the tile's rows, six words a row
+  // walk the tile's rows, six words a row; four rows share their words'
+  // addresses, one macro each
   always_ff @(posedge clk) begin
     if (tile_begin) begin
       right_tile <= tile_column_index;
       row <= 6'd0;
       word <= 3'd0;
-      row_address <= tile_row_index ? 8'd121 : 8'd0;
+      next_address <= (tile_row_index ? 8'd121 : 8'd0) + (tile_column_index ? 8'd5 : 8'd0);
     end
     else if (read_request) begin
       if (word == LAST_WORD) begin
         word <= 3'd0;
         row <= row + 6'd1;
-        if (row[1:0] == 2'd3) begin
-          row_address <= row_address + 8'd11;
-        end
+        next_address <= (row[1:0] == 2'd3) ? next_address + 8'd6 : next_address - 8'd5;
       end
       else begin
         word <= word + 3'd1;
+        next_address <= next_address + 8'd1;
       end
     end
   end
@@ -144,16 +145,18 @@ module tile_reader (
     end
   end
 
+  assign stream_load = transfer;
+  assign stream_macro = macro_3;
+
   always_ff @(posedge clk) begin
     if (transfer) begin
-      emit_word <= read_data[macro_3];
       emit_place <= first_3;
       emit_last <= last_3;
     end
     else if (send) begin
       emit_place <= emit_place + 2'd1;
     end
-    pixel_data <= emit_word[64 * emit_place +: 64];
+    pixel_data <= stream[64 * emit_place +: 64];
   end
 
   assign busy = issuing || fetch_1 || fetch_2 || fetch_3 || emit_valid;
