@@ -37,7 +37,7 @@ LAYOUT_INPUTS := flow/common.tcl $(SETTINGS) $(SDC) $(wildcard $(PNR_HOOKS)/*.tc
 ifeq ($(LEVEL),fec)
 SYNTH_VIEWS := $(ENGINE_VIEWS)
 $(ENGINE_VIEWS): FORCE
-	@$(MAKE) --no-print-directory abstract LEVEL=tile_engine B=$(ENGINE_DIR) THREADS=$(THREADS) MAKEOVERRIDES=
+	@env -u MAKEFLAGS $(MAKE) --no-print-directory abstract LEVEL=tile_engine B=$(ENGINE_DIR) THREADS=$(THREADS)
 endif
 
 $(B)/stamps/1_synth: $(SYNTH_VIEWS) FORCE

@@ -83,6 +83,18 @@ place [dict get $engines ne] $east_x $upper_y MY
 place [dict get $engines sw] $array_x $array_y MX
 place [dict get $engines se] $east_x $array_y R180
 
+# The channels between the engines carry the clock trunk and a few control
+# nets, so soft blockages keep the placer's logic out of them.
+set array_x1 [expr {$east_x + $engine_width}]
+set array_y1 [expr {$upper_y + $engine_height}]
+foreach box [list \
+        [list [expr {$array_x + $engine_width}] $array_y $east_x $array_y1] \
+        [list $array_x [expr {$array_y + $engine_height}] $array_x1 $upper_y]] {
+    lassign $box x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create [block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    $blockage setSoft
+}
+
 # map and exposure fields
 proc matching {pattern} {
     set found {}
