@@ -3,6 +3,7 @@
 #   make synth LEVEL=tile_engine      netlist of one level
 #   make floorplan LEVEL=fec          outline, macros, pins, taps and grid
 #   make place LEVEL=fec              scan-stitched, placed and repaired
+#   make early LEVEL=fec              sign-off's early checks on the placed level
 #   make ci-flow                      both levels as far as the flow goes
 
 LEVEL ?= tile_engine
@@ -19,7 +20,7 @@ export LEVEL TOP FLOW_HOME TECH_LEF CELL_LEF MACRO_LEF SLOW_LIBS TYPICAL_LIBS FA
 export BUILD_DIR := $(B)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place abstract flow ci-flow check-floorplan check-floorplan-bad picture signoff clean-level FORCE
+.PHONY: synth floorplan place abstract flow ci-flow check-floorplan check-floorplan-bad picture early signoff clean-level FORCE
 
 # A stage is redone when the content of its inputs changes. Its stamp holds
 # the hashes of its inputs and settings, and is rewritten only when they differ.
@@ -114,6 +115,10 @@ picture: $(B)/3_3_place.odb
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/3_3_place.def PICTURE_PNG=runs/$(LEVEL)_placed.png PICTURE_WIDTH=600 \
 	    openroad -exit -no_splash scripts/layout_picture.tcl > $(B)/logs/picture.log 2>&1 \
 	    || { tail -5 $(B)/logs/picture.log; exit 1; }
+
+# sign-off's early checks (constraints and taps) on the placed level
+early: $(B)/3_3_place.odb
+	signoff run signoff/$(LEVEL).toml --early $(B)/3_3_place.def
 
 ci-flow:
 	$(MAKE) --no-print-directory flow LEVEL=tile_engine THREADS=$(THREADS)
