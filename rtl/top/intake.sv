@@ -1,8 +1,9 @@
-// Shot intake. Records pass a two-entry skid buffer, are kept or dropped at its head, take
-// two cycles for their weighted area and add it into their pixel's 40-bit sum in one of
-// four regfiles (two row pairs of even and odd columns). A row pair closes when a shot of a
-// later row reaches the head, is flushed to the map once its last write has landed, and only
-// then takes a new row, so a shot that needs a pair still held waits at the head.
+// Shot intake. Records pass a two-entry skid buffer and four stages of weighted area, and
+// are kept or dropped at the head; a kept shot adds its area into its pixel's 40-bit sum in
+// one of four regfiles (two row pairs of even and odd columns). A row pair closes when a shot
+// of a later row reaches the head, is flushed to the map once its last write has landed, and
+// only then takes a new row, so a shot that needs a pair still held waits at the head and
+// everything behind it holds.
 module intake
   import fec_pkg::*;
 (
@@ -33,6 +34,7 @@ module intake
   localparam logic [6:0] FILE_LAST = 7'(MAP_PIXELS / 2 - 1);
 
   // frame constants
+  logic [39:0] overflow_mask;
   logic [7:0]  map_side;
   logic [4:0]  last_word;
   logic [6:0]  last_address;
@@ -43,6 +45,7 @@ module intake
     if (frame_start) begin
       density_shift <= cfg_density_shift;
       initial_dose <= cfg_initial_dose;
+      overflow_mask <= {40{1'b1}} << (7'd16 + 7'(cfg_density_shift));
       case (cfg_tiles_minus_one)
         2'd0: begin
           map_side <= 8'd44;
@@ -87,9 +90,15 @@ module intake
     end
   end
 
-  // port
+  // port and weighted area
+  logic        advance;
+  logic        port_valid;
+  logic [56:0] port_data;
   logic        head_valid;
-  logic [56:0] head_data;
+  logic [7:0]  head_row;
+  logic [7:0]  head_column;
+  logic        head_end;
+  logic [39:0] head_area;
   logic        head_take;
 
   shot_skid u_skid (
@@ -99,24 +108,25 @@ module intake
     .shot_valid (shot_valid),
     .shot_ready (shot_ready),
     .shot_data  (shot_data),
-    .head_valid (head_valid),
-    .head_data  (head_data),
-    .head_take  (head_take)
+    .advance    (advance),
+    .port_valid (port_valid),
+    .port_data  (port_data)
   );
 
-  logic [7:0]  head_row;
-  logic [7:0]  head_column;
-  logic [11:0] head_width;
-  logic [11:0] head_height;
-  logic [15:0] head_dose;
-  logic        head_end;
+  shot_area u_area (
+    .clk         (clk),
+    .reset_n     (core_reset_n),
+    .advance     (advance),
+    .in_valid    (port_valid),
+    .in_data     (port_data),
+    .head_valid  (head_valid),
+    .head_row    (head_row),
+    .head_column (head_column),
+    .head_end    (head_end),
+    .head_area   (head_area)
+  );
 
-  assign head_row = head_data[7:0];
-  assign head_column = head_data[15:8];
-  assign head_width = head_data[27:16];
-  assign head_height = head_data[39:28];
-  assign head_dose = head_data[55:40];
-  assign head_end = head_data[56];
+  assign advance = !head_valid || head_take;
 
   // frame state
   logic       frame_active;
@@ -226,44 +236,23 @@ module intake
       dropped_count <= dropped_count + 16'd1;
   end
 
-  // width x height
-  logic        multiply_valid;
-  logic [7:0]  multiply_row;
-  logic [7:0]  multiply_column;
-  logic [23:0] multiply_product;
-  logic [15:0] multiply_dose;
+  // the regfile read address loads on the edge that takes the shot from the head
+  logic        access_valid;
+  logic [7:0]  access_row;
+  logic [7:0]  access_column;
+  logic [39:0] access_area;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n)
-      multiply_valid <= 1'b0;
+      access_valid <= 1'b0;
     else
-      multiply_valid <= head_take && !drop;
+      access_valid <= head_take && !drop;
   end
 
   always_ff @(posedge clk) begin
-    multiply_row <= head_row;
-    multiply_column <= head_column;
-    multiply_product <= head_width * head_height;
-    multiply_dose <= head_dose;
-  end
-
-  // times dose; the regfile read address loads on the same edge
-  logic        area_valid;
-  logic [7:0]  area_row;
-  logic [7:0]  area_column;
-  logic [39:0] area;
-
-  always_ff @(posedge clk) begin
-    if (!core_reset_n)
-      area_valid <= 1'b0;
-    else
-      area_valid <= multiply_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    area_row <= multiply_row;
-    area_column <= multiply_column;
-    area <= multiply_product * multiply_dose;
+    access_row <= head_row;
+    access_column <= head_column;
+    access_area <= head_area;
   end
 
   // at the read edge
@@ -276,13 +265,13 @@ module intake
     if (!core_reset_n)
       read_valid <= 1'b0;
     else
-      read_valid <= area_valid;
+      read_valid <= access_valid;
   end
 
   always_ff @(posedge clk) begin
-    read_row <= area_row;
-    read_column <= area_column;
-    read_area <= area;
+    read_row <= access_row;
+    read_column <= access_column;
+    read_area <= access_area;
   end
 
   // accumulate loop
@@ -309,8 +298,7 @@ module intake
   // a pair is drained once its last shot has reached the sum stage
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      drained[pair] = !(multiply_valid && multiply_row[0] == pair[0])
-                      && !(area_valid && area_row[0] == pair[0])
+      drained[pair] = !(access_valid && access_row[0] == pair[0])
                       && !(read_valid && read_row[0] == pair[0])
                       && !(add_valid && add_row[0] == pair[0]);
     end
@@ -334,6 +322,7 @@ module intake
     .last_word      (last_word),
     .last_address   (last_address),
     .density_shift  (density_shift),
+    .overflow_mask  (overflow_mask),
     .initial_dose   (initial_dose),
     .ended          (ended),
     .has_open       (has_open),
@@ -373,8 +362,8 @@ module intake
       for (int pair = 0; pair < 2; pair++) begin
         for (int side = 0; side < 2; side++) begin
           read_enable[pair][side] <= (issue_valid && issue_pair == pair[0])
-                                     || (multiply_valid && multiply_row[0] == pair[0]
-                                         && multiply_column[0] == side[0]);
+                                     || (head_take && !drop && head_row[0] == pair[0]
+                                         && head_column[0] == side[0]);
           write_enable[pair][side] <= clearing
                                       || (clean_valid && clean_pair == pair[0])
                                       || (add_valid && add_row[0] == pair[0] && add_column[0] == side[0]);
@@ -388,7 +377,7 @@ module intake
       if (issue_valid && issue_pair == pair[0])
         read_address[pair] <= issue_address;
       else
-        read_address[pair] <= multiply_column[7:1];
+        read_address[pair] <= head_column[7:1];
       if (clearing)
         write_address[pair] <= clear_address;
       else if (clean_valid && clean_pair == pair[0])

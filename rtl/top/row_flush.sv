@@ -14,6 +14,7 @@ module row_flush
   input  logic [4:0]  last_word,
   input  logic [6:0]  last_address,
   input  logic [5:0]  density_shift,
+  input  logic [39:0] overflow_mask,
   input  logic [15:0] initial_dose,
   input  logic        ended,
   input  logic        has_open,
@@ -133,19 +134,31 @@ module row_flush
     density_row <= file_row;
   end
 
-  // density = min(sum >> shift, 65535); a shift of 40 or more leaves 0
-  function automatic logic [15:0] density(input logic [39:0] sum, input logic [5:0] shift);
-    logic [39:0] shifted;
-    shifted = sum >> shift;
-    if (shifted[39:16] != 24'd0)
-      return 16'hFFFF;
-    return shifted[15:0];
-  endfunction
+  // density = min(sum >> shift, 65535): the shift and the test for bits at or above
+  // shift + 16 run side by side, the saturation follows the register
+  logic [15:0] scaled_even;
+  logic [15:0] scaled_odd;
+  logic        overflow_even;
+  logic        overflow_odd;
+  logic [39:0] sum_even;
+  logic [39:0] sum_odd;
+  logic [39:0] shifted_even;
+  logic [39:0] shifted_odd;
+
+  assign sum_even = file_data[{file_pair, 1'b0}];
+  assign sum_odd = file_data[{file_pair, 1'b1}];
+  assign shifted_even = sum_even >> density_shift;
+  assign shifted_odd = sum_odd >> density_shift;
 
   always_ff @(posedge clk) begin
-    density_even <= density(file_data[{file_pair, 1'b0}], density_shift);
-    density_odd <= density(file_data[{file_pair, 1'b1}], density_shift);
+    scaled_even <= shifted_even[15:0];
+    scaled_odd <= shifted_odd[15:0];
+    overflow_even <= (sum_even & overflow_mask) != 40'd0;
+    overflow_odd <= (sum_odd & overflow_mask) != 40'd0;
   end
+
+  assign density_even = overflow_even ? 16'hFFFF : scaled_even;
+  assign density_odd = overflow_odd ? 16'hFFFF : scaled_odd;
 
   // collect a map word
   logic         word_complete;
@@ -166,6 +179,7 @@ module row_flush
   logic                  zero_done;
   logic                  zero_skip;
   logic                  zero_emit;
+  logic                  zero_row_shot;
 
   always_ff @(posedge clk) begin
     if (!reset_n || frame_start)
@@ -177,8 +191,9 @@ module row_flush
   // a row is settled once the shots have moved past it or the frame has ended
   assign zero_done = zero_row == map_side;
   assign zero_decided = ended || (has_open && zero_row < open_row);
-  assign zero_skip = !zero_done && zero_decided && row_has_shots[zero_row];
-  assign zero_emit = !zero_done && zero_decided && !row_has_shots[zero_row] && !word_complete;
+  assign zero_row_shot = zero_row < 8'(MAP_PIXELS) && row_has_shots[zero_row];
+  assign zero_skip = !zero_done && zero_decided && zero_row_shot;
+  assign zero_emit = !zero_done && zero_decided && !zero_row_shot && !word_complete;
 
   always_ff @(posedge clk) begin
     if (!reset_n || frame_start) begin

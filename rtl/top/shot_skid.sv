@@ -1,7 +1,8 @@
-// Two-entry skid buffer on the shot port. shot_ready comes from a register: it is high
-// while the port is open and at most one entry will be held after the current edge, so
-// the entry that a stall leaves behind always has room. The port opens at frame start and
-// closes on the edge that takes the record with the end bit.
+// Two-entry skid buffer on the shot port: the port register and one skid register.
+// The stages behind it hold together while the record at the intake's head waits, and a
+// record taken in such a cycle goes to the skid register. shot_ready comes from a
+// register and is high while the port is open and the skid register will be empty. The
+// port opens at frame start and closes on the edge that takes the record with the end bit.
 module shot_skid (
   input  logic        clk,
   input  logic        reset_n,
@@ -11,18 +12,17 @@ module shot_skid (
   output logic        shot_ready,
   input  logic [63:0] shot_data,
 
-  output logic        head_valid,
-  output logic [56:0] head_data,
-  input  logic        head_take
+  input  logic        advance,
+  output logic        port_valid,
+  output logic [56:0] port_data
 );
 
   logic        port_open;
   logic        take;
   logic        end_take;
-  logic        second_valid;
-  logic [56:0] second_data;
-  logic [1:0]  count;
-  logic [1:0]  count_next;
+  logic        skid_valid;
+  logic        skid_next;
+  logic [56:0] skid_data;
 
   assign take = shot_valid && shot_ready;
   assign end_take = take && shot_data[56];
@@ -37,46 +37,39 @@ module shot_skid (
       port_open <= 1'b0;
   end
 
-  // occupancy
-  assign count = {head_valid && second_valid, head_valid != second_valid};
-
-  always_comb begin
-    count_next = count;
-    if (take && !head_take)
-      count_next = count + 2'd1;
-    else if (head_take && !take)
-      count_next = count - 2'd1;
-  end
+  assign skid_next = !advance && (skid_valid || take);
 
   always_ff @(posedge clk) begin
     if (!reset_n)
       shot_ready <= 1'b0;
     else
-      shot_ready <= (open_port || (port_open && !end_take)) && count_next != 2'd2;
+      shot_ready <= (open_port || (port_open && !end_take)) && !skid_next;
   end
 
   // entries
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      head_valid <= 1'b0;
-      second_valid <= 1'b0;
+      port_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end
     else begin
-      head_valid <= count_next != 2'd0;
-      second_valid <= count_next == 2'd2;
+      skid_valid <= skid_next;
+      if (advance)
+        port_valid <= skid_valid || take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_take && second_valid)
-      head_data <= second_data;
-    else if (take && (head_take || !head_valid))
-      head_data <= shot_data[56:0];
+    if (advance && skid_valid)
+      port_data <= skid_data;
+    else if (advance)
+      port_data <= shot_data[56:0];
   end
 
+  // loads while empty, so that shot_valid reaches no enable here
   always_ff @(posedge clk) begin
-    if (take)
-      second_data <= shot_data[56:0];
+    if (!skid_valid)
+      skid_data <= shot_data[56:0];
   end
 
 endmodule

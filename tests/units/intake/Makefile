@@ -11,6 +11,7 @@ SOURCES := \
   $(ROOT)/rtl/common/reset_sync.sv \
   $(ROOT)/rtl/common/regfile_128x64.sv \
   $(ROOT)/rtl/top/shot_skid.sv \
+  $(ROOT)/rtl/top/shot_area.sv \
   $(ROOT)/rtl/top/accumulate_loop.sv \
   $(ROOT)/rtl/top/row_flush.sv \
   $(ROOT)/rtl/top/intake.sv \

@@ -11,6 +11,7 @@ module intake_tb;
   localparam int MAX_WORDS = 1 << 17;
   localparam int FULL_RATE = 1;
   localparam int NO_STALL = 2;
+  localparam int MUST_STALL = 4;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -277,6 +278,10 @@ module intake_tb;
       $display("ERROR %s: shot_ready low for %0d cycles of the intake", names[index], ready_low);
       errors++;
     end
+    if ((flags & MUST_STALL) != 0 && ready_low == 0) begin
+      $display("ERROR %s: rows this short should stall", names[index]);
+      errors++;
+    end
     $display("case %s taken %6d dropped %5d first_take +%0d intake %6d cycles, ready low %5d, done +%0d",
              names[index], taken, dropped_count, first_take - start_cycle, end_take - first_take + 1,
              ready_low, cycle - 20 - end_take);
@@ -284,8 +289,8 @@ module intake_tb;
       $display("FIGURE intake_first_shot_cycles %0d", first_take - start_cycle);
       $display("FIGURE intake_full_frame_ready_low %0d", ready_low);
     end
-    if (names[index] == "rows_91")
-      $display("FIGURE intake_rows_91_ready_low %0d", ready_low);
+    if (names[index] == "rows_90")
+      $display("FIGURE intake_rows_90_ready_low %0d", ready_low);
   endtask
 
   task automatic core_reset();

@@ -14,6 +14,7 @@ import fec_model as model  # noqa: E402
 HEADER_WORDS = 16
 FULL_RATE = 1
 NO_STALL = 2
+MUST_STALL = 4
 NEXT_FRAME_WORDS = 3
 
 # small areas keep most pixel sums below 2**16, so that shift 0 shows them exactly
@@ -113,11 +114,14 @@ def make_cases(rng):
     add("skipped", 3, full_rows(rng, 176, [2, 3, 40, 41, 43, 120, 175], 30))
     add("skipped_even", 3, full_rows(rng, 176, [1, 3, 5, 9, 11, 100, 102], 95))
 
-    # short rows stall, rows of 92 shots do not
+    # short rows stall; a row of at least 3 + 4 x (words a row) shots does not
     add("short_rows", 3, full_rows(rng, 176, range(0, 40), 5))
     add("single_shot_rows", 2, full_rows(rng, 132, range(0, 132), 1))
     add("rows_92", 3, full_rows(rng, 176, range(10, 30), 92), flags=FULL_RATE | NO_STALL)
-    add("rows_91", 3, full_rows(rng, 176, range(10, 30), 91))
+    add("rows_91", 3, full_rows(rng, 176, range(10, 30), 91), flags=FULL_RATE | NO_STALL)
+    add("rows_90", 3, full_rows(rng, 176, range(10, 30), 90), flags=FULL_RATE | MUST_STALL)
+    add("rows_27_map1", 0, full_rows(rng, 44, range(0, 40), 27), flags=FULL_RATE | NO_STALL)
+    add("rows_26_map1", 0, full_rows(rng, 44, range(0, 40), 26), flags=FULL_RATE | MUST_STALL)
 
     # map sizes 1 to 4 with shots everywhere
     for tiles_minus_one in range(4):
