@@ -2,7 +2,9 @@
 // arrives from the file registers at t+1, its new sum loads sum_q at t+2 and the regfile
 // writes it at t+3. A read therefore misses the writes of the three sums held in sum_q,
 // sum_delay1_q and sum_delay2_q, so a shot in one of those pixels takes the newest of them
-// instead of the file data. This version compares and selects in the add stage itself.
+// instead of the file data. The compares and the select decode run a stage early, against
+// the registers that will hold those sums at the add edge, so the loop itself is a select
+// from registers into the 40-bit add.
 module accumulate_loop (
   input  logic        clk,
   input  logic        reset_n,
@@ -39,14 +41,15 @@ module accumulate_loop (
   logic [7:0]  delay1_column;
   logic [39:0] sum_delay1_q;
 
-  logic        delay2_valid;
-  logic [7:0]  delay2_row;
-  logic [7:0]  delay2_column;
   logic [39:0] sum_delay2_q;
 
-  logic        match_sum;
-  logic        match_delay1;
-  logic        match_delay2;
+  logic        next_match_sum;
+  logic        next_match_delay1;
+  logic        next_match_delay2;
+  logic        select_sum;
+  logic        select_delay1;
+  logic        select_delay2;
+  logic [3:0]  select_file;
 
   // add stage
   always_ff @(posedge clk) begin
@@ -62,20 +65,36 @@ module accumulate_loop (
     add_area <= read_area;
   end
 
-  // compare with the three sums in flight, newest first
-  assign match_sum = sum_valid && sum_row == add_row && sum_column == add_column;
-  assign match_delay1 = delay1_valid && delay1_row == add_row && delay1_column == add_column;
-  assign match_delay2 = delay2_valid && delay2_row == add_row && delay2_column == add_column;
+  // the add stage moves to sum_q, sum_q to sum_delay1_q and sum_delay1_q to sum_delay2_q
+  assign next_match_sum = add_valid && add_row == read_row && add_column == read_column;
+  assign next_match_delay1 = sum_valid && sum_row == read_row && sum_column == read_column;
+  assign next_match_delay2 = delay1_valid && delay1_row == read_row && delay1_column == read_column;
+
+  // one-hot select, newest sum first
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      select_sum <= 1'b0;
+      select_delay1 <= 1'b0;
+      select_delay2 <= 1'b0;
+      select_file <= 4'd0;
+    end
+    else begin
+      select_sum <= read_valid && next_match_sum;
+      select_delay1 <= read_valid && !next_match_sum && next_match_delay1;
+      select_delay2 <= read_valid && !next_match_sum && !next_match_delay1 && next_match_delay2;
+      for (int file = 0; file < 4; file++) begin
+        select_file[file] <= read_valid && !next_match_sum && !next_match_delay1 && !next_match_delay2
+                             && {read_row[0], read_column[0]} == file[1:0];
+      end
+    end
+  end
 
   always_comb begin
-    if (match_sum)
-      old_sum = sum_q;
-    else if (match_delay1)
-      old_sum = sum_delay1_q;
-    else if (match_delay2)
-      old_sum = sum_delay2_q;
-    else
-      old_sum = file_data[{add_row[0], add_column[0]}];
+    old_sum = ({40{select_sum}} & sum_q)
+              | ({40{select_delay1}} & sum_delay1_q)
+              | ({40{select_delay2}} & sum_delay2_q);
+    for (int file = 0; file < 4; file++)
+      old_sum = old_sum | ({40{select_file[file]}} & file_data[file]);
   end
 
   assign new_sum = old_sum + add_area;
@@ -102,22 +121,16 @@ module accumulate_loop (
 
   // sums whose writes are still in flight
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n)
       delay1_valid <= 1'b0;
-      delay2_valid <= 1'b0;
-    end
-    else begin
+    else
       delay1_valid <= sum_valid;
-      delay2_valid <= delay1_valid;
-    end
   end
 
   always_ff @(posedge clk) begin
     delay1_row <= sum_row;
     delay1_column <= sum_column;
     sum_delay1_q <= sum_q;
-    delay2_row <= delay1_row;
-    delay2_column <= delay1_column;
     sum_delay2_q <= sum_delay1_q;
   end
 
