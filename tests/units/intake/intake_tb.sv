@@ -156,6 +156,9 @@ module intake_tb;
     bit  frame_over;
     bit  end_seen;
     int  done_before;
+    int  edges;
+    int  first_edge;
+    int  done_edge;
 
     tiles_minus_one = header[index * HEADER_WORDS];
     base = header[index * HEADER_WORDS + 3];
@@ -206,11 +209,16 @@ module intake_tb;
     end_take = -1;
     end_seen = 1'b0;
     frame_over = 1'b0;
+    // the edge that sampled frame_start has passed
+    edges = 1;
     while (!frame_over) begin
       @(posedge clk);
+      edges++;
       if (shot_valid && shot_ready) begin
-        if (first_take < 0)
+        if (first_take < 0) begin
           first_take = cycle;
+          first_edge = edges;
+        end
         if (end_seen) begin
           $display("ERROR %s: record %0d taken after the end record", names[index], next);
           errors++;
@@ -227,8 +235,10 @@ module intake_tb;
       end
       if (first_take >= 0 && !end_seen && !shot_ready)
         ready_low++;
-      if (intake_done && core_reset_n)
+      if (intake_done && core_reset_n) begin
         frame_over = 1'b1;
+        done_edge = edges;
+      end
       if (abort_after > 0 && next >= abort_after) begin
         aborted = 1'b1;
         frame_over = 1'b1;
@@ -282,11 +292,12 @@ module intake_tb;
       $display("ERROR %s: rows this short should stall", names[index]);
       errors++;
     end
-    $display("case %s taken %6d dropped %5d first_take +%0d intake %6d cycles, ready low %5d, done +%0d",
-             names[index], taken, dropped_count, first_take - start_cycle, end_take - first_take + 1,
-             ready_low, cycle - 20 - end_take);
+    $display("case %s taken %6d dropped %5d first take at edge %0d, intake %6d cycles, ready low %5d, done %0d edges after the end record",
+             names[index], taken, dropped_count, first_edge, end_take - first_take + 1,
+             ready_low, done_edge - first_edge - int'(end_take - first_take));
     if (names[index] == "full_frame") begin
-      $display("FIGURE intake_first_shot_cycles %0d", first_take - start_cycle);
+      // edge 1 samples frame_start high
+      $display("FIGURE intake_first_shot_edge %0d", first_edge);
       $display("FIGURE intake_full_frame_ready_low %0d", ready_low);
     end
     if (names[index] == "rows_90")
