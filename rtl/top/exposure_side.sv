@@ -220,8 +220,8 @@ module exposure_side #(
     end
   end
 
-  counted_north : assert property (@(posedge clk) disable iff (!reset_n) step_valid |-> (step_slot[0] == 9'(13 * (($past(entry_row) + 10) / 5))) && (step_remainder[0] == 3'(($past(entry_row) + 10) % 5)));
-  counted_south : assert property (@(posedge clk) disable iff (!reset_n) step_valid |-> (step_slot[1] == 9'(13 * (($past(entry_row) + 98) / 5))) && (step_remainder[1] == 3'(($past(entry_row) + 98) % 5)));
+  counted_north : assert property (@(posedge clk) disable iff (!reset_n) step_valid |-> (step_slot[0] == 9'(13 * ((int'($past(entry_row)) + 10) / 5))) && (step_remainder[0] == 3'((int'($past(entry_row)) + 10) % 5)));
+  counted_south : assert property (@(posedge clk) disable iff (!reset_n) step_valid |-> (step_slot[1] == 9'(13 * ((int'($past(entry_row)) + 98) / 5))) && (step_remainder[1] == 3'((int'($past(entry_row)) + 98) % 5)));
 
   // group A (west: pixels 0 to 5, east: all eight) and group B (west only:
   // pixels 6 and 7), read a cycle apart

@@ -24,7 +24,6 @@ module map_ctrl (
   output logic [3:0]        tile_start,
   output logic [3:0]        pixel_valid,
   output logic [3:0][63:0]  pixel_data,
-  output logic              readers_busy,
 
   // dose pass
   input  logic              dose_active,
@@ -367,7 +366,6 @@ module map_ctrl (
 
   // quadrants
   logic [3:0][127:0] selected_doses;
-  logic [3:0]        reader_busy;
 
   for (genvar q = 0; q < 4; q++) begin : g_quadrant
     map_quadrant u_quadrant (
@@ -384,7 +382,6 @@ module map_ctrl (
       .tile_start        (tile_start[q]),
       .pixel_valid       (pixel_valid[q]),
       .pixel_data        (pixel_data[q]),
-      .tile_busy         (reader_busy[q]),
       .dose_read         (step_3),
       .dose_write        (write_quadrant[q]),
       .dose_macro        (write_back ? write_macro : step_macro_3),
@@ -404,8 +401,6 @@ module map_ctrl (
       .selected_doses    (selected_doses[q])
     );
   end
-
-  assign readers_busy = reader_busy != 4'd0;
 
   // doses of the answered word, west over two crossing stages
   logic [1:0]        side_valid;

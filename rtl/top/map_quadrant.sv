@@ -21,7 +21,6 @@ module map_quadrant (
   output logic            tile_start,
   output logic            pixel_valid,
   output logic [63:0]     pixel_data,
-  output logic            tile_busy,
 
   // dose pass
   input  logic            dose_read,
@@ -68,7 +67,7 @@ module map_quadrant (
     .tile_begin        (tile_begin),
     .tile_row_index    (tile_row_index),
     .tile_column_index (tile_column_index),
-    .busy              (tile_busy),
+    .busy              (),
     .read_request      (reader_request),
     .read_macro        (reader_macro),
     .read_address      (reader_address),

@@ -47,8 +47,7 @@ module sequencer (
   output logic        status_converged,
   output logic [7:0]  status_iterations,
   output logic [15:0] status_last_change,
-  output logic [15:0] status_clamped,
-  output logic        status_frame
+  output logic [15:0] status_clamped
 );
 
   typedef enum logic [3:0] {
@@ -125,7 +124,6 @@ module sequencer (
       status_iterations <= 8'd0;
       status_last_change <= 16'd0;
       status_clamped <= 16'd0;
-      status_frame <= 1'b0;
     end
     else begin
       exposure_clear <= 1'b0;
@@ -144,7 +142,6 @@ module sequencer (
             status_iterations <= 8'd0;
             status_last_change <= 16'd0;
             status_clamped <= 16'd0;
-            status_frame <= !status_frame;
           end
         end
 

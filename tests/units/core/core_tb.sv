@@ -68,7 +68,6 @@ module core_tb;
   logic [7:0]        status_iterations;
   logic [15:0]       status_last_change;
   logic [15:0]       status_clamped;
-  logic              status_frame;
   logic              intake_written;
   logic [3:0]        engine_idle;
   logic [3:0]        engine_tile_done;
@@ -92,7 +91,6 @@ module core_tb;
   logic [3:0]        pixel_valid;
   logic [3:0][63:0]  pixel_data;
   logic [3:0]        pixel_hold;
-  logic              readers_busy;
   logic [3:0]        lane_valid;
   logic [3:0][15:0]  lane_density;
   logic [3:0][15:0]  lane_dose;
@@ -144,8 +142,7 @@ module core_tb;
     .status_converged    (status_converged),
     .status_iterations   (status_iterations),
     .status_last_change  (status_last_change),
-    .status_clamped      (status_clamped),
-    .status_frame        (status_frame)
+    .status_clamped      (status_clamped)
   );
 
   map_ctrl u_map (
@@ -165,7 +162,6 @@ module core_tb;
     .tile_start          (tile_start),
     .pixel_valid         (pixel_valid),
     .pixel_data          (pixel_data),
-    .readers_busy        (readers_busy),
     .dose_active         (dose_active),
     .dose_step           (dose_step),
     .dose_row            (dose_row),
