@@ -137,6 +137,7 @@ module intake
   logic       row_opened;
   logic [1:0] pair_owned;
   logic [1:0] pair_pending;
+  logic [1:0] pair_settling;
   logic [7:0] pair_row [2];
   logic [1:0] drained;
   logic [1:0] flush_request;
@@ -156,7 +157,7 @@ module intake
   assign drop = head_row < open_row || head_row >= map_side || head_column >= map_side;
   assign same_row = has_open && !closed && head_row == open_row;
   assign new_row = !drop && !same_row;
-  assign can_open = !pair_owned[head_row[0]] && !pair_pending[head_row[0]];
+  assign can_open = !pair_owned[head_row[0]] && !pair_pending[head_row[0]] && !pair_settling[head_row[0]];
   assign head_take = head_live && (drop || same_row || can_open);
   assign opening = head_take && new_row;
   assign closing = has_open && !closed && (ended || (head_live && new_row));
@@ -203,13 +204,17 @@ module intake
     end
   end
 
-  // row pairs: owned by the open row, then pending until their flush has read them
+  // Row pairs: owned by the open row, then pending until their flush has read them. The
+  // pair stays closed one cycle more, so that a new row's first read cannot meet the zero
+  // write of the last address on the same edge.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       pair_owned <= 2'b00;
       pair_pending <= 2'b00;
+      pair_settling <= 2'b00;
     end
     else begin
+      pair_settling <= flush_release;
       for (int pair = 0; pair < 2; pair++) begin
         if (opening && head_row[0] == pair[0])
           pair_owned[pair] <= 1'b1;

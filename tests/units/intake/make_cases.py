@@ -109,6 +109,7 @@ def make_cases(rng):
     add("drops", 0, drops)
     add("dropped_end", 1, full_rows(rng, 88, [1, 2], 50) + [small_shot(rng, 100, 0)])
     add("empty", 2, [small_shot(rng, 150, 0)])
+    add("drops_saturate", 0, [small_shot(rng, 50, 0)] * 65600 + [small_shot(rng, 43, 43)])
 
     # skipped rows, including the first and the last
     add("skipped", 3, full_rows(rng, 176, [2, 3, 40, 41, 43, 120, 175], 30))
@@ -118,10 +119,20 @@ def make_cases(rng):
     add("short_rows", 3, full_rows(rng, 176, range(0, 40), 5))
     add("single_shot_rows", 2, full_rows(rng, 132, range(0, 132), 1))
     add("rows_92", 3, full_rows(rng, 176, range(10, 30), 92), flags=FULL_RATE | NO_STALL)
-    add("rows_91", 3, full_rows(rng, 176, range(10, 30), 91), flags=FULL_RATE | NO_STALL)
-    add("rows_90", 3, full_rows(rng, 176, range(10, 30), 90), flags=FULL_RATE | MUST_STALL)
-    add("rows_27_map1", 0, full_rows(rng, 44, range(0, 40), 27), flags=FULL_RATE | NO_STALL)
-    add("rows_26_map1", 0, full_rows(rng, 44, range(0, 40), 26), flags=FULL_RATE | MUST_STALL)
+    add("rows_91", 3, full_rows(rng, 176, range(10, 30), 91), flags=FULL_RATE | MUST_STALL)
+    add("rows_28_map1", 0, full_rows(rng, 44, range(0, 40), 28), flags=FULL_RATE | NO_STALL)
+    add("rows_27_map1", 0, full_rows(rng, 44, range(0, 40), 27), flags=FULL_RATE | MUST_STALL)
+
+    # rows of one parity whose first shot lands in the pair's last column pair, so that it
+    # waits for the pair and reads the address whose zero write is the flush's last
+    for tiles_minus_one in (1, 3):
+        side = model.TILE * (tiles_minus_one + 1)
+        last = side - 2
+        shots = []
+        for row in range(1, 40, 2):
+            for column in (last, last + 1, last, 3, last + 1):
+                shots.append(small_shot(rng, row, column))
+        add(f"last_address_{tiles_minus_one + 1}", tiles_minus_one, shots)
 
     # map sizes 1 to 4 with shots everywhere
     for tiles_minus_one in range(4):
