@@ -1,6 +1,7 @@
 // Final dose readout in raster order: map words are requested against credits
-// for a four-word buffer, split into beats of four doses and handed to the dose
-// port's two-entry stage. dose_ready drives only that stage, whose head gives
+// for a six-word buffer, which covers the ten-cycle round trip at a beat a
+// cycle, split into beats of four doses and handed to the dose port's
+// two-entry stage. dose_ready drives only that stage, whose head gives
 // dose_valid and dose_data straight from registers. The unit's registers sit
 // behind a clock gate that is open from the start to the last beat taken.
 module readout (
@@ -25,7 +26,7 @@ module readout (
   output logic [63:0]  dose_data
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 6;
 
   logic running;
   logic finished;
@@ -136,8 +137,8 @@ module readout (
 
   // word buffer
   logic [127:0] buffer [DEPTH];
-  logic [1:0]   write_pointer;
-  logic [1:0]   read_pointer;
+  logic [2:0]   write_pointer;
+  logic [2:0]   read_pointer;
   logic [2:0]   count;
   logic [127:0] head;
 
@@ -151,13 +152,17 @@ module readout (
 
   always_ff @(posedge gated_clk) begin
     if (!reset_n || start) begin
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
       count <= 3'd0;
     end
     else begin
-      write_pointer <= write_pointer + {1'b0, answer_valid};
-      read_pointer <= read_pointer + {1'b0, word_popped};
+      if (answer_valid) begin
+        write_pointer <= (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
+      end
+      if (word_popped) begin
+        read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
+      end
       count <= count + {2'd0, answer_valid} - {2'd0, word_popped};
     end
   end
