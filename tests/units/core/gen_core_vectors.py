@@ -181,6 +181,45 @@ def main():
     config = model.Config(map_size=3, initial_dose=30000, target=30000, gain=65535, threshold=0, iteration_limit=2)
     make_case("saturate", config, sparse_density(rng, 176, 0.8, 65536), kernel, rng, synthetic=True)
 
+    make_dose_sets(rng)
+
+
+def make_dose_sets(rng):
+    """Dose lane vectors: sets of 16 x 16 pixels through model.dose_pass, one line a pixel
+    ({density, dose, exposure, new dose} as 64 bits), after a line with gain, target, largest
+    change and clamp count; edge values and exact halves of the rounding are mixed in."""
+    side = 16
+    lines = []
+    settings = [(0, 0), (1, 65535), (2048, 1), (4095, 40000), (4096, 20000), (65535, 0),
+                (65535, 65535), (3000, 32768)]
+    for gain, target in settings:
+        config = model.Config(gain=gain, target=target)
+        density = np.zeros((side, side), dtype=np.int64)
+        dose = np.zeros((side, side), dtype=np.int64)
+        exposure = np.zeros((side + 20, side + 20), dtype=np.int64)
+        for r in range(side):
+            for c in range(side):
+                density[r, c] = rng.choice([0, 1, 65535, rng.randrange(65536)])
+                dose[r, c] = rng.choice([0, 1, 65534, 65535, rng.randrange(65536)])
+                value = rng.choice([0, 65535, target, rng.randrange(65536)])
+                if gain and rng.random() < 0.25:
+                    # an exact half after the product: gain x (target - x) = 2048 mod 4096
+                    for x in range(65536):
+                        if (gain * (target - x)) % 4096 == 2048:
+                            value = x
+                            break
+                exposure[r + 10, c + 10] = value
+        new, largest, clamped = model.dose_pass(density, dose, exposure, config)
+        lines.append(f"{gain:04x}{target:04x}{largest:04x}{clamped:04x}")
+        for r in range(side):
+            for c in range(side):
+                lines.append(f"{int(density[r, c]):04x}{int(dose[r, c]):04x}{int(exposure[r + 10, c + 10]):04x}{int(new[r, c]):04x}")
+    folder = os.path.join(OUT, "dose")
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "dose.hex"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"dose: {len(settings)} sets of {side * side} pixels")
+
 
 if __name__ == "__main__":
     main()
