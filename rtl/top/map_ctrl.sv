@@ -46,10 +46,12 @@ module map_ctrl (
 );
 
   localparam int CROSSING_STAGES = 1;
-  // dose pass cycles after the step: macro read, lane load, write-back
-  localparam int READ = 4;
-  localparam int LANE_LOAD = 4;
-  localparam int WRITE_BACK = 17;
+  // Dose pass: the cycle after the scan step at which each use takes effect.
+  // The exposure side has its words in at cycle 8 as well, and the write-back
+  // falls between the reads of every eight cycles.
+  localparam int READ = 6;
+  localparam int LANE_LOAD = 8;
+  localparam int WRITE_BACK = 21;
 
   // macro address of a quadrant row and word: 11 words a row, a row in four
   function automatic logic [7:0] word_address(input logic [6:0] quadrant_row, input logic [3:0] quadrant_word);
@@ -223,45 +225,52 @@ module map_ctrl (
     end
   end
 
-  // words in flight, from read to write-back; the entries for the lane load
-  // and the write-back are taken out a cycle early
-  logic [WRITE_BACK+READ:READ+1] step_delay;
+  // Words in flight, from the scan to the write-back. The macro, address and
+  // masks of each use leave the queue a cycle early.
+  logic [WRITE_BACK:5]    step_delay;
   logic [3:0][1:0]        queue_macro;
   logic [3:0][7:0]        queue_address;
   logic [3:0][3:0][7:0]   queue_mask;
   logic [3:0]             queue_last;
   logic [1:0]             push_pointer;
+  logic [1:0]             read_pointer;
   logic [1:0]             load_pointer;
   logic [1:0]             write_pointer;
+  logic                   dose_read;
   logic                   lane_load;
   logic                   write_back;
+  logic [1:0]             read_macro;
+  logic [7:0]             read_address;
   logic [1:0]             load_macro;
   logic [3:0][7:0]        load_mask;
   logic [1:0]             write_macro;
   logic [7:0]             write_address;
   logic [3:0]             write_quadrant;
 
-  assign lane_load = step_delay[READ + LANE_LOAD];
-  assign write_back = step_delay[READ + WRITE_BACK];
+  assign dose_read = step_delay[READ];
+  assign lane_load = step_delay[LANE_LOAD];
+  assign write_back = step_delay[WRITE_BACK];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       step_delay <= '0;
       push_pointer <= 2'd0;
+      read_pointer <= 2'd0;
       load_pointer <= 2'd0;
       write_pointer <= 2'd0;
       write_quadrant <= 4'd0;
       dose_written <= 1'b0;
     end
     else begin
-      step_delay <= {step_delay[WRITE_BACK+READ-1:READ+1], step_3};
+      step_delay <= {step_delay[WRITE_BACK-1:5], step_3};
       push_pointer <= push_pointer + {1'b0, step_3};
-      load_pointer <= load_pointer + {1'b0, step_delay[READ + LANE_LOAD - 1]};
-      write_pointer <= write_pointer + {1'b0, step_delay[READ + WRITE_BACK - 1]};
+      read_pointer <= read_pointer + {1'b0, step_delay[READ - 1]};
+      load_pointer <= load_pointer + {1'b0, step_delay[LANE_LOAD - 1]};
+      write_pointer <= write_pointer + {1'b0, step_delay[WRITE_BACK - 1]};
       for (int q = 0; q < 4; q++) begin
-        write_quadrant[q] <= step_delay[READ + WRITE_BACK - 1] && (queue_mask[write_pointer][q] != 8'd0);
+        write_quadrant[q] <= step_delay[WRITE_BACK - 1] && (queue_mask[write_pointer][q] != 8'd0);
       end
-      dose_written <= step_delay[READ + WRITE_BACK - 1] && queue_last[write_pointer];
+      dose_written <= step_delay[WRITE_BACK - 1] && queue_last[write_pointer];
     end
   end
 
@@ -272,11 +281,15 @@ module map_ctrl (
       queue_mask[push_pointer] <= step_mask_3;
       queue_last[push_pointer] <= step_last_3;
     end
-    if (step_delay[READ + LANE_LOAD - 1]) begin
+    if (step_delay[READ - 1]) begin
+      read_macro <= queue_macro[read_pointer];
+      read_address <= queue_address[read_pointer];
+    end
+    if (step_delay[LANE_LOAD - 1]) begin
       load_macro <= queue_macro[load_pointer];
       load_mask <= queue_mask[load_pointer];
     end
-    if (step_delay[READ + WRITE_BACK - 1]) begin
+    if (step_delay[WRITE_BACK - 1]) begin
       write_macro <= queue_macro[write_pointer];
       write_address <= queue_address[write_pointer];
     end
@@ -382,10 +395,10 @@ module map_ctrl (
       .tile_start        (tile_start[q]),
       .pixel_valid       (pixel_valid[q]),
       .pixel_data        (pixel_data[q]),
-      .dose_read         (step_3),
+      .dose_read         (dose_read),
       .dose_write        (write_quadrant[q]),
-      .dose_macro        (write_back ? write_macro : step_macro_3),
-      .dose_address      (write_back ? write_address : step_address_3),
+      .dose_macro        (write_back ? write_macro : read_macro),
+      .dose_address      (write_back ? write_address : read_address),
       .dose_load         (lane_load),
       .dose_load_macro   (load_macro),
       .dose_load_mask    (load_mask[q]),
@@ -437,7 +450,7 @@ module map_ctrl (
   assign readout_valid = west_valid[CROSSING_STAGES - 1] || side_valid[1];
   assign readout_doses = west_valid[CROSSING_STAGES - 1] ? west_doses[CROSSING_STAGES - 1] : side_doses[1];
 
-  read_write_apart : assert property (@(posedge clk) disable iff (!reset_n) !(step_3 && write_back));
+  read_write_apart : assert property (@(posedge clk) disable iff (!reset_n) !(dose_read && write_back));
   sides_apart : assert property (@(posedge clk) disable iff (!reset_n) !(west_valid[CROSSING_STAGES - 1] && side_valid[1]));
 
 endmodule

@@ -56,7 +56,6 @@ module map_quadrant (
   // tile reads
   logic         reader_load;
   logic [1:0]   reader_macro_load;
-  logic [255:0] stream;
   logic         reader_request;
   logic [1:0] reader_macro;
   logic [7:0] reader_address;
@@ -73,7 +72,7 @@ module map_quadrant (
     .read_address      (reader_address),
     .stream_load       (reader_load),
     .stream_macro      (reader_macro_load),
-    .stream            (stream),
+    .stream            (write_data),
     .pixel_hold        (pixel_hold),
     .tile_start        (tile_start),
     .pixel_valid       (pixel_valid),
@@ -137,10 +136,18 @@ module map_quadrant (
     end
   end
 
-  // write data: a flushed word, or the dose lane's results shifted in
+  // The write data register also holds the word that the tile reader streams
+  // to the engine. In the dose pass a read register shifts its word out to the
+  // lane a pixel a cycle while the lane's results shift into the write data.
+  logic [1:0] lane_macro;
+  logic [7:0] lane_mask;
+
   always_ff @(posedge clk) begin
     if (flush_write) begin
       write_data <= flush_data;
+    end
+    else if (reader_load) begin
+      write_data <= read_data[reader_macro_load];
     end
     else if (dose_shift) begin
       write_data <= {lane_result, write_data[255:32]};
@@ -161,12 +168,11 @@ module map_quadrant (
       if (read_landing[m]) begin
         read_data[m] <= macro_data[m];
       end
+      else if (dose_shift && lane_macro == 2'(m)) begin
+        read_data[m] <= {32'd0, read_data[m][255:32]};
+      end
     end
   end
-
-  // The stream register feeds the engine a word at a time in the tile pass and
-  // the dose lane a pixel a cycle in the dose pass.
-  logic [7:0] lane_mask;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -182,19 +188,13 @@ module map_quadrant (
 
   always_ff @(posedge clk) begin
     if (dose_load) begin
-      stream <= read_data[dose_load_macro];
-    end
-    else if (reader_load) begin
-      stream <= read_data[reader_macro_load];
-    end
-    else if (dose_shift) begin
-      stream <= {32'd0, stream[255:32]};
+      lane_macro <= dose_load_macro;
     end
   end
 
   assign lane_valid = lane_mask[0];
-  assign lane_density = stream[31:16];
-  assign lane_dose = stream[15:0];
+  assign lane_density = read_data[lane_macro][31:16];
+  assign lane_dose = read_data[lane_macro][15:0];
 
   // doses of the selected read register, zero when none is selected
   always_comb begin

@@ -1,8 +1,9 @@
 // Streams one tile from a quadrant's map macros to its engine, two pixels a
 // beat in tile raster order. One word is fetched at a time into the macro's
-// read register and moves into the quadrant's stream register as the previous
-// word's last beat leaves, so a run of full words goes out at a beat a cycle.
-// pixel_hold stops the beats at once; the engine allows eight.
+// read register and moves into the quadrant's write data register, idle in the
+// tile pass, as the previous word's last beat leaves, so a run of full words
+// goes out at a beat a cycle. pixel_hold stops the beats at once; the engine
+// allows eight.
 module tile_reader (
   input  logic            clk,
   input  logic            reset_n,
@@ -132,10 +133,8 @@ module tile_reader (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       emit_valid <= 1'b0;
-      pixel_valid <= 1'b0;
     end
     else begin
-      pixel_valid <= send;
       if (transfer) begin
         emit_valid <= 1'b1;
       end
@@ -156,8 +155,11 @@ module tile_reader (
     else if (send) begin
       emit_place <= emit_place + 2'd1;
     end
-    pixel_data <= stream[64 * emit_place +: 64];
   end
+
+  // beats go out through the engine port's own register stage
+  assign pixel_valid = send;
+  assign pixel_data = stream[64 * emit_place +: 64];
 
   assign busy = issuing || fetch_1 || fetch_2 || fetch_3 || emit_valid;
 
