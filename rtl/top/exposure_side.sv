@@ -183,7 +183,8 @@ module exposure_side #(
   logic [1:0][8:0] step_slot;
   logic [1:0][8:0] next_block_slot;
   logic [1:0][2:0] step_remainder;
-  logic [3:0]      step_word;
+  logic [3:0]      group_a;
+  logic [3:0]      group_b;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -194,8 +195,11 @@ module exposure_side #(
     end
   end
 
+  // group A (west: pixels 0 to 5, east: all eight) and group B (west only:
+  // pixels 6 and 7), read a cycle apart
   always_ff @(posedge clk) begin
-    step_word <= entry_word;
+    group_a <= (SIDE == 0) ? entry_word + 4'd1 : entry_word;
+    group_b <= entry_word + 4'd2;
     if (entry_valid && entry_word == 4'd0) begin
       if (entry_row == 7'd0) begin
         step_slot[0] <= 9'd26;
@@ -223,19 +227,12 @@ module exposure_side #(
   counted_north : assert property (@(posedge clk) disable iff (!reset_n) step_valid |-> (step_slot[0] == 9'(13 * ((int'($past(entry_row)) + 10) / 5))) && (step_remainder[0] == 3'((int'($past(entry_row)) + 10) % 5)));
   counted_south : assert property (@(posedge clk) disable iff (!reset_n) step_valid |-> (step_slot[1] == 9'(13 * ((int'($past(entry_row)) + 98) / 5))) && (step_remainder[1] == 3'((int'($past(entry_row)) + 98) % 5)));
 
-  // group A (west: pixels 0 to 5, east: all eight) and group B (west only:
-  // pixels 6 and 7), read a cycle apart
-  logic [3:0]      group_a;
-  logic [3:0]      group_b;
   logic [1:0][2:0] step_bank_a;
   logic [1:0][7:0] step_word_a;
   logic [1:0]      step_half_a;
   logic [1:0][2:0] step_bank_b;
   logic [1:0][7:0] step_word_b;
   logic [1:0]      step_half_b;
-
-  assign group_a = (SIDE == 0) ? step_word + 4'd1 : step_word;
-  assign group_b = step_word + 4'd2;
 
   for (genvar l = 0; l < 2; l++) begin : g_lane_address
     exposure_address u_address_a (

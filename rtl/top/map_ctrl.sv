@@ -80,8 +80,8 @@ module map_ctrl (
   logic [3:0]   flush_word_1;
   logic [7:0]   flush_address_1;
   logic [255:0] flush_data_1;
-  logic         flush_east;
-  logic         flush_south_east;
+  logic [1:0]   flush_west;
+  logic [1:0]   flush_east;
   logic [1:0]   flush_macro_east;
   logic [7:0]   flush_address_east;
   logic [255:0] flush_data_east;
@@ -89,11 +89,14 @@ module map_ctrl (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       flush_1 <= 1'b0;
-      flush_east <= 1'b0;
+      flush_west <= 2'd0;
+      flush_east <= 2'd0;
     end
     else begin
       flush_1 <= flush_valid;
-      flush_east <= flush_1 && flush_right_1;
+      flush_west[0] <= flush_valid && flush_row < 8'd88 && flush_word < 5'd11;
+      flush_west[1] <= flush_valid && flush_row >= 8'd88 && flush_word < 5'd11;
+      flush_east <= {2{flush_1}} & {flush_south_1, !flush_south_1} & {2{flush_right_1}};
     end
   end
 
@@ -104,7 +107,6 @@ module map_ctrl (
     flush_base_1 <= row_base[flush_row];
     flush_word_1 <= quadrant_word(flush_word);
     flush_data_1 <= flush_data;
-    flush_south_east <= flush_south_1;
     flush_macro_east <= flush_macro_1;
     flush_address_east <= flush_address_1;
     flush_data_east <= flush_data_1;
@@ -133,13 +135,13 @@ module map_ctrl (
 
   for (genvar q = 0; q < 4; q++) begin : g_flush
     if (q % 2 == 0) begin : g_west
-      assign quadrant_flush[q] = flush_1 && !flush_right_1 && (flush_south_1 == (q >= 2));
+      assign quadrant_flush[q] = flush_west[q / 2];
       assign quadrant_flush_macro[q] = flush_macro_1;
       assign quadrant_flush_address[q] = flush_address_1;
       assign quadrant_flush_data[q] = flush_data_1;
     end
     else begin : g_east
-      assign quadrant_flush[q] = flush_east && (flush_south_east == (q >= 2));
+      assign quadrant_flush[q] = flush_east[q / 2];
       assign quadrant_flush_macro[q] = flush_macro_east;
       assign quadrant_flush_address[q] = flush_address_east;
       assign quadrant_flush_data[q] = flush_data_east;
