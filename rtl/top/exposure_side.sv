@@ -160,6 +160,8 @@ module exposure_side #(
 
   // dose reads: the step registered first
   logic       entry_valid;
+  logic       entry_row_start;
+  logic       entry_first;
   logic [6:0] entry_row;
   logic [3:0] entry_word;
 
@@ -175,6 +177,8 @@ module exposure_side #(
   always_ff @(posedge clk) begin
     entry_row <= dose_row;
     entry_word <= dose_word;
+    entry_row_start <= dose_word == 4'd0;
+    entry_first <= dose_row == 7'd0;
   end
 
   // Each lane's exposure row moves on by one with every new map row, so its
@@ -200,8 +204,8 @@ module exposure_side #(
   always_ff @(posedge clk) begin
     group_a <= (SIDE == 0) ? entry_word + 4'd1 : entry_word;
     group_b <= entry_word + 4'd2;
-    if (entry_valid && entry_word == 4'd0) begin
-      if (entry_row == 7'd0) begin
+    if (entry_valid && entry_row_start) begin
+      if (entry_first) begin
         step_slot[0] <= 9'd26;
         next_block_slot[0] <= 9'd39;
         step_remainder[0] <= 3'd0;
