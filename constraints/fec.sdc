@@ -58,6 +58,17 @@ for {set chain 0} {$chain < 87} {incr chain} {
 }
 set_input_delay {*}$core -max 185 [get_ports [list scan_en {*}$core_scan_in]]
 set_input_delay {*}$core -min 0 [get_ports [list scan_en {*}$core_scan_in]]
+
+# scan_en changes only around scan shift, which runs at 10 ns, and its tree
+# spans the whole block, so the layout gives it 13 core cycles (9.6 ns) to
+# settle. The mission-mode file holds scan_en at 0 and leaves this out.
+# The ring registers take the same time through a bound of their own, which
+# wins over the crossing bound below.
+if {![info exists scan_enable_held]} {
+    set_multicycle_path 13 -setup -from [get_ports scan_en]
+    set_multicycle_path 12 -hold -from [get_ports scan_en]
+    set_max_delay 9629 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
 set_output_delay {*}$core -max 185 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$ring -max 4000 [get_ports {scan_in[87]}]
