@@ -194,6 +194,65 @@ proc tie_cells {net} {
     return {}
 }
 
+# The engines' chains go straight to the top's scan ports, 16 a engine from
+# the engine's base index on. The RTL ties their scan inputs low and leaves
+# their scan outputs open.
+proc drop_tie_cells {net} {
+    foreach inst [tie_cells $net] {
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set held [$output getNet]
+        if {[llength [$held getBTerms]] || [llength [$held getITerms]] > 1} {
+            break
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $held
+    }
+}
+
+proc port_net {name} {
+    set bterm [[block] findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+if {[info exists engine_scan_base]} {
+    foreach {engine base} $engine_scan_base {
+        set inst [[block] findInst $engine]
+        set chains 0
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![regexp {^scan_(in|out)\[(\d+)\]$} $pin -> direction index]} continue
+            set port scan_${direction}\[[expr {$base + $index}]\]
+            set old [$iterm getNet]
+            if {$direction eq "in"} {
+                $iterm disconnect
+                $iterm connect [port_net $port]
+                if {$old ne "NULL"} {
+                    drop_tie_cells $old
+                }
+                incr chains
+            } else {
+                set bterm [[block] findBTerm $port]
+                set tied [$bterm getNet]
+                if {$old eq "NULL"} {
+                    set old [odb::dbNet_create [block] ${engine}_$port]
+                    $iterm connect $old
+                }
+                $bterm disconnect
+                $bterm connect $old
+                if {$tied ne "NULL"} {
+                    drop_tie_cells $tied
+                }
+            }
+        }
+        puts "scan: $chains chains of $engine on ports from $base"
+    }
+}
+
 # free scan ports: inputs that reach no cell, outputs held at a constant
 set free_inputs {}
 set free_outputs {}
@@ -258,8 +317,10 @@ dict for {domain flops} $domains {
     }
 }
 dict set chains_of $largest [expr {[llength $port_pairs] - $assigned}]
+# Chains that come out longer than the limit are still stitched, so that the
+# layout goes on; the floorplan check fails them.
 if {[llength [dict get $domains $largest]] > [dict get $chains_of $largest] * $scan_chain_limit} {
-    error "$total scan flops do not fit [llength $port_pairs] chains of at most $scan_chain_limit"
+    puts "warning: $total scan flops do not fit [llength $port_pairs] chains of at most $scan_chain_limit"
 }
 
 # The largest domain takes the lowest free ports, in the order in which its
@@ -354,15 +415,7 @@ foreach chain $chains {
 
     # drop the cells that held the port low, as far as nothing else reads them
     if {$tied ne "NULL"} {
-        foreach inst [tie_cells $tied] {
-            set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-            set held [$output getNet]
-            if {[llength [$held getBTerms]] || [llength [$held getITerms]] > 1} {
-                break
-            }
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $held
-        }
+        drop_tie_cells $tied
     }
     puts [format "  chain %2d %-10s %4d flops  %s -> %s" $index $domain [llength $order] [$scan_in getName] [$scan_out getName]]
 }

@@ -232,6 +232,69 @@ foreach chain [array names chain_length] {
 verdict [expr {$on_chains == $scan_flops}] scan_flops "$on_chains of $scan_flops scan flops on [array size chain_length] chains"
 verdict [expr {$longest <= min($chain_max, $scan_chain_limit)}] chain_length "longest $longest (at most [expr {min($chain_max, $scan_chain_limit)}])"
 
+# each engine's chains reach the top's scan ports, through repair buffers
+proc buffered {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+proc port_behind {net name} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $name} {
+                return 1
+            }
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {} || ![buffered $driver]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+proc port_ahead {net name} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $name} {
+                return 1
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [buffered $inst]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return 0
+}
+if {$level eq "fec"} {
+    foreach {instance base} $engine_scan_base {
+        set inst [[block] findInst $instance]
+        set joined 0
+        set pins 0
+        foreach iterm [$inst getITerms] {
+            if {![regexp {^scan_(in|out)\[(\d+)\]$} [[$iterm getMTerm] getName] -> direction index]} continue
+            incr pins
+            set port "scan_${direction}\[[expr {$base + $index}]\]"
+            if {$direction eq "in"} {
+                incr joined [port_behind [$iterm getNet] $port]
+            } else {
+                incr joined [port_ahead [$iterm getNet] $port]
+            }
+        }
+        verdict [expr {$pins > 0 && $joined == $pins}] engine_chains/$instance "$joined of $pins scan pins on ports from $base"
+    }
+}
+
 # one chain near the intake, at the west edge, keeps room for the ECO's flop
 if {$level eq "fec"} {
     set westmost {}

@@ -145,4 +145,39 @@ foreach inst $regfiles {
     set y [expr {$y - $regfile_height - $slot_gap}]
 }
 
+# units at the edges
+# The intake, the readout with the dose port, and the ring stop stand at the
+# edges of their pins, so that a ready input reaches its port stage within the
+# port budget and the units' own loops stay short. Each unit's registers are
+# confined to a box at its edge, centred where the pins are; other cells may
+# share the box.
+set spans [dict create \
+    west  [list $core_x0 [expr {$middle_y - $port_region_span / 2}] [expr {$core_x0 + $port_region_depth}] [expr {$middle_y + $port_region_span / 2}]] \
+    east  [list [expr {$core_x1 - $port_region_depth}] [expr {$middle_y - $port_region_span / 2}] $core_x1 [expr {$middle_y + $port_region_span / 2}]] \
+    north [list [expr {($core_x0 + $core_x1 - $port_region_span) / 2}] [expr {$core_y1 - $port_region_depth}] [expr {($core_x0 + $core_x1 + $port_region_span) / 2}] $core_y1]]
+foreach {edge patterns} $port_regions {
+    set members {}
+    foreach inst [[block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend members $inst
+                break
+            }
+        }
+    }
+    if {![llength $members]} {
+        error "port region $edge: no register matches $patterns"
+    }
+    lassign [dict get $spans $edge] x0 y0 x1 y1
+    set region [odb::dbRegion_create [block] port_$edge]
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region port_$edge]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "port region %s: %d registers in %.1f %.1f %.1f %.1f" $edge [llength $members] $x0 $y0 $x1 $y1]
+}
+
 save_checkpoint 2_3_macros

@@ -56,16 +56,23 @@ place_row [concat [ports_matching dose_valid] [ports_matching dose_ready] [ports
 place_row [concat [ports_matching ring_clk] [ports_matching ring_rst_n] [ports_matching ring_in_valid] \
     [ports_matching ring_in_data[*]] {} [ports_matching ring_out_valid] [ports_matching ring_out_data[*]]] north $middle_x
 
-# scan pairs: those of an engine go below it, the free ones in the middle
+# scan pairs: those of an engine go below its column, the free ones in the
+# middle
+set engine_chains 0
+foreach mterm [[[ord::get_db] findMaster $engine_master] getMTerms] {
+    if {[string match {scan_in\[*\]} [$mterm getName]]} {
+        incr engine_chains
+    }
+}
 set engine_pairs {}
 set free_pairs {}
 foreach name [ports_matching scan_in[*]] {
     regexp {\[(\d+)\]} $name -> index
     set pair [list scan_in\[$index\] scan_out\[$index\]]
     set engine {}
-    foreach iterm [[[[block] findBTerm $name] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq $engine_master} {
-            set engine [$iterm getInst]
+    foreach {instance base} $engine_scan_base {
+        if {$index >= $base && $index < $base + $engine_chains} {
+            set engine [[block] findInst $instance]
         }
     }
     if {$engine eq {}} {

@@ -18,6 +18,16 @@ set engines {nw u_engine_nw ne u_engine_ne sw u_engine_sw se u_engine_se}
 set map_macros {nw {*quadrant\[0\]*} ne {*quadrant\[1\]*} sw {*quadrant\[2\]*} se {*quadrant\[3\]*}}
 set exposure_macros {west {*side\[0\]*} east {*side\[1\]*}}
 
+# units at the block's edges: registers kept within port_region_depth of
+# their pins' edge, over port_region_span along it
+set port_regions {
+    west  {u_intake.*}
+    east  {u_readout.*}
+    north {u_ring_stop.* u_ring_cdc.u_ring_side.*}
+}
+set port_region_depth 32.0
+set port_region_span 300.0
+
 # pins and routing
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -30,7 +40,8 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set macro_halo 2.0
 
-# scan
+# scan; each engine's 16 chains take the top's ports from its base index on
+set engine_scan_base {u_engine_nw 0 u_engine_ne 16 u_engine_sw 32 u_engine_se 48}
 set scan_port_edge bottom
 set scan_chain_limit 499
 
