@@ -2,6 +2,8 @@
 // by four-phase request/acknowledge with their data held in shadow registers until the
 // next request, and a free-running request copies the core's status snapshot every six
 // ring cycles. A core seen in reset withdraws both requests and clears the captured status.
+// Requests rise three edges after their answer, when a ring reset that hid the answer has
+// reached these flops.
 module ring_cdc_ring (
   input  logic        ring_clk,
   input  logic        ring_reset_n,
@@ -71,6 +73,8 @@ module ring_cdc_ring (
 
   logic start_seen;
   logic kernel_seen;
+  logic [2:0] start_delay;
+  logic [2:0] kernel_delay;
   logic status_seen;
   logic capture;
 
@@ -107,17 +111,30 @@ module ring_cdc_ring (
       ring_in_reset <= 1'b0;
   end
 
+  // The reset pin hides ring_out_valid at once, but its synchronized reset reaches this
+  // logic up to three edges later, so a request waits that long before it may cross.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n || ring_core_in_reset) begin
+      start_delay <= 3'd0;
+      kernel_delay <= 3'd0;
+    end
+    else begin
+      start_delay <= {start_delay[1:0], ring_start_request};
+      kernel_delay <= {kernel_delay[1:0], ring_kernel_request};
+    end
+  end
+
   // start request
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n || ring_core_in_reset)
       start_request <= 1'b0;
-    else if (ring_start_request)
+    else if (start_delay[2])
       start_request <= 1'b1;
     else if (start_seen)
       start_request <= 1'b0;
   end
 
-  assign ring_start_pending = start_request || start_seen;
+  assign ring_start_pending = start_delay != 3'd0 || start_request || start_seen;
 
   // The shadows have no reset: a ring reset drops the request but must not change data
   // that the core may be copying on a request it saw just before.
@@ -134,17 +151,30 @@ module ring_cdc_ring (
     end
   end
 
-  // kernel request
+  // Kernel request. The core acknowledges after the second coefficient, when it no longer
+  // needs the shadow, so the next write may take the shadow at once and its request waits
+  // for the acknowledge to fall.
+  logic kernel_queued;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n || ring_core_in_reset)
+      kernel_queued <= 1'b0;
+    else if (kernel_delay[2] && kernel_seen)
+      kernel_queued <= 1'b1;
+    else if (!kernel_seen)
+      kernel_queued <= 1'b0;
+  end
+
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n || ring_core_in_reset)
       kernel_request <= 1'b0;
-    else if (ring_kernel_request)
+    else if ((kernel_delay[2] || kernel_queued) && !kernel_seen)
       kernel_request <= 1'b1;
     else if (kernel_seen)
       kernel_request <= 1'b0;
   end
 
-  assign ring_kernel_pending = kernel_request || kernel_seen;
+  assign ring_kernel_pending = kernel_delay != 3'd0 || kernel_queued || (kernel_request && !kernel_seen);
 
   always_ff @(posedge ring_clk) begin
     if (ring_kernel_request) begin

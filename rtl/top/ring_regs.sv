@@ -2,7 +2,8 @@
 // is decoded in the cycle it sits in the stop's entry register, and its answer (read data
 // or write result code) goes to the stop's exit register on the same edge that any write
 // takes effect. BUSY holds from a START answered DONE until the captured core status
-// carries that frame's tag with the core's busy flag low.
+// carries that frame's tag with the core's busy flag low. Until the first status copy after
+// a ring reset, both crossings count as pending, so starts and kernel writes get RETRY.
 module ring_regs (
   input  logic        ring_clk,
   input  logic        ring_reset_n,
@@ -72,6 +73,8 @@ module ring_regs (
   logic        busy;
   logic        converged;
   logic        blocked;
+  logic        start_pending;
+  logic        kernel_pending;
   logic        write_access;
   logic        start_write;
   logic        kernel_write;
@@ -81,9 +84,11 @@ module ring_regs (
   logic [31:0] read_data;
 
   // busy and converged as software sees them
-  assign busy = frame_open || ring_status_busy || !ring_status_known;
+  assign busy = frame_open || ring_status_busy;
   assign converged = ring_status_converged && ring_status_known && !frame_open;
   assign blocked = busy || ring_core_in_reset;
+  assign start_pending = ring_start_pending || !ring_status_known;
+  assign kernel_pending = ring_kernel_pending || !ring_status_known;
 
   assign write_access = access && access_write;
   assign start_write = write_access && access_address == CONTROL && access_data[0];
@@ -93,7 +98,7 @@ module ring_regs (
   always_comb begin
     if (blocked)
       start_code = REFUSED;
-    else if (ring_start_pending)
+    else if (start_pending)
       start_code = RETRY;
     else
       start_code = DONE;
@@ -122,7 +127,7 @@ module ring_regs (
   always_comb begin
     if (blocked)
       kernel_code = REFUSED;
-    else if (ring_kernel_pending)
+    else if (kernel_pending)
       kernel_code = RETRY;
     else
       kernel_code = DONE;
@@ -159,8 +164,8 @@ module ring_regs (
   end
 
   // reads
-  assign status_word = {26'd0, ring_status_reserved, ring_core_in_reset, ring_start_pending,
-                        ring_kernel_pending, converged, busy};
+  assign status_word = {26'd0, ring_status_reserved, ring_core_in_reset, start_pending,
+                        kernel_pending, converged, busy};
 
   always_comb begin
     case (access_address)

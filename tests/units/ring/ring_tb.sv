@@ -8,7 +8,6 @@ module ring_tb;
   localparam int RING_HALF = 5000;
   localparam int CORE_RESET_PS = 64 * 2 * CORE_HALF;
   localparam int RING_RESET_PS = 8 * 2 * RING_HALF;
-  localparam int FRAME_CYCLES = 300;
   localparam int CLEAR_CYCLES = 400;
 
   localparam logic [31:0] DONE = 0;
@@ -115,8 +114,9 @@ module ring_tb;
 
   int errors = 0;
 
-  // core stand-in: a frame keeps the core busy for FRAME_CYCLES, and its status
+  // core stand-in: a frame keeps the core busy for frame_cycles core cycles, and its status
   // values name the frame so that the ring's copies can be traced
+  int          frame_cycles = 300;
   int          frames_started = 0;
   int          frame_left = 0;
   int          clear_left = 0;
@@ -141,7 +141,7 @@ module ring_tb;
       if (clear_left != 0)
         clear_left <= clear_left - 1;
       if (frame_start) begin
-        frame_left <= FRAME_CYCLES;
+        frame_left <= frame_cycles;
         status_converged <= 1'b0;
         status_iterations <= 8'd0;
         status_dropped <= 16'd0;
@@ -149,7 +149,7 @@ module ring_tb;
       else if (frame_left != 0) begin
         frame_left <= frame_left - 1;
         // busy rises late on purpose, so that snapshots fall before it
-        if (frame_left == FRAME_CYCLES - 150)
+        if (frame_left == frame_cycles - 150)
           status_busy <= 1'b1;
         if (frame_left == 1) begin
           status_busy <= 1'b0;
@@ -761,8 +761,11 @@ module ring_tb;
         errors++;
       end
     end
-    // a ring reset while a frame runs: a START in the first cycles after it is refused
+    // a ring reset while a frame runs: until the first status copy, a START in the first
+    // cycle after the reset is answered RETRY and STATUS shows both crossings pending; then
+    // BUSY shows the running frame and a START is refused
     wait_core_ready();
+    frame_cycles = 3000;
     frames_before = frames_started;
     expect_write(16'h1000, 1, DONE, "START before the ring reset");
     wait (frames_started == frames_before + 1);
@@ -779,14 +782,25 @@ module ring_tb;
         beats.push_back(request(1'b0, 16'h1010, 0));
       beats.push_back(request(1'b1, 16'h1000, 1));
       beats.push_back(request(1'b0, 16'h1010, 0));
+      beats.push_back(request(1'b1, 16'h1400, 1));
+      for (int i = 0; i < 6; i++)
+        beats.push_back(request(1'b0, 16'h1010, 0));
+      beats.push_back(request(1'b1, 16'h1000, 1));
+      beats.push_back(request(1'b1, 16'h1400, 1));
       burst(beats, outs);
-      if (outs[4].data[31:0] != REFUSED || outs[5].data[0] != 1'b1) begin
-        $display("ERROR START at edge 5 after a ring reset during a frame answered %0d, STATUS %h",
-                 outs[4].data[31:0], outs[5].data[31:0]);
+      if (outs[4].data[31:0] != RETRY || outs[5].data[3:0] != 4'b1100 || outs[6].data[31:0] != RETRY) begin
+        $display("ERROR at edges 5 to 7 after a ring reset: START %0d, STATUS %h, kernel write %0d",
+                 outs[4].data[31:0], outs[5].data[31:0], outs[6].data[31:0]);
+        errors++;
+      end
+      if (outs[12].data[0] != 1'b1 || outs[13].data[31:0] != REFUSED || outs[14].data[31:0] != REFUSED) begin
+        $display("ERROR once the status has crossed: STATUS %h, START %0d, kernel write %0d",
+                 outs[12].data[31:0], outs[13].data[31:0], outs[14].data[31:0]);
         errors++;
       end
     end
     wait (frame_left == 0);
+    frame_cycles = 300;
     wait_idle("frame across the ring reset");
     if (frames_started != frames_before + 1) begin
       $display("ERROR %0d frames across the ring reset", frames_started - frames_before);
