@@ -167,6 +167,7 @@ module map_ctrl (
     if (!reset_n) begin
       step_1 <= 1'b0;
       step_2 <= 1'b0;
+      step_3 <= 1'b0;
     end
     else begin
       step_1 <= dose_step;
