@@ -1,9 +1,9 @@
 // Top-level testbench of fec, checked at the ports against the reference model's cases
 module fec_tb;
-  import fec_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import fec_pkg::*;
 
   localparam int CASE_WORDS = 65536;
   localparam int HEADER_WORDS = 16;
@@ -499,19 +499,29 @@ module fec_tb;
   int answer_tick [int];
   int drive_tick [int];
 
-  bit previous_valid = 1'b0;
-  logic [RING_BITS-1:0] previous_beat = '0;
-  beat_kind_t previous_kind = BEAT_QUEUE;
-  int previous_id = -1;
-  int previous_core_epoch = 0;
-  realtime previous_sample_time = 0;
+  // a beat taken at edge t leaves at edge t + 1, so two beats are in flight
+  typedef struct {
+    bit valid;
+    logic [RING_BITS-1:0] beat;
+    beat_kind_t kind;
+    int id;
+    int index;
+    int tick;
+    int core_epoch;
+    int ring_epoch;
+    bit sampled;
+    realtime sample_time;
+  } ring_flight_t;
+
+  ring_flight_t sent = '{valid: 1'b0, beat: '0, kind: BEAT_QUEUE, id: -1, index: 0, tick: 0,
+                         core_epoch: 0, ring_epoch: 0, sampled: 1'b0, sample_time: 0};
+  ring_flight_t flying = '{valid: 1'b0, beat: '0, kind: BEAT_QUEUE, id: -1, index: 0, tick: 0,
+                           core_epoch: 0, ring_epoch: 0, sampled: 1'b0, sample_time: 0};
 
   // kernel stream
   int kernel_index = 0;
   int kernel_retries = 0;
   int kernel_total_retries = 0;
-  bit kernel_expect_retry = 1'b0;
-  int kernel_done_tick = -10;
   bit kernel_allow_refused = 1'b0;
   int kernel_refusals = 0;
 
@@ -597,21 +607,24 @@ module fec_tb;
       iteration_seen_cycle[int'(data)] = cycle;
   endtask
 
+  function automatic bit is_start(logic [RING_BITS-1:0] beat);
+    return beat[49] && in_window(beat) && beat[47:32] == CONTROL && beat[0];
+  endfunction
+
   always @(negedge ring_clk) begin : ring_agent
     logic out_valid;
     logic [RING_BITS-1:0] out_beat;
-    bit sampled;
     bit taken;
     bit lost;
+    ring_flight_t next;
 
     ring_tick++;
     out_valid = ring_out_valid;
     out_beat = ring_out_data;
 
-    // the beat driven one cycle ago; a ring reset that fell after its edge loses the answer only
-    sampled = previous_valid && ring_edges >= RING_FIRST_EDGE;
-    taken = sampled && ring_rst_n;
-    lost = previous_valid && !taken;
+    // the beat driven two cycles ago; a ring reset after its edge loses the answer only
+    taken = flying.valid && flying.sampled && ring_rst_n && flying.ring_epoch == ring_reset_epoch;
+    lost = flying.valid && !taken;
     if (checks_on && $isunknown(out_valid))
       fail("ring_out_valid unknown");
     if (!ring_rst_n) begin
@@ -620,28 +633,28 @@ module fec_tb;
     end
     else if (taken) begin
       if (out_valid !== 1'b1) begin
-        fail($sformatf("beat %013h left no beat one ring cycle later", previous_beat));
+        fail($sformatf("beat %013h left no beat at the edge after the one that took it",
+                       flying.beat));
         lost = 1'b1;
       end
-      else if (in_window(previous_beat)) begin
-        if (out_beat[49] !== previous_beat[49] || out_beat[48] !== 1'b1
-            || out_beat[47:32] !== previous_beat[47:32]) begin
-          fail($sformatf("request %013h answered with %013h", previous_beat, out_beat));
+      else if (in_window(flying.beat)) begin
+        if (out_beat[49] !== flying.beat[49] || out_beat[48] !== 1'b1
+            || out_beat[47:32] !== flying.beat[47:32]) begin
+          fail($sformatf("request %013h answered with %013h", flying.beat, out_beat));
           lost = 1'b1;
         end
       end
-      else if (out_beat !== previous_beat) begin
-        fail($sformatf("foreign beat %013h passed on as %013h", previous_beat, out_beat));
+      else if (out_beat !== flying.beat) begin
+        fail($sformatf("foreign beat %013h passed on as %013h", flying.beat, out_beat));
       end
     end
     else if (checks_on && out_valid !== 1'b0) begin
-      fail($sformatf("ring_out_valid high with no beat taken a cycle before (%013h)", out_beat));
+      fail($sformatf("ring_out_valid high with no beat taken two edges before (%013h)", out_beat));
     end
 
     // a START whose answer a ring reset swallowed may act or not
-    if (sampled && !ring_rst_n && previous_beat[49] && in_window(previous_beat)
-        && previous_beat[47:32] == CONTROL && previous_beat[0] && rst_n
-        && previous_core_epoch == reset_epoch) begin
+    if (flying.valid && flying.sampled && lost && is_start(flying.beat) && rst_n
+        && flying.core_epoch == reset_epoch) begin
       if (unpaid_open)
         unpaid_open = 1'b0;
       else
@@ -650,28 +663,30 @@ module fec_tb;
       credit_uncertain = 1'b1;
     end
 
-    if (previous_valid) begin
-      if (!lost && in_window(previous_beat))
-        observe_answer(previous_beat, out_beat[31:0], ring_tick - 1, previous_sample_time,
-                       previous_core_epoch);
-      case (previous_kind)
+    if (flying.valid) begin
+      if (!lost && in_window(flying.beat))
+        observe_answer(flying.beat, out_beat[31:0], flying.tick, flying.sample_time,
+                       flying.core_epoch);
+      case (flying.kind)
         BEAT_QUEUE: begin
           if (lost)
-            answer_lost[previous_id] = 1'b1;
+            answer_lost[flying.id] = 1'b1;
           else
-            answer_data[previous_id] = out_beat[31:0];
-          answer_seen[previous_id] = !lost;
-          answer_tick[previous_id] = ring_tick;
+            answer_data[flying.id] = out_beat[31:0];
+          answer_seen[flying.id] = 1'b1;
+          answer_tick[flying.id] = ring_tick;
         end
         BEAT_KERNEL: begin
           if (!lost) begin
-            if (out_beat[31:0] == DONE) begin
-              if (kernel_expect_retry)
+            if (flying.index < kernel_index) begin
+              // the write sent while the DONE of the same index was on its way
+              if (out_beat[31:0] == DONE)
                 fail($sformatf("kernel write %0d in the cycle after a DONE was answered DONE",
-                               kernel_index));
+                               flying.index));
+            end
+            else if (out_beat[31:0] == DONE) begin
               kernel_index++;
               kernel_retries = 0;
-              kernel_done_tick = ring_tick;
             end
             else if (out_beat[31:0] == RETRY) begin
               kernel_retries++;
@@ -680,7 +695,8 @@ module fec_tb;
                 fail($sformatf("kernel write %0d answered RETRY %0d times in a row",
                                kernel_index, kernel_retries));
             end
-            else if (!kernel_allow_refused) begin
+            else if (!kernel_allow_refused && rst_n
+                     && flying.sample_time > core_reset_rise_time + 200ns) begin
               fail($sformatf("kernel write %0d answered REFUSED with no frame and no core reset",
                              kernel_index));
             end
@@ -688,44 +704,44 @@ module fec_tb;
               kernel_refusals++;
             end
           end
-          kernel_expect_retry = 1'b0;
         end
         default: ;
       endcase
     end
-    start_in_flight = 1'b0;
-    if (unpaid_open) begin
+    if (unpaid_open && !(sent.valid && is_start(sent.beat))) begin
       fail("shot_ready rose with no START taken since the last frame or reset");
       unpaid_open = 1'b0;
     end
 
+    // one cycle on: the beat driven last cycle was taken at the edge just passed if any
+    flying = sent;
+    flying.sampled = sent.valid && ring_edges >= RING_FIRST_EDGE;
+
     // next beat
-    previous_valid = 1'b0;
-    previous_kind = BEAT_QUEUE;
-    previous_id = -1;
+    next = '{valid: 1'b0, beat: '0, kind: BEAT_QUEUE, id: -1, index: 0, tick: ring_tick,
+             core_epoch: reset_epoch, ring_epoch: ring_reset_epoch, sampled: 1'b0,
+             sample_time: $realtime + 5ns};
     if (ring_rst_n && request_queue.size() > 0) begin
-      previous_valid = 1'b1;
-      previous_beat = request_queue.pop_front();
-      previous_id = request_ids.pop_front();
-      drive_tick[previous_id] = ring_tick;
+      next.valid = 1'b1;
+      next.beat = request_queue.pop_front();
+      next.id = request_ids.pop_front();
+      drive_tick[next.id] = ring_tick;
     end
     else if (ring_rst_n && ring_mode == RING_KERNEL && kernel_index < KERNEL_WRITES) begin
-      previous_valid = 1'b1;
-      previous_kind = BEAT_KERNEL;
-      previous_beat = {1'b1, 1'b0, KERNEL + 16'(kernel_index), kernel_words[kernel_index]};
-      kernel_expect_retry = kernel_done_tick == ring_tick;
+      next.valid = 1'b1;
+      next.kind = BEAT_KERNEL;
+      next.index = kernel_index;
+      next.beat = {1'b1, 1'b0, KERNEL + 16'(kernel_index), kernel_words[kernel_index]};
     end
     else if (ring_rst_n && ring_mode == RING_POLL && poll_addresses.size() > 0) begin
-      previous_valid = 1'b1;
-      previous_kind = BEAT_POLL;
-      previous_beat = {1'b0, 1'b0, poll_addresses[poll_next], 32'h0};
+      next.valid = 1'b1;
+      next.kind = BEAT_POLL;
+      next.beat = {1'b0, 1'b0, poll_addresses[poll_next], 32'h0};
       poll_next = (poll_next + 1) % poll_addresses.size();
     end
-    previous_core_epoch = reset_epoch;
-    previous_sample_time = $realtime + 5ns;
-
-    ring_in_valid = previous_valid;
-    ring_in_data = previous_valid ? previous_beat : RING_BITS'(random_next());
+    sent = next;
+    ring_in_valid = next.valid;
+    ring_in_data = next.valid ? next.beat : RING_BITS'(random_next());
 
     // answers to a START take back nothing after a ring reset has settled
     if (credit_uncertain && ring_rst_n && ring_edges >= RING_RESET_CYCLES + RING_FIRST_EDGE
@@ -739,9 +755,9 @@ module fec_tb;
     end
   end
 
+  // a START is in flight from the edge that takes it until its answer is seen
   always @(posedge ring_clk)
-    start_in_flight = previous_valid && previous_beat[49] && in_window(previous_beat)
-                      && previous_beat[47:32] == CONTROL && previous_beat[0];
+    start_in_flight = (sent.valid && is_start(sent.beat)) || (flying.valid && is_start(flying.beat));
 
   //--------------------------------------------------------------------------------------------
   // Ring tasks
@@ -792,6 +808,21 @@ module fec_tb;
     repeat (cycles) @(posedge ring_clk);
   endtask
 
+  // reset points in the crossings
+  typedef struct {
+    int ring_cycle;
+    int clk_cycle;
+  } crossing_point_t;
+
+  crossing_point_t crossing_points [$];
+
+  function automatic void add_point(int ring_cycle, int clk_cycle);
+    crossing_point_t point;
+    point.ring_cycle = ring_cycle;
+    point.clk_cycle = clk_cycle;
+    crossing_points.push_back(point);
+  endfunction
+
   task automatic kernel_load(string name);
     load_kernel_file(name);
     while (request_queue.size() > 0)
@@ -799,7 +830,6 @@ module fec_tb;
     kernel_index = 0;
     kernel_retries = 0;
     kernel_total_retries = 0;
-    kernel_expect_retry = 1'b0;
     ring_mode = RING_KERNEL;
     while (kernel_index < KERNEL_WRITES)
       @(posedge ring_clk);
@@ -871,24 +901,33 @@ module fec_tb;
 
   // ring reset of the minimum length, falling while a read's answer is on ring_out; four writes
   // at edges 1 to 4 must be lost and a read at edge 5 must find MAP_SIZE at its reset value
-  task automatic ring_reset_pulse(bit in_flight = 1'b1);
+  typedef enum int {RING_RESET_IN_FLIGHT, RING_RESET_NEXT_EDGE, RING_RESET_NOW} ring_reset_when_t;
+
+  task automatic ring_reset_pulse(ring_reset_when_t when = RING_RESET_IN_FLIGHT);
     int ids [5];
     int flight_id;
     bit lost;
     logic [31:0] data;
-    if (in_flight) begin
-      flight_id = ring_push(1'b0, STATUS, 32'h0);
-      while (!drive_tick.exists(flight_id))
+    realtime fall;
+    case (when)
+      RING_RESET_IN_FLIGHT: begin
+        flight_id = ring_push(1'b0, STATUS, 32'h0);
+        while (!drive_tick.exists(flight_id))
+          @(posedge ring_clk);
         @(posedge ring_clk);
-      #2.5ns ring_rst_n = 1'b0;
-    end
-    else begin
-      ring_reset_assert();
-    end
+        #2.5ns ring_rst_n = 1'b0;
+      end
+      RING_RESET_NEXT_EDGE: ring_reset_assert();
+      default: #100ps ring_rst_n = 1'b0;
+    endcase
+    fall = $realtime;
     credit_uncertain = start_credits > 0;
-    repeat (RING_RESET_CYCLES - 1) @(posedge ring_clk);
-    @(posedge ring_clk);
+    repeat (RING_RESET_CYCLES) @(posedge ring_clk);
     #2.5ns;
+    if ($realtime - fall < RING_RESET_CYCLES * 10ns) begin
+      @(posedge ring_clk);
+      #2.5ns;
+    end
     for (int i = 0; i < 4; i++)
       ids[i] = ring_push(1'b1, MAP_SIZE, 32'h0);
     ids[4] = ring_push(1'b0, MAP_SIZE, 32'h0);
@@ -917,6 +956,17 @@ module fec_tb;
       repeat (reset_clocks) @(posedge clk);
     core_reset_release();
     wait_ring_open();
+  endtask
+
+  // reset point in a crossing: j clk edges after the ring edge k + 1 cycles after the one that
+  // took the request (k = -1 is that edge itself, k = 0 the edge at which its answer leaves)
+  task automatic wait_crossing_point(int id, int k, int j);
+    while (!drive_tick.exists(id))
+      @(posedge ring_clk);
+    while (ring_tick < drive_tick[id] + 1 + k)
+      @(posedge ring_clk);
+    @(posedge ring_clk);
+    repeat (j) @(posedge clk);
   endtask
 
   // the next beat driven goes out at edge 5 or later
@@ -1098,7 +1148,6 @@ module fec_tb;
     else begin
       $display("FIGURE iteration_cycles %0d", iteration_seen_cycle[2] - iteration_seen_cycle[1]);
       $display("FIGURE first_iteration_cycles %0d", iteration_seen_cycle[1] - end_shot_cycle);
-      $display("FIGURE readout_start_cycles %0d", first_valid_cycle - iteration_seen_cycle[2]);
     end
     $display("FIGURE readout_cycles %0d", last_beat_cycle - first_valid_cycle + 1);
     $display("FIGURE frame_cycles %0d", last_beat_cycle - first_shot_cycle + 1);
@@ -1349,34 +1398,46 @@ module fec_tb;
     read_expect(CLAMPED, 0, "status after a core reset in the readout");
     expect_quiet(40, "core reset in the readout");
 
-    // each ring cycle of the start crossing, from the cycle that takes the START
-    for (int k = -1; k <= 9; k++) begin
+    // each clk cycle of the ring cycle that takes the START, then each later ring cycle
+    crossing_points.delete();
+    for (int j = 0; j < 14; j++)
+      add_point(-1, j);
+    for (int k = 0; k <= 9; k++)
+      add_point(k, 0);
+    for (int j = 4; j < 14; j += 4)
+      add_point(2, j);
+    foreach (crossing_points[p]) begin
+      int opened;
+      int k;
+      int j;
+      k = crossing_points[p].ring_cycle;
+      j = crossing_points[p].clk_cycle;
+      opened = frames_opened;
       id = ring_push(1'b1, CONTROL, 32'h1);
-      while (!drive_tick.exists(id))
-        @(posedge ring_clk);
-      while (ring_tick < drive_tick[id] + 1 + k)
-        @(posedge ring_clk);
-      @(posedge ring_clk);
+      wait_crossing_point(id, k, j);
       core_reset_pulse();
+      $display("core reset at ring cycle %0d, clk cycle %0d of the start crossing: %s", k, j,
+               frames_opened != opened ? "the frame had opened" : "no frame had opened");
       ring_wait(id, lost, value);
       if (value !== DONE)
         fail($sformatf("START before a core reset at crossing cycle %0d answered %0d", k, value));
       wait_core_ready();
-      expect_quiet(30, $sformatf("core reset in cycle %0d of the start crossing", k));
+      expect_quiet(30, $sformatf("core reset at ring cycle %0d, clk cycle %0d of the start crossing",
+                                 k, j));
       ring_read(STATUS, value);
       if (value !== 0)
         fail($sformatf("STATUS %02h after a core reset in cycle %0d of the start crossing", value, k));
     end
 
-    // each ring cycle of the kernel crossing, with a wrong value that is then written again
-    for (int k = -1; k <= 9; k++) begin
-      index = (k + 1) * 53 % KERNEL_WRITES;
+    // the same points of the kernel crossing, with a wrong value that is then written again
+    foreach (crossing_points[p]) begin
+      int k;
+      int j;
+      k = crossing_points[p].ring_cycle;
+      j = crossing_points[p].clk_cycle;
+      index = (p + 1) * 53 % KERNEL_WRITES;
       id = ring_push(1'b1, KERNEL + 16'(index), ~kernel_words[index]);
-      while (!drive_tick.exists(id))
-        @(posedge ring_clk);
-      while (ring_tick < drive_tick[id] + 1 + k)
-        @(posedge ring_clk);
-      @(posedge ring_clk);
+      wait_crossing_point(id, k, j);
       core_reset_pulse();
       ring_wait(id, lost, value);
       if (value !== DONE)
@@ -1387,6 +1448,8 @@ module fec_tb;
     end
 
     // a clean frame with the intended kernel, its START in the first cycle that takes one
+    $display("kernel writes rewritten after core resets at %0d points of their crossing",
+             crossing_points.size());
     core_reset_pulse();
     start_frame(60);
     wait_frame_open(2000);
@@ -1434,42 +1497,62 @@ module fec_tb;
     check_final_status();
     $display("frame ring_reset done across three ring resets: %0d beats", beat_next);
 
-    // each ring cycle of the start crossing: the START acts once or not at all
-    for (int k = -1; k <= 6; k++) begin
+    // points of the start crossing: before its answer leaves the START must not act, later it
+    // acts once or not at all
+    crossing_points.delete();
+    add_point(-1, 0);
+    add_point(-1, 6);
+    add_point(-1, 12);
+    add_point(0, 0);
+    add_point(0, 6);
+    for (int k = 1; k <= 6; k++)
+      add_point(k, 0);
+    foreach (crossing_points[p]) begin
+      int k;
+      int j;
+      k = crossing_points[p].ring_cycle;
+      j = crossing_points[p].clk_cycle;
       configure();
       id = ring_push(1'b1, CONTROL, 32'h1);
-      while (!drive_tick.exists(id))
-        @(posedge ring_clk);
-      while (ring_tick < drive_tick[id] + 1 + k)
-        @(posedge ring_clk);
-      ring_reset_pulse(1'b0);
+      wait_crossing_point(id, k, j);
+      ring_reset_pulse(RING_RESET_NOW);
       ring_wait(id, lost, value);
       if (!lost && value !== DONE)
         fail($sformatf("START before a ring reset answered %0d", value));
       ring_idle(RING_RESET_CYCLES + 2);
       if (frame_state != IDLE) begin
-        $display("ring reset in cycle %0d of the start crossing: the frame runs", k);
+        $display("ring reset at ring cycle %0d, clk cycle %0d of the start crossing: the frame runs",
+                 k, j);
+        if (k == -1)
+          fail($sformatf("a START cut off by a ring reset %0d clk cycles after its edge acted, before its answer left",
+                         j));
         wait_frame_done(100000);
         check_final_status();
       end
       else begin
-        $display("ring reset in cycle %0d of the start crossing: no frame", k);
+        $display("ring reset at ring cycle %0d, clk cycle %0d of the start crossing: no frame", k, j);
       end
       wait_core_ready();
       expect_quiet(20, $sformatf("ring reset in cycle %0d of the start crossing", k));
     end
 
-    // each ring cycle of the kernel crossing, with a wrong value that is then written again
-    for (int k = -1; k <= 9; k++) begin
-      index = (k + 2) * 67 % KERNEL_WRITES;
+    // the same points of the kernel crossing: a wrong value that is written again once its
+    // answer has left, and left alone before, where it must not act
+    foreach (crossing_points[p]) begin
+      int k;
+      int j;
+      k = crossing_points[p].ring_cycle;
+      j = crossing_points[p].clk_cycle;
+      index = (p + 2) * 67 % KERNEL_WRITES;
       id = ring_push(1'b1, KERNEL + 16'(index), ~kernel_words[index]);
-      while (!drive_tick.exists(id))
-        @(posedge ring_clk);
-      while (ring_tick < drive_tick[id] + 1 + k)
-        @(posedge ring_clk);
-      ring_reset_pulse(1'b0);
+      wait_crossing_point(id, k, j);
+      ring_reset_pulse(RING_RESET_NOW);
       wait_core_ready();
-      kernel_write(index, kernel_words[index]);
+      if (k >= 0)
+        kernel_write(index, kernel_words[index]);
+      else
+        $display("kernel write %0d cut off by a ring reset %0d clk cycles after its edge is left as it was",
+                 index, j);
     end
 
     run_frame("ring_reset");

@@ -6,6 +6,10 @@ BENCH_THREADS ?= 4
 PERIOD_NS ?= 0.7407
 SEED ?= 1
 
+# RTL assertions judge the random start state before reset; RANDOM_PLUSARGS=+verilator+noassert
+# mirrors a netlist run, which has none
+RANDOM_PLUSARGS ?=
+
 BENCH_RUNS := workload accumulate sizes ring backpressure core_reset ring_reset both_resets drops
 
 BENCH_SOURCES := rtl/fec_pkg.sv \
@@ -42,13 +46,13 @@ $(BENCH_DIR)/zero/%.log: $(BENCH_DIR)/zero/Vfec_tb
 
 $(BENCH_DIR)/random/%.log: $(BENCH_DIR)/random/Vfec_tb
 	/usr/bin/time -f "%e s" -o $(BENCH_DIR)/random/$*.time \
-	  $< +verilator+rand+reset+2 +verilator+seed+$(SEED) +test=$* +seed=$(SEED) \
+	  $< +verilator+rand+reset+2 +verilator+seed+$(SEED) $(RANDOM_PLUSARGS) +test=$* +seed=$(SEED) \
 	  +period_ns=$(PERIOD_NS) > $@ 2>&1 || true
 
 define summary
 	@for run in $(BENCH_RUNS); do \
 	  printf "%-14s %-10s %s\n" $$run "$$(cat $(1)/$$run.time 2>/dev/null | tail -1)" \
-	    "$$(tail -1 $(1)/$$run.log)"; \
+	    "$$(grep "^BENCH" $(1)/$$run.log | tail -1)"; \
 	done
 	@! grep -L "^BENCH PASS" $(addprefix $(1)/,$(addsuffix .log,$(BENCH_RUNS))) | grep -q .
 endef
@@ -63,11 +67,14 @@ bench-random:
 	$(MAKE) -f tests/bench.mk -j $(BENCH_THREADS) $(addprefix $(BENCH_DIR)/random/,$(addsuffix .log,$(BENCH_RUNS)))
 	$(call summary,$(BENCH_DIR)/random)
 
-# the four-state simulator's command comes from the tools' make include
+# the four-state simulator is a hook in tools/, called as HOOK FILELIST TOP PLUSARGS
 -include tools/tools.mk
 
+SIM_FOUR_STATE ?= tools/sim_four_state.sh
+
 bench-four-state:
-	@test -n "$(SIM_FOUR_STATE)" || (echo "SIM_FOUR_STATE is not set by tools/tools.mk"; exit 1)
+	@test -x "$(SIM_FOUR_STATE)" || command -v "$(SIM_FOUR_STATE)" > /dev/null \
+	  || (echo "no four-state simulator hook ($(SIM_FOUR_STATE))"; exit 1)
 	mkdir -p $(BENCH_DIR)/four_state
 	printf "%s\n" $(BENCH_SOURCES) > $(BENCH_DIR)/four_state/files.f
 	for run in $(BENCH_RUNS); do \
@@ -77,7 +84,7 @@ bench-four-state:
 	done
 
 reset-x:
-	tests/reset_x/run.sh
+	SIM_FOUR_STATE=$(SIM_FOUR_STATE) tests/reset_x/run.sh
 
 cases:
 	python3 tests/gen_cases.py
