@@ -27,8 +27,6 @@ module exposure (
   output logic [3:0][15:0]  lane_exposure
 );
 
-  localparam int CROSSING_STAGES = 1;
-
   logic [3:0]         local_valid;
   logic [3:0][139:0]  local_request;
   logic [3:0]         local_grant;
@@ -67,11 +65,11 @@ module exposure (
     );
   end
 
-  // crossing stages, requests one way and credits the other
-  logic [CROSSING_STAGES-1:0][3:0]         cross_valid;
-  logic [CROSSING_STAGES-1:0][3:0][139:0]  cross_request;
-  logic [CROSSING_STAGES-1:0][3:0]         credit_back;
-  logic [3:0]                              side_credit;
+  // crossing stage, requests one way and credits the other
+  logic [3:0]         cross_valid;
+  logic [3:0][139:0]  cross_request;
+  logic [3:0]         credit_back;
+  logic [3:0]         side_credit;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -79,23 +77,16 @@ module exposure (
       credit_back <= '0;
     end
     else begin
-      cross_valid[0] <= remote_valid;
-      credit_back[0] <= side_credit;
-      for (int i = 1; i < CROSSING_STAGES; i++) begin
-        cross_valid[i] <= cross_valid[i - 1];
-        credit_back[i] <= credit_back[i - 1];
-      end
+      cross_valid <= remote_valid;
+      credit_back <= side_credit;
     end
   end
 
   always_ff @(posedge clk) begin
-    cross_request[0] <= remote_request;
-    for (int i = 1; i < CROSSING_STAGES; i++) begin
-      cross_request[i] <= cross_request[i - 1];
-    end
+    cross_request <= remote_request;
   end
 
-  assign remote_credit = credit_back[CROSSING_STAGES - 1];
+  assign remote_credit = credit_back;
 
   // sides: engine e is local to side e mod 2 and remote to the other
   logic [1:0][1:0]        side_local_valid;
@@ -111,8 +102,8 @@ module exposure (
     for (genvar half = 0; half < 2; half++) begin : g_source
       assign side_local_valid[side][half] = local_valid[2 * half + side];
       assign side_local_request[side][half] = local_request[2 * half + side];
-      assign side_remote_valid[side][half] = cross_valid[CROSSING_STAGES - 1][2 * half + 1 - side];
-      assign side_remote_request[side][half] = cross_request[CROSSING_STAGES - 1][2 * half + 1 - side];
+      assign side_remote_valid[side][half] = cross_valid[2 * half + 1 - side];
+      assign side_remote_request[side][half] = cross_request[2 * half + 1 - side];
       assign local_grant[2 * half + side] = side_local_grant[side][half];
       assign side_credit[2 * half + 1 - side] = side_remote_credit[side][half];
       assign lane_exposure[2 * half + side] = side_lane_exposure[side][half];

@@ -2,7 +2,7 @@
 // writes from intake and readout traffic to the far side pass a register stage,
 // and the dose pass drives all four quadrants in lockstep from one scan, so one
 // address serves every lane. A dose word is read, shifted out to the lane a
-// pixel a cycle, and written back from the shifted-in results 17 cycles later.
+// pixel a cycle, and written back from the shifted-in results 15 cycles later.
 module map_ctrl (
   input  logic              clk,
   input  logic              reset_n,
@@ -45,7 +45,6 @@ module map_ctrl (
   output logic [127:0]      readout_doses
 );
 
-  localparam int CROSSING_STAGES = 1;
   // Dose pass: the cycle after the scan step at which each use takes effect.
   // The exposure side has its words in at cycle 8 as well, and the write-back
   // falls between the reads of every eight cycles.
@@ -418,25 +417,22 @@ module map_ctrl (
     );
   end
 
-  // doses of the answered word, west over two crossing stages
+  // doses of the answered word, the west ones over a crossing stage
   logic [1:0]        side_valid;
   logic [1:0][127:0] side_doses;
-  logic [CROSSING_STAGES-1:0]        west_valid;
-  logic [CROSSING_STAGES-1:0][127:0] west_doses;
+  logic              west_valid;
+  logic [127:0]      west_doses;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       side_valid <= '0;
-      west_valid <= '0;
+      west_valid <= 1'b0;
     end
     else begin
       for (int s = 0; s < 2; s++) begin
         side_valid[s] <= answer_valid[s][2];
       end
-      west_valid[0] <= side_valid[0];
-      for (int i = 1; i < CROSSING_STAGES; i++) begin
-        west_valid[i] <= west_valid[i - 1];
-      end
+      west_valid <= side_valid[0];
     end
   end
 
@@ -444,16 +440,13 @@ module map_ctrl (
     for (int s = 0; s < 2; s++) begin
       side_doses[s] <= selected_doses[s] | selected_doses[s + 2];
     end
-    west_doses[0] <= side_doses[0];
-    for (int i = 1; i < CROSSING_STAGES; i++) begin
-      west_doses[i] <= west_doses[i - 1];
-    end
+    west_doses <= side_doses[0];
   end
 
-  assign readout_valid = west_valid[CROSSING_STAGES - 1] || side_valid[1];
-  assign readout_doses = west_valid[CROSSING_STAGES - 1] ? west_doses[CROSSING_STAGES - 1] : side_doses[1];
+  assign readout_valid = west_valid || side_valid[1];
+  assign readout_doses = west_valid ? west_doses : side_doses[1];
 
   read_write_apart : assert property (@(posedge clk) disable iff (!reset_n) !(dose_read && write_back));
-  sides_apart : assert property (@(posedge clk) disable iff (!reset_n) !(west_valid[CROSSING_STAGES - 1] && side_valid[1]));
+  sides_apart : assert property (@(posedge clk) disable iff (!reset_n) !(west_valid && side_valid[1]));
 
 endmodule
