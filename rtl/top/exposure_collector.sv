@@ -1,6 +1,6 @@
 // Collects one engine's output beats into exposure groups of eight pixels and
 // hands each group on as one read-add-write request, to its own side's banks or,
-// through the crossing stages, to the other side's. Beats first pass a FIFO deep
+// through the crossing stage, to the other side's. Beats first pass a FIFO deep
 // enough for everything the engine may still send once out_hold is raised, so the
 // group builder may stall while the banks are busy without losing a beat.
 module exposure_collector

@@ -1,7 +1,7 @@
 // Five exposure banks of one side (west holds exposure columns 0 to 97, east 98
 // to 195). Each cycle every free bank takes one read-add-write request, by fixed
 // priority, from the heads of the two local collectors and of the two FIFOs that
-// the other side's collectors fill through the crossing stages. The dose pass
+// the other side's collectors fill through the crossing stage. The dose pass
 // reads, for each of the two lanes, the groups that hold its eight pixels
 // (r + 10, c + 10) and shifts them out one pixel a cycle.
 module exposure_side #(
