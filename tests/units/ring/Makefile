@@ -16,6 +16,7 @@ SOURCES := \
   ring_tb.sv
 
 TESTS := registers pass first kernel start core_reset ring_reset lag
+SLOW_CORE_HALF_PS := 3000
 SEEDS := 1 2 3
 
 VERILATOR_FLAGS := --binary --timing -j $(THREADS) --top-module ring_tb -Wno-fatal -Wno-lint -Wno-style
@@ -36,6 +37,8 @@ run: $(BUILD)/plain/Vring_tb
 	  $(BUILD)/plain/Vring_tb +test=$$test > $(BUILD)/$$test.log 2>&1; \
 	  printf '%-12s %s\n' $$test "$$(grep BENCH $(BUILD)/$$test.log | tail -1)"; \
 	done
+	@$(BUILD)/plain/Vring_tb +test=kernel +core_half_ps=$(SLOW_CORE_HALF_PS) > $(BUILD)/kernel_slow.log 2>&1; \
+	  printf '%-12s %s\n' kernel_slow "$$(grep BENCH $(BUILD)/kernel_slow.log | tail -1)"
 
 random: $(BUILD)/random/Vring_tb
 	@for seed in $(SEEDS); do \

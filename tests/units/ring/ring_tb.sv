@@ -25,7 +25,15 @@ module ring_tb;
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
 
-  always #(CORE_HALF) clk = ~clk;
+  // +core_half_ps slows the core clock, so that acknowledges fall late
+  int core_half = CORE_HALF;
+
+  initial begin
+    if (!$value$plusargs("core_half_ps=%d", core_half))
+      core_half = CORE_HALF;
+  end
+
+  always #(core_half) clk = ~clk;
   always #(RING_HALF) ring_clk = ~ring_clk;
 
   logic core_async_n;
@@ -513,6 +521,40 @@ module ring_tb;
       n++;
     end
     wait_idle("after the kernel");
+    // a sender that offers a write every cycle, moving on when an answer says DONE
+    begin
+      int current;
+      int first;
+      int sent_cycles;
+      first = 100;
+      current = first;
+      sent_cycles = 0;
+      for (int i = first; i < first + 60; i++)
+        values[i] = {$urandom};
+      fork
+        begin
+          while (current < first + 60) begin
+            @(negedge ring_clk);
+            ring_in_valid <= 1'b1;
+            ring_in_data <= {2'b10, 16'h1400 + 16'(current), values[current]};
+            sent_cycles++;
+          end
+          @(negedge ring_clk);
+          ring_in_valid <= 1'b0;
+        end
+        begin
+          while (current < first + 60) begin
+            @(posedge ring_clk);
+            #1;
+            if (ring_out_valid && ring_out_data[49:48] == 2'b11
+                && ring_out_data[47:32] == 16'h1400 + 16'(current) && ring_out_data[31:0] == DONE)
+              current++;
+          end
+        end
+      join
+      $display("FIGURE kernel_write_every_cycle_ring_cycles %0d", (sent_cycles + 59) / 60);
+    end
+    wait_idle("after the streamed kernel writes");
     for (int i = 0; i <= 1088; i++) begin
       logic [15:0] expected;
       expected = i[0] ? values[i / 2][31:16] : values[i / 2][15:0];
@@ -522,13 +564,13 @@ module ring_tb;
         break;
       end
     end
-    if (coefficients != 1089) begin
-      $display("ERROR %0d coefficient pulses for 545 writes", coefficients);
+    if (coefficients != 1089 + 120) begin
+      $display("ERROR %0d coefficient pulses for 605 writes", coefficients);
       errors++;
     end
     $display("FIGURE kernel_pending_ring_cycles %0d", pending_longest);
     $display("FIGURE kernel_load_ring_cycles %0d", (545 + retries) * 2);
-    if (pending_longest > 8) begin
+    if (pending_longest > 8 && core_half == CORE_HALF) begin
       $display("ERROR KERNEL_PENDING held %0d ring cycles", pending_longest);
       errors++;
     end
@@ -805,6 +847,47 @@ module ring_tb;
     if (frames_started != frames_before + 1) begin
       $display("ERROR %0d frames across the ring reset", frames_started - frames_before);
       errors++;
+    end
+
+    // the pin falls while the write sits in the entry register: its answer never leaves
+    // and it must never act
+    for (int step = 0; step < 16; step++) begin
+      bit kernel;
+      int coefficients_before;
+      bit answered;
+      kernel = step[0];
+      wait_core_ready();
+      wait_idle("before a cut-off write");
+      frames_before = frames_started;
+      coefficients_before = coefficients;
+      answered = 1'b0;
+      @(negedge ring_clk);
+      ring_in_valid <= 1'b1;
+      ring_in_data <= kernel ? {2'b10, 16'h1400 + 16'(step), 32'hDEAD_0000 + 32'(step)}
+                             : {2'b10, 16'h1000, 32'h1};
+      @(posedge ring_clk);
+      #($urandom_range(1, 2 * RING_HALF - 300));
+      ring_rst_n = 1'b0;
+      @(negedge ring_clk);
+      ring_in_valid <= 1'b0;
+      repeat (8) begin
+        @(posedge ring_clk);
+        #1;
+        if (ring_out_valid)
+          answered = 1'b1;
+      end
+      ring_rst_n = 1'b1;
+      ring_cycles(20);
+      if (answered) begin
+        $display("ERROR step %0d: an answer left during the ring reset", step);
+        errors++;
+      end
+      if (frames_started != frames_before || coefficients != coefficients_before) begin
+        $display("ERROR step %0d: a %s cut off by a ring reset acted", step, kernel ? "kernel write" : "START");
+        errors++;
+      end
+      if (frames_started != frames_before)
+        wait (frame_left == 0);
     end
   endtask
 
