@@ -6,8 +6,9 @@ SS corner in ps, with ideal clocks before the clock tree. Area is that of the
 cells, taps and macros in um\ :sup:`2`; cells are the placed standard cells
 without taps.
 
-=============  =======  ===========  =========  ======  =====  ======  ========  =====  ======  ======
-Run            Commit   Level        Stage      WNS     TNS    Hold    Overflow  DRC    Area    Cells
-=============  =======  ===========  =========  ======  =====  ======  ========  =====  ======  ======
-tile_engine-1  00c3ccd  tile_engine  placement  +15.0   0      -9.3    not run   n/a    18,653  35,952
-=============  =======  ===========  =========  ======  =====  ======  ========  =====  ======  ======
+=============  =======  ===========  =========  ======  ==========  ====  ========  ===  =======  =======
+Run            Commit   Level        Stage      WNS     TNS         Hold  Overflow  DRC  Area     Cells
+=============  =======  ===========  =========  ======  ==========  ====  ========  ===  =======  =======
+tile_engine-1  00c3ccd  tile_engine  placement  +15.0   0           -9.3  not run   n/a  18,653   35,952
+fec-1          c5e5d40  fec          placement  -770.2  -1,437,894  -7.6  not run   n/a  216,817  216,967
+=============  =======  ===========  =========  ======  ==========  ====  ========  ===  =======  =======

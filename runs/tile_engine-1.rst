@@ -11,7 +11,7 @@ Outline
 -------
 
 With each flop at the size of its scan twin the cells take 5,717 um\ :sup:`2`,
-and the SRAMs 12,640 um\ :sup:`2`. At 66% the core needs 27,822 um\ :sup:`2`,
+and the SRAMs 12,640 um\ :sup:`2`. At 66% the core needs 27,814 um\ :sup:`2`,
 a square of 166.8 um. Two macro tiers of 84 um and a 12 um strip between them
 need 180 um of height, so the core is 180.09 um tall and, to keep the
 utilization, 154.49 um wide. With 70% of the width for the macro tiers, the
