@@ -50,9 +50,10 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 # Scan ports get a quarter of the period, because the engines' own scan ports
 # already take half of it inside. The last chain holds the ring domain's flops
 # and is timed on the ring clock.
+set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 87} {incr chain} {
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -71,10 +72,10 @@ if {![info exists scan_enable_held]} {
 }
 set_output_delay {*}$core -max 185 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$ring -max 4000 [get_ports {scan_in[87]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[87]}]
-set_output_delay {*}$ring -max 4000 [get_ports {scan_out[87]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[87]}]
+set_input_delay {*}$ring -max 4000 [get_ports "scan_in\[$ring_chain\]"]
+set_input_delay {*}$ring -min 0 [get_ports "scan_in\[$ring_chain\]"]
+set_output_delay {*}$ring -max 4000 [get_ports "scan_out\[$ring_chain\]"]
+set_output_delay {*}$ring -min 0 [get_ports "scan_out\[$ring_chain\]"]
 
 # resets
 # rst_n and ring_rst_n set the synchronizers' first flops directly, so they

@@ -31,9 +31,10 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # scan; the last chain holds the ring domain's flops
+set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 87} {incr chain} {
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -41,10 +42,10 @@ set_input_delay {*}$core -max 4000 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 4000 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$ring -max 4000 [get_ports {scan_in[87]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[87]}]
-set_output_delay {*}$ring -max 4000 [get_ports {scan_out[87]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[87]}]
+set_input_delay {*}$ring -max 4000 [get_ports "scan_in\[$ring_chain\]"]
+set_input_delay {*}$ring -min 0 [get_ports "scan_in\[$ring_chain\]"]
+set_output_delay {*}$ring -max 4000 [get_ports "scan_out\[$ring_chain\]"]
+set_output_delay {*}$ring -min 0 [get_ports "scan_out\[$ring_chain\]"]
 
 # Mission ports are not used in shift; they keep 4 ns, like the scan ports.
 set_input_delay {*}$core -max 4000 [get_ports {shot_valid shot_data[*] dose_ready}]
