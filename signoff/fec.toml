@@ -37,3 +37,39 @@ reason = "scan flops are swapped in and chains stitched after placement"
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "outside reset pins, each synchronized in its own domain"
+
+# scan ports: a quarter period in mission mode, where scan_en holds them idle, 4 ns in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.185]
+output_ns = [0.0, 0.185]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# mission ports during scan shift
+[[timing.port]]
+name = "shot_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "dose_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]

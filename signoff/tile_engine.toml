@@ -28,3 +28,11 @@ reason = "scan flops are swapped in and chains stitched after placement"
 top = "tile_engine_tb"
 files = ["tests/engine/tile_engine_tb.sv"]
 plusargs = ["+test=basic", "+test=stalls +seed=1", "+test=reset +seed=3"]
+
+# The engine boundary is registered on both sides, and each side takes half of the period.
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
