@@ -45,6 +45,7 @@
     "rtl/top/row_flush.sv",
     "rtl/top/row_split.sv",
     "rtl/top/sequencer.sv",
+    "rtl/top/shot_area.sv",
     "rtl/top/shot_skid.sv",
     "rtl/top/tile_reader.sv",
     "rtl/fec.sv"

@@ -54,7 +54,9 @@ First accesses after a reset. Count the rising edges of a clock from the first e
 its reset pin is sampled high (edge 1):
 
 * Ring: a ring beat on ``ring_in_*`` is taken at edge 5 of ``ring_clk`` and every later edge.
-  Beats offered at edges 1 to 4 are lost, and ``ring_out_valid`` stays low through edge 5.
+  Beats offered at edges 1 to 4 are lost, and ``ring_out_valid`` stays low through edge 5. Until
+  the first status copy has arrived (edge 8), START and kernel writes are answered RETRY and
+  START_PENDING and KERNEL_PENDING read 1.
 * Shots: ``shot_ready`` stays low after ``rst_n`` until a frame has been started through the
   ring (see Frame sequence). No shot is ever taken while ``rst_n`` is low.
 * Dose factors: ``dose_valid`` is low from the fall of ``rst_n`` until the readout of a frame
@@ -65,7 +67,8 @@ What a reset of one domain alone does:
 * ``rst_n`` alone ends any frame in progress: the shot port closes, the dose port stops, the
   status returns to idle (busy 0, converged 0, counters 0) and the row sums are cleared again
   before the next frame opens. The ring keeps answering; a start or kernel write that was
-  pending in the crossing is dropped and never acts. While the core is in reset, start and
+  pending in the crossing is dropped and never acts (but see Kernel writes for a pair cut in
+  half). While the core is in reset, start and
   kernel writes are refused. The kernel store keeps its contents.
 * ``ring_rst_n`` alone empties the ring stop and resets every configuration register to its
   reset value. A start or kernel write in the crossing is dropped and never acts. A frame
@@ -320,14 +323,15 @@ that are not listed read 0.
 
 Configuration registers may be written at any time; a frame uses the values that were in the
 registers when its START write was answered DONE. ITERATIONS, LAST_CHANGE, DROPPED, CLAMPED and
-CONVERGED are copies of the core's status and may lag it by up to 8 ``ring_clk`` cycles while a
-frame runs; once BUSY reads 0 after a frame they are final.
+CONVERGED are copies of the core's status and may lag it by up to 9 ``ring_clk`` cycles while a
+frame runs (a copy every 6 cycles, and 3 to cross); once BUSY reads 0 after a frame they are final.
 
 Start and busy
 ~~~~~~~~~~~~~~
 
 A START write is answered REFUSED while BUSY is 1 or CORE_RESET is 1, RETRY while START_PENDING
-is 1, and DONE otherwise. From the answer to a START that is answered DONE, STATUS reads BUSY 1
+is 1, and DONE otherwise. Because BUSY is already 1 from the answer to a START, a second START
+is REFUSED, and RETRY is seen only just after a ring reset (below). From the answer to a START that is answered DONE, STATUS reads BUSY 1
 and CONVERGED 0 until the frame has ended: the last dose factor has been taken at the dose port.
 If the core is reset while the start is still crossing, the start is dropped and BUSY returns to
 0. A START write with bit 0 clear is answered DONE and does nothing.
@@ -340,9 +344,11 @@ u, v = 0 to 32 (specification, Arithmetic). The 545 writes at ``0x1400 + n`` car
 the low half and 2n + 1 in the high half; the high half of the last write (index 1089) is
 ignored. A kernel write is answered REFUSED while BUSY or CORE_RESET is 1, RETRY while
 KERNEL_PENDING is 1, and DONE otherwise. KERNEL_PENDING is 1 from the answer DONE until both
-coefficients are in all four engines, which takes at most 8 ``ring_clk`` cycles, so a sender
-that retries every cycle loads the whole kernel in well under 5,000 ring cycles. Only a write
-answered DONE changes the kernel. Neither reset clears the kernel store: after power-up it must
+coefficients are in all four engines, which takes at most 5 ``ring_clk`` cycles, so a sender
+that retries every cycle needs about 6 ring cycles a write and about 3,300 for the whole kernel. Only a write
+answered DONE changes the kernel. A core reset during the crossing may leave the first
+coefficient of the pair (index 2n) written and the second not; software that resets the core
+while a kernel write is pending writes it again. Neither reset clears the kernel store: after power-up it must
 be written before the first frame.
 
 Where requests meet

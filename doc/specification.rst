@@ -183,8 +183,9 @@ Units
 Intake
 ~~~~~~
 
-A shot takes two cycles for the weighted area (a 12 x 12 multiply, then 24 x 16) and then enters
-the accumulate loop. The sums of two rows live in four regfiles (two rows x even and odd
+A shot takes four cycles for the weighted area (a 12 x 12 multiply, then 24 x 16, each in two
+stages, because either fills a whole cycle at the slow corner) and then enters the accumulate
+loop. The sums of two rows live in four regfiles (two rows x even and odd
 columns), 88 words of 40 bits used in each. The regfile samples the read address at edge t,
 its data is registered at t+1, the sum register loads at t+2 and the regfile writes it at t+3.
 A read therefore misses up to three writes in flight, so a shot whose pixel matches one of the
@@ -199,11 +200,13 @@ the 40-bit add.
 When the first shot of row r + 1 or later arrives, row r is complete; its flush starts once its
 last write has landed. A flush reads two sums a cycle (even and odd column), converts them to
 density and writes map words of 8 pixels, and writes zeros back so that the pair is clean for
-row r + 2. It takes 88 cycles for a full row. Meanwhile shots accumulate into the other pair.
-Intake stalls when a shot reaches row r + 2 before row r has flushed. A row of k shots at one
-shot a cycle lasts k cycles, and the flush of the row before it needs 88 cycles plus 4 cycles
-of pipeline from the last write, so rows of at least 92 shots never stall; the workload's
-rows carry 176. Rows that no shot touches are written as zero density and the initial dose
+row r + 2. A row of a map with n tiles a side has ceil(5.5 n) words (6, 11, 17 and 22) and its flush takes
+4 cycles a word (24, 44, 68 and 88). Meanwhile shots accumulate into the other pair. Intake
+stalls when a shot reaches row r + 2 before row r has flushed. A row of k shots at one shot a
+cycle lasts k cycles, and the flush of the row before it needs its flush cycles plus 4 cycles
+of pipeline from the last write, so rows of at least 92, 72, 48 and 28 shots (n = 4, 3, 2, 1)
+never stall; the workload's rows carry 176. For odd n the last word of a row carries 4 pixels
+beyond the map, written as density 0 with the initial dose. Rows that no shot touches are written as zero density and the initial dose
 without a flush, 11 words a row-quadrant.
 
 Tile engine
