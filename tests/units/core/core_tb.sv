@@ -306,7 +306,7 @@ module core_tb;
   for (genvar s = 0; s < 2; s++) begin : g_check_side
     for (genvar b = 0; b < 5; b++) begin : g_check_bank
       always @(posedge clk) begin
-        if (dose_start) begin
+        if (reset_n && dose_start) begin
           bank_errors[s][b] = 0;
           for (int w = 0; w < 256; w++) begin
             if (u_exposure.g_side[s].u_side.g_bank[b].u_bank.u_sram.u_macro.mem[w] !== exposure_words[iteration * 2560 + (s * 5 + b) * 256 + w]) begin
