@@ -102,6 +102,7 @@
   "model": "model/fec_model.py",
   "macros": [
     "fakeram7_256x256",
+    "fakeram_256x128",
     "fakeregfile_128x64",
     "tile_engine"
   ],

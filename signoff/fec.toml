@@ -9,6 +9,10 @@ gds = "build/flow/fec/final.gds"
 [[macro]]
 name = "fakeram7_256x256"
 
+# inside the engines
+[[macro]]
+name = "fakeram_256x128"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.v"]
