@@ -3,8 +3,9 @@
 # M1 and M2 rails under the cells, M5 and M6 straps between the engines, and
 # M7 straps over everything, which are the block's supply pins. The engines'
 # M6 supply pins join the M7 straps above them. The SRAMs and regfiles bring
-# their supply on M4 and join the M5 straps. The top keeps its static drop
-# within its 2% share with M7 straps of 0.544 um every 10.8 um.
+# their supply on M4 and join the M5 straps. M7 straps of 0.544 um every
+# 10.8 um feed the block, and M5 straps every 2.7 um the rows, as in the
+# engine.
 
 source flow/common.tcl
 source flow/settings/$level.tcl
@@ -18,9 +19,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+# One pair of M7 straps runs down the middle of the channel between the engine
+# columns: the rows there have no other way up than their short M6 segments.
+set left [[[block] findInst [dict get $engines nw]] getBBox]
+set right [[[block] findInst [dict get $engines ne]] getBBox]
+set channel_middle [microns [expr {([$left xMax] + [$right xMin]) / 2}]]
+set core_x0 [microns [[[block] getCoreArea] xMin]]
+set m7_offset [expr {fmod($channel_middle - (2 * 0.544 + 0.128) / 2 - $core_x0, 10.8)}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset $m7_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

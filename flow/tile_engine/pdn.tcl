@@ -2,8 +2,10 @@
 #
 # M1 and M2 rails under the cells, M5 and M6 straps over everything, and the M6
 # straps are the block's supply pins, which the top joins from M7. The SRAMs
-# bring their supply on M4 and join the M5 straps above them. The straps'
-# pitch of 5.4 um keeps the engine's own static drop well under its 1% share.
+# bring their supply on M4 and join the M5 straps above them. M5 straps every
+# 2.7 um reach every row segment of the 12 um macro channels twice; at 5.4 um
+# the rows there drew their current from one strap and dropped 1.4%, over the
+# engine's 1% share.
 
 source flow/common.tcl
 source flow/settings/$level.tcl
@@ -17,7 +19,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
