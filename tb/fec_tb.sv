@@ -1592,6 +1592,10 @@ module fec_tb;
     expect_quiet(60, "after power-up");
     wait_core_ready();
     kernel_load("gauss");
+
+    // a core reset while idle must leave the kernel store as loaded
+    core_reset_pulse();
+    wait_core_ready();
     run_frame("both_resets");
 
     // both together in the readout, then a clean frame
