@@ -1,9 +1,9 @@
 // Four-state check that no handshake output of fec is unknown once its reset has acted
 module reset_x_tb;
-  import fec_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import fec_pkg::*;
 
   logic                   clk = 1'b0;
   logic                   rst_n = 1'b1;
