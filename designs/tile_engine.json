@@ -90,7 +90,9 @@
   "spec": "doc/specification.rst",
   "model": "model/fec_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram7_256x256",
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {

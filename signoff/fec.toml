@@ -21,7 +21,7 @@ model = ["sim/macros/fakeregfile_128x64.v"]
 name = "tile_engine"
 lef = "build/flow/tile_engine/tile_engine.lef"
 gds = "build/flow/tile_engine/final.gds"
-lib = { slow = "build/flow/tile_engine/tile_engine_slow.lib", fast = "build/flow/tile_engine/tile_engine_fast.lib" }
+lib = { slow = "build/flow/tile_engine/tile_engine_slow.lib", typical = "build/flow/tile_engine/tile_engine_typical.lib", fast = "build/flow/tile_engine/tile_engine_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -41,6 +41,17 @@ reason = "scan flops are swapped in and chains stitched after placement"
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "outside reset pins, each synchronized in its own domain"
+
+# The ring clock's chain is the last scan port, timed on its own clock.
+[[timing.port]]
+name = "scan_in[119]"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[119]"
+modes = ["func"]
+output_ns = [0.0, 4.0]
 
 # scan ports: a quarter period in mission mode, where scan_en holds them idle, 4 ns in shift
 [[timing.port]]

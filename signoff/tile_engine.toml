@@ -9,6 +9,14 @@ gds = "build/flow/tile_engine/final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# macros of the top, which the top bench around the engine needs
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tile_engine_func.sdc"]
@@ -28,6 +36,13 @@ reason = "scan flops are swapped in and chains stitched after placement"
 top = "tile_engine_tb"
 files = ["tests/engine/tile_engine_tb.sv"]
 plusargs = ["+test=basic", "+test=stalls +seed=1", "+test=reset +seed=3"]
+
+# scan ports during shift
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 # The engine boundary is registered on both sides, and each side takes half of the period.
 [[timing.port]]

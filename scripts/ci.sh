@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Every check of a landing, in order. Each step runs even when an earlier one
+# failed; the script fails if any step failed.
+set -u
+threads=${THREADS:-8}
+failed=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    failed+=("$name")
+  fi
+}
+
+# a step that must fail: a check seen to fail on a bad input
+step_fails() {
+  local name=$1
+  shift
+  echo "=== $name (must fail)"
+  if "$@"; then
+    echo "=== $name: FAIL, the check passed a bad input"
+    failed+=("$name")
+  else
+    echo "=== $name: pass, the check failed as it should"
+  fi
+}
+
+# sign-off's function checks on the RTL
+for level in tile_engine fec; do
+  step "signoff $level lock,design,bench,mutants" \
+    signoff run signoff/$level.toml --only lock,design,bench,mutants --out build/signoff/ci_$level -j "$threads"
+done
+
+# the flow at full size, each level with its floorplan and scan check
+for level in tile_engine fec; do
+  step "flow $level" make --no-print-directory flow LEVEL=$level THREADS="$threads"
+  step "placed slack $level" \
+    python3 scripts/check_slack.py $level build/flow/$level/reports/3_3_place.slack signoff/pending
+  step "early signoff $level" \
+    signoff run signoff/$level.toml --early build/flow/$level/3_3_place.def --out build/signoff/ci_early_$level -j "$threads"
+  step "equivalence $level" make --no-print-directory equiv LEVEL=$level
+done
+
+# the project's own checks on bad inputs
+step "floorplan check on a wrong floorplan" make --no-print-directory check-floorplan-bad LEVEL=tile_engine
+step_fails "slack check on a pending list without the slack rows" \
+  python3 scripts/check_slack.py fec tests/cases/pending_bad/3_3_place.slack tests/cases/pending_bad/pending
+
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "CI: ${#failed[@]} step(s) failed:"
+  printf '  %s\n' "${failed[@]}"
+  exit 1
+fi
+echo "CI: every step passed"
