@@ -14,13 +14,14 @@ B ?= build/flow/$(LEVEL)
 include flow/settings/platform.mk
 include flow/settings/$(LEVEL).mk
 include tools/tools.mk
+-include tools/equiv.mk
 
 export LEVEL TOP FLOW_HOME TECH_LEF CELL_LEF MACRO_LEF SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_SLOW_LIBS \
        MACRO_TYPICAL_LIBS MACRO_FAST_LIBS SDC RC_TCL TRACKS_TCL DONT_USE PNR_HOOKS
 export BUILD_DIR := $(B)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place abstract flow ci-flow check-floorplan check-floorplan-bad picture early signoff clean-level FORCE
+.PHONY: synth floorplan place abstract flow ci ci-flow check-floorplan check-floorplan-bad picture early signoff clean-level FORCE
 
 # A stage is redone when the content of its inputs changes. Its stamp holds
 # the hashes of its inputs and settings, and is rewritten only when they differ.
@@ -119,6 +120,10 @@ picture: $(B)/3_3_place.odb
 # sign-off's early checks (constraints and taps) on the placed level
 early: $(B)/3_3_place.odb
 	signoff run signoff/$(LEVEL).toml --early $(B)/3_3_place.def
+
+# every check of a landing; the README's test command
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
 
 ci-flow:
 	$(MAKE) --no-print-directory flow LEVEL=tile_engine THREADS=$(THREADS)
