@@ -213,11 +213,12 @@ Register ring (north)
    * - 49
      - write (1 for a write request and its answer)
 
-The block is one stop on the ring. A request beat (response 0) whose address lies in the
-window ``0x1000`` to ``0x1FFF`` is answered: the beat that leaves one ``ring_clk`` cycle
-later carries the same write bit and address, response 1, and in data either the register
-read or, for a write, a result code. Every other beat, and every answer, leaves unchanged one
-cycle later. One beat can arrive in every cycle.
+The block is one stop on the ring. A beat taken at edge t of ``ring_clk`` leaves from edge
+t + 1 (``ring_out_valid`` and ``ring_out_data`` change at that edge), so the next stop samples
+it at edge t + 2. A request beat (response 0) whose address lies in the window ``0x1000`` to
+``0x1FFF`` leaves as its answer: the same write bit and address, response 1, and in data either
+the register read or, for a write, a result code. Every other beat, and every answer, leaves
+unchanged. One beat can arrive at every edge.
 
 .. list-table:: Write result codes (answer data)
    :header-rows: 1
