@@ -141,14 +141,12 @@ module kernel_store (
     end
   end
 
-  always_comb begin
-    merged = data_q;
-    if (write_low_q) begin
-      merged[32*write_slot_q +: 16] = write_value_q;
-    end
-    if (write_high_q) begin
-      merged[32*write_slot_q+16 +: 16] = write_value_q;
-    end
+  // Each half compares its own constant slot. A part-select at 32 * write_slot_q
+  // reads in Yosys as a shift by a negative offset, which simulates as zero above
+  // slot 0, so the sign-off reading lost those writes.
+  for (genvar s = 0; s < 4; s++) begin : g_merge
+    assign merged[32*s +: 16] = (write_low_q && write_slot_q == 2'(s)) ? write_value_q : data_q[32*s +: 16];
+    assign merged[32*s+16 +: 16] = (write_high_q && write_slot_q == 2'(s)) ? write_value_q : data_q[32*s+16 +: 16];
   end
 
   clock_gate u_merge_gate (
