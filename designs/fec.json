@@ -35,6 +35,7 @@
     "rtl/top/exposure_side.sv",
     "rtl/top/intake.sv",
     "rtl/top/map_ctrl.sv",
+    "rtl/top/map_scan.sv",
     "rtl/top/map_quadrant.sv",
     "rtl/top/readout.sv",
     "rtl/top/ring_cdc.sv",

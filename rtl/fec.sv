@@ -30,9 +30,11 @@ module fec
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  // resets: the asynchronous outputs only gate the handshake outputs
+  // resets: the asynchronous outputs only gate the handshake outputs, one
+  // synchronizer pair at each port edge
   logic core_async_n;
   logic core_reset_n;
+  logic core_east_async_n;
   logic ring_async_n;
   logic ring_reset_n;
 
@@ -41,6 +43,15 @@ module fec
     .reset_n       (rst_n),
     .async_reset_n (core_async_n),
     .sync_reset_n  (core_reset_n)
+  );
+
+  // The east copy only forces dose_valid low. Its synchronous output is left
+  // unused, so the rest of the core keeps one reset.
+  reset_sync u_core_reset_east (
+    .clk           (clk),
+    .reset_n       (rst_n),
+    .async_reset_n (core_east_async_n),
+    .sync_reset_n  ()
   );
 
   reset_sync u_ring_reset (
@@ -286,6 +297,7 @@ module fec
 
   map_ctrl u_map (
     .clk                 (clk),
+    .scan_en             (scan_en),
     .reset_n             (core_reset_n),
     .cfg_tiles_minus_one (cfg_tiles_minus_one),
     .flush_valid         (flush_valid),
@@ -327,6 +339,7 @@ module fec
 
   exposure u_exposure (
     .clk               (clk),
+    .scan_en           (scan_en),
     .reset_n           (core_reset_n),
     .clear_start       (exposure_clear),
     .tile_begin        (tile_begin),
@@ -382,7 +395,7 @@ module fec
     .dose_data           (dose_data)
   );
 
-  assign dose_valid = dose_offered && core_async_n;
+  assign dose_valid = dose_offered && core_east_async_n;
 
   // tile engines behind their port stages: north-west, north-east, south-west, south-east
   logic [3:0]        engine_tile_start;

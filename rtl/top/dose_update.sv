@@ -1,7 +1,9 @@
 // Four dose lanes, one a quadrant (north-west, north-east, south-west,
-// south-east), and the reduction of their largest change and clamp count. The
-// west pair and the east pair are reduced on their own side and meet after one
-// more register, the stage that crosses between the sides.
+// south-east), and the reduction of their largest change and clamp count. Each
+// side takes the pass control from its own two-stage copy, in step with the
+// map's and the exposure's copies. The west pair and the east pair are reduced
+// on their own side and meet after two more registers, the stages that cross
+// between the sides.
 module dose_update (
   input  logic             clk,
   input  logic             scan_en,
@@ -25,13 +27,30 @@ module dose_update (
   logic [3:0][15:0] lane_largest;
   logic [3:0][15:0] lane_clamped;
 
+  // control copies
+  logic [1:0][1:0] side_active;
+  logic [1:0][1:0] side_start;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      side_active <= '0;
+      side_start <= '0;
+    end
+    else begin
+      for (int s = 0; s < 2; s++) begin
+        side_active[s] <= {side_active[s][0], active};
+        side_start[s] <= {side_start[s][0], start};
+      end
+    end
+  end
+
   for (genvar l = 0; l < 4; l++) begin : g_lane
     dose_lane u_lane (
       .clk            (clk),
       .scan_en        (scan_en),
       .reset_n        (reset_n),
-      .active         (active),
-      .start          (start),
+      .active         (side_active[l % 2][1]),
+      .start          (side_start[l % 2][1]),
       .gain           (gain),
       .target         (target),
       .pixel_valid    (pixel_valid[l]),
@@ -49,6 +68,8 @@ module dose_update (
   logic [1:0][15:0] side_clamped;
   logic [1:0][15:0] cross_largest;
   logic [1:0][15:0] cross_clamped;
+  logic [1:0][15:0] meet_largest;
+  logic [1:0][15:0] meet_clamped;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -56,6 +77,8 @@ module dose_update (
       side_clamped <= '0;
       cross_largest <= '0;
       cross_clamped <= '0;
+      meet_largest <= '0;
+      meet_clamped <= '0;
       largest_change <= 16'd0;
       clamped_count <= 16'd0;
     end
@@ -66,8 +89,10 @@ module dose_update (
       end
       cross_largest <= side_largest;
       cross_clamped <= side_clamped;
-      largest_change <= (cross_largest[0] > cross_largest[1]) ? cross_largest[0] : cross_largest[1];
-      clamped_count <= cross_clamped[0] + cross_clamped[1];
+      meet_largest <= cross_largest;
+      meet_clamped <= cross_clamped;
+      largest_change <= (meet_largest[0] > meet_largest[1]) ? meet_largest[0] : meet_largest[1];
+      clamped_count <= meet_clamped[0] + meet_clamped[1];
     end
   end
 

@@ -1,9 +1,12 @@
 // Exposure map: ten banks in a west and an east side, fed by one collector for
 // each engine. A collector sends groups that fall on its own side straight to
-// that side's arbiter, and groups of the other side through a register stage
-// each way in the north or south band, against two credits.
+// that side's arbiter, and groups of the other side through two register
+// stages each way in the north or south band, against two credits. Each side
+// takes the clear and the dose scan from its own two-stage copy of the
+// sequencer's signals, so the sides never share a control net.
 module exposure (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic              reset_n,
 
   // iteration control
@@ -35,9 +38,37 @@ module exposure (
   logic [3:0]         remote_credit;
   logic [3:0]         collector_busy;
   logic [1:0]         clearing;
-  logic               hold_all;
+  logic [1:0]         hold_all;
 
-  assign hold_all = clearing != 2'd0;
+  // both sides clear in the same cycles, so each side's collectors hold on
+  // their own side's flag
+  assign hold_all = clearing;
+
+  // control copies, two stages for each side
+  logic [1:0][1:0]      side_clear;
+  logic [1:0][1:0]      side_step;
+  logic [1:0][1:0][6:0] side_row;
+  logic [1:0][1:0][3:0] side_word;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      side_clear <= '0;
+      side_step <= '0;
+    end
+    else begin
+      for (int side = 0; side < 2; side++) begin
+        side_clear[side] <= {side_clear[side][0], clear_start};
+        side_step[side] <= {side_step[side][0], dose_step};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int side = 0; side < 2; side++) begin
+      side_row[side] <= {side_row[side][0], dose_row};
+      side_word[side] <= {side_word[side][0], dose_word};
+    end
+  end
 
   for (genvar e = 0; e < 4; e++) begin : g_collector
     exposure_collector #(
@@ -45,6 +76,7 @@ module exposure (
       .QUADRANT_COLUMN (e % 2)
     ) u_collector (
       .clk               (clk),
+      .scan_en           (scan_en),
       .reset_n           (reset_n),
       .tile_begin        (tile_begin[e]),
       .tile_row_index    (tile_row_index),
@@ -53,7 +85,7 @@ module exposure (
       .beat_data         (out_data[e]),
       .beat_row          (out_row[e]),
       .beat_pair         (out_pair[e]),
-      .hold_all          (hold_all),
+      .hold_all          (hold_all[e % 2]),
       .out_hold          (out_hold[e]),
       .local_valid       (local_valid[e]),
       .local_request     (local_request[e]),
@@ -65,11 +97,11 @@ module exposure (
     );
   end
 
-  // crossing stage, requests one way and credits the other
-  logic [3:0]         cross_valid;
-  logic [3:0][139:0]  cross_request;
-  logic [3:0]         credit_back;
-  logic [3:0]         side_credit;
+  // crossing stages, requests one way and credits the other
+  logic [3:0][1:0]         cross_valid;
+  logic [3:0][1:0][139:0]  cross_request;
+  logic [3:0][1:0]         credit_back;
+  logic [3:0]              side_credit;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -77,16 +109,22 @@ module exposure (
       credit_back <= '0;
     end
     else begin
-      cross_valid <= remote_valid;
-      credit_back <= side_credit;
+      for (int e = 0; e < 4; e++) begin
+        cross_valid[e] <= {cross_valid[e][0], remote_valid[e]};
+        credit_back[e] <= {credit_back[e][0], side_credit[e]};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    cross_request <= remote_request;
+    for (int e = 0; e < 4; e++) begin
+      cross_request[e] <= {cross_request[e][0], remote_request[e]};
+    end
   end
 
-  assign remote_credit = credit_back;
+  for (genvar e = 0; e < 4; e++) begin : g_credit
+    assign remote_credit[e] = credit_back[e][1];
+  end
 
   // sides: engine e is local to side e mod 2 and remote to the other
   logic [1:0][1:0]        side_local_valid;
@@ -102,8 +140,8 @@ module exposure (
     for (genvar half = 0; half < 2; half++) begin : g_source
       assign side_local_valid[side][half] = local_valid[2 * half + side];
       assign side_local_request[side][half] = local_request[2 * half + side];
-      assign side_remote_valid[side][half] = cross_valid[2 * half + 1 - side];
-      assign side_remote_request[side][half] = cross_request[2 * half + 1 - side];
+      assign side_remote_valid[side][half] = cross_valid[2 * half + 1 - side][1];
+      assign side_remote_request[side][half] = cross_request[2 * half + 1 - side][1];
       assign local_grant[2 * half + side] = side_local_grant[side][half];
       assign side_credit[2 * half + 1 - side] = side_remote_credit[side][half];
       assign lane_exposure[2 * half + side] = side_lane_exposure[side][half];
@@ -113,8 +151,9 @@ module exposure (
       .SIDE (side)
     ) u_side (
       .clk            (clk),
+      .scan_en        (scan_en),
       .reset_n        (reset_n),
-      .clear_start    (clear_start),
+      .clear_start    (side_clear[side][1]),
       .clearing       (clearing[side]),
       .local_valid    (side_local_valid[side]),
       .local_request  (side_local_request[side]),
@@ -122,21 +161,31 @@ module exposure (
       .remote_valid   (side_remote_valid[side]),
       .remote_request (side_remote_request[side]),
       .remote_credit  (side_remote_credit[side]),
-      .dose_step      (dose_step),
-      .dose_row       (dose_row),
-      .dose_word      (dose_word),
+      .dose_step      (side_step[side][1]),
+      .dose_row       (side_row[side][1]),
+      .dose_word      (side_word[side][1]),
       .lane_exposure  (side_lane_exposure[side]),
       .busy           (side_busy[side])
     );
   end
 
-  // nothing of the tile pass left anywhere
+  // Nothing of the tile pass left anywhere: each side's figure is registered
+  // beside it and crosses two stages to the meeting point, four cycles behind.
+  logic [1:0]      side_quiet;
+  logic [1:0][1:0] quiet_stage;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      side_quiet <= '0;
+      quiet_stage <= '0;
       idle <= 1'b0;
     end
     else begin
-      idle <= (collector_busy == 4'd0) && (side_busy == 2'd0) && (cross_valid == '0) && (credit_back == '0) && !clear_start;
+      for (int side = 0; side < 2; side++) begin
+        side_quiet[side] <= !collector_busy[side] && !collector_busy[side + 2] && !side_busy[side] && (cross_valid[side] == '0) && (cross_valid[side + 2] == '0) && (credit_back[side] == '0) && (credit_back[side + 2] == '0) && (side_clear[side] == '0);
+        quiet_stage[side] <= {quiet_stage[side][0], side_quiet[side]};
+      end
+      idle <= quiet_stage[0][1] && quiet_stage[1][1] && !clear_start;
     end
   end
 

@@ -2,9 +2,12 @@
 // pixels into the addressed half with saturation and writes the word back three
 // cycles after the read, and the bank takes nothing else until then, so each
 // word's update is atomic. One register takes the read word, holds the sum and
-// drives the write data. Clear writes and dose-pass reads share the port.
+// drives the write data. Clear writes and dose-pass reads share the port. The
+// wide registers sit behind clock gates, as they load only a few cycles an
+// operation.
 module exposure_bank (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         reset_n,
 
   // read-add-write
@@ -19,7 +22,8 @@ module exposure_bank (
   input  logic [7:0]   clear_word,
   input  logic         dose_read,
   input  logic [7:0]   dose_word,
-  output logic [255:0] read_data
+  input  logic         dose_half,
+  output logic [127:0] group_data
 );
 
   // macro input registers
@@ -27,6 +31,7 @@ module exposure_bank (
   logic         write;
   logic [7:0]   address;
   logic [255:0] macro_data;
+  logic [255:0] word_data;
 
   // clear, a cycle after the side asks for it
   logic         clearing;
@@ -50,7 +55,7 @@ module exposure_bank (
   logic         landing;
   logic         adding;
   logic         read_landing;
-  logic         pending_half;
+  logic         half;
   logic [127:0] pending_data;
 
   // a new read may go out in the cycle of the write back
@@ -88,32 +93,37 @@ module exposure_bank (
     end
   end
 
+  // the half that is added to, or that a dose read asked for
   always_ff @(posedge clk) begin
-    if (issue) begin
-      pending_half <= issue_half;
-      pending_data <= issue_data;
+    if (issue || dose_read) begin
+      half <= issue ? issue_half : dose_half;
     end
   end
 
-  // saturating add into the addressed half; absent pixels add zero. Each
-  // pixel adds its bytes apart and picks the high byte by the low carry, which
-  // keeps the sum to an eight-bit carry chain.
-  logic [255:0] sum;
-  logic [8:0]   low_sum [16];
-  logic [8:0]   high_sum [16];
-  logic [8:0]   high_carried [16];
-  logic [8:0]   high_pick [16];
+  // request data, gated: it loads once an operation
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (issue || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    pending_data <= issue_data;
+  end
+
+  // saturating add of the eight pixels into the addressed half
+  logic [127:0] sum;
+  logic [16:0]  pixel_sum [8];
+
+  assign group_data = half ? word_data[255:128] : word_data[127:0];
 
   always_comb begin
-    sum = read_data;
-    for (int i = 0; i < 16; i++) begin
-      low_sum[i] = {1'b0, read_data[16 * i +: 8]} + {1'b0, pending_data[16 * (i % 8) +: 8]};
-      high_sum[i] = {1'b0, read_data[16 * i + 8 +: 8]} + {1'b0, pending_data[16 * (i % 8) + 8 +: 8]};
-      high_carried[i] = {1'b0, read_data[16 * i + 8 +: 8]} + {1'b0, pending_data[16 * (i % 8) + 8 +: 8]} + 9'd1;
-      high_pick[i] = low_sum[i][8] ? high_carried[i] : high_sum[i];
-      if ((i / 8) == int'(pending_half)) begin
-        sum[16 * i +: 16] = high_pick[i][8] ? 16'hFFFF : {high_pick[i][7:0], low_sum[i][7:0]};
-      end
+    for (int i = 0; i < 8; i++) begin
+      pixel_sum[i] = {1'b0, group_data[16 * i +: 16]} + {1'b0, pending_data[16 * i +: 16]};
+      sum[16 * i +: 16] = pixel_sum[i][16] ? 16'hFFFF : pixel_sum[i][15:0];
     end
   end
 
@@ -122,19 +132,32 @@ module exposure_bank (
     .enable     (enable),
     .write      (write),
     .address    (address),
-    .write_data (read_data),
+    .write_data (word_data),
     .read_data  (macro_data)
   );
 
-  always_ff @(posedge clk) begin
-    if (clearing) begin
-      read_data <= 256'd0;
-    end
-    else if (adding) begin
-      read_data <= sum;
-    end
-    else if (read_landing) begin
-      read_data <= macro_data;
+  // The word register loads a read, a sum into one half or a clear; each half
+  // has its own gate, so the other half of a sum holds without a multiplexer.
+  logic [1:0] word_clk;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (clearing || read_landing || (adding && half == 1'(h)) || !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[h])
+    );
+
+    always_ff @(posedge word_clk[h]) begin
+      if (clearing) begin
+        word_data[128 * h +: 128] <= 128'd0;
+      end
+      else if (adding) begin
+        word_data[128 * h +: 128] <= sum;
+      end
+      else begin
+        word_data[128 * h +: 128] <= macro_data[128 * h +: 128];
+      end
     end
   end
 

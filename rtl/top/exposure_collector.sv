@@ -10,6 +10,7 @@ module exposure_collector
   parameter int QUADRANT_COLUMN = 0
 ) (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         reset_n,
 
   // tile in the engine
@@ -257,16 +258,33 @@ module exposure_collector
   assign to_array = push && !(head_load && stored == 6'd0);
   assign count = stored + {5'd0, head_valid};
 
-  always_ff @(posedge clk) begin
-    if (to_array) begin
-      entries[write_pointer] <= incoming;
+  // every entry and the head load behind gates of their own
+  for (genvar e = 0; e < DEPTH - 1; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((to_array && write_pointer == 5'(e)) || !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[e] <= incoming;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head <= (stored != 6'd0) ? entries[read_pointer] : incoming;
-    end
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= (stored != 6'd0) ? entries[read_pointer] : incoming;
   end
 
   always_ff @(posedge clk) begin
@@ -320,17 +338,18 @@ module exposure_collector
   logic         to_local;
   logic         can_start;
   logic         finish;
-  logic [127:0] first_beat;
-  logic [127:0] next_beat;
+  logic [3:0]   place_load;
+  logic [3:0][31:0] place_data;
 
   assign to_local = head_side == LOCAL_SIDE;
   assign can_start = to_local ? (local_count != 2'(LOCAL_DEPTH)) : (credits != 2'd0);
   assign pop = head_valid && (building || can_start);
   assign finish = pop && head_end;
 
-  always_comb begin
-    first_beat = '0;
-    first_beat[32 * head_place +: 32] = head_data;
+  // a beat loads its own place, and the first beat of a group also zeros the others
+  for (genvar p = 0; p < 4; p++) begin : g_place
+    assign place_load[p] = !building || head_place == 2'(p);
+    assign place_data[p] = (head_place == 2'(p)) ? head_data : 32'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -342,20 +361,40 @@ module exposure_collector
     end
   end
 
-  // local queue, the group being built included
+  // local queue, the group being built included; each place and the address
+  // of an entry sit behind their own gate
   logic [LOCAL_DEPTH-1:0][139:0] local_entries;
 
   assign local_valid = local_count != 2'd0;
   assign local_request = local_entries[local_read];
 
-  always_comb begin
-    next_beat = local_entries[local_write][127:0];
-    next_beat[32 * head_place +: 32] = head_data;
-  end
+  for (genvar e = 0; e < LOCAL_DEPTH; e++) begin : g_local
+    logic address_clk;
 
-  always_ff @(posedge clk) begin
-    if (pop && to_local) begin
-      local_entries[local_write] <= {head_bank, head_word, head_half, building ? next_beat : first_beat};
+    clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      ((pop && to_local && !building && local_write == 2'(e)) || !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      local_entries[e][139:128] <= {head_bank, head_word, head_half};
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : g_place
+      logic place_clk;
+
+      clock_gate u_place_gate (
+        .clk         (clk),
+        .enable      ((pop && to_local && place_load[p] && local_write == 2'(e)) || !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (place_clk)
+      );
+
+      always_ff @(posedge place_clk) begin
+        local_entries[e][32 * p +: 32] <= place_data[p];
+      end
     end
   end
 
@@ -376,17 +415,32 @@ module exposure_collector
     end
   end
 
-  // remote groups go out as pulses against credits
-  logic [127:0] remote_beat;
+  // remote groups go out as pulses against credits, built in place as well
+  logic remote_address_clk;
 
-  always_comb begin
-    remote_beat = remote_request[127:0];
-    remote_beat[32 * head_place +: 32] = head_data;
+  clock_gate u_remote_address_gate (
+    .clk         (clk),
+    .enable      ((pop && !to_local && !building) || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (remote_address_clk)
+  );
+
+  always_ff @(posedge remote_address_clk) begin
+    remote_request[139:128] <= {head_bank, head_word, head_half};
   end
 
-  always_ff @(posedge clk) begin
-    if (pop && !to_local) begin
-      remote_request <= {head_bank, head_word, head_half, building ? remote_beat : first_beat};
+  for (genvar p = 0; p < 4; p++) begin : g_remote_place
+    logic place_clk;
+
+    clock_gate u_place_gate (
+      .clk         (clk),
+      .enable      ((pop && !to_local && place_load[p]) || !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      remote_request[32 * p +: 32] <= place_data[p];
     end
   end
 

@@ -1,13 +1,15 @@
 // Five exposure banks of one side (west holds exposure columns 0 to 97, east 98
-// to 195). Each cycle every free bank takes one read-add-write request, by fixed
-// priority, from the heads of the two local collectors and of the two FIFOs that
-// the other side's collectors fill through the crossing stage. The dose pass
-// reads, for each of the two lanes, the groups that hold its eight pixels
-// (r + 10, c + 10) and shifts them out one pixel a cycle.
+// to 195). Each cycle one request goes out on the side's issue bus to its bank,
+// if that bank is free, chosen by fixed priority from the heads of the two FIFOs
+// that the other side's collectors fill through the crossing stages and of the
+// two local collectors. The dose pass reads, for each of the two lanes, the
+// groups that hold its eight pixels (r + 10, c + 10) and shifts them out one
+// pixel a cycle.
 module exposure_side #(
   parameter int SIDE = 0
 ) (
   input  logic                clk,
+  input  logic                scan_en,
   input  logic                reset_n,
 
   // clear
@@ -61,9 +63,19 @@ module exposure_side #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (remote_valid[s]) begin
-        remote_entries[s][remote_write[s]] <= remote_request[s];
+    // each entry loads once a request, behind its own gate
+    for (genvar e = 0; e < REMOTE_DEPTH; e++) begin : g_entry
+      logic entry_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((remote_valid[s] && remote_write[s] == 1'(e)) || !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        remote_entries[s][e] <= remote_request[s];
       end
     end
 
@@ -82,60 +94,56 @@ module exposure_side #(
     assign head_bank[s] = head_request[s][139:137];
   end
 
-  // One grant a free bank, lowest source first. Grants are registered: the
-  // bank issues and the source pops in the next cycle, so a source just granted
-  // sits out one round.
-  logic [4:0]         bank_busy;
-  logic [4:0][3:0]    grant;
-  logic [3:0]         source_grant;
-  logic [4:0][3:0]    issue_source;
-  logic [4:0]         issue;
-  logic [3:0]         granted;
-  logic [4:0][139:0]  issue_request;
+  // One request a cycle on the issue bus, remote sources first, to a bank that
+  // is neither busy nor just issued to. Grants are registered: the bank issues
+  // and the source pops in the next cycle, so a source just granted sits out
+  // one round.
+  localparam int ORDER [4] = '{2, 3, 0, 1};
 
-  always_comb begin
-    grant = '0;
-    for (int b = 0; b < 5; b++) begin
-      for (int s = 3; s >= 0; s--) begin
-        if (head_valid[s] && !granted[s] && head_bank[s] == 3'(b) && !bank_busy[b] && !issue[b]) begin
-          grant[b] = 4'b0001 << s;
-        end
-      end
-    end
+  logic [4:0]         bank_busy;
+  logic [7:0]         bank_free;
+  logic [3:0]         grant;
+  logic [1:0]         grant_source;
+  logic [3:0]         granted;
+  logic               issue_valid;
+  logic [139:0]       issue_request;
+  logic [2:0]         issue_bank;
+  logic [4:0]         issue;
+
+  assign bank_free[7:5] = '0;
+
+  for (genvar b = 0; b < 5; b++) begin : g_free
+    assign bank_free[b] = !bank_busy[b] && !issue[b];
+    assign issue[b] = issue_valid && issue_bank == 3'(b);
   end
 
   always_comb begin
-    source_grant = '0;
-    for (int b = 0; b < 5; b++) begin
-      source_grant = source_grant | grant[b];
+    grant = '0;
+    grant_source = 2'd0;
+    for (int k = 3; k >= 0; k--) begin
+      if (head_valid[ORDER[k]] && !granted[ORDER[k]] && bank_free[head_bank[ORDER[k]]]) begin
+        grant = 4'b0001 << ORDER[k];
+        grant_source = 2'(ORDER[k]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      issue_source <= '0;
-      issue <= '0;
+      issue_valid <= 1'b0;
       granted <= '0;
     end
     else begin
-      issue_source <= grant;
-      for (int b = 0; b < 5; b++) begin
-        issue[b] <= grant[b] != 4'd0;
-      end
-      granted <= source_grant;
+      issue_valid <= grant != 4'd0;
+      granted <= grant;
     end
   end
 
-  always_comb begin
-    issue_request = '0;
-    for (int b = 0; b < 5; b++) begin
-      for (int s = 0; s < 4; s++) begin
-        if (issue_source[b][s]) begin
-          issue_request[b] = issue_request[b] | head_request[s];
-        end
-      end
-    end
+  always_ff @(posedge clk) begin
+    issue_request <= head_request[grant_source];
   end
+
+  assign issue_bank = issue_request[139:137];
 
   assign local_grant = granted[1:0];
   assign remote_pop = granted[3:2];
@@ -297,47 +305,54 @@ module exposure_side #(
 
   logic [4:0]      dose_read;
   logic [4:0][7:0] dose_read_word;
+  logic [4:0]      dose_read_half;
 
   always_comb begin
     dose_read = '0;
     dose_read_word = '0;
+    dose_read_half = '0;
     for (int b = 0; b < 5; b++) begin
       for (int l = 0; l < 2; l++) begin
         if (first_valid && bank_a[l] == 3'(b)) begin
           dose_read[b] = 1'b1;
           dose_read_word[b] = word_a[l];
+          dose_read_half[b] = half_a[l];
         end
         if (second_valid && bank_b[l] == 3'(b)) begin
           dose_read[b] = 1'b1;
           dose_read_word[b] = word_b[l];
+          dose_read_half[b] = half_b[l];
         end
       end
     end
   end
 
   // banks
-  logic [4:0][255:0] read_data;
+  logic [4:0][127:0] group_data;
 
   for (genvar b = 0; b < 5; b++) begin : g_bank
     exposure_bank u_bank (
       .clk         (clk),
+      .scan_en     (scan_en),
       .reset_n     (reset_n),
       .issue       (issue[b]),
-      .issue_word  (issue_request[b][136:129]),
-      .issue_half  (issue_request[b][128]),
-      .issue_data  (issue_request[b][127:0]),
+      .issue_word  (issue_request[136:129]),
+      .issue_half  (issue_request[128]),
+      .issue_data  (issue_request[127:0]),
       .busy        (bank_busy[b]),
       .clear_write (clearing),
       .clear_word  (clear_word),
       .dose_read   (dose_read[b]),
       .dose_word   (dose_read_word[b]),
-      .read_data   (read_data[b])
+      .dose_half   (dose_read_half[b]),
+      .group_data  (group_data[b])
     );
   end
 
-  // where each lane's groups land, kept until the read data is in
-  logic [3:0][1:0][3:0] place_a;
-  logic [2:0][1:0][3:0] place_b;
+  // which bank holds each lane's groups, kept until the read data is in; the
+  // bank itself picks the half
+  logic [3:0][1:0][2:0] place_a;
+  logic [2:0][1:0][2:0] place_b;
   logic [3:0]           lane_load;
 
   always_ff @(posedge clk) begin
@@ -350,28 +365,28 @@ module exposure_side #(
   end
 
   always_ff @(posedge clk) begin
-    place_a[0] <= {{bank_a[1], half_a[1]}, {bank_a[0], half_a[0]}};
+    place_a[0] <= bank_a;
     place_a[3:1] <= place_a[2:0];
-    place_b[0] <= {{bank_b[1], half_b[1]}, {bank_b[0], half_b[0]}};
+    place_b[0] <= bank_b;
     place_b[2:1] <= place_b[1:0];
   end
 
   // lane registers, loaded when group B is in and shifted a pixel a cycle
   logic [1:0][127:0] lane_pixels;
   logic [1:0][127:0] lane_group_a;
-  logic [1:0][127:0] lane_group_b;
+  logic [1:0][31:0]  lane_group_b;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      lane_group_a[l] = place_a[3][l][0] ? read_data[place_a[3][l][3:1]][255:128] : read_data[place_a[3][l][3:1]][127:0];
-      lane_group_b[l] = place_b[2][l][0] ? read_data[place_b[2][l][3:1]][255:128] : read_data[place_b[2][l][3:1]][127:0];
+      lane_group_a[l] = group_data[place_a[3][l]];
+      lane_group_b[l] = group_data[place_b[2][l]][31:0];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
       if (lane_load[3]) begin
-        lane_pixels[l] <= (SIDE == 0) ? {lane_group_b[l][31:0], lane_group_a[l][127:32]} : lane_group_a[l];
+        lane_pixels[l] <= (SIDE == 0) ? {lane_group_b[l], lane_group_a[l][127:32]} : lane_group_a[l];
       end
       else begin
         lane_pixels[l] <= {16'd0, lane_pixels[l][127:16]};
@@ -383,10 +398,10 @@ module exposure_side #(
     assign lane_exposure[l] = lane_pixels[l][15:0];
   end
 
-  assign busy = clearing || (bank_busy != 5'd0) || (issue != 5'd0) || (head_valid[3:2] != 2'd0);
+  assign busy = clearing || (bank_busy != 5'd0) || issue_valid || (head_valid[3:2] != 2'd0);
 
   dose_banks_apart : assert property (@(posedge clk) disable iff (!reset_n) first_valid |-> bank_a[0] != bank_a[1]);
-  no_traffic_in_dose : assert property (@(posedge clk) disable iff (!reset_n) (dose_read != 5'd0) |-> (issue == 5'd0) && (bank_busy == 5'd0));
-  no_traffic_in_clear : assert property (@(posedge clk) disable iff (!reset_n) clearing |-> (issue == 5'd0) && (bank_busy == 5'd0));
+  no_traffic_in_dose : assert property (@(posedge clk) disable iff (!reset_n) (dose_read != 5'd0) |-> !issue_valid && (bank_busy == 5'd0));
+  no_traffic_in_clear : assert property (@(posedge clk) disable iff (!reset_n) clearing |-> !issue_valid && (bank_busy == 5'd0));
 
 endmodule

@@ -1,10 +1,12 @@
 // The map: four quadrants of four macros each, one for each engine. Flush
-// writes from intake and readout traffic to the far side pass a register stage,
-// and the dose pass drives all four quadrants in lockstep from one scan, so one
-// address serves every lane. A dose word is read, shifted out to the lane a
-// pixel a cycle, and written back from the shifted-in results 15 cycles later.
+// writes from intake and readout traffic to the far side pass two register
+// stages, and the dose pass drives the quadrants of each side from that side's
+// own copy of the scan, so one address serves both lanes of a side. A dose word
+// is read, shifted out to the lane a pixel a cycle, and written back from the
+// shifted-in results 15 cycles later.
 module map_ctrl (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic              reset_n,
   input  logic [1:0]        cfg_tiles_minus_one,
 
@@ -45,20 +47,6 @@ module map_ctrl (
   output logic [127:0]      readout_doses
 );
 
-  // Dose pass: the cycle after the scan step at which each use takes effect.
-  // The exposure side has its words in at cycle 8 as well, and the write-back
-  // falls between the reads of every eight cycles.
-  localparam int READ = 6;
-  localparam int LANE_LOAD = 8;
-  localparam int WRITE_BACK = 21;
-
-  // macro address of a quadrant row and word: 11 words a row, a row in four
-  function automatic logic [7:0] word_address(input logic [6:0] quadrant_row, input logic [3:0] quadrant_word);
-    logic [4:0] group;
-    group = quadrant_row[6:2];
-    return {group, 3'b000} + {2'b00, group, 1'b0} + {3'b000, group} + {4'd0, quadrant_word};
-  endfunction
-
   // a map row's first word in its quadrant's macros, from a table of constants
   logic [7:0] row_base [256];
 
@@ -70,7 +58,7 @@ module map_ctrl (
     return (word >= 5'd11) ? 4'(word - 5'd11) : word[3:0];
   endfunction
 
-  // flush writes: an address stage, then a crossing stage toward the east quadrants
+  // flush writes: an address stage, then two crossing stages toward the east quadrants
   logic         flush_1;
   logic         flush_south_1;
   logic         flush_right_1;
@@ -84,18 +72,24 @@ module map_ctrl (
   logic [1:0]   flush_macro_east;
   logic [7:0]   flush_address_east;
   logic [255:0] flush_data_east;
+  logic [1:0]   flush_east_2;
+  logic [1:0]   flush_macro_east_2;
+  logic [7:0]   flush_address_east_2;
+  logic [255:0] flush_data_east_2;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       flush_1 <= 1'b0;
       flush_west <= 2'd0;
       flush_east <= 2'd0;
+      flush_east_2 <= 2'd0;
     end
     else begin
       flush_1 <= flush_valid;
       flush_west[0] <= flush_valid && flush_row < 8'd88 && flush_word < 5'd11;
       flush_west[1] <= flush_valid && flush_row >= 8'd88 && flush_word < 5'd11;
       flush_east <= {2{flush_1}} & {flush_south_1, !flush_south_1} & {2{flush_right_1}};
+      flush_east_2 <= flush_east;
     end
   end
 
@@ -109,23 +103,26 @@ module map_ctrl (
     flush_macro_east <= flush_macro_1;
     flush_address_east <= flush_address_1;
     flush_data_east <= flush_data_1;
+    flush_macro_east_2 <= flush_macro_east;
+    flush_address_east_2 <= flush_address_east;
+    flush_data_east_2 <= flush_data_east;
   end
 
   assign flush_address_1 = flush_base_1 + {4'd0, flush_word_1};
 
   // the last row is written once it has passed the longer path
-  logic [3:0] done_delay;
+  logic [4:0] done_delay;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      done_delay <= 4'd0;
+      done_delay <= 5'd0;
     end
     else begin
-      done_delay <= {done_delay[2:0], intake_done};
+      done_delay <= {done_delay[3:0], intake_done};
     end
   end
 
-  assign intake_written = done_delay[3];
+  assign intake_written = done_delay[4];
 
   logic [3:0]          quadrant_flush;
   logic [3:0][1:0]     quadrant_flush_macro;
@@ -140,166 +137,58 @@ module map_ctrl (
       assign quadrant_flush_data[q] = flush_data_1;
     end
     else begin : g_east
-      assign quadrant_flush[q] = flush_east[q / 2];
-      assign quadrant_flush_macro[q] = flush_macro_east;
-      assign quadrant_flush_address[q] = flush_address_east;
-      assign quadrant_flush_data[q] = flush_data_east;
+      assign quadrant_flush[q] = flush_east_2[q / 2];
+      assign quadrant_flush_macro[q] = flush_macro_east_2;
+      assign quadrant_flush_address[q] = flush_address_east_2;
+      assign quadrant_flush_data[q] = flush_data_east_2;
     end
   end
 
-  // dose scan: registered step, then address and pixel masks
-  logic       step_1;
-  logic [6:0] step_row_1;
-  logic [3:0] step_word_1;
-  logic       step_last_1;
-  logic       step_2;
-  logic [6:0] step_row_2;
-  logic [3:0] step_word_2;
-  logic       step_last_2;
-  logic       step_3;
-  logic [1:0] step_macro_3;
-  logic [7:0] step_address_3;
-  logic [3:0][7:0] step_mask_3;
-  logic       step_last_3;
+  // dose scan, one copy for each side
+  logic [1:0]            side_shift;
+  logic [1:0]            side_dose_read;
+  logic [1:0]            side_lane_load;
+  logic [1:0]            side_write_back;
+  logic [1:0][1:0]       side_read_macro;
+  logic [1:0][7:0]       side_read_address;
+  logic [1:0][1:0]       side_load_macro;
+  logic [1:0][3:0][7:0]  side_load_mask;
+  logic [1:0][1:0]       side_write_macro;
+  logic [1:0][7:0]       side_write_address;
+  logic [1:0][3:0]       side_write_quadrant;
+  logic [1:0]            side_written;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      step_1 <= 1'b0;
-      step_2 <= 1'b0;
-      step_3 <= 1'b0;
-    end
-    else begin
-      step_1 <= dose_step;
-      step_2 <= step_1;
-      step_3 <= step_2;
-    end
+  for (genvar side = 0; side < 2; side++) begin : g_scan
+    map_scan u_scan (
+      .clk                 (clk),
+      .reset_n             (reset_n),
+      .cfg_tiles_minus_one (cfg_tiles_minus_one),
+      .dose_active         (dose_active),
+      .dose_step           (dose_step),
+      .dose_row            (dose_row),
+      .dose_word           (dose_word),
+      .dose_last           (dose_last),
+      .shift               (side_shift[side]),
+      .dose_read           (side_dose_read[side]),
+      .lane_load           (side_lane_load[side]),
+      .write_back          (side_write_back[side]),
+      .read_macro          (side_read_macro[side]),
+      .read_address        (side_read_address[side]),
+      .load_macro          (side_load_macro[side]),
+      .load_mask           (side_load_mask[side]),
+      .write_macro         (side_write_macro[side]),
+      .write_address       (side_write_address[side]),
+      .write_quadrant      (side_write_quadrant[side]),
+      .dose_written        (side_written[side])
+    );
   end
 
-  // quadrant extents: north and west 88 from two tiles up, south and east
-  // 44 at three tiles and 88 at four
-  logic [3:0] full_rows;
-  logic [3:0] half_rows;
-  logic [3:0] full_columns;
-  logic [3:0] half_columns;
-
-  for (genvar q = 0; q < 4; q++) begin : g_extent
-    if (q >= 2) begin : g_south
-      assign full_rows[q] = cfg_tiles_minus_one == 2'd3;
-      assign half_rows[q] = cfg_tiles_minus_one == 2'd2;
-    end
-    else begin : g_north
-      assign full_rows[q] = cfg_tiles_minus_one != 2'd0;
-      assign half_rows[q] = cfg_tiles_minus_one == 2'd0;
-    end
-    if (q % 2 == 1) begin : g_east
-      assign full_columns[q] = cfg_tiles_minus_one == 2'd3;
-      assign half_columns[q] = cfg_tiles_minus_one == 2'd2;
-    end
-    else begin : g_west
-      assign full_columns[q] = cfg_tiles_minus_one != 2'd0;
-      assign half_columns[q] = cfg_tiles_minus_one == 2'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    step_row_1 <= dose_row;
-    step_word_1 <= dose_word;
-    step_last_1 <= dose_last;
-    step_row_2 <= step_row_1;
-    step_word_2 <= step_word_1;
-    step_last_2 <= step_last_1;
-    step_macro_3 <= step_row_2[1:0];
-    step_address_3 <= word_address(step_row_2, step_word_2);
-    step_last_3 <= step_last_2;
-    for (int q = 0; q < 4; q++) begin
-      if (!(full_rows[q] || (half_rows[q] && step_row_2 < 7'd44))) begin
-        step_mask_3[q] <= 8'h00;
-      end
-      else if (full_columns[q] || (half_columns[q] && step_word_2 < 4'd5)) begin
-        step_mask_3[q] <= 8'hFF;
-      end
-      else if (half_columns[q] && step_word_2 == 4'd5) begin
-        step_mask_3[q] <= 8'h0F;
-      end
-      else begin
-        step_mask_3[q] <= 8'h00;
-      end
-    end
-  end
-
-  // Words in flight, from the scan to the write-back. The macro, address and
-  // masks of each use leave the queue a cycle early.
-  logic [WRITE_BACK:5]    step_delay;
-  logic [3:0][1:0]        queue_macro;
-  logic [3:0][7:0]        queue_address;
-  logic [3:0][3:0][7:0]   queue_mask;
-  logic [3:0]             queue_last;
-  logic [1:0]             push_pointer;
-  logic [1:0]             read_pointer;
-  logic [1:0]             load_pointer;
-  logic [1:0]             write_pointer;
-  logic                   dose_read;
-  logic                   lane_load;
-  logic                   write_back;
-  logic [1:0]             read_macro;
-  logic [7:0]             read_address;
-  logic [1:0]             load_macro;
-  logic [3:0][7:0]        load_mask;
-  logic [1:0]             write_macro;
-  logic [7:0]             write_address;
-  logic [3:0]             write_quadrant;
-
-  assign dose_read = step_delay[READ];
-  assign lane_load = step_delay[LANE_LOAD];
-  assign write_back = step_delay[WRITE_BACK];
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      step_delay <= '0;
-      push_pointer <= 2'd0;
-      read_pointer <= 2'd0;
-      load_pointer <= 2'd0;
-      write_pointer <= 2'd0;
-      write_quadrant <= 4'd0;
-      dose_written <= 1'b0;
-    end
-    else begin
-      step_delay <= {step_delay[WRITE_BACK-1:5], step_3};
-      push_pointer <= push_pointer + {1'b0, step_3};
-      read_pointer <= read_pointer + {1'b0, step_delay[READ - 1]};
-      load_pointer <= load_pointer + {1'b0, step_delay[LANE_LOAD - 1]};
-      write_pointer <= write_pointer + {1'b0, step_delay[WRITE_BACK - 1]};
-      for (int q = 0; q < 4; q++) begin
-        write_quadrant[q] <= step_delay[WRITE_BACK - 1] && (queue_mask[write_pointer][q] != 8'd0);
-      end
-      dose_written <= step_delay[WRITE_BACK - 1] && queue_last[write_pointer];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (step_3) begin
-      queue_macro[push_pointer] <= step_macro_3;
-      queue_address[push_pointer] <= step_address_3;
-      queue_mask[push_pointer] <= step_mask_3;
-      queue_last[push_pointer] <= step_last_3;
-    end
-    if (step_delay[READ - 1]) begin
-      read_macro <= queue_macro[read_pointer];
-      read_address <= queue_address[read_pointer];
-    end
-    if (step_delay[LANE_LOAD - 1]) begin
-      load_macro <= queue_macro[load_pointer];
-      load_mask <= queue_mask[load_pointer];
-    end
-    if (step_delay[WRITE_BACK - 1]) begin
-      write_macro <= queue_macro[write_pointer];
-      write_address <= queue_address[write_pointer];
-    end
-  end
+  // both copies finish in the same cycle
+  assign dose_written = side_written[0];
 
   // readout: a crossing stage and an address stage toward the west quadrants,
-  // and one more on the way to the east ones so that both sides answer after
-  // the same time
+  // and two more on the way to the east ones so that both sides answer after
+  // the same time, as the west answers cross two stages back
   logic       readout_1;
   logic [7:0] readout_row_1;
   logic [4:0] readout_word_1;
@@ -314,17 +203,23 @@ module map_ctrl (
   logic       readout_south_east;
   logic [1:0] readout_macro_east;
   logic [7:0] readout_address_east;
+  logic       readout_east_2;
+  logic       readout_south_east_2;
+  logic [1:0] readout_macro_east_2;
+  logic [7:0] readout_address_east_2;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       readout_1 <= 1'b0;
       readout_2 <= 1'b0;
       readout_east <= 1'b0;
+      readout_east_2 <= 1'b0;
     end
     else begin
       readout_1 <= readout_request;
       readout_2 <= readout_1;
       readout_east <= readout_2 && readout_right;
+      readout_east_2 <= readout_east;
     end
   end
 
@@ -339,6 +234,9 @@ module map_ctrl (
     readout_south_east <= readout_south;
     readout_macro_east <= readout_macro;
     readout_address_east <= readout_address;
+    readout_south_east_2 <= readout_south_east;
+    readout_macro_east_2 <= readout_macro_east;
+    readout_address_east_2 <= readout_address_east;
   end
 
   assign readout_address = readout_base + {4'd0, readout_quadrant_word};
@@ -354,9 +252,9 @@ module map_ctrl (
       assign quadrant_readout_address[q] = readout_address;
     end
     else begin : g_east
-      assign quadrant_readout[q] = readout_east && (readout_south_east == (q >= 2));
-      assign quadrant_readout_macro[q] = readout_macro_east;
-      assign quadrant_readout_address[q] = readout_address_east;
+      assign quadrant_readout[q] = readout_east_2 && (readout_south_east_2 == (q >= 2));
+      assign quadrant_readout_macro[q] = readout_macro_east_2;
+      assign quadrant_readout_address[q] = readout_address_east_2;
     end
   end
 
@@ -385,6 +283,7 @@ module map_ctrl (
   for (genvar q = 0; q < 4; q++) begin : g_quadrant
     map_quadrant u_quadrant (
       .clk               (clk),
+      .scan_en           (scan_en),
       .reset_n           (reset_n),
       .flush_write       (quadrant_flush[q]),
       .flush_macro       (quadrant_flush_macro[q]),
@@ -397,14 +296,14 @@ module map_ctrl (
       .tile_start        (tile_start[q]),
       .pixel_valid       (pixel_valid[q]),
       .pixel_data        (pixel_data[q]),
-      .dose_read         (dose_read),
-      .dose_write        (write_quadrant[q]),
-      .dose_macro        (write_back ? write_macro : read_macro),
-      .dose_address      (write_back ? write_address : read_address),
-      .dose_load         (lane_load),
-      .dose_load_macro   (load_macro),
-      .dose_load_mask    (load_mask[q]),
-      .dose_shift        (dose_active),
+      .dose_read         (side_dose_read[q % 2]),
+      .dose_write        (side_write_quadrant[q % 2][q]),
+      .dose_macro        (side_write_back[q % 2] ? side_write_macro[q % 2] : side_read_macro[q % 2]),
+      .dose_address      (side_write_back[q % 2] ? side_write_address[q % 2] : side_read_address[q % 2]),
+      .dose_load         (side_lane_load[q % 2]),
+      .dose_load_macro   (side_load_macro[q % 2]),
+      .dose_load_mask    (side_load_mask[q % 2][q]),
+      .dose_shift        (side_shift[q % 2]),
       .lane_valid        (lane_valid[q]),
       .lane_density      (lane_density[q]),
       .lane_dose         (lane_dose[q]),
@@ -417,22 +316,22 @@ module map_ctrl (
     );
   end
 
-  // doses of the answered word, the west ones over a crossing stage
+  // doses of the answered word, the west ones over two crossing stages
   logic [1:0]        side_valid;
   logic [1:0][127:0] side_doses;
-  logic              west_valid;
-  logic [127:0]      west_doses;
+  logic [1:0]        west_valid;
+  logic [1:0][127:0] west_doses;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       side_valid <= '0;
-      west_valid <= 1'b0;
+      west_valid <= '0;
     end
     else begin
       for (int s = 0; s < 2; s++) begin
         side_valid[s] <= answer_valid[s][2];
       end
-      west_valid <= side_valid[0];
+      west_valid <= {west_valid[0], side_valid[0]};
     end
   end
 
@@ -440,13 +339,12 @@ module map_ctrl (
     for (int s = 0; s < 2; s++) begin
       side_doses[s] <= selected_doses[s] | selected_doses[s + 2];
     end
-    west_doses <= side_doses[0];
+    west_doses <= {west_doses[0], side_doses[0]};
   end
 
-  assign readout_valid = west_valid || side_valid[1];
-  assign readout_doses = west_valid ? west_doses : side_doses[1];
+  assign readout_valid = west_valid[1] || side_valid[1];
+  assign readout_doses = west_valid[1] ? west_doses[1] : side_doses[1];
 
-  read_write_apart : assert property (@(posedge clk) disable iff (!reset_n) !(dose_read && write_back));
-  sides_apart : assert property (@(posedge clk) disable iff (!reset_n) !(west_valid && side_valid[1]));
+  sides_apart : assert property (@(posedge clk) disable iff (!reset_n) !(west_valid[1] && side_valid[1]));
 
 endmodule

@@ -5,6 +5,7 @@
 // within the dose pass reads and write-backs fall in different cycles.
 module map_quadrant (
   input  logic            clk,
+  input  logic            scan_en,
   input  logic            reset_n,
 
   // flush writes
@@ -142,14 +143,24 @@ module map_quadrant (
   logic [1:0] lane_macro;
   logic [7:0] lane_mask;
 
-  always_ff @(posedge clk) begin
+  // the wide registers load behind clock gates rather than hold multiplexers
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (flush_write || reader_load || dose_shift || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (flush_write) begin
       write_data <= flush_data;
     end
     else if (reader_load) begin
       write_data <= read_data[reader_macro_load];
     end
-    else if (dose_shift) begin
+    else begin
       write_data <= {lane_result, write_data[255:32]};
     end
   end
@@ -164,11 +175,20 @@ module map_quadrant (
       .read_data  (macro_data[m])
     );
 
-    always_ff @(posedge clk) begin
+    logic read_clk;
+
+    clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_landing[m] || (dose_shift && lane_macro == 2'(m)) || !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
       if (read_landing[m]) begin
         read_data[m] <= macro_data[m];
       end
-      else if (dose_shift && lane_macro == 2'(m)) begin
+      else begin
         read_data[m] <= {32'd0, read_data[m][255:32]};
       end
     end

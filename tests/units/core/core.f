@@ -11,6 +11,7 @@ rtl/top/exposure_collector.sv
 rtl/top/exposure.sv
 rtl/top/tile_reader.sv
 rtl/top/map_quadrant.sv
+rtl/top/map_scan.sv
 rtl/top/map_ctrl.sv
 rtl/top/dose_lane.sv
 rtl/top/dose_update.sv

@@ -147,6 +147,7 @@ module core_tb;
 
   map_ctrl u_map (
     .clk                 (clk),
+    .scan_en             (scan_en),
     .reset_n             (reset_n),
     .cfg_tiles_minus_one (cfg_tiles_minus_one),
     .flush_valid         (flush_valid),
@@ -181,6 +182,7 @@ module core_tb;
 
   exposure u_exposure (
     .clk               (clk),
+    .scan_en           (scan_en),
     .reset_n           (reset_n),
     .clear_start       (exposure_clear),
     .tile_begin        (tile_begin),
@@ -472,7 +474,8 @@ module core_tb;
     $finish;
   end
 
-  // bank stalls, so that the collectors fill and raise out_hold
+  // bank stalls, so that the collectors fill and raise out_hold; never while a
+  // clear is still on its way to the sides
   int stall;
 
   initial begin
@@ -482,7 +485,7 @@ module core_tb;
     if (stall != 0) begin
       forever begin
         repeat ($urandom % 200) @(posedge clk);
-        wait (!u_exposure.hold_all && u_sequencer.phase == u_sequencer.TILE_WAIT);
+        wait (!u_exposure.hold_all && u_exposure.side_clear == '0 && u_sequencer.phase == u_sequencer.TILE_WAIT);
         force u_exposure.g_side[0].u_side.bank_busy = 5'h1F;
         force u_exposure.g_side[1].u_side.bank_busy = 5'h1F;
         repeat ($urandom % 40) @(posedge clk);

@@ -101,7 +101,10 @@ module dose_tb;
       start = 1'b1;
       cycle_in(4'b0000, pixel, 1'b0);
       start = 1'b0;
-      cycle_in(4'b0000, pixel, 1'b0);
+      // the pass control reaches the lanes through two copy stages
+      repeat (3) begin
+        cycle_in(4'b0000, pixel, 1'b0);
+      end
       for (int k = 0; k < PIXELS / 4; k++) begin
         // every seventh cycle the lanes also see a beat outside the map
         if (k % 7 == 3) begin
@@ -125,6 +128,9 @@ module dose_tb;
       end
       // the figures hold while the lanes' clock is off
       active = 1'b0;
+      repeat (2) begin
+        cycle_in(4'b0000, pixel, 1'b0);
+      end
       repeat (5) begin
         cycle_in(4'b1111, pixel, 1'b0);
       end
