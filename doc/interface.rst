@@ -379,15 +379,15 @@ Scan
      - 1 shifts every chain by one flop a clock edge; 0 in mission mode
    * - ``scan_in``
      - in
-     - 120
+     - 128
      - chain inputs, one a chain
    * - ``scan_out``
      - out
-     - 120
+     - 128
      - chain outputs
 
 Chains 0 to 63 run through the four engines (16 each: north-west, north-east, south-west,
-south-east); chains 64 to 119 are the top's own, the last of them holding the ring clock's flops. Each
+south-east); chains 64 to 127 are the top's own, the last of them holding the ring clock's flops. Each
 chain holds at most 500 flops of one clock.
 The flops' scan output is inverted on ASAP7, so a chain of n flops passes a pattern inverted
 n times. In mission mode ``scan_in`` is ignored and ``scan_out`` is don't-care.

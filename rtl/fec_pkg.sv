@@ -20,7 +20,7 @@ package fec_pkg;
 
   // scan
   parameter int ENGINE_SCAN_CHAINS = 16;
-  parameter int TOP_SCAN_CHAINS = 56;
+  parameter int TOP_SCAN_CHAINS = 64;
   parameter int SCAN_CHAINS = 4 * ENGINE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // ring beat

@@ -44,12 +44,12 @@ reason = "outside reset pins, each synchronized in its own domain"
 
 # The ring clock's chain is the last scan port, timed on its own clock.
 [[timing.port]]
-name = "scan_in[119]"
+name = "scan_in[127]"
 modes = ["func"]
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "scan_out[119]"
+name = "scan_out[127]"
 modes = ["func"]
 output_ns = [0.0, 4.0]
 
