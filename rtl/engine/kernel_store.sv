@@ -6,6 +6,7 @@
 module kernel_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        macro_rst_n,
   input  logic        scan_en,
 
   // coefficient writes, index u * 33 + v
@@ -30,7 +31,7 @@ module kernel_store (
   assign quotient = write_index * 22'd1986;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!macro_rst_n) begin
       stage_valid_q <= 1'b0;
     end
     else begin
@@ -56,8 +57,9 @@ module kernel_store (
   assign write_pair = (stage_row_q <= 6'd16) ? stage_row_q[4:0] : 5'(6'd32 - stage_row_q);
   assign write_word = 8'(write_column) * 8'd5 + 8'(write_pair[4:2]);
 
+  // a reset drops a read-modify-write in flight, so no word read before it is written back
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!macro_rst_n) begin
       write_pending_q <= 3'd0;
     end
     else begin
@@ -122,7 +124,7 @@ module kernel_store (
   assign merge = write_pending_q[2];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!macro_rst_n) begin
       enable_q <= 1'b0;
       write_q <= 1'b0;
     end

@@ -6,6 +6,7 @@
 module tile_buffers (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  macro_rst_n,
   input  logic                  scan_en,
 
   // pass reads, one a lane
@@ -101,7 +102,7 @@ module tile_buffers (
 
       // port registers
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!macro_rst_n) begin
           enable_q <= 1'b0;
           write_q <= 1'b0;
         end

@@ -45,6 +45,13 @@ module tile_engine
     reset_n <= rst_n;
   end
 
+  // The macro strobes are cleared from the first edge that sees rst_n low until the
+  // registered reset has risen too, so that no macro is written in a reset or in the
+  // cycle that the registered reset lags behind the port.
+  logic macro_reset_n;
+
+  assign macro_reset_n = rst_n & reset_n;
+
   // input port registers
   logic        tile_start_q;
   logic        pixel_valid_q;
@@ -200,7 +207,8 @@ module tile_engine
 
   tile_buffers u_buffers (
     .clk           (clk),
-    .rst_n           (reset_n),
+    .rst_n         (reset_n),
+    .macro_rst_n   (macro_reset_n),
     .scan_en       (scan_en),
     .read_request  (read_request),
     .read_buffer   (read_buffer),
@@ -267,7 +275,8 @@ module tile_engine
 
   kernel_store u_kernel (
     .clk               (clk),
-    .rst_n               (reset_n),
+    .rst_n             (reset_n),
+    .macro_rst_n       (macro_reset_n),
     .scan_en           (scan_en),
     .write_valid       (kernel_write),
     .write_index       (kernel_index_q),

@@ -12,7 +12,7 @@ SOURCES := \
   $(wildcard $(ROOT)/rtl/engine/*.sv) \
   $(ROOT)/tests/engine/tile_engine_tb.sv
 
-RUNS := test=basic test=stalls,seed=1 test=stalls,seed=2 test=reset,seed=3
+RUNS := test=basic test=stalls,seed=1 test=stalls,seed=2 test=reset,seed=3 test=kernel_reset,seed=4
 SEEDS := 1 2 3
 
 VERILATOR_FLAGS := --binary --timing -j $(THREADS) --top-module tile_engine_tb -Wno-fatal -Wno-lint -Wno-style
@@ -39,11 +39,12 @@ run: $(BUILD)/plain/Vtile_engine_tb
 	done; exit $$status
 
 random: $(BUILD)/random/Vtile_engine_tb
-	@cd $(ROOT) && status=0; for seed in $(SEEDS); do \
-	  $(BUILD)/random/Vtile_engine_tb +verilator+rand+reset+2 +verilator+seed+$$seed +test=reset +seed=$$seed > $(BUILD)/random_$$seed.log 2>&1; \
-	  printf 'random %-15s %s\n' $$seed "$$(grep BENCH $(BUILD)/random_$$seed.log | tail -1)"; \
-	  { [ "$$(grep BENCH $(BUILD)/random_$$seed.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BUILD)/random_$$seed.log; } || status=1; \
-	done; exit $$status
+	@cd $(ROOT) && status=0; for test in reset kernel_reset; do for seed in $(SEEDS); do \
+	  log=$(BUILD)/random_$${test}_$$seed.log; \
+	  $(BUILD)/random/Vtile_engine_tb +verilator+rand+reset+2 +verilator+seed+$$seed +test=$$test +seed=$$seed > $$log 2>&1; \
+	  printf 'random %-15s %s\n' $$test,$$seed "$$(grep BENCH $$log | tail -1)"; \
+	  { [ "$$(grep BENCH $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; } || status=1; \
+	done; done; exit $$status
 
 vectors:
 	cd $(ROOT) && python3 tests/engine/make_vectors.py

@@ -215,6 +215,28 @@ module tile_engine_tb;
     end
   endtask
 
+  // A coefficient of another kernel, cut by a reset the given number of cycles after its
+  // write, and then the loaded one again in the first cycle after the reset: whether the
+  // cut write landed or not, the store must hold the loaded kernel, and nothing else in it
+  // may change.
+  task automatic kernel_cut(input int offset, input int length);
+    int index;
+
+    index = $urandom_range(0, COEFFICIENTS - 1);
+    kernel_valid <= 1'b1;
+    kernel_index <= 11'(index);
+    kernel_value <= ~kernels[index];
+    @(posedge clk);
+    kernel_valid <= 1'b0;
+    repeat (offset) @(posedge clk);
+    apply_reset(length);
+    kernel_valid <= 1'b1;
+    kernel_value <= kernels[index];
+    @(posedge clk);
+    kernel_valid <= 1'b0;
+    repeat (8) @(posedge clk);
+  endtask
+
   // one tile: start, pixels with optional gaps, wait for the last beat
   task automatic run_tile(input int number);
     int finished;
@@ -305,7 +327,29 @@ module tile_engine_tb;
     $readmemh({CASES, "expected.hex"}, expected);
 
     apply_reset(5);
-    if (test == "reset") begin
+    if (test == "kernel_reset") begin
+      // resets in every pass and in every cycle of a coefficient write must leave the kernel as loaded
+      load_kernel(0);
+      run_tile(0);
+      for (int cut = 0; cut < 4; cut++) begin
+        fork
+          run_tile(1 + cut % 2);
+          begin
+            repeat (300 + cut * 2000 + $urandom_range(0, 1200)) @(posedge clk);
+          end
+        join_any
+        disable fork;
+        apply_reset($urandom_range(1, 4));
+        run_tile(cut % 2 == 0 ? 2 : 1);
+      end
+      for (int offset = 0; offset < 16; offset++) begin
+        kernel_cut(offset % 8, 1 + offset / 8);
+      end
+      for (int number = 0; number < 3; number++) begin
+        run_tile(number);
+      end
+    end
+    else if (test == "reset") begin
       // a tile cut short in each pass, then tiles on the kernel kept through the reset
       load_kernel(0);
       run_tile(0);
