@@ -153,9 +153,19 @@ module engine_control (
     end
   end
 
+  // Assertions judge nothing before the first reset, because the flops that they read
+  // hold their start values until then. The flag drives no logic, so synthesis drops it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the source keeps to the protocol
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(tile_start && state_q != STATE_IDLE))
       else $error("engine control: tile_start while a tile runs");
       assert (!(kernel_valid && state_q != STATE_IDLE))

@@ -162,9 +162,19 @@ module engine_input (
     end
   end
 
+  // Assertions judge nothing before the first reset, because the flops that they read
+  // hold their start values until then. The flag drives no logic, so synthesis drops it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a pending word is written before the next one is complete
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(pending_q && word_ready))
       else $error("engine input: word lost behind a pending one");
     end

@@ -201,9 +201,19 @@ module kernel_store (
     lower_coefficient <= read_select_q[2][2] ? pair_word[15:0] : pair_word[31:16];
   end
 
+  // Assertions judge nothing before the first reset, because the flops that they read
+  // hold their start values until then. The flag drives no logic, so synthesis drops it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the macro takes one access a cycle, and writes come at most every fourth cycle
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ($countones({stage_valid_q, merge, read_valid}) <= 1)
       else $error("kernel store: two accesses in one cycle");
       assert (!(stage_valid_q && write_pending_q != 3'd0))

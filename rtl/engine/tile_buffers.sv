@@ -62,6 +62,16 @@ module tile_buffers (
     assign write_data_q[b] = data_q;
   end
 
+  // Assertions judge nothing before the first reset, because the flops that they read
+  // hold their start values until then. The flag drives no logic, so synthesis drops it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     for (genvar m = 0; m < 4; m++) begin : g_macro
       logic [4:0]   hit;
@@ -147,7 +157,7 @@ module tile_buffers (
 
       // one request a macro a cycle
       always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
           assert ($countones(hit) <= 1)
           else $error("tile buffer %0d macro %0d: requests %b in one cycle", b, m, hit);
         end
@@ -157,7 +167,7 @@ module tile_buffers (
 
   // every buffer write carries one data word
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(load_request && write_request && !write_buffer))
       else $error("tile buffer A: pixel and pass writes in one cycle");
     end
