@@ -95,7 +95,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets",
-      "+test=drops"
+      "+test=drops",
+      "+test=status",
+      "+test=quadrants"
     ],
     "timescale": "1ns/1ps"
   },

@@ -14,6 +14,8 @@ module fec_tb;
   localparam int RING_FIRST_EDGE = 5;
   localparam int KERNEL_RETRY_LIMIT = 9;
   localparam int STATUS_LAG = 8;
+  localparam int STATUS_LAG_LIMIT = 9;
+  localparam logic [63:0] FILLER_SHOT = 64'h0000_0100_1001_00c8;
 
   // registers
   localparam logic [15:0] CONTROL = 16'h1000;
@@ -201,9 +203,13 @@ module fec_tb;
   string case_name = "";
   int shot_count = 0;
   int beat_count = 0;
+  int filler_count = 0;
+  int frame_shots = 0;
   int expected_taken = 0;
   logic [31:0] case_config [0:6];
   logic [31:0] case_status [0:4];
+  logic [15:0] history_change [$];
+  logic [15:0] history_clamped [$];
 
   task automatic load_case(string name);
     string path;
@@ -213,8 +219,9 @@ module fec_tb;
     $readmemh(path, case_words);
     shot_count = int'(case_words[0]);
     beat_count = int'(case_words[1]);
-    if (shot_count <= 0 || beat_count <= 0
-        || HEADER_WORDS + shot_count + beat_count > CASE_WORDS) begin
+    filler_count = int'(case_words[15]);
+    if (shot_count <= 0 || beat_count <= 0 || filler_count < 0 || case_words[9] == 0
+        || HEADER_WORDS + shot_count + beat_count + int'(case_words[9]) > CASE_WORDS) begin
       fail($sformatf("case file %s is missing or malformed", path));
       finish_run();
     end
@@ -223,11 +230,25 @@ module fec_tb;
     for (int i = 0; i < 5; i++)
       case_status[i] = case_words[9 + i][31:0];
     expected_taken = int'(case_words[14]);
+    frame_shots = shot_count + filler_count;
+    history_change.delete();
+    history_clamped.delete();
+    for (int i = 0; i < int'(case_status[0]); i++) begin
+      logic [63:0] word;
+      word = case_words[HEADER_WORDS + shot_count + beat_count + i];
+      history_change.push_back(word[15:0]);
+      history_clamped.push_back(word[31:16]);
+    end
     case_name = name;
   endtask
 
+  // filler records go in before the last stored record
   function automatic logic [63:0] case_shot(int index);
-    return case_words[HEADER_WORDS + index];
+    if (index < shot_count - 1)
+      return case_words[HEADER_WORDS + index];
+    if (index < shot_count - 1 + filler_count)
+      return FILLER_SHOT;
+    return case_words[HEADER_WORDS + index - filler_count];
   endfunction
 
   function automatic logic [63:0] case_beat(int index);
@@ -393,7 +414,7 @@ module fec_tb;
     end
 
     shot_valid = 1'b0;
-    if (ready === 1'b1 && frame_state == INTAKE && frame_loaded && shot_next < shot_count) begin
+    if (ready === 1'b1 && frame_state == INTAKE && frame_loaded && shot_next < frame_shots) begin
       if (!random_percent(shot_gap_percent)) begin
         shot_valid = 1'b1;
         shot_data = case_shot(shot_next);
@@ -414,7 +435,7 @@ module fec_tb;
       shot_valid = 1'b1;
       shot_data = poison_shot;
     end
-    else if (ready !== 1'b1 && frame_state == INTAKE && frame_loaded && shot_next < shot_count) begin
+    else if (ready !== 1'b1 && frame_state == INTAKE && frame_loaded && shot_next < frame_shots) begin
       shot_valid = 1'b1;
       shot_data = case_shot(shot_next);
     end
@@ -1108,6 +1129,113 @@ module fec_tb;
              last_beat_cycle);
   endtask
 
+  // Status figures during a frame. Reads of ITERATIONS on both sides of a group that agree
+  // pin the iteration whose figures the others must show. Reading starts only once the copy
+  // lag has passed after the frame opened, because until then the last frame's figures may show.
+  bit figures_stop = 1'b0;
+  bit figures_running = 1'b0;
+
+  task automatic watch_figures();
+    logic [15:0] addresses [6];
+    logic [31:0] values [6];
+    int ids [6];
+    bit lost;
+    bit any_lost;
+    int iterations;
+    int last_seen;
+    bit seen [int];
+    figures_running = 1'b1;
+    addresses = '{ITERATIONS, LAST_CHANGE, CLAMPED, DROPPED, STATUS, ITERATIONS};
+    last_seen = 0;
+    iterations = int'(case_status[0]);
+    wait_frame_open(2000);
+    ring_idle(STATUS_LAG_LIMIT + 1);
+    while (!figures_stop) begin
+      for (int i = 0; i < 6; i++)
+        ids[i] = ring_push(1'b0, addresses[i], 32'h0);
+      any_lost = 1'b0;
+      for (int i = 0; i < 6; i++) begin
+        ring_wait(ids[i], lost, values[i]);
+        any_lost |= lost;
+      end
+      if (any_lost)
+        continue;
+      if (int'(values[5]) < last_seen || int'(values[0]) > int'(values[5]))
+        fail($sformatf("%s: ITERATIONS went back from %0d to %0d", case_name, last_seen, values[5]));
+      last_seen = int'(values[5]);
+      if (values[0] == values[5]) begin
+        int k;
+        logic [15:0] change;
+        logic [15:0] clamped;
+        k = int'(values[0]);
+        if (k > iterations) begin
+          fail($sformatf("%s: ITERATIONS reads %0d in a frame of %0d", case_name, k, iterations));
+        end
+        else begin
+          change = k == 0 ? 16'd0 : history_change[k - 1];
+          clamped = k == 0 ? 16'd0 : history_clamped[k - 1];
+          if (values[1] !== 32'(change) || values[2] !== 32'(clamped))
+            fail($sformatf("%s: with ITERATIONS %0d, LAST_CHANGE %0d and CLAMPED %0d read, expected %0d and %0d",
+                           case_name, k, values[1], values[2], change, clamped));
+          if (k > 0 && values[3] !== case_status[3])
+            fail($sformatf("%s: DROPPED %0d after the intake, expected %0d", case_name, values[3],
+                           case_status[3]));
+          if (values[4][BUSY_BIT] !== 1'b1 || values[4][CONVERGED_BIT] !== 1'b0)
+            fail($sformatf("%s: STATUS %02h in iteration %0d", case_name, values[4], k));
+          seen[k] = 1'b1;
+        end
+      end
+      ring_idle(random_below(6));
+    end
+    for (int k = 0; k <= iterations; k++)
+      if (!seen.exists(k))
+        fail($sformatf("%s: the figures of iteration %0d were never read", case_name, k));
+    figures_running = 1'b0;
+  endtask
+
+  // Hold the first dose beat, and read the figures once the copy lag has passed: the last
+  // dose pass is over before the readout begins, so they must be final while BUSY is still 1.
+  task automatic check_status_lag();
+    realtime offered;
+    ready_mode_t saved;
+    saved = ready_mode;
+    while (frame_state == INTAKE)
+      @(posedge clk);
+    ready_mode = READY_NEVER;
+    while (dose_valid !== 1'b1)
+      @(negedge clk);
+    offered = $realtime;
+    while ($realtime < offered + (STATUS_LAG_LIMIT + 1) * 10ns)
+      @(posedge ring_clk);
+    read_expect(ITERATIONS, case_status[0], {case_name, " ITERATIONS at the readout"});
+    read_expect(LAST_CHANGE, case_status[1], {case_name, " LAST_CHANGE at the readout"});
+    read_expect(CLAMPED, case_status[4], {case_name, " CLAMPED at the readout"});
+    read_expect(DROPPED, case_status[3], {case_name, " DROPPED at the readout"});
+    if (beat_next != 0)
+      fail("a dose beat was taken while the port was held");
+    ready_mode = saved;
+  endtask
+
+  task automatic run_frame_watched(string name, longint limit_cycles = 400000);
+    prepare_frame(name);
+    configure();
+    start_frame();
+    figures_stop = 1'b0;
+    fork
+      watch_figures();
+    join_none
+    #0;
+    wait_frame_open(2000);
+    check_status_lag();
+    wait_frame_done(limit_cycles);
+    figures_stop = 1'b1;
+    while (figures_running)
+      @(posedge ring_clk);
+    check_final_status();
+    $display("frame %s done with its figures read in every iteration: %0d shots, %0d beats", name,
+             shot_next, beat_next);
+  endtask
+
   // watch that no frame opens and no beat leaves for a while
   task automatic expect_quiet(int ring_cycles, string what);
     int opened;
@@ -1615,6 +1743,58 @@ module fec_tb;
     run_frame("both_resets");
   endtask
 
+  // ring reset alone with the core idle: START and kernel writes before the first status copy
+  task automatic ring_reset_retry();
+    int ids [8];
+    bit lost;
+    logic [31:0] value;
+    realtime fall;
+    ring_reset_assert();
+    fall = $realtime;
+    repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+    #2.5ns;
+    for (int i = 0; i < 4; i++)
+      ids[i] = ring_push(1'b1, MAP_SIZE, 32'h0);
+    ids[4] = ring_push(1'b1, CONTROL, 32'h1);
+    ids[5] = ring_push(1'b1, KERNEL + 16'd3, kernel_words[3]);
+    ids[6] = ring_push(1'b0, STATUS, 32'h0);
+    ring_rst_n = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      ring_wait(ids[i], lost, value);
+      if (!lost)
+        fail($sformatf("ring beat at edge %0d after the ring reset was taken", i + 1));
+    end
+    ring_wait(ids[4], lost, value);
+    if (lost || value !== RETRY)
+      fail($sformatf("START at edge 5 after a ring reset answered %0d, expected RETRY", value));
+    ring_wait(ids[5], lost, value);
+    if (lost || value !== RETRY)
+      fail($sformatf("kernel write at edge 6 after a ring reset answered %0d, expected RETRY", value));
+    ring_wait(ids[6], lost, value);
+    if (lost || value[KERNEL_PENDING_BIT] !== 1'b1 || value[START_PENDING_BIT] !== 1'b1)
+      fail($sformatf("STATUS at edge 7 after a ring reset reads %02h, expected both pending bits", value));
+    expect_quiet(30, "START answered RETRY");
+    wait_core_ready();
+  endtask
+
+  // figures in every iteration, iteration limit 6, shifts of 40 and 63, DROPPED held at 0xFFFF
+  task automatic test_status();
+    power_up();
+    kernel_load("gauss");
+    ring_reset_retry();
+    run_frame_watched("status_a");
+    run_frame("status_shift_40");
+    run_frame("status_shift_63");
+    run_frame_watched("status_dropped");
+  endtask
+
+  // a full map whose four dose lanes all clamp
+  task automatic test_quadrants();
+    power_up();
+    kernel_load("gauss");
+    run_frame_watched("quadrants");
+  endtask
+
   task automatic test_drops();
     power_up();
     kernel_load("gauss");
@@ -1643,7 +1823,7 @@ module fec_tb;
     case (test_name)
       "workload": watchdog_us = 400;
       "sizes": watchdog_us = 300;
-      "core_reset", "ring_reset": watchdog_us = 400;
+      "core_reset", "ring_reset", "status", "quadrants": watchdog_us = 400;
       default: watchdog_us = 200;
     endcase
     fork
@@ -1666,6 +1846,8 @@ module fec_tb;
       "ring_reset": test_ring_reset();
       "both_resets": test_both_resets();
       "drops": test_drops();
+      "status": test_status();
+      "quadrants": test_quadrants();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     ring_idle(4);
