@@ -3,6 +3,7 @@
 #   make synth LEVEL=tile_engine      netlist of one level
 #   make floorplan LEVEL=fec          outline, macros, pins, taps and grid
 #   make place LEVEL=fec              scan-stitched, placed and repaired
+#   make ir LEVEL=fec                 static IR drop estimate of the placed level
 #   make early LEVEL=fec              sign-off's early checks on the placed level
 #   make ci-flow                      both levels as far as the flow goes
 
@@ -10,6 +11,7 @@ LEVEL ?= tile_engine
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 B ?= build/flow/$(LEVEL)
+PICTURE ?= runs/$(LEVEL)_placed.png
 
 include flow/settings/platform.mk
 include flow/settings/$(LEVEL).mk
@@ -21,7 +23,7 @@ export LEVEL TOP FLOW_HOME TECH_LEF CELL_LEF MACRO_LEF SLOW_LIBS TYPICAL_LIBS FA
 export BUILD_DIR := $(B)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place abstract flow ci ci-flow check-floorplan check-floorplan-bad picture early signoff clean-level FORCE
+.PHONY: synth floorplan place abstract flow ci ci-flow check-floorplan check-floorplan-bad picture ir early signoff clean-level FORCE
 
 # A stage is redone when the content of its inputs changes. Its stamp holds
 # the hashes of its inputs and settings, and is rewritten only when they differ.
@@ -33,18 +35,23 @@ endef
 
 SETTINGS := flow/settings/platform.mk flow/settings/$(LEVEL).mk flow/settings/$(LEVEL).tcl tools/tools.mk
 STAMP_WORDS := $(LEVEL) $(THREADS) $(TOOL_VERSIONS)
-LAYOUT_INPUTS := flow/common.tcl $(SETTINGS) $(SDC) $(wildcard $(PNR_HOOKS)/*.tcl)
+LAYOUT_INPUTS := flow/common.tcl $(SETTINGS) $(SDC) $(MARGIN_SDC) $(wildcard $(PNR_HOOKS)/*.tcl)
 
 # synthesis
 ifeq ($(LEVEL),fec)
 SYNTH_VIEWS := $(ENGINE_VIEWS)
+# ENGINE_RTL gives the engine's sources where the top is built from an export
 $(ENGINE_VIEWS): FORCE
-	@env -u MAKEFLAGS $(MAKE) --no-print-directory abstract LEVEL=tile_engine B=$(ENGINE_DIR) THREADS=$(THREADS)
+	@env -u MAKEFLAGS $(MAKE) --no-print-directory abstract LEVEL=tile_engine B=$(ENGINE_DIR) THREADS=$(THREADS) \
+	    $(if $(ENGINE_RTL),RTL='$(ENGINE_RTL)')
 endif
 
 $(B)/stamps/1_synth: $(SYNTH_VIEWS) FORCE
-	$(call stamp,$(RTL) $(SDC) $(SYNTH_SCRIPT) $(SETTINGS) $(SYNTH_VIEWS),$(STAMP_WORDS) $(RTL))
+	$(call stamp,$(RTL) $(SDC) $(SYNTHESIS_SDC) $(MARGIN_SDC) $(SYNTH_SCRIPT) $(SETTINGS) $(SYNTH_VIEWS),$(STAMP_WORDS) $(RTL))
 
+# A level may give synthesis an SDC of its own, with tighter bounds on top of
+# the layout's constraints.
+$(B)/1_synth.v: SDC := $(or $(SYNTHESIS_SDC),$(SDC))
 $(B)/1_synth.v: $(B)/stamps/1_synth
 	@echo "== $(LEVEL) 1_synth"
 	@$(run_synthesis)
@@ -67,7 +74,7 @@ $(eval $(call layout_stage,2_5_taps,$(B)/2_4_pins.odb,flow/taps.tcl))
 $(eval $(call layout_stage,2_6_pdn,$(B)/2_5_taps.odb,flow/$(LEVEL)/pdn.tcl))
 $(eval $(call layout_stage,3_1_place_initial,$(B)/2_6_pdn.odb,flow/place_initial.tcl))
 $(eval $(call layout_stage,3_2_scan_stitch,$(B)/3_1_place_initial.odb,flow/scan_stitch.tcl))
-$(eval $(call layout_stage,3_3_place,$(B)/3_2_scan_stitch.odb,flow/place.tcl))
+$(eval $(call layout_stage,3_3_place,$(B)/3_2_scan_stitch.odb,flow/place.tcl,$(wildcard flow/$(LEVEL)/place_reports.tcl)))
 
 # the engine's views for the top: abstract and one timing view a corner,
 # each in a session of its own
@@ -113,9 +120,18 @@ flow: place check-floorplan
 
 # picture of the placed level for runs/, by the open layout viewer
 picture: $(B)/3_3_place.odb
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/3_3_place.def PICTURE_PNG=runs/$(LEVEL)_placed.png PICTURE_WIDTH=600 \
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/3_3_place.def PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=600 \
 	    openroad -exit -no_splash scripts/layout_picture.tcl > $(B)/logs/picture.log 2>&1 \
 	    || { tail -5 $(B)/logs/picture.log; exit 1; }
+
+# static IR drop estimate of the placed level; the tool's report lines go to
+# reports/3_3_place.ir
+ir: $(B)/3_3_place.odb
+	@$(call run_layout,ir_estimate,flow/ir_estimate.tcl)
+	@grep -E '^(Net|Supply voltage|Worstcase voltage|Worstcase IR drop|Percentage drop)' $(B)/logs/ir_estimate.log \
+	    > $(B)/reports/3_3_place.ir && [ $$(grep -c '^Percentage drop' $(B)/reports/3_3_place.ir) -eq 2 ] \
+	    || { echo "ir: no drop reported for both nets"; exit 1; }
+	@cat $(B)/reports/3_3_place.ir
 
 # sign-off's early checks (constraints and taps) on the placed level
 early: $(B)/3_3_place.odb

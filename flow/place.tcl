@@ -13,13 +13,78 @@ estimate_parasitics -placement
 repair_design
 
 # Setup is repaired here already, so that the placed slack shows what the
-# netlist can reach; hold waits for the clock tree.
+# netlist can reach; hold waits for the clock tree. A level may repair some
+# paths to a tighter bound for margin that a later change needs. The bound
+# holds only during repair, so every report is against the clock.
+if {[info exists repair_margin_sdc]} {
+    source $repair_margin_sdc
+}
 repair_timing -setup
+if {[info exists repair_margin_sdc]} {
+    unset_path_exceptions -to $margin_pins
+}
+
+# Repair buffers join no group, so legalization would push those of a fence's
+# nets out of it. Every new cell whose nets reach only the fence's members and
+# other such cells joins the fence's group.
+foreach group [[block] getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} {
+        continue
+    }
+    set candidates [dict create]
+    foreach member [$group getInsts] {
+        foreach iterm [$member getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                if {[$inst getGroup] eq "NULL" && ![$inst isFixed]} {
+                    dict set candidates [$inst getName] $inst
+                }
+            }
+        }
+    }
+    set changed 1
+    while {$changed} {
+        set changed 0
+        dict for {name inst} $candidates {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set foreign [llength [$net getBTerms]]
+                foreach other [$net getITerms] {
+                    set other_inst [$other getInst]
+                    if {[$other_inst getGroup] ne $group && ![dict exists $candidates [$other_inst getName]]} {
+                        set foreign 1
+                    }
+                }
+                if {$foreign} {
+                    dict unset candidates $name
+                    set changed 1
+                    break
+                }
+            }
+        }
+    }
+    dict for {name inst} $candidates {
+        $group addInst $inst
+    }
+    puts "[$group getName]: [dict size $candidates] repair cells joined the fence"
+}
+
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 report_stage 3_3_place
 report_cell_usage > $report_dir/3_3_place.cells
+if {[file exists flow/$level/place_reports.tcl]} {
+    source flow/$level/place_reports.tcl
+}
 
 save_checkpoint 3_3_place 1

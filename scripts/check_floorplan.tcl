@@ -20,6 +20,9 @@ set engine_channel_max 10.0
 set chain_max 500
 set intake_chain_max 499
 set pin_facing_space 4.0
+set loop_fence_gap_max 5.0
+set eco_cells 60
+set eco_cell_area 0.35
 array set top_layer {tile_engine M6 fec M7}
 array set pin_edges {
     fec {{shot_*} west {dose_*} east {ring_*} north {clk} south {rst_n} south {scan_*} south}
@@ -307,6 +310,43 @@ if {$level eq "fec"} {
     }
     verdict [expr {$chain_length($westmost) <= $intake_chain_max}] intake_chain \
         [format "chain %s at x %.0f um holds %d (at most %d)" $westmost $west_x $chain_length($westmost) $intake_chain_max]
+}
+
+# the accumulate loop's fence beside the regfiles, with room for the ECO
+if {$level eq "fec"} {
+    set group [[block] findGroup accumulate_loop]
+    if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+        verdict 0 loop_fence "no group accumulate_loop with a region"
+    } else {
+        set region [$group getRegion]
+        set fence [box_list [lindex [$region getBoundaries] 0]]
+        lassign $fence fx0 fy0 fx1 fy1
+        set outside 0
+        foreach inst [$group getInsts] {
+            lassign [box_list [$inst getBBox]] x0 y0 x1 y1
+            if {$x0 < $fx0 - 1e-6 || $y0 < $fy0 - 1e-6 || $x1 > $fx1 + 1e-6 || $y1 > $fy1 + 1e-6} {
+                incr outside
+            }
+        }
+        set used 0.0
+        foreach inst [[block] getInsts] {
+            lassign [box_list [$inst getBBox]] x0 y0 x1 y1
+            if {$x1 > $fx0 && $x0 < $fx1 && $y1 > $fy0 && $y0 < $fy1} {
+                set used [expr {$used + (min($x1, $fx1) - max($x0, $fx0)) * (min($y1, $fy1) - max($y0, $fy0))}]
+            }
+        }
+        set free [expr {($fx1 - $fx0) * ($fy1 - $fy0) - $used}]
+        set regfile_gap 1e9
+        foreach inst [instances_of fakeregfile*] {
+            set regfile_gap [expr {min($regfile_gap, [microns [[$inst getBBox] xMin]] - $fx1)}]
+        }
+        verdict [expr {[$region getRegionType] eq "EXCLUSIVE" && $outside == 0 && [llength [$group getInsts]] > 0}] loop_fence \
+            [format "%d cells, %d outside the fence %.1f %.1f %.1f %.1f" [llength [$group getInsts]] $outside {*}$fence]
+        verdict [expr {$regfile_gap >= 0 && $regfile_gap <= $loop_fence_gap_max}] loop_fence_place \
+            [format "%.1f um west of the regfiles (at most %.1f)" $regfile_gap $loop_fence_gap_max]
+        verdict [expr {$free >= $eco_cells * $eco_cell_area}] loop_fence_room \
+            [format "%.1f um2 free (the ECO's %d cells need %.1f)" $free $eco_cells [expr {$eco_cells * $eco_cell_area}]]
+    }
 }
 
 puts "floorplan check of $level: $failures failed"

@@ -145,6 +145,68 @@ foreach inst $regfiles {
     set y [expr {$y - $regfile_height - $slot_gap}]
 }
 
+# accumulate loop
+# Its registers, the file registers and every gate that serves only them are
+# fenced west of the regfiles' pin edge, centred on the stack. The fence is
+# sized below full, so that repair buffers and the next stepping's saturation
+# logic (about 60 cells) find free sites inside it.
+set loop_members [get_cells [list $loop_registers $loop_inputs]]
+set loop_set [dict create]
+foreach cell $loop_members {
+    dict set loop_set [get_full_name $cell] 1
+}
+set cone [get_fanin -to [get_pins -of_objects [get_cells $loop_registers] -filter "name == D"] -flat -only_cells]
+set cone_set $loop_set
+foreach cell $cone {
+    if {![get_property $cell is_sequential]} {
+        dict set cone_set [get_full_name $cell] 1
+    }
+}
+foreach cell $cone {
+    set name [get_full_name $cell]
+    if {[get_property $cell is_sequential] || [dict exists $loop_set $name]} {
+        continue
+    }
+    set inst [[block] findInst $name]
+    set serves_loop 1
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[llength [[$iterm getNet] getBTerms]]} {
+            set serves_loop 0
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {![dict exists $cone_set [[$load getInst] getName]]} {
+                set serves_loop 0
+            }
+        }
+    }
+    if {$serves_loop} {
+        dict set loop_set $name 1
+    }
+}
+
+set loop_area 0.0
+foreach name [dict keys $loop_set] {
+    set master [[[block] findInst $name] getMaster]
+    set loop_area [expr {$loop_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set loop_x1 [on_grid [expr {$regfile_x - $macro_halo}] $site_width]
+set loop_x0 [on_grid [expr {$loop_x1 - $loop_region_width}] $site_width]
+set loop_height [expr {ceil($loop_area / $loop_region_utilization / ($loop_x1 - $loop_x0) / $row_height) * $row_height}]
+set loop_y0 [on_grid [expr {$middle_y - $loop_height / 2}] $row_height]
+set loop_y1 [expr {$loop_y0 + $loop_height}]
+set region [odb::dbRegion_create [block] accumulate_loop]
+odb::dbBox_create $region [dbu $loop_x0] [dbu $loop_y0] [dbu $loop_x1] [dbu $loop_y1]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region accumulate_loop]
+foreach name [dict keys $loop_set] {
+    $group addInst [[block] findInst $name]
+}
+puts [format "loop region: %d cells, %.1f um2 in %.2f %.2f %.2f %.2f" \
+    [dict size $loop_set] $loop_area $loop_x0 $loop_y0 $loop_x1 $loop_y1]
+
 # units at the edges
 # The intake, the readout with the dose port, and the ring stop stand at the
 # edges of their pins, so that a ready input reaches its port stage within the
@@ -158,6 +220,9 @@ set spans [dict create \
 foreach {edge patterns} $port_regions {
     set members {}
     foreach inst [[block] getInsts] {
+        if {[$inst getGroup] ne "NULL"} {
+            continue
+        }
         set name [string map {\\ {}} [$inst getName]]
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
@@ -171,7 +236,21 @@ foreach {edge patterns} $port_regions {
     }
     lassign [dict get $spans $edge] x0 y0 x1 y1
     set region [odb::dbRegion_create [block] port_$edge]
-    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    # The legalizer places no cell in regions that overlap, so a port region
+    # is cut around the loop's fence.
+    if {$x0 < $loop_x1 && $loop_x0 < $x1 && $y0 < $loop_y1 && $loop_y0 < $y1} {
+        set boxes [list \
+            [list $x0 $y0 $x1 $loop_y0] [list $x0 $loop_y1 $x1 $y1] \
+            [list $x0 $loop_y0 $loop_x0 $loop_y1] [list $loop_x1 $loop_y0 $x1 $loop_y1]]
+    } else {
+        set boxes [list [list $x0 $y0 $x1 $y1]]
+    }
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx1 > $bx0 && $by1 > $by0} {
+            odb::dbBox_create $region [dbu $bx0] [dbu $by0] [dbu $bx1] [dbu $by1]
+        }
+    }
     $region setRegionType INCLUSIVE
     set group [odb::dbGroup_create $region port_$edge]
     foreach inst $members {

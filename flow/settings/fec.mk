@@ -15,4 +15,6 @@ MACRO_TYPICAL_LIBS := $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeregfile_128
 MACRO_FAST_LIBS := $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeregfile_128x64.lib $(ENGINE_DIR)/tile_engine_fast.lib
 
 SDC := constraints/fec.sdc
+SYNTHESIS_SDC := constraints/fec_synth.sdc
+MARGIN_SDC := constraints/fec_loop_margin.sdc
 MODE_SDC := constraints/fec_func.sdc constraints/fec_shift.sdc

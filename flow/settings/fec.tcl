@@ -28,6 +28,13 @@ set port_regions {
 set port_region_depth 32.0
 set port_region_span 300.0
 
+# accumulate loop: its registers and the file registers that feed it, fenced
+# beside the regfiles at loop_region_utilization
+set loop_registers {u_intake.u_loop.*}
+set loop_inputs {u_intake.file_data*}
+set loop_region_width 12.0
+set loop_region_utilization 0.45
+
 # pins and routing
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -45,5 +52,6 @@ set engine_scan_base {u_engine_nw 0 u_engine_ne 16 u_engine_sw 32 u_engine_se 48
 set scan_port_edge bottom
 set scan_chain_limit 499
 
-# placement
+# placement; repair_margin_sdc holds bounds for placement repair alone
 set place_density 0.60
+set repair_margin_sdc constraints/fec_loop_margin.sdc
