@@ -4,8 +4,11 @@ Runs
 Each run that decided something has a record beside this file. Slack is at the
 SS corner in ps, with ideal clocks before the clock tree. Area is that of the
 cells, taps and macros in um\ :sup:`2`; cells are the placed standard cells
-without taps. The top's runs read the RTL of commit c5e5d40; the
-commit column gives the flow's.
+without taps. fec-1 and fec-2 read the RTL of commit c5e5d40, and for the
+runs up to fec-2 the commit column gives the flow's. From tile_engine-3 on it
+gives the RTL's, and each record names the flow's. fec-3-plain is fec-3 with
+the plain accumulate loop (see accumulate_loop), and sizing records the cell
+counts at synthesis and the lane count.
 
 =============  =======  ===========  =========  ======  ==========  ====  ========  ===  =======  =======
 Run            Commit   Level        Stage      WNS     TNS         Hold  Overflow  DRC  Area     Cells
@@ -14,4 +17,8 @@ tile_engine-1  00c3ccd  tile_engine  placement  +15.0   0           -9.3  not ru
 fec-1          c5e5d40  fec          placement  -770.2  -1,437,894  -7.6  not run   n/a  216,817  216,967
 tile_engine-2  48841d6  tile_engine  placement  +26.5   0           -7.9  not run   n/a  18,653   35,811
 fec-2          48841d6  fec          placement  -982.0  -1,780,830  -7.7  not run   n/a  216,676  218,168
+tile_engine-3  8e5935f  tile_engine  placement  +12.6   0           -7.6  not run   n/a  18,641   35,777
+tile_engine-4  c850f03  tile_engine  placement  +14.2   0           -8.0  not run   n/a  18,664   36,450
+fec-3          c850f03  fec          placement  -594.6  -151,611    -7.7  not run   n/a  211,765  158,287
+fec-3-plain    c850f03  fec          placement  -459.0  -160,298    -7.7  not run   n/a  211,956  159,665
 =============  =======  ===========  =========  ======  ==========  ====  ========  ===  =======  =======
