@@ -3,6 +3,7 @@
 #   make synth LEVEL=tile_engine      netlist of one level
 #   make floorplan LEVEL=fec          outline, macros, pins, taps and grid
 #   make place LEVEL=fec              scan-stitched, placed and repaired
+#   make cts LEVEL=tile_engine        clock tree, hold repair
 #   make ir LEVEL=fec                 static IR drop estimate of the placed level
 #   make early LEVEL=fec              sign-off's early checks on the placed level
 #   make ci-flow                      both levels as far as the flow goes
@@ -23,7 +24,7 @@ export LEVEL TOP FLOW_HOME TECH_LEF CELL_LEF MACRO_LEF SLOW_LIBS TYPICAL_LIBS FA
 export BUILD_DIR := $(B)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place abstract flow ci ci-flow check-floorplan check-floorplan-bad picture ir early signoff clean-level FORCE
+.PHONY: synth floorplan place cts abstract flow ci ci-flow check-floorplan check-floorplan-bad picture ir early signoff clean-level FORCE
 
 # A stage is redone when the content of its inputs changes. Its stamp holds
 # the hashes of its inputs and settings, and is rewritten only when they differ.
@@ -75,6 +76,7 @@ $(eval $(call layout_stage,2_6_pdn,$(B)/2_5_taps.odb,flow/$(LEVEL)/pdn.tcl))
 $(eval $(call layout_stage,3_1_place_initial,$(B)/2_6_pdn.odb,flow/place_initial.tcl))
 $(eval $(call layout_stage,3_2_scan_stitch,$(B)/3_1_place_initial.odb,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,3_3_place,$(B)/3_2_scan_stitch.odb,flow/place.tcl,$(wildcard flow/$(LEVEL)/place_reports.tcl)))
+$(eval $(call layout_stage,4_1_cts,$(B)/3_3_place.odb,flow/cts.tcl))
 
 # the engine's views for the top: abstract and one timing view a corner,
 # each in a session of its own
@@ -97,6 +99,7 @@ $(B)/tile_engine_fast.lib: $(B)/stamps/abstract
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_6_pdn.odb
 place: $(B)/3_3_place.odb
+cts: $(B)/4_1_cts.odb
 abstract: $(B)/tile_engine.lef $(B)/tile_engine_slow.lib $(B)/tile_engine_typical.lib $(B)/tile_engine_fast.lib
 
 check-floorplan: $(B)/3_3_place.odb

@@ -24,3 +24,12 @@ set place_density 0.70
 # scan
 set scan_port_edge left
 set scan_chain_limit 500
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set sram_pattern fakeram*
+set sram_clock_pins {clk}
+set hold_margin 10
