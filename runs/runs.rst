@@ -10,15 +10,16 @@ gives the RTL's, and each record names the flow's. fec-3-plain is fec-3 with
 the plain accumulate loop (see accumulate_loop), and sizing records the cell
 counts at synthesis and the lane count.
 
-=============  =======  ===========  =========  ======  ==========  ====  ========  ===  =======  =======
-Run            Commit   Level        Stage      WNS     TNS         Hold  Overflow  DRC  Area     Cells
-=============  =======  ===========  =========  ======  ==========  ====  ========  ===  =======  =======
-tile_engine-1  00c3ccd  tile_engine  placement  +15.0   0           -9.3  not run   n/a  18,653   35,952
-fec-1          c5e5d40  fec          placement  -770.2  -1,437,894  -7.6  not run   n/a  216,817  216,967
-tile_engine-2  48841d6  tile_engine  placement  +26.5   0           -7.9  not run   n/a  18,653   35,811
-fec-2          48841d6  fec          placement  -982.0  -1,780,830  -7.7  not run   n/a  216,676  218,168
-tile_engine-3  8e5935f  tile_engine  placement  +12.6   0           -7.6  not run   n/a  18,641   35,777
-tile_engine-4  c850f03  tile_engine  placement  +14.2   0           -8.0  not run   n/a  18,664   36,450
-fec-3          c850f03  fec          placement  -594.6  -151,611    -7.7  not run   n/a  211,765  158,287
-fec-3-plain    c850f03  fec          placement  -459.0  -160,298    -7.7  not run   n/a  211,956  159,665
-=============  =======  ===========  =========  ======  ==========  ====  ========  ===  =======  =======
+=============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
+Run            Commit   Level        Stage      WNS     TNS         Hold   Overflow  DRC  Area     Cells
+=============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
+tile_engine-1  00c3ccd  tile_engine  placement  +15.0   0           -9.3   not run   n/a  18,653   35,952
+fec-1          c5e5d40  fec          placement  -770.2  -1,437,894  -7.6   not run   n/a  216,817  216,967
+tile_engine-2  48841d6  tile_engine  placement  +26.5   0           -7.9   not run   n/a  18,653   35,811
+fec-2          48841d6  fec          placement  -982.0  -1,780,830  -7.7   not run   n/a  216,676  218,168
+tile_engine-3  8e5935f  tile_engine  placement  +12.6   0           -7.6   not run   n/a  18,641   35,777
+tile_engine-4  c850f03  tile_engine  placement  +14.2   0           -8.0   not run   n/a  18,664   36,450
+fec-3          c850f03  fec          placement  -594.6  -151,611    -7.7   not run   n/a  211,765  158,287
+fec-3-plain    c850f03  fec          placement  -459.0  -160,298    -7.7   not run   n/a  211,956  159,665
+tile_engine-5  c850f03  tile_engine  cts        +4.7    0           +10.5  not run   n/a  18,846   38,052
+=============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
