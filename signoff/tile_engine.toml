@@ -35,7 +35,7 @@ reason = "scan flops are swapped in and chains stitched after placement"
 [[extra_bench]]
 top = "tile_engine_tb"
 files = ["tests/engine/tile_engine_tb.sv"]
-plusargs = ["+test=basic", "+test=stalls +seed=1", "+test=reset +seed=3"]
+plusargs = ["+test=basic", "+test=stalls +seed=1", "+test=reset +seed=3", "+test=kernel_reset +seed=4"]
 
 # scan ports during shift
 [[timing.port]]
