@@ -1,0 +1,102 @@
+# Equivalence of each level's last netlist with its RTL, by eqcheck
+
+EQUIV_TOOL := eqcheck
+EQUIV_DIR := build/equiv/$(LEVEL)
+EQUIV_THREADS ?= 4
+EQUIV_WALL ?= 900
+EQUIV_MEMORY ?= 16
+
+# clocks and held inputs by level
+# At the top the engines' scan_in pins come straight from the scan_in ports,
+# where the RTL ties them to zero, so those ports are held at zero as well.
+EQUIV_CLOCKS_tile_engine := clk
+EQUIV_HELD_tile_engine := scan_en
+EQUIV_CLOCKS_fec := clk ring_clk
+EQUIV_HELD_fec := scan_en scan_in
+
+# The tool refuses a path through a symbolic link, and build/ is one.
+EQUIV_LIBS = $(foreach lib,$(SLOW_LIBS) $(MACRO_SLOW_LIBS),$(or $(realpath $(lib)),$(error missing library $(lib))))
+
+# job file for the folder $(1)
+equiv_job = EQUIV_TOP='$(TOP)' EQUIV_LIBS='$(EQUIV_LIBS)' EQUIV_CLOCKS='$(EQUIV_CLOCKS_$(LEVEL))' \
+	EQUIV_HELD='$(EQUIV_HELD_$(LEVEL))' EQUIV_WALL='$(EQUIV_WALL)' EQUIV_MEMORY='$(EQUIV_MEMORY)' \
+	EQUIV_THREADS='$(EQUIV_THREADS)' tools/equiv/job.sh $(1)
+
+# Runs the job in folder $(1) and prints the verdict. The status is the tool's
+# own: 0 equivalent, 1 not equivalent, 2 no answer, 3 and 4 refused, 5 and up
+# a crash. The outer time-out catches a hang past the tool's own budget.
+define equiv_run
+	cd "$$(realpath $(1))" || exit 1; \
+	    rm -f eqcheck.log report.json run.log; \
+	    timeout -k 30 $$(( $(EQUIV_WALL) + 120 )) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+	    status=$$?; \
+	    verdict=$$(grep -h 'Verdict:' run.log | tail -1 | sed 's/.*Verdict: //'); \
+	    echo "equiv $(LEVEL)$(2): exit $$status, $${verdict:-no verdict line}"
+endef
+
+# the placed netlist without taps and scan outputs, into $(1), with the gate
+# before the register of port $(2) swapped for the failing case
+EQUIV_SCAN_OUTPUTS := scan_out\[*\]
+equiv_netlist_log = $(patsubst %/inputs/netlist.v,%/netlist.log,$(1))
+equiv_netlist = mkdir -p $(dir $(1)) && \
+	EQUIV_DATABASE=$(B)/3_3_place.odb EQUIV_NETLIST=$(1) EQUIV_SCAN_OUTPUTS='$(EQUIV_SCAN_OUTPUTS)' EQUIV_SWAP_PORT='$(2)' \
+	$(PNR_TOOL) -threads 1 -no_splash -exit -log $(call equiv_netlist_log,$(1)) tools/equiv/write_netlist.tcl > /dev/null 2>&1 \
+	|| { tail -20 $(call equiv_netlist_log,$(1)); exit 1; }
+
+# the reference: the RTL as word-level cells, macros and the engine as boxes
+equiv_reference = mkdir -p $(EQUIV_DIR)/inputs && \
+	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES)) \
+	    --remove-port scan_out -o $(EQUIV_DIR)/inputs/ref.v --findings $(EQUIV_DIR)/inputs/ref.findings $(RTL) \
+	    > $(EQUIV_DIR)/ref.log 2>&1 \
+	|| { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+
+# Synthesis is run again by the flow's own rule in a folder of its own, with
+# its stages kept as hints that lead the search through the flow's steps.
+# Without them the search at the top ended with no answer. The hints serve
+# only if the netlist is the flow's, byte for byte.
+EQUIV_SYNTH_DIR := $(EQUIV_DIR)/synth
+equiv_stages = $(MAKE) --no-print-directory $(EQUIV_SYNTH_DIR)/1_synth.v LEVEL=$(LEVEL) THREADS=$(THREADS) \
+	    B=$(EQUIV_SYNTH_DIR) SYNTH_SCRIPT='tools/equiv/synth_stages.tcl $(SYNTH_SCRIPT)' || exit 1; \
+	test -f $(EQUIV_SYNTH_DIR)/stages/hints.lec \
+	|| { echo "equiv $(LEVEL): no hints in $(EQUIV_SYNTH_DIR)/stages"; exit 1; }; \
+	cmp -s $(EQUIV_SYNTH_DIR)/1_synth.v $(B)/1_synth.v \
+	|| { echo "equiv $(LEVEL): synthesis run again differs from $(B)/1_synth.v, so its hints do not fit"; exit 1; }; \
+	cp -rl $(EQUIV_SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+
+.PHONY: equiv equiv-bad equiv-all equiv-inputs
+
+equiv-inputs: $(B)/3_3_place.odb
+	@rm -rf $(EQUIV_DIR)/inputs
+	@$(call equiv_netlist,$(EQUIV_DIR)/inputs/netlist.v)
+	@$(equiv_reference)
+	@$(equiv_stages)
+
+equiv: equiv-inputs
+	@$(call equiv_job,$(EQUIV_DIR))
+	@$(call equiv_run,$(EQUIV_DIR)); \
+	    if [ $$status -ne 0 ] || [ "$${verdict#EQUIVALENT}" = "$$verdict" ]; then \
+	        tail -5 run.log; echo "equiv $(LEVEL): FAIL"; exit 1; \
+	    fi; \
+	    echo "equiv $(LEVEL): PASS"
+
+# A copy of the netlist with one gate of the opposite function must be found
+# not equivalent (exit 1). Any other outcome fails this target. The gate sits
+# before an output register, where a difference shows within a few cycles.
+EQUIV_SWAP_PORT_tile_engine := out_valid
+EQUIV_SWAP_PORT_fec := ring_out_data[0]
+EQUIV_BAD_DIR := $(EQUIV_DIR)/bad
+equiv-bad: equiv-inputs
+	@rm -rf $(EQUIV_BAD_DIR) && mkdir -p $(EQUIV_BAD_DIR)/inputs
+	@cp -rl $(addprefix $(EQUIV_DIR)/inputs/,ref.v ref.v.boxes ref.findings stages) $(EQUIV_BAD_DIR)/inputs/
+	@$(call equiv_netlist,$(EQUIV_BAD_DIR)/inputs/netlist.v,$(EQUIV_SWAP_PORT_$(LEVEL)))
+	@grep 'swapped' $(EQUIV_BAD_DIR)/netlist.log
+	@$(call equiv_job,$(EQUIV_BAD_DIR))
+	@$(call equiv_run,$(EQUIV_BAD_DIR), with a swapped gate); \
+	    if [ $$status -ne 1 ] || [ "$${verdict#NOT-EQUIVALENT}" = "$$verdict" ]; then \
+	        tail -5 run.log; echo "equiv-bad $(LEVEL): FAIL, the wrong netlist was not refuted"; exit 1; \
+	    fi; \
+	    echo "equiv-bad $(LEVEL): PASS, the wrong netlist was found not equivalent"
+
+equiv-all:
+	$(MAKE) --no-print-directory equiv LEVEL=tile_engine THREADS=$(THREADS)
+	$(MAKE) --no-print-directory equiv LEVEL=fec THREADS=$(THREADS)

@@ -1,0 +1,60 @@
+#!/bin/sh
+# Job file of one equivalence run, written into the folder given
+set -eu
+
+folder=$1
+template=$(dirname "$0")/job.yaml.in
+findings=$folder/inputs/ref.findings
+reference=$folder/inputs/ref.v
+
+quoted_list() {
+    for item in "$@"; do
+        printf "'%s'\n" "$item"
+    done | paste -sd, - | sed 's/,/, /g'
+}
+
+# held inputs, a bus bit by bit
+held=""
+for port in $EQUIV_HELD; do
+    msb=$(sed -n "s/^ *input \[\([0-9]*\):0\] $port;.*/\1/p" "$reference" | head -1)
+    if [ -n "$msb" ]; then
+        bit=0
+        while [ "$bit" -le "$msb" ]; do
+            held="$held${held:+, }'$port[$bit]': 0"
+            bit=$((bit + 1))
+        done
+    elif grep -q "^ *input $port;" "$reference"; then
+        held="$held${held:+, }$port: 0"
+    else
+        echo "job.sh: $port is no input of the reference" >&2
+        exit 1
+    fi
+done
+
+# An x of the RTL (a read past the end of an array, say) may take any value
+# in the netlist, so where the reference holds one it is a don't-care.
+golden_x=free
+if grep -qE '^(x|z|undriven|full_case|parallel_case) ' "$findings"; then
+    golden_x=dont_care
+    echo "equiv: the reference holds x, so golden_x is dont_care:"
+    grep -E '^(x|z|undriven|full_case|parallel_case) ' "$findings" | sed 's/^/    /'
+fi
+
+# With two clocks the control rule is off, so glitches and crossings are not
+# judged here. Sign-off checks the crossings.
+set -- $EQUIV_CLOCKS
+control_rule=on
+if [ $# -gt 1 ]; then
+    control_rule=off
+fi
+
+sed -e "s|@TOP@|$EQUIV_TOP|" \
+    -e "s|@LIBERTY@|$(quoted_list $EQUIV_LIBS)|" \
+    -e "s|@CLOCKS@|$(quoted_list "$@")|" \
+    -e "s|@CONTROL_RULE@|$control_rule|" \
+    -e "s|@HELD@|$held|" \
+    -e "s|@GOLDEN_X@|$golden_x|" \
+    -e "s|@WALL@|$EQUIV_WALL|" \
+    -e "s|@MEMORY@|$EQUIV_MEMORY|" \
+    -e "s|@THREADS@|$EQUIV_THREADS|" \
+    "$template" > "$folder/job.yaml"
