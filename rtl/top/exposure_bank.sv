@@ -161,7 +161,17 @@ module exposure_bank (
     end
   end
 
-  one_user : assert property (@(posedge clk) disable iff (!reset_n) $onehot0({issue, adding, clearing, dose_read}));
-  idle_issue : assert property (@(posedge clk) disable iff (!reset_n) issue |-> !reading && !landing && !adding);
+  // Assertions judge nothing before the first reset, because the flops that they
+  // read hold their start values until then. The flag drives no logic.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_user : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) $onehot0({issue, adding, clearing, dose_read}));
+  idle_issue : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) issue |-> !reading && !landing && !adding);
 
 endmodule

@@ -475,9 +475,19 @@ module exposure_collector
     end
   end
 
-  group_start : assert property (@(posedge clk) disable iff (!reset_n) second_valid && !group_open |-> (second_place == 2'd0) || second_start);
-  group_runs : assert property (@(posedge clk) disable iff (!reset_n) second_valid && group_open |-> second_place == open_place + 2'd1);
-  no_overflow : assert property (@(posedge clk) disable iff (!reset_n) (count == 6'(DEPTH)) |-> !push || pop);
-  grant_only_valid : assert property (@(posedge clk) disable iff (!reset_n) local_grant |-> local_valid);
+  // Assertions judge nothing before the first reset, because the flops that they
+  // read hold their start values until then. The flag drives no logic.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  group_start : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) second_valid && !group_open |-> (second_place == 2'd0) || second_start);
+  group_runs : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) second_valid && group_open |-> second_place == open_place + 2'd1);
+  no_overflow : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) (count == 6'(DEPTH)) |-> !push || pop);
+  grant_only_valid : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) local_grant |-> local_valid);
 
 endmodule

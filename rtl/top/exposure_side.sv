@@ -35,6 +35,16 @@ module exposure_side #(
   output logic                busy
 );
 
+  // Assertions judge nothing before the first reset, because the flops that they
+  // read hold their start values until then. The flag drives no logic.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int REMOTE_DEPTH = 2;
 
   // remote FIFOs, two entries each; a pop only moves the read pointer
@@ -79,7 +89,7 @@ module exposure_side #(
       end
     end
 
-    remote_fits : assert property (@(posedge clk) disable iff (!reset_n) remote_valid[s] |-> remote_count[s] != 2'(REMOTE_DEPTH));
+    remote_fits : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) remote_valid[s] |-> remote_count[s] != 2'(REMOTE_DEPTH));
   end
 
   // request heads: local north, local south, remote north, remote south
@@ -236,8 +246,8 @@ module exposure_side #(
     end
   end
 
-  counted_north : assert property (@(posedge clk) disable iff (!reset_n) step_valid |-> (step_slot[0] == 9'(13 * ((int'($past(entry_row)) + 10) / 5))) && (step_remainder[0] == 3'((int'($past(entry_row)) + 10) % 5)));
-  counted_south : assert property (@(posedge clk) disable iff (!reset_n) step_valid |-> (step_slot[1] == 9'(13 * ((int'($past(entry_row)) + 98) / 5))) && (step_remainder[1] == 3'((int'($past(entry_row)) + 98) % 5)));
+  counted_north : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) step_valid |-> (step_slot[0] == 9'(13 * ((int'($past(entry_row)) + 10) / 5))) && (step_remainder[0] == 3'((int'($past(entry_row)) + 10) % 5)));
+  counted_south : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) step_valid |-> (step_slot[1] == 9'(13 * ((int'($past(entry_row)) + 98) / 5))) && (step_remainder[1] == 3'((int'($past(entry_row)) + 98) % 5)));
 
   logic [1:0][2:0] step_bank_a;
   logic [1:0][7:0] step_word_a;
@@ -400,8 +410,8 @@ module exposure_side #(
 
   assign busy = clearing || (bank_busy != 5'd0) || issue_valid || (head_valid[3:2] != 2'd0);
 
-  dose_banks_apart : assert property (@(posedge clk) disable iff (!reset_n) first_valid |-> bank_a[0] != bank_a[1]);
-  no_traffic_in_dose : assert property (@(posedge clk) disable iff (!reset_n) (dose_read != 5'd0) |-> !issue_valid && (bank_busy == 5'd0));
-  no_traffic_in_clear : assert property (@(posedge clk) disable iff (!reset_n) clearing |-> !issue_valid && (bank_busy == 5'd0));
+  dose_banks_apart : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) first_valid |-> bank_a[0] != bank_a[1]);
+  no_traffic_in_dose : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) (dose_read != 5'd0) |-> !issue_valid && (bank_busy == 5'd0));
+  no_traffic_in_clear : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) clearing |-> !issue_valid && (bank_busy == 5'd0));
 
 endmodule

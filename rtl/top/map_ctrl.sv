@@ -345,6 +345,16 @@ module map_ctrl (
   assign readout_valid = west_valid[1] || side_valid[1];
   assign readout_doses = west_valid[1] ? west_doses[1] : side_doses[1];
 
-  sides_apart : assert property (@(posedge clk) disable iff (!reset_n) !(west_valid[1] && side_valid[1]));
+  // Assertions judge nothing before the first reset, because the flops that they
+  // read hold their start values until then. The flag drives no logic.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  sides_apart : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(west_valid[1] && side_valid[1]));
 
 endmodule

@@ -226,6 +226,16 @@ module map_quadrant (
     end
   end
 
-  one_user : assert property (@(posedge clk) disable iff (!reset_n) $onehot0({flush_write, dose_write, dose_read, reader_request, readout_read}));
+  // Assertions judge nothing before the first reset, because the flops that they
+  // read hold their start values until then. The flag drives no logic.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_user : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) $onehot0({flush_write, dose_write, dose_read, reader_request, readout_read}));
 
 endmodule

@@ -206,6 +206,16 @@ module map_scan (
     end
   end
 
-  read_write_apart : assert property (@(posedge clk) disable iff (!reset_n) !(dose_read && write_back));
+  // Assertions judge nothing before the first reset, because the flops that they
+  // read hold their start values until then. The flag drives no logic.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  read_write_apart : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(dose_read && write_back));
 
 endmodule

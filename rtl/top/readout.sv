@@ -232,6 +232,16 @@ module readout (
 
   assign finished = !issuing && (outstanding == 3'd0) && !head_valid && !spare_valid && !start;
 
-  buffer_fits : assert property (@(posedge clk) disable iff (!reset_n) answer_valid |-> count != 3'(DEPTH));
+  // Assertions judge nothing before the first reset, because the flops that they
+  // read hold their start values until then. The flag drives no logic.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  buffer_fits : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) answer_valid |-> count != 3'(DEPTH));
 
 endmodule

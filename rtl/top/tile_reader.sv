@@ -163,6 +163,16 @@ module tile_reader (
 
   assign busy = issuing || fetch_1 || fetch_2 || fetch_3 || emit_valid;
 
-  begin_when_idle : assert property (@(posedge clk) disable iff (!reset_n) tile_begin |-> !busy);
+  // Assertions judge nothing before the first reset, because the flops that they
+  // read hold their start values until then. The flag drives no logic.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  begin_when_idle : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) tile_begin |-> !busy);
 
 endmodule
