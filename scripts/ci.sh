@@ -44,7 +44,7 @@ for level in tile_engine fec; do
     python3 scripts/check_slack.py $level build/flow/$level/reports/3_3_place.slack signoff/pending
   step "early signoff $level" \
     signoff run signoff/$level.toml --early build/flow/$level/3_3_place.def --out build/signoff/ci_early_$level -j "$threads"
-  step "equivalence $level" make --no-print-directory equiv LEVEL=$level
+  step "equivalence $level" make --no-print-directory equiv LEVEL=$level THREADS="$threads"
 done
 
 # the project's own checks on bad inputs
