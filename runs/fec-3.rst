@@ -92,8 +92,11 @@ Setup misses by 595 ps and stays listed in the pending list. The layout's
 DRV report holds 120 slew violations, most on the ``scan_en`` nets into the
 exposure unit and the dose lanes (up to 3.3 ns against 320 ps), so the
 scan enable's buffer tree needs work before the clock tree. Hold is not
-repaired before the tree. Not run: sign-off's early checks on this DEF,
-the clock tree, routing. Figures through the engines rest on their placed,
+repaired before the tree. Sign-off's early run on this DEF
+(``signoff run signoff/fec.toml --early build/flow/fec-3/3_3_place.def``)
+passes lock, placement (taps), exceptions, constrained and sdc, so neither
+the synthesis SDC nor the loop's bound reaches sign-off's modes. Not run:
+the clock tree and routing. Figures through the engines rest on their placed,
 ideal-clock views and are estimates.
 
 .. image:: fec-3.png

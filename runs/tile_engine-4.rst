@@ -27,7 +27,8 @@ Floorplan check            0 failed         0 failed         0 failed
 Setup still holds, with 14 ps at the output register ``u_output.out_data``.
 The floorplan check passes: utilization 67.0%, every port on the west edge,
 7,340 scan flops on 16 chains of at most 459, and every SRAM facing a
-channel. The DRV report is clean.
+channel. The DRV report is clean, and sign-off's early run on the DEF passes
+lock, placement (taps), exceptions, constrained and sdc.
 
 The IR figure of ``make ir`` (SRAMs at 5 mW each, sources on the M6 straps)
 puts VSS at 1.15%, over the engine's 1% share. power-grid-1 gave the SRAMs
