@@ -1788,11 +1788,39 @@ module fec_tb;
     run_frame_watched("status_dropped");
   endtask
 
-  // a full map whose four dose lanes all clamp
+  // a full map whose four dose lanes all clamp, then a kernel that sends data to every
+  // exposure word that a tile reaches
   task automatic test_quadrants();
     power_up();
     kernel_load("gauss");
     run_frame_watched("quadrants");
+    kernel_load("shift");
+    border_resets();
+    run_frame("border");
+  endtask
+
+  // Core resets in eight consecutive cycles about 880 cycles into the first tile's output pass
+  // (5,504 cycles of passes after the intake), while the south-east engine sends words across
+  // to the west side. Each frame is cut off, and the frame after them must be exact.
+  localparam longint BORDER_RESET_OFFSET = 6374;
+
+  task automatic border_resets();
+    prepare_frame("border");
+    configure();
+    for (int i = 0; i < 8; i++) begin
+      start_frame();
+      wait_frame_open(2000);
+      while (frame_state == INTAKE)
+        @(posedge clk);
+      while (cycle < end_shot_cycle + BORDER_RESET_OFFSET + i)
+        @(posedge clk);
+      if (beat_next != 0)
+        fail("dose beats before the iterations could have ended");
+      core_reset_pulse();
+      wait_core_ready();
+    end
+    $display("border frames cut off by core resets at %0d to %0d cycles after their last shot",
+             BORDER_RESET_OFFSET, BORDER_RESET_OFFSET + 7);
   endtask
 
   task automatic test_drops();

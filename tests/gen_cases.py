@@ -45,10 +45,18 @@ def flat_kernel():
     return [32767] * (model.KERNEL_SIDE * model.KERNEL_SIDE)
 
 
+# (-1)^(u + v) moves every point by 32 rows and columns, so that the tile's outputs that
+# land farthest from it, beyond the 10-pixel reach of a real kernel, carry data
+def shift_kernel():
+    side = model.KERNEL_SIDE
+    return [32767 if (u + v) % 2 == 0 else -32767 for u in range(side) for v in range(side)]
+
+
 KERNELS = {
     "gauss": model.gaussian_kernel(2.5, 1.0),
     "ring": model.gaussian_kernel(1.5, 0.75),
     "flat": flat_kernel(),
+    "shift": shift_kernel(),
 }
 
 
@@ -472,6 +480,41 @@ def quadrants():
     write_frame("quadrants", shots, config, "gauss", [every_lane])
 
 
+# border: with the shift kernel every exposure word that a tile reaches gets a contribution,
+# up to the last word that the north-east engine's second tile sends across to the west side
+
+def border():
+    rng = random.Random(1301)
+    side = 132
+    cells = set()
+    for row in range(side):
+        for column in rng.sample(range(side), 8):
+            cells.add((row, column))
+    for row in range(60, 71):
+        for column in range(100, 132):
+            cells.add((row, column))
+    for row in range(90, 101):
+        for column in range(76, 92):
+            cells.add((row, column))
+    for row in range(120, 130):
+        for column in range(106, 122):
+            cells.add((row, column))
+    shots = [shot(rng, row, column, (8, 48), (8, 48), (500, 3000)) for row, column in sorted(cells)]
+    end(shots)
+    config = model.Config(map_size=2, density_shift=7, initial_dose=0x6000, target=9000,
+                          gain=1500, threshold=0, iteration_limit=2)
+
+    def far_words(result):
+        # exposure row 107, columns 96 and 97: tile (1, 2) output rows 53, columns 62 and 63
+        density = result["density"]
+        output, _ = model.tile_engine(model.tile_input(density, np.full_like(density, 0x6000), 1, 2),
+                                      model.unfold_kernel(KERNELS["shift"]))
+        assert int(output[53, 62]) > 0 and int(output[53, 63]) > 0
+        assert int(density[97, 86]) > 0 and int(density[97, 87]) > 0
+
+    write_frame("border", shots, config, "shift", [far_words])
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     for name, folded in KERNELS.items():
@@ -483,6 +526,7 @@ def main():
     drops()
     status_runs()
     quadrants()
+    border()
 
 
 if __name__ == "__main__":
