@@ -107,11 +107,10 @@ check-floorplan: $(B)/3_3_place.odb
 	    grep -E '^(FAIL|floorplan check)' $(B)/logs/check_floorplan.log || tail -5 $(B)/logs/check_floorplan.log; \
 	    exit $$status
 
-# The check must fail on a deliberately wrong engine floorplan, at each
-# expected item.
-BAD_CASE := tests/cases/floorplan_bad
+# The check must fail on a deliberately wrong floorplan, at each expected
+# item: the engine's, or the top's loop fence.
+BAD_CASE := tests/cases/floorplan_bad$(if $(filter fec,$(LEVEL)),/fec)
 check-floorplan-bad: $(B)/3_3_place.odb
-	@if [ "$(LEVEL)" != tile_engine ]; then echo "check-floorplan-bad: the case is for LEVEL=tile_engine"; exit 1; fi
 	@FLOORPLAN_CASE=$(BAD_CASE)/case.tcl $(call run_check,check_floorplan_bad,scripts/check_floorplan.tcl); \
 	    if [ $$? -eq 0 ]; then echo "check-floorplan-bad: the check passed a wrong floorplan"; exit 1; fi; \
 	    missed=0; while read -r item; do \

@@ -49,6 +49,13 @@ Both loops were placed with what the flow now does for the loop:
   reach (a hook of the layout tool), since it otherwise stops at the top's
   worst end and leaves the loop's ends short of their bound.
 
+The floorplan check now holds the fence to this: every member inside it,
+every regfile within 5 um east of it, and room for 60 cells of 0.35 um2.
+``make check-floorplan-bad LEVEL=fec`` plants a member outside, a regfile
+moved 30 um away and a fence filled with decap cells
+(``tests/cases/floorplan_bad/fec``), and each of the three items fails on
+fec-3's database while the plain check passes it.
+
 Results
 -------
 

@@ -336,14 +336,17 @@ if {$level eq "fec"} {
             }
         }
         set free [expr {($fx1 - $fx0) * ($fy1 - $fy0) - $used}]
-        set regfile_gap 1e9
+        set nearest 1e9
+        set farthest -1e9
         foreach inst [instances_of fakeregfile*] {
-            set regfile_gap [expr {min($regfile_gap, [microns [[$inst getBBox] xMin]] - $fx1)}]
+            set gap [expr {[microns [[$inst getBBox] xMin]] - $fx1}]
+            set nearest [expr {min($nearest, $gap)}]
+            set farthest [expr {max($farthest, $gap)}]
         }
         verdict [expr {[$region getRegionType] eq "EXCLUSIVE" && $outside == 0 && [llength [$group getInsts]] > 0}] loop_fence \
             [format "%d cells, %d outside the fence %.1f %.1f %.1f %.1f" [llength [$group getInsts]] $outside {*}$fence]
-        verdict [expr {$regfile_gap >= 0 && $regfile_gap <= $loop_fence_gap_max}] loop_fence_place \
-            [format "%.1f um west of the regfiles (at most %.1f)" $regfile_gap $loop_fence_gap_max]
+        verdict [expr {$nearest >= 0 && $farthest <= $loop_fence_gap_max}] loop_fence_place \
+            [format "%.1f to %.1f um west of the regfiles (at most %.1f)" $nearest $farthest $loop_fence_gap_max]
         verdict [expr {$free >= $eco_cells * $eco_cell_area}] loop_fence_room \
             [format "%.1f um2 free (the ECO's %d cells need %.1f)" $free $eco_cells [expr {$eco_cells * $eco_cell_area}]]
     }
