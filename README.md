@@ -10,25 +10,36 @@ and status sit on a 100 MHz register ring. The top level `fec` holds 26 map and 
 
 ![placed top level](runs/fec_placed.png)
 
-**Status: not signed off.** The design is in its trial-netlist phase; see the table below and
-`signoff/pending` for every open item.
+**Status: not signed off.** Both levels are synthesized and placed at full size at the real
+clock; the clock tree, routing, GDS and the sign-off command's full run are still to come. The
+engine meets setup at placement, the top does not yet. Every open item stands in
+`signoff/pending`; run records are in `runs/`.
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 740.7 ps, WNS >= 0 | not yet measured | |
-| Ring clock | 10 ns | not yet measured | |
-| Hold at FF | >= 0 | not yet measured | |
-| Iteration cycles, full map | <= 44,100 | not yet measured | |
-| Intake rate | >= 0.99 shots a cycle | not yet measured | |
-| SLVT share | <= 25% of cells | not yet measured | |
-| Engine utilization | 66% | not yet measured | |
-| Channel between engines | <= 10 um | not yet measured | |
-| Static IR drop | 2% top + 1% engine | not yet measured | |
-| Scan chain length | <= 500 flops | not yet measured | |
-| Cells, top own logic | <= 76,000 (planned 38,000) | not yet measured | |
-| Cells, engine | <= 140,000 (planned 70,000) | not yet measured | |
+| Core clock, setup at SS, engine | 740.7 ps, WNS >= 0 | +14.2 ps at placement, ideal clocks | tile_engine-4 |
+| Core clock, setup at SS, top | 740.7 ps, WNS >= 0 | -594.6 ps at placement, ideal clocks | fec-3 |
+| Ring clock | 10 ns | met at placement (no failing ring path) | fec-3 |
+| Hold at FF | >= 0 | not measured (no clock tree at the top) | |
+| Iteration cycles, full map | <= 44,100 | 39,838 | bench, RTL 8e5935f |
+| Intake rate | >= 0.99 shots a cycle | 1.00 (32,384 shots in 32,384 cycles) | bench, RTL 8e5935f |
+| Accumulate loop placed slack | >= 130 ps | +177.5 ps restructured, -27.8 ps plain | fec-3, fec-3-plain |
+| SLVT share | <= 25% of cells | 13.3% engine, 14.9% top | tile_engine-4, fec-3 |
+| Engine utilization | 66% | 67.0% | tile_engine-2 |
+| Channel between engines | <= 10 um | 9.99 um | fec-3 |
+| Static IR drop (estimate at placement) | 1% engine, 2% top | 1.15% engine (VSS), 1.82% top | tile_engine-4, fec-3 |
+| Scan chain length | <= 500 flops, one top chain <= 499 | engine 459, top 436 | tile_engine-2, fec-3 |
+| Cells at synthesis, engine | <= 1.5 x 140,000 (planned 70,000) | 34,670 | tile_engine-4 |
+| Cells at synthesis, top own logic | <= 1.5 x 76,000 (planned 38,000) | 87,612 | fec-3 |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 24 of 30 | sign-off mutant run, RTL 8e5935f |
+| Mutants caught, engine | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sign-off mutant run, RTL ec1b557 |
+| Equivalence, placed netlist to RTL | proved | proved at both levels | `make equiv`, RTL d8c96aa |
+
+The sizing parameter `LANES` is 2 (runs/sizing.rst). IR figures are estimates at placement with
+the SRAMs at their specified power, before a clock tree; SRAM timing rests on the kit's
+typical-only views, so every figure through a macro is an estimate.
 
 ## Layout of the repository
 
