@@ -21,7 +21,7 @@ engine meets setup at placement, the top does not yet. Every open item stands in
 |---|---|---|---|
 | Core clock, setup at SS, engine | 740.7 ps, WNS >= 0 | +14.2 ps at placement, ideal clocks | tile_engine-4 |
 | Core clock, setup at SS, top | 740.7 ps, WNS >= 0 | -594.6 ps at placement, ideal clocks | fec-3 |
-| Ring clock | 10 ns | met at placement (no failing ring path) | fec-3 |
+| Ring clock | 10 ns | not reported on its own yet | |
 | Hold at FF | >= 0 | not measured (no clock tree at the top) | |
 | Iteration cycles, full map | <= 44,100 | 39,838 | bench, RTL 8e5935f |
 | Intake rate | >= 0.99 shots a cycle | 1.00 (32,384 shots in 32,384 cycles) | bench, RTL 8e5935f |
