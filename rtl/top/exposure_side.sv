@@ -92,68 +92,79 @@ module exposure_side #(
     remote_fits : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) remote_valid[s] |-> remote_count[s] != 2'(REMOTE_DEPTH));
   end
 
-  // request heads: local north, local south, remote north, remote south
-  logic [3:0]         head_valid;
-  logic [3:0][139:0]  head_request;
-  logic [3:0][2:0]    head_bank;
+  // request heads: local north, local south, remote north, remote south, each
+  // with its bank decoded to one-hot so the arbiter needs no compare
+  logic [1:0][1:0][4:0] remote_banks;
+  logic [3:0]           head_valid;
+  logic [3:0][139:0]    head_request;
+  logic [3:0][4:0]      head_bank;
+
+  for (genvar s = 0; s < 2; s++) begin : g_remote_bank
+    for (genvar e = 0; e < REMOTE_DEPTH; e++) begin : g_entry
+      always_ff @(posedge clk) begin
+        if (remote_valid[s] && remote_write[s] == 1'(e)) begin
+          remote_banks[s][e] <= 5'(5'b00001 << remote_request[s][139:137]);
+        end
+      end
+    end
+  end
 
   assign head_valid = {remote_count[1] != 2'd0, remote_count[0] != 2'd0, local_valid};
   assign head_request = {remote_head[1], remote_head[0], local_request[1], local_request[0]};
 
-  for (genvar s = 0; s < 4; s++) begin : g_head
-    assign head_bank[s] = head_request[s][139:137];
+  for (genvar s = 0; s < 2; s++) begin : g_head
+    assign head_bank[s] = 5'(5'b00001 << local_request[s][139:137]);
+    assign head_bank[s + 2] = remote_banks[s][remote_read[s]];
   end
 
-  // One request a cycle on the issue bus, remote sources first, to a bank that
-  // is neither busy nor just issued to. Grants are registered: the bank issues
-  // and the source pops in the next cycle, so a source just granted sits out
-  // one round.
+  // One request a cycle, remote sources first, to a bank that took no grant in
+  // the last three cycles. A bank takes a new read four cycles after the last
+  // one, and every grant reaches its bank a fixed three cycles later, so the
+  // arbiter tracks bank use from its own grant history instead of the banks'
+  // busy flags across the field. The source pops in the cycle after its grant
+  // and sits out that round.
   localparam int ORDER [4] = '{2, 3, 0, 1};
 
-  logic [4:0]         bank_busy;
-  logic [7:0]         bank_free;
-  logic [3:0]         grant;
-  logic [1:0]         grant_source;
-  logic [3:0]         granted;
-  logic               issue_valid;
-  logic [139:0]       issue_request;
-  logic [2:0]         issue_bank;
-  logic [4:0]         issue;
+  logic [4:0]      bank_free;
+  logic [3:0]      grant;
+  logic [4:0]      grant_bank;
+  logic [3:0]      granted;
+  logic [2:0][4:0] granted_bank;
+  logic [4:0]      issue;
+  logic [139:0]    issue_request;
+  logic [139:0]    bank_request;
 
-  assign bank_free[7:5] = '0;
-
-  for (genvar b = 0; b < 5; b++) begin : g_free
-    assign bank_free[b] = !bank_busy[b] && !issue[b];
-    assign issue[b] = issue_valid && issue_bank == 3'(b);
-  end
+  assign bank_free = ~(granted_bank[0] | granted_bank[1] | granted_bank[2]);
 
   always_comb begin
     grant = '0;
-    grant_source = 2'd0;
+    grant_bank = '0;
     for (int k = 3; k >= 0; k--) begin
-      if (head_valid[ORDER[k]] && !granted[ORDER[k]] && bank_free[head_bank[ORDER[k]]]) begin
+      if (head_valid[ORDER[k]] && !granted[ORDER[k]] && (head_bank[ORDER[k]] & bank_free) != 5'd0) begin
         grant = 4'b0001 << ORDER[k];
-        grant_source = 2'(ORDER[k]);
+        grant_bank = head_bank[ORDER[k]];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      issue_valid <= 1'b0;
       granted <= '0;
+      granted_bank <= '0;
+      issue <= '0;
     end
     else begin
-      issue_valid <= grant != 4'd0;
       granted <= grant;
+      granted_bank <= {granted_bank[1:0], grant_bank};
+      issue <= granted_bank[1];
     end
   end
 
+  // request of the granted source, then a second stage on the way to the banks
   always_ff @(posedge clk) begin
-    issue_request <= head_request[grant_source];
+    issue_request <= ({140{granted[0]}} & head_request[0]) | ({140{granted[1]}} & head_request[1]) | ({140{granted[2]}} & head_request[2]) | ({140{granted[3]}} & head_request[3]);
+    bank_request <= issue_request;
   end
-
-  assign issue_bank = issue_request[139:137];
 
   assign local_grant = granted[1:0];
   assign remote_pop = granted[3:2];
@@ -339,6 +350,7 @@ module exposure_side #(
 
   // banks
   logic [4:0][127:0] group_data;
+  logic [4:0]        bank_busy;
 
   for (genvar b = 0; b < 5; b++) begin : g_bank
     exposure_bank u_bank (
@@ -346,9 +358,9 @@ module exposure_side #(
       .scan_en     (scan_en),
       .reset_n     (reset_n),
       .issue       (issue[b]),
-      .issue_word  (issue_request[136:129]),
-      .issue_half  (issue_request[128]),
-      .issue_data  (issue_request[127:0]),
+      .issue_word  (bank_request[136:129]),
+      .issue_half  (bank_request[128]),
+      .issue_data  (bank_request[127:0]),
       .busy        (bank_busy[b]),
       .clear_write (clearing),
       .clear_word  (clear_word),
@@ -408,10 +420,11 @@ module exposure_side #(
     assign lane_exposure[l] = lane_pixels[l][15:0];
   end
 
-  assign busy = clearing || (bank_busy != 5'd0) || issue_valid || (head_valid[3:2] != 2'd0);
+  assign busy = clearing || (bank_busy != 5'd0) || (granted_bank != '0) || (issue != 5'd0) || (head_valid[3:2] != 2'd0);
 
+  bank_idle_at_issue : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) (issue & bank_busy) == 5'd0);
   dose_banks_apart : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) first_valid |-> bank_a[0] != bank_a[1]);
-  no_traffic_in_dose : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) (dose_read != 5'd0) |-> !issue_valid && (bank_busy == 5'd0));
-  no_traffic_in_clear : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) clearing |-> !issue_valid && (bank_busy == 5'd0));
+  no_traffic_in_dose : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) (dose_read != 5'd0) |-> (granted_bank == '0) && (issue == 5'd0) && (bank_busy == 5'd0));
+  no_traffic_in_clear : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) clearing |-> (granted_bank == '0) && (issue == 5'd0) && (bank_busy == 5'd0));
 
 endmodule

@@ -486,11 +486,11 @@ module core_tb;
       forever begin
         repeat ($urandom % 200) @(posedge clk);
         wait (!u_exposure.hold_all && u_exposure.side_clear == '0 && u_sequencer.phase == u_sequencer.TILE_WAIT);
-        force u_exposure.g_side[0].u_side.bank_busy = 5'h1F;
-        force u_exposure.g_side[1].u_side.bank_busy = 5'h1F;
+        force u_exposure.g_side[0].u_side.bank_free = 5'h00;
+        force u_exposure.g_side[1].u_side.bank_free = 5'h00;
         repeat ($urandom % 40) @(posedge clk);
-        release u_exposure.g_side[0].u_side.bank_busy;
-        release u_exposure.g_side[1].u_side.bank_busy;
+        release u_exposure.g_side[0].u_side.bank_free;
+        release u_exposure.g_side[1].u_side.bank_free;
       end
     end
   end
