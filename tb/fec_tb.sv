@@ -1391,6 +1391,9 @@ module fec_tb;
     // the intended kernel, back to back with retries
     kernel_load("ring");
 
+    // A core reset may drop a kernel write that is still crossing, so the last one must land first.
+    wait_core_ready();
+
     // core reset: START and kernel writes refused while CORE_RESET reads 1
     fork
       core_reset_pulse(reset_clocks * 8);
@@ -1720,6 +1723,7 @@ module fec_tb;
     expect_quiet(60, "after power-up");
     wait_core_ready();
     kernel_load("gauss");
+    wait_core_ready();
 
     // a core reset while idle must leave the kernel store as loaded
     core_reset_pulse();
