@@ -212,28 +212,86 @@ without a flush, 11 words a row-quadrant.
 Tile engine
 ~~~~~~~~~~~
 
-Each engine holds two tile buffers of 64 x 64 complex points (16 + 16 bits, four points a
-word) in eight 256x128 macros, and the folded kernel in a ninth. With LANES = 2 its pipe takes
-two points a cycle. Each pass reads its source buffer in the order that gives the next
-consumer its order, so that every write to a buffer is a whole word of four collected points
-and the two reads and one write of a cycle fall in three different macros; an assertion checks
-this. The kernel macro holds the coefficients as the pairs that the two lanes use in one cycle.
+Each engine holds two tile buffers (A and B) of 64 x 64 complex points (16 + 16 bits, four
+points a word, slot s at bits 32s + 31 to 32s as {imaginary, real}) in eight 256x128 macros, and
+the folded kernel in a ninth. With LANES = 2 the pipe takes two points a cycle: a radix-2
+decimation-in-frequency pipe with delay commutators of 16, 8, 4, 2 and 1, which takes
+(v[t], v[t + 32]) in slot time t and delivers (V[f], V[f + 32]) 38 cycles later, with
+f = bitrev5(t). The twiddle multipliers take three stages, stage 4 is an exact quarter turn
+with saturation, and stage 5 needs no multiply. The engine RTL builds two lanes only.
+
+Each pass reads one buffer and writes the other, and the two lanes always read different
+macros. Every write is a whole word of four collected points, {g, g + 16, g + 32, g + 48} with
+g = bitrev4(t / 2), one word each two slot times. The layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Holds
+     - Macro
+     - Word
+   * - pixels (A)
+     - row i, columns 4m to 4m + 3
+     - m div 4
+     - 4i + m mod 4
+   * - rows (B, pass 1 to 2)
+     - row i, columns g + 16s
+     - i div 16
+     - 16 (i mod 16) + g
+   * - columns (A from pass 2 to 3, B from pass 3 to 4)
+     - column j, rows g + 16s
+     - j div 16
+     - 16 (j mod 16) + g
+   * - output (A)
+     - eight 16-bit results of output row R, columns g + 8s
+     - 2 (R mod 2) + g mod 2
+     - 4 (R div 2) + g div 2
+
+Pass 1 reads each pixel word once and holds it for four cycles; columns 44 and above read as
+zero without a macro access. Pass 2 reads row t in lane 0 and row t + 32 in lane 1 (rows 44 and
+above read as zero). In pass 3 one word serves both lanes. Pass 4 reads column t and column
+t + 32 from different macros, taking rows in the order 54 to 63, then 0 to 53, and writes one
+output word each four slot times; the output unit reads each completed row back from A in
+natural order. The two cases that share a buffer within a cycle are pixel writes during pass 1
+(a word that meets a pass-1 read waits one cycle) and the output unit during pass 4 (it yields
+to the pass's write). An assertion in ``tile_buffers`` checks one access a macro a cycle.
+
+The kernel macro's word 5v + p div 4, slot p mod 4, holds {Kf[32 - p][v], Kf[p][v]} for
+p = 0 to 16, so one read a cycle serves both lanes of the column pass. A coefficient write is
+a five-cycle read-modify-write.
+
 Pass lengths at two points a cycle: row FFT of the 44 loaded rows 1,408 cycles, column FFT with
-kernel 2,048, column IFFT 2,048, row IFFT with output 2,048.
+kernel 2,048, column IFFT 2,048, row IFFT with output 2,048. Each pass waits for the block shift
+of the one before, which exposes the pipe's 42-cycle read-to-write latency three times, and the
+last output row needs about 80 cycles more, so a tile takes 7,786 cycles from ``tile_start`` to
+``tile_done``.
 
 The engine takes pixels two a beat in tile raster order (44 rows of 22 beats) and delivers its
 output two points a beat, rows of exposure order 0 to 63 in increasing order and, within a row,
-columns in increasing order (engine port list in the section Tile engine ports).
+columns in increasing order (engine port list in the section Tile engine ports). Buffer A holds
+a whole tile, so ``pixel_hold`` is high only in reset and from the 968th beat to ``tile_done``,
+and at most 4 beats follow the edge at which the engine registers ``out_hold``.
 
 Exposure
 ~~~~~~~~
 
 Ten 256x256 macros hold 196 x 196 16-bit pixels, 16 pixels a word: five west banks hold
 exposure columns 0 to 97 and five east banks columns 98 to 195, so each dose lane reads only
-its side. A row side is 13 groups of 8 pixels. The bank of group g of row R is (R + g) mod 5,
-so no bank holds whole rows and the rows of one tile spread over the banks. The read-add-write
-of a word is atomic: a second contribution to the same word waits until the first has been
-written.
+its side. A row side is 13 groups of 8 pixels, group g = column div 8 in the west and
+(column - 98) div 8 in the east; group 12 holds only two pixels. The bank of group g of row R
+is (R + g) mod 5, so no bank holds whole rows and the rows of one tile spread over the banks.
+Within its bank the group takes slot 13 (R div 5) + g (row 195 alone uses slot 507 + g div 5),
+word slot div 2 and half slot mod 2 (half 0 is bits 127 to 0, pixel p of the group at bits
+16p + 15 to 16p). The highest slot is 509, so all 2,548 groups fit.
+
+Each engine stream goes through a collector with a 21-beat queue, which raises ``out_hold`` at
+3 beats queued; up to 16 beats can still arrive after that. The read-add-write of a word is
+atomic: a bank takes nothing else for the 4 cycles from read to write-back, so a second
+contribution to the same word waits until the first has been written. An assertion checks that
+each group access starts at place 0 unless it holds the tile's first column, runs without gaps
+and ends at place 3 unless the tile row or the side ends. Requests to the other side's banks
+cross the engine array through two register stages each way.
 
 Dose update
 ~~~~~~~~~~~
