@@ -47,8 +47,13 @@ for level in tile_engine fec; do
   step "equivalence $level" make --no-print-directory equiv LEVEL=$level THREADS="$threads"
 done
 
+# four-state reset check: no handshake output unknown after reset
+step "four-state reset check" bash tests/reset_x/run.sh
+
 # the project's own checks on bad inputs
-step "floorplan check on a wrong floorplan" make --no-print-directory check-floorplan-bad LEVEL=tile_engine
+step "floorplan check on a wrong engine floorplan" make --no-print-directory check-floorplan-bad LEVEL=tile_engine
+step "floorplan check on a wrong top floorplan" make --no-print-directory check-floorplan-bad LEVEL=fec
+step_fails "four-state reset check with the resets skipped" bash tests/reset_x/run.sh +skip_reset
 step_fails "slack check on a pending list without the slack rows" \
   python3 scripts/check_slack.py fec tests/cases/pending_bad/3_3_place.slack tests/cases/pending_bad/pending
 
