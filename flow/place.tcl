@@ -12,6 +12,36 @@ global_placement -timing_driven -density $place_density -skip_initial_place
 estimate_parasitics -placement
 repair_design
 
+# Where the scan enable has the shift rate's cycles, its tree, as the
+# electrical repair has buffered it, is kept out of setup repair. That repair
+# otherwise splits it into long unbuffered branches (slews of 3.3 ns in fec-3).
+set scan_enable_cells {}
+set scan_enable_nets {}
+if {[info exists scan_enable_tree_held] && $scan_enable_tree_held} {
+    set frontier [list [[[block] findBTerm scan_en] getNet]]
+    while {[llength $frontier]} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        lappend scan_enable_nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend scan_enable_cells $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend frontier [$output getNet]
+                }
+            }
+        }
+    }
+    foreach object [concat $scan_enable_nets $scan_enable_cells] {
+        $object setDoNotTouch 1
+    }
+    puts "scan_en tree: [llength $scan_enable_cells] buffers on [llength $scan_enable_nets] nets held through setup repair"
+}
+
 # Setup is repaired here already, so that the placed slack shows what the
 # netlist can reach; hold waits for the clock tree. A level may repair some
 # paths to a tighter bound for margin that a later change needs. The bound
@@ -22,6 +52,9 @@ if {[info exists repair_margin_sdc]} {
 repair_timing -setup
 if {[info exists repair_margin_sdc]} {
     unset_path_exceptions -to $margin_pins
+}
+foreach object [concat $scan_enable_nets $scan_enable_cells] {
+    $object setDoNotTouch 0
 }
 
 # Repair buffers join no group, so legalization would push those of a fence's

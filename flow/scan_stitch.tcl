@@ -379,17 +379,31 @@ foreach chain $chains {
         set order [lreverse $order]
     }
 
-    # the last flop nearest the end that may end a chain moves to the end
-    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-        set flop [lindex $order $last]
-        if {![first_stage $flop $domain] && ![drives_port $flop]} {
-            break
+    # The chain ends on the flop nearest its scan_out port and starts on the
+    # one nearest scan_in, so that no port path crosses the block.
+    set last {}
+    foreach flop $order {
+        if {[first_stage $flop $domain] || [drives_port $flop]} {
+            continue
+        }
+        if {$last eq {} || [distance $flop $scan_out] < [distance $last $scan_out]} {
+            set last $flop
         }
     }
-    if {$last < 0} {
+    if {$last eq {}} {
         error "chain $index has no flop that may end it"
     }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    set order [lsearch -all -inline -not -exact $order $last]
+    if {[llength $order]} {
+        set first [lindex $order 0]
+        foreach flop $order {
+            if {[distance $flop $scan_in] < [distance $first $scan_in]} {
+                set first $flop
+            }
+        }
+        set order [concat [list $first] [lsearch -all -inline -not -exact $order $first]]
+    }
+    lappend order $last
 
     # wire it
     set net [$scan_in getNet]

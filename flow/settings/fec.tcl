@@ -52,6 +52,8 @@ set engine_scan_base {u_engine_nw 0 u_engine_ne 16 u_engine_sw 32 u_engine_se 48
 set scan_port_edge bottom
 set scan_chain_limit 499
 
-# placement; repair_margin_sdc holds bounds for placement repair alone
+# placement; repair_margin_sdc holds bounds for placement repair alone, and
+# the scan_en tree is held out of setup repair, since its paths have 13 cycles
 set place_density 0.60
 set repair_margin_sdc constraints/fec_loop_margin.sdc
+set scan_enable_tree_held 1
