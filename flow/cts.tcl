@@ -70,6 +70,124 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# The tree builder puts the clock gates in front of the SRAMs at leaf level,
+# and the SRAMs hang on the gated branch's first net, which spans the engine,
+# so they got their edge up to 230 ps after their feeding registers
+# (tile_engine-5). Each gated SRAM gets a clock buffer of its own beside its
+# pin, and each gate moves up the tree, one net at a time, until its SRAMs
+# arrive sram_clock_lead ahead of the earliest register feeding them.
+proc arrivals {pins} {
+    return [lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+
+set sram_buffer [lindex $clock_buffers 1]
+set gated_srams [dict create]
+foreach entry $sram_clocks {
+    set iterm [lindex $entry 0]
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq {}} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            dict lappend gated_srams [$inst getName] $iterm
+            break
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+}
+
+dict for {gate_name iterms} $gated_srams {
+    set gate [[block] findInst $gate_name]
+    set sram_pins {}
+    set register_pins {}
+    foreach iterm $iterms {
+        set sram [$iterm getInst]
+        set pin_name [[$iterm getMTerm] getName]
+        lappend sram_pins [get_pins [$sram getName]/$pin_name]
+        set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"]
+        foreach register [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
+            set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+            if {[llength $clock_pin]} {
+                lappend register_pins $clock_pin
+            }
+        }
+
+        # own buffer at the pin
+        set shared [$iterm getNet]
+        set name [string map {\\ {} [ _ ] _ . _} [$sram getName]]
+        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $sram_buffer] clkbuf_sram_$name]
+        set local [odb::dbNet_create [block] clknet_sram_$name]
+        $local setSigType CLOCK
+        set box [$iterm getBBox]
+        $buffer setLocation [expr {[$box xMin] - 2000}] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        $iterm disconnect
+        $iterm connect $local
+        [$buffer findITerm Y] connect $local
+        [$buffer findITerm A] connect $shared
+    }
+    estimate_parasitics -placement
+    set before [tcl::mathfunc::max {*}[arrivals $sram_pins]]
+
+    # nets above the gate, nearest first, short of the clock port
+    set clock_iterm [$gate findITerm CLK]
+    set original [$clock_iterm getNet]
+    set candidates [list $original]
+    set net $original
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq {}} {
+            break
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [[$input getNet] getBTerms] ne {}} {
+            break
+        }
+        set net [$input getNet]
+        lappend candidates $net
+    }
+
+    set best $original
+    set best_error {}
+    foreach net $candidates {
+        $clock_iterm disconnect
+        $clock_iterm connect $net
+        estimate_parasitics -placement
+        set latest [tcl::mathfunc::max {*}[arrivals $sram_pins]]
+        set target [expr {[tcl::mathfunc::min {*}[arrivals $register_pins]] - $sram_clock_lead}]
+        if {$best_error eq {} || abs($latest - $target) < $best_error} {
+            set best $net
+            set best_error [expr {abs($latest - $target)}]
+        }
+        if {$latest <= $target} {
+            break
+        }
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+
+    # buffers that clocked only the gate
+    set net $original
+    while {$net ne $best && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set buffer [[driver_of $net] getInst]
+        set above [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $above
+    }
+    estimate_parasitics -placement
+    puts [format "%s: %d SRAMs, latest at %.1f ps before and %.1f after, earliest feeding register at %.1f ps, gate clocked from %s" \
+        $gate_name [llength $sram_pins] $before [tcl::mathfunc::max {*}[arrivals $sram_pins]] \
+        [tcl::mathfunc::min {*}[arrivals $register_pins]] [$best getName]]
+}
+
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

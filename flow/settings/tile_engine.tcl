@@ -33,3 +33,4 @@ set clock_max_skew 30
 set sram_pattern fakeram*
 set sram_clock_pins {clk}
 set hold_margin 10
+set sram_clock_lead 50
