@@ -72,6 +72,15 @@ if {![info exists scan_enable_held]} {
 }
 set_output_delay {*}$core -max 185 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+
+# A core chain's scan_out is read only while shifting. After a capture edge
+# the tester raises scan_en, which has 9.6 ns to settle before the first shift
+# edge, and strobes scan_out up to 4 ns (the shift budget) ahead of that edge,
+# so the captured value has at least 5.6 ns. Seven core cycles (5.18 ns) with
+# the port's 185 ps fit inside that. Shift mode times these ports at 10 ns.
+set_multicycle_path 7 -setup -to [get_ports $core_scan_out]
+set_multicycle_path 6 -hold -to [get_ports $core_scan_out]
+
 set_input_delay {*}$ring -max 4000 [get_ports "scan_in\[$ring_chain\]"]
 set_input_delay {*}$ring -min 0 [get_ports "scan_in\[$ring_chain\]"]
 set_output_delay {*}$ring -max 4000 [get_ports "scan_out\[$ring_chain\]"]
