@@ -58,7 +58,8 @@ module map_ctrl (
     return (word >= 5'd11) ? 4'(word - 5'd11) : word[3:0];
   endfunction
 
-  // flush writes: an address stage, then two crossing stages toward the east quadrants
+  // flush writes: an address stage, then three crossing stages toward the east
+  // quadrants, the address added after the first
   logic         flush_1;
   logic         flush_south_1;
   logic         flush_right_1;
@@ -70,12 +71,17 @@ module map_ctrl (
   logic [1:0]   flush_west;
   logic [1:0]   flush_east;
   logic [1:0]   flush_macro_east;
-  logic [7:0]   flush_address_east;
+  logic [7:0]   flush_base_east;
+  logic [3:0]   flush_word_east;
   logic [255:0] flush_data_east;
   logic [1:0]   flush_east_2;
   logic [1:0]   flush_macro_east_2;
   logic [7:0]   flush_address_east_2;
   logic [255:0] flush_data_east_2;
+  logic [1:0]   flush_east_3;
+  logic [1:0]   flush_macro_east_3;
+  logic [7:0]   flush_address_east_3;
+  logic [255:0] flush_data_east_3;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -83,6 +89,7 @@ module map_ctrl (
       flush_west <= 2'd0;
       flush_east <= 2'd0;
       flush_east_2 <= 2'd0;
+      flush_east_3 <= 2'd0;
     end
     else begin
       flush_1 <= flush_valid;
@@ -90,6 +97,7 @@ module map_ctrl (
       flush_west[1] <= flush_valid && flush_row >= 8'd88 && flush_word < 5'd11;
       flush_east <= {2{flush_1}} & {flush_south_1, !flush_south_1} & {2{flush_right_1}};
       flush_east_2 <= flush_east;
+      flush_east_3 <= flush_east_2;
     end
   end
 
@@ -101,28 +109,32 @@ module map_ctrl (
     flush_word_1 <= quadrant_word(flush_word);
     flush_data_1 <= flush_data;
     flush_macro_east <= flush_macro_1;
-    flush_address_east <= flush_address_1;
+    flush_base_east <= flush_base_1;
+    flush_word_east <= flush_word_1;
     flush_data_east <= flush_data_1;
     flush_macro_east_2 <= flush_macro_east;
-    flush_address_east_2 <= flush_address_east;
+    flush_address_east_2 <= flush_base_east + {4'd0, flush_word_east};
     flush_data_east_2 <= flush_data_east;
+    flush_macro_east_3 <= flush_macro_east_2;
+    flush_address_east_3 <= flush_address_east_2;
+    flush_data_east_3 <= flush_data_east_2;
   end
 
   assign flush_address_1 = flush_base_1 + {4'd0, flush_word_1};
 
   // the last row is written once it has passed the longer path
-  logic [4:0] done_delay;
+  logic [5:0] done_delay;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      done_delay <= 5'd0;
+      done_delay <= 6'd0;
     end
     else begin
-      done_delay <= {done_delay[3:0], intake_done};
+      done_delay <= {done_delay[4:0], intake_done};
     end
   end
 
-  assign intake_written = done_delay[4];
+  assign intake_written = done_delay[5];
 
   logic [3:0]          quadrant_flush;
   logic [3:0][1:0]     quadrant_flush_macro;
@@ -137,10 +149,10 @@ module map_ctrl (
       assign quadrant_flush_data[q] = flush_data_1;
     end
     else begin : g_east
-      assign quadrant_flush[q] = flush_east_2[q / 2];
-      assign quadrant_flush_macro[q] = flush_macro_east_2;
-      assign quadrant_flush_address[q] = flush_address_east_2;
-      assign quadrant_flush_data[q] = flush_data_east_2;
+      assign quadrant_flush[q] = flush_east_3[q / 2];
+      assign quadrant_flush_macro[q] = flush_macro_east_3;
+      assign quadrant_flush_address[q] = flush_address_east_3;
+      assign quadrant_flush_data[q] = flush_data_east_3;
     end
   end
 
@@ -186,9 +198,10 @@ module map_ctrl (
   // both copies finish in the same cycle
   assign dose_written = side_written[0];
 
-  // readout: a crossing stage and an address stage toward the west quadrants,
-  // and two more on the way to the east ones so that both sides answer after
-  // the same time, as the west answers cross two stages back
+  // readout: a crossing stage, an address stage and a second crossing stage
+  // toward the west quadrants, and two more on the way to the east ones so that
+  // both sides answer after the same time, as the west answers cross two stages
+  // back
   logic       readout_1;
   logic [7:0] readout_row_1;
   logic [4:0] readout_word_1;
@@ -207,6 +220,13 @@ module map_ctrl (
   logic       readout_south_east_2;
   logic [1:0] readout_macro_east_2;
   logic [7:0] readout_address_east_2;
+  logic       readout_east_3;
+  logic       readout_south_east_3;
+  logic [1:0] readout_macro_east_3;
+  logic [7:0] readout_address_east_3;
+  logic [1:0] readout_west;
+  logic [1:0] readout_macro_west;
+  logic [7:0] readout_address_west;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -214,12 +234,16 @@ module map_ctrl (
       readout_2 <= 1'b0;
       readout_east <= 1'b0;
       readout_east_2 <= 1'b0;
+      readout_east_3 <= 1'b0;
+      readout_west <= 2'd0;
     end
     else begin
       readout_1 <= readout_request;
       readout_2 <= readout_1;
       readout_east <= readout_2 && readout_right;
       readout_east_2 <= readout_east;
+      readout_east_3 <= readout_east_2;
+      readout_west <= {2{readout_2 && !readout_right}} & {readout_south, !readout_south};
     end
   end
 
@@ -237,6 +261,11 @@ module map_ctrl (
     readout_south_east_2 <= readout_south_east;
     readout_macro_east_2 <= readout_macro_east;
     readout_address_east_2 <= readout_address_east;
+    readout_south_east_3 <= readout_south_east_2;
+    readout_macro_east_3 <= readout_macro_east_2;
+    readout_address_east_3 <= readout_address_east_2;
+    readout_macro_west <= readout_macro;
+    readout_address_west <= readout_address;
   end
 
   assign readout_address = readout_base + {4'd0, readout_quadrant_word};
@@ -247,14 +276,14 @@ module map_ctrl (
 
   for (genvar q = 0; q < 4; q++) begin : g_readout
     if (q % 2 == 0) begin : g_west
-      assign quadrant_readout[q] = readout_2 && !readout_right && (readout_south == (q >= 2));
-      assign quadrant_readout_macro[q] = readout_macro;
-      assign quadrant_readout_address[q] = readout_address;
+      assign quadrant_readout[q] = readout_west[q / 2];
+      assign quadrant_readout_macro[q] = readout_macro_west;
+      assign quadrant_readout_address[q] = readout_address_west;
     end
     else begin : g_east
-      assign quadrant_readout[q] = readout_east_2 && (readout_south_east_2 == (q >= 2));
-      assign quadrant_readout_macro[q] = readout_macro_east_2;
-      assign quadrant_readout_address[q] = readout_address_east_2;
+      assign quadrant_readout[q] = readout_east_3 && (readout_south_east_3 == (q >= 2));
+      assign quadrant_readout_macro[q] = readout_macro_east_3;
+      assign quadrant_readout_address[q] = readout_address_east_3;
     end
   end
 
@@ -316,7 +345,10 @@ module map_ctrl (
     );
   end
 
-  // doses of the answered word, the west ones over two crossing stages
+  // doses of the answered word, registered beside each quadrant, then merged
+  // for each side, the west ones over two crossing stages
+  logic [3:0][127:0] quadrant_doses;
+  logic [1:0]        quadrant_valid;
   logic [1:0]        side_valid;
   logic [1:0][127:0] side_doses;
   logic [1:0]        west_valid;
@@ -324,20 +356,23 @@ module map_ctrl (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      quadrant_valid <= '0;
       side_valid <= '0;
       west_valid <= '0;
     end
     else begin
       for (int s = 0; s < 2; s++) begin
-        side_valid[s] <= answer_valid[s][2];
+        quadrant_valid[s] <= answer_valid[s][2];
       end
+      side_valid <= quadrant_valid;
       west_valid <= {west_valid[0], side_valid[0]};
     end
   end
 
   always_ff @(posedge clk) begin
+    quadrant_doses <= selected_doses;
     for (int s = 0; s < 2; s++) begin
-      side_doses[s] <= selected_doses[s] | selected_doses[s + 2];
+      side_doses[s] <= quadrant_doses[s] | quadrant_doses[s + 2];
     end
     west_doses <= {west_doses[0], side_doses[0]};
   end

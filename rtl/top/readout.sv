@@ -1,5 +1,5 @@
 // Final dose readout in raster order: map words are requested against credits
-// for a six-word buffer, which covers the ten-cycle round trip at a beat a
+// for a seven-word buffer, which covers the twelve-cycle round trip at a beat a
 // cycle, split into beats of four doses and handed to the dose port's
 // two-entry stage. dose_ready drives only that stage, whose head gives
 // dose_valid and dose_data straight from registers. The unit's registers sit
@@ -26,7 +26,7 @@ module readout (
   output logic [63:0]  dose_data
 );
 
-  localparam int DEPTH = 6;
+  localparam int DEPTH = 7;
 
   logic running;
   logic finished;
