@@ -3,7 +3,8 @@
 // side takes the pass control from its own two-stage copy, in step with the
 // map's and the exposure's copies. The west pair and the east pair are reduced
 // on their own side and meet after two more registers, the stages that cross
-// between the sides.
+// between the sides, and the merged figures take one more register on their
+// way to the sequencer.
 module dose_update (
   input  logic             clk,
   input  logic             scan_en,
@@ -70,6 +71,8 @@ module dose_update (
   logic [1:0][15:0] cross_clamped;
   logic [1:0][15:0] meet_largest;
   logic [1:0][15:0] meet_clamped;
+  logic [15:0]      merged_largest;
+  logic [15:0]      merged_clamped;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -79,6 +82,8 @@ module dose_update (
       cross_clamped <= '0;
       meet_largest <= '0;
       meet_clamped <= '0;
+      merged_largest <= 16'd0;
+      merged_clamped <= 16'd0;
       largest_change <= 16'd0;
       clamped_count <= 16'd0;
     end
@@ -91,8 +96,10 @@ module dose_update (
       cross_clamped <= side_clamped;
       meet_largest <= cross_largest;
       meet_clamped <= cross_clamped;
-      largest_change <= (meet_largest[0] > meet_largest[1]) ? meet_largest[0] : meet_largest[1];
-      clamped_count <= meet_clamped[0] + meet_clamped[1];
+      merged_largest <= (meet_largest[0] > meet_largest[1]) ? meet_largest[0] : meet_largest[1];
+      merged_clamped <= meet_clamped[0] + meet_clamped[1];
+      largest_change <= merged_largest;
+      clamped_count <= merged_clamped;
     end
   end
 
