@@ -238,11 +238,47 @@ module fec
   logic              tile_column_index;
   logic              dose_active;
   logic              dose_start;
+  logic [3:0]        engine_idle_stage;
+  logic [3:0]        engine_tile_done_stage;
+  logic              readout_done_stage;
+  logic [3:0]        map_tile_begin;
+  logic              map_tile_row_index;
+  logic              map_tile_column_index;
+  logic [3:0]        exposure_tile_begin;
+  logic              exposure_tile_row_index;
+  logic              exposure_tile_column_index;
   logic              dose_step;
   logic [6:0]        dose_row;
   logic [3:0]        dose_word;
   logic              dose_last;
   logic              readout_start;
+
+  // Registered hand-offs between the sequencer beside the west field and the
+  // units it starts and waits for: each unit takes the tile start from its own
+  // copy, and the engines' and the readout's flags come back through a stage.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      engine_idle_stage <= 4'd0;
+      engine_tile_done_stage <= 4'd0;
+      readout_done_stage <= 1'b0;
+      map_tile_begin <= 4'd0;
+      exposure_tile_begin <= 4'd0;
+    end
+    else begin
+      engine_idle_stage <= engine_idle;
+      engine_tile_done_stage <= engine_tile_done;
+      readout_done_stage <= readout_done;
+      map_tile_begin <= tile_begin;
+      exposure_tile_begin <= tile_begin;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    map_tile_row_index <= tile_row_index;
+    map_tile_column_index <= tile_column_index;
+    exposure_tile_row_index <= tile_row_index;
+    exposure_tile_column_index <= tile_column_index;
+  end
 
   sequencer u_sequencer (
     .clk                 (clk),
@@ -253,13 +289,13 @@ module fec
     .cfg_iteration_limit (cfg_iteration_limit),
     .clear_done          (clear_done),
     .intake_written      (intake_written),
-    .engine_idle         (engine_idle),
-    .engine_tile_done    (engine_tile_done),
+    .engine_idle         (engine_idle_stage),
+    .engine_tile_done    (engine_tile_done_stage),
     .exposure_idle       (exposure_idle),
     .dose_written        (dose_written),
     .largest_change      (largest_change),
     .clamped_count       (clamped_count),
-    .readout_done        (readout_done),
+    .readout_done        (readout_done_stage),
     .exposure_clear      (exposure_clear),
     .tile_begin          (tile_begin),
     .tile_row_index      (tile_row_index),
@@ -306,9 +342,9 @@ module fec
     .flush_data          (flush_data),
     .intake_done         (intake_done),
     .intake_written      (intake_written),
-    .tile_begin          (tile_begin),
-    .tile_row_index      (tile_row_index),
-    .tile_column_index   (tile_column_index),
+    .tile_begin          (map_tile_begin),
+    .tile_row_index      (map_tile_row_index),
+    .tile_column_index   (map_tile_column_index),
     .pixel_hold          (pixel_hold),
     .tile_start          (tile_start),
     .pixel_valid         (pixel_valid),
@@ -342,9 +378,9 @@ module fec
     .scan_en           (scan_en),
     .reset_n           (core_reset_n),
     .clear_start       (exposure_clear),
-    .tile_begin        (tile_begin),
-    .tile_row_index    (tile_row_index),
-    .tile_column_index (tile_column_index),
+    .tile_begin        (exposure_tile_begin),
+    .tile_row_index    (exposure_tile_row_index),
+    .tile_column_index (exposure_tile_column_index),
     .idle              (exposure_idle),
     .out_valid         (out_valid),
     .out_data          (out_data),

@@ -221,7 +221,7 @@ module sequencer (
           end
         end
 
-        // the lane figures pass three more registers after the last write
+        // the lane figures are still in the reduction registers after the last write
         DOSE_WAIT: begin
           if (wait_count != 4'd0 || dose_written) begin
             wait_count <= wait_count + 4'd1;
@@ -273,6 +273,16 @@ module sequencer (
     end
   end
 
-  assign core_idle = (phase == IDLE) && clear_done;
+  // Registered, because the ring crossing's start take fans out to every
+  // configuration register. It follows the phase in the same cycle and the
+  // intake's clear a cycle late.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      core_idle <= 1'b0;
+    end
+    else begin
+      core_idle <= clear_done && ((phase == IDLE && !frame_start) || (phase == READOUT && readout_done));
+    end
+  end
 
 endmodule
