@@ -8,7 +8,9 @@ without taps. fec-1 and fec-2 read the RTL of commit c5e5d40, and for the
 runs up to fec-2 the commit column gives the flow's. From tile_engine-3 on it
 gives the RTL's, and each record names the flow's. fec-3-plain is fec-3 with
 the plain accumulate loop (see accumulate_loop), and sizing records the cell
-counts at synthesis and the lane count.
+counts at synthesis and the lane count. fec-6 tried a flow change that was
+not kept, and tile_engine-7 a first version of the clock gates' move (see
+tile_engine-8).
 
 =============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
 Run            Commit   Level        Stage      WNS     TNS         Hold   Overflow  DRC  Area     Cells
@@ -22,4 +24,9 @@ tile_engine-4  c850f03  tile_engine  placement  +14.2   0           -8.0   not r
 fec-3          c850f03  fec          placement  -594.6  -151,611    -7.7   not run   n/a  211,765  158,287
 fec-3-plain    c850f03  fec          placement  -459.0  -160,298    -7.7   not run   n/a  211,956  159,665
 tile_engine-5  c850f03  tile_engine  cts        +4.7    0           +10.5  not run   n/a  18,846   38,052
+tile_engine-6  31907db  tile_engine  placement  +27.5   0           -7.9   not run   n/a  18,668   36,505
+fec-4          31907db  fec          placement  -477.0  -84,186     -7.7   not run   n/a  211,570  156,185
+fec-5          5c922e2  fec          placement  -326.5  -70,051     -7.6   not run   n/a  212,533  163,618
+tile_engine-8  31907db  tile_engine  cts        +13.6   0           +10.3  not run   n/a  18,798   37,433
+fec-6          5c922e2  fec          placement  -457.4  -96,372     -7.6   not run   n/a  212,545  163,798
 =============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======

@@ -6,9 +6,9 @@ read from an export and placed with the flow of ``ffe0ab2``, whose stitch
 ends each chain on its flop nearest the chain's ``scan_out`` pin and starts it
 on the one nearest ``scan_in`` (``make abstract LEVEL=tile_engine
 B=build/flow/tile_engine-6``, 8 threads, called by the top's build of fec-4).
-Its views time the engines in fec-4 and fec-5. The placement was made twice
-(for fec-4 and again for fec-5, after a change of settings that the engine
-does not read) and once more in tile_engine-8, all three with the same DEF.
+Its views time the engines in fec-4 and fec-5. The placement was made again
+for fec-5, after a change of settings that the engine does not read, and once
+more in tile_engine-8; the last two gave the same DEF.
 
 =========================  ===============  ===============
 Figure                     tile_engine-4    tile_engine-6
@@ -16,7 +16,7 @@ Figure                     tile_engine-4    tile_engine-6
 RTL                        ``c850f03``      ``31907db``
 WNS at SS (ideal clocks)   +14.2 ps         +27.5 ps
 Hold (not repaired)        -8.0 ps          -7.9 ps
-Area                       18,664 um2       18,643 um2
+Area                       18,664 um2       18,668 um2
 DRV report                 clean            clean
 Floorplan check            0 failed         0 failed
 =========================  ===============  ===============
