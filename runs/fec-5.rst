@@ -51,10 +51,11 @@ long: 1.6 ns and 1.4 ns on the ring chain's path to ``scan_out[127]``, which
 crosses the block from the ring stop with 3.2 ns of slack, and 656 ps on a
 path from ``u_intake.u_flush``. Setup repair had taken the buffers out of
 these paths, since they have time to spare. The other 15 are on the engines'
-``out_data`` nets, by at most 31 ps. fec-6 repeats this run with the
-electrical repair run once more after setup repair.
+``out_data`` nets, by at most 31 ps. fec-6 repeated this run with a second
+electrical repair after legalization, which was not kept.
 
 Sign-off's early run on the DEF (``signoff run signoff/fec.toml --early
 build/flow/fec-5/3_3_place.def``) passes lock, placement (taps), exceptions,
-constrained and sdc. Not run: the IR estimate, the clock tree and routing. Figures through the engines rest on
-their placed, ideal-clock views and are estimates.
+constrained and sdc. Not run: the IR estimate, the clock tree and routing.
+Figures through the engines rest on their placed, ideal-clock views and are
+estimates.
