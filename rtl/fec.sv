@@ -54,6 +54,31 @@ module fec
     .sync_reset_n  ()
   );
 
+  // Reset copies for the core units. One flop cannot reach every register of
+  // the core within a cycle, so each unit, and each quadrant, side, collector and
+  // lane of the wide units, takes its own copy. A copy is two plain flops behind
+  // the synchronizer's asynchronous pair, exactly like core_reset_n, so every
+  // register still enters and leaves reset on the same edge.
+  localparam int SEQUENCER_RESET = 0;
+  localparam int MAP_RESET = 1;
+  localparam int QUADRANT_RESET = 2;
+  localparam int EXPOSURE_RESET = 6;
+  localparam int SIDE_RESET = 7;
+  localparam int COLLECTOR_RESET = 9;
+  localparam int DOSE_RESET = 13;
+  localparam int LANE_RESET = 14;
+  localparam int READOUT_RESET = 18;
+  localparam int ENGINE_RESET = 19;
+  localparam int RESET_COPIES = 23;
+
+  logic                    core_reset_stage_n;
+  logic [RESET_COPIES-1:0] core_reset_copy_n;
+
+  always_ff @(posedge clk) begin
+    core_reset_stage_n <= core_async_n;
+    core_reset_copy_n <= {RESET_COPIES{core_reset_stage_n}};
+  end
+
   reset_sync u_ring_reset (
     .clk           (ring_clk),
     .reset_n       (ring_rst_n),
@@ -257,7 +282,7 @@ module fec
   // units it starts and waits for: each unit takes the tile start from its own
   // copy, and the engines' and the readout's flags come back through a stage.
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (!core_reset_copy_n[SEQUENCER_RESET]) begin
       engine_idle_stage <= 4'd0;
       engine_tile_done_stage <= 4'd0;
       readout_done_stage <= 1'b0;
@@ -282,7 +307,7 @@ module fec
 
   sequencer u_sequencer (
     .clk                 (clk),
-    .reset_n             (core_reset_n),
+    .reset_n             (core_reset_copy_n[SEQUENCER_RESET]),
     .frame_start         (frame_start),
     .cfg_tiles_minus_one (cfg_tiles_minus_one),
     .cfg_threshold       (cfg_threshold),
@@ -334,7 +359,8 @@ module fec
   map_ctrl u_map (
     .clk                 (clk),
     .scan_en             (scan_en),
-    .reset_n             (core_reset_n),
+    .reset_n             (core_reset_copy_n[MAP_RESET]),
+    .quadrant_reset_n    (core_reset_copy_n[QUADRANT_RESET +: 4]),
     .cfg_tiles_minus_one (cfg_tiles_minus_one),
     .flush_valid         (flush_valid),
     .flush_row           (flush_row),
@@ -376,7 +402,9 @@ module fec
   exposure u_exposure (
     .clk               (clk),
     .scan_en           (scan_en),
-    .reset_n           (core_reset_n),
+    .reset_n           (core_reset_copy_n[EXPOSURE_RESET]),
+    .side_reset_n      (core_reset_copy_n[SIDE_RESET +: 2]),
+    .collector_reset_n (core_reset_copy_n[COLLECTOR_RESET +: 4]),
     .clear_start       (exposure_clear),
     .tile_begin        (exposure_tile_begin),
     .tile_row_index    (exposure_tile_row_index),
@@ -397,7 +425,8 @@ module fec
   dose_update u_dose (
     .clk            (clk),
     .scan_en        (scan_en),
-    .reset_n        (core_reset_n),
+    .reset_n        (core_reset_copy_n[DOSE_RESET]),
+    .lane_reset_n   (core_reset_copy_n[LANE_RESET +: 4]),
     .active         (dose_active),
     .start          (dose_start),
     .gain           (cfg_gain),
@@ -417,7 +446,7 @@ module fec
   readout u_readout (
     .clk                 (clk),
     .scan_en             (scan_en),
-    .reset_n             (core_reset_n),
+    .reset_n             (core_reset_copy_n[READOUT_RESET]),
     .cfg_tiles_minus_one (cfg_tiles_minus_one),
     .start               (readout_start),
     .done                (readout_done),
@@ -452,7 +481,7 @@ module fec
   for (genvar e = 0; e < 4; e++) begin : g_port
     engine_port u_port (
       .clk             (clk),
-      .reset_n         (core_reset_n),
+      .reset_n         (core_reset_copy_n[ENGINE_RESET + e]),
       .tile_start_in   (tile_start[e]),
       .pixel_valid_in  (pixel_valid[e]),
       .pixel_data_in   (pixel_data[e]),
@@ -487,7 +516,7 @@ module fec
   // the flow connects the engines' scan chains
   tile_engine u_engine_nw (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (core_reset_copy_n[ENGINE_RESET + 0]),
     .scan_en      (scan_en),
     .scan_in      ('0),
     .scan_out     (),
@@ -509,7 +538,7 @@ module fec
 
   tile_engine u_engine_ne (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (core_reset_copy_n[ENGINE_RESET + 1]),
     .scan_en      (scan_en),
     .scan_in      ('0),
     .scan_out     (),
@@ -531,7 +560,7 @@ module fec
 
   tile_engine u_engine_sw (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (core_reset_copy_n[ENGINE_RESET + 2]),
     .scan_en      (scan_en),
     .scan_in      ('0),
     .scan_out     (),
@@ -553,7 +582,7 @@ module fec
 
   tile_engine u_engine_se (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (core_reset_copy_n[ENGINE_RESET + 3]),
     .scan_en      (scan_en),
     .scan_in      ('0),
     .scan_out     (),

@@ -9,6 +9,7 @@ module dose_update (
   input  logic             clk,
   input  logic             scan_en,
   input  logic             reset_n,
+  input  logic [3:0]       lane_reset_n,
 
   input  logic             active,
   input  logic             start,
@@ -49,7 +50,7 @@ module dose_update (
     dose_lane u_lane (
       .clk            (clk),
       .scan_en        (scan_en),
-      .reset_n        (reset_n),
+      .reset_n        (lane_reset_n[l]),
       .active         (side_active[l % 2][1]),
       .start          (side_start[l % 2][1]),
       .gain           (gain),

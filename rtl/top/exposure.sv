@@ -8,6 +8,8 @@ module exposure (
   input  logic              clk,
   input  logic              scan_en,
   input  logic              reset_n,
+  input  logic [1:0]        side_reset_n,
+  input  logic [3:0]        collector_reset_n,
 
   // iteration control
   input  logic              clear_start,
@@ -77,7 +79,7 @@ module exposure (
     ) u_collector (
       .clk               (clk),
       .scan_en           (scan_en),
-      .reset_n           (reset_n),
+      .reset_n           (collector_reset_n[e]),
       .tile_begin        (tile_begin[e]),
       .tile_row_index    (tile_row_index),
       .tile_column_index (tile_column_index),
@@ -152,7 +154,7 @@ module exposure (
     ) u_side (
       .clk            (clk),
       .scan_en        (scan_en),
-      .reset_n        (reset_n),
+      .reset_n        (side_reset_n[side]),
       .clear_start    (side_clear[side][1]),
       .clearing       (clearing[side]),
       .local_valid    (side_local_valid[side]),

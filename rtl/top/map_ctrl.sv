@@ -8,6 +8,7 @@ module map_ctrl (
   input  logic              clk,
   input  logic              scan_en,
   input  logic              reset_n,
+  input  logic [3:0]        quadrant_reset_n,
   input  logic [1:0]        cfg_tiles_minus_one,
 
   // flush writes from intake
@@ -313,7 +314,7 @@ module map_ctrl (
     map_quadrant u_quadrant (
       .clk               (clk),
       .scan_en           (scan_en),
-      .reset_n           (reset_n),
+      .reset_n           (quadrant_reset_n[q]),
       .flush_write       (quadrant_flush[q]),
       .flush_macro       (quadrant_flush_macro[q]),
       .flush_address     (quadrant_flush_address[q]),

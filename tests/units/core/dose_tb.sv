@@ -29,6 +29,7 @@ module dose_tb;
     .clk            (clk),
     .scan_en        (1'b0),
     .reset_n        (reset_n),
+    .lane_reset_n   ({4{reset_n}}),
     .active         (active),
     .start          (start),
     .gain           (gain),
