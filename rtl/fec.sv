@@ -278,6 +278,23 @@ module fec
   logic              dose_last;
   logic              readout_start;
 
+  // Configuration copies for the units away from the ring crossing. The values
+  // change only when a frame starts and nobody reads them in its first cycles,
+  // so copies a cycle late are safe.
+  logic [1:0]  sequencer_tiles_minus_one;
+  logic [1:0]  map_tiles_minus_one;
+  logic [1:0]  readout_tiles_minus_one;
+  logic [15:0] dose_gain;
+  logic [15:0] dose_target;
+
+  always_ff @(posedge clk) begin
+    sequencer_tiles_minus_one <= cfg_tiles_minus_one;
+    map_tiles_minus_one <= cfg_tiles_minus_one;
+    readout_tiles_minus_one <= cfg_tiles_minus_one;
+    dose_gain <= cfg_gain;
+    dose_target <= cfg_target;
+  end
+
   // Registered hand-offs between the sequencer beside the west field and the
   // units it starts and waits for: each unit takes the tile start from its own
   // copy, and the engines' and the readout's flags come back through a stage.
@@ -309,7 +326,7 @@ module fec
     .clk                 (clk),
     .reset_n             (core_reset_copy_n[SEQUENCER_RESET]),
     .frame_start         (frame_start),
-    .cfg_tiles_minus_one (cfg_tiles_minus_one),
+    .cfg_tiles_minus_one (sequencer_tiles_minus_one),
     .cfg_threshold       (cfg_threshold),
     .cfg_iteration_limit (cfg_iteration_limit),
     .clear_done          (clear_done),
@@ -361,7 +378,7 @@ module fec
     .scan_en             (scan_en),
     .reset_n             (core_reset_copy_n[MAP_RESET]),
     .quadrant_reset_n    (core_reset_copy_n[QUADRANT_RESET +: 4]),
-    .cfg_tiles_minus_one (cfg_tiles_minus_one),
+    .cfg_tiles_minus_one (map_tiles_minus_one),
     .flush_valid         (flush_valid),
     .flush_row           (flush_row),
     .flush_word          (flush_word),
@@ -429,8 +446,8 @@ module fec
     .lane_reset_n   (core_reset_copy_n[LANE_RESET +: 4]),
     .active         (dose_active),
     .start          (dose_start),
-    .gain           (cfg_gain),
-    .target         (cfg_target),
+    .gain           (dose_gain),
+    .target         (dose_target),
     .pixel_valid    (lane_valid),
     .density        (lane_density),
     .dose           (lane_dose),
@@ -447,7 +464,7 @@ module fec
     .clk                 (clk),
     .scan_en             (scan_en),
     .reset_n             (core_reset_copy_n[READOUT_RESET]),
-    .cfg_tiles_minus_one (cfg_tiles_minus_one),
+    .cfg_tiles_minus_one (readout_tiles_minus_one),
     .start               (readout_start),
     .done                (readout_done),
     .request_valid       (readout_request),
@@ -479,15 +496,34 @@ module fec
   logic [3:0][4:0]   engine_out_pair;
 
   for (genvar e = 0; e < 4; e++) begin : g_port
+    // kernel writes cross from the north band in a stage of their own
+    logic        port_kernel_valid;
+    logic [10:0] port_kernel_index;
+    logic [15:0] port_kernel_value;
+
+    always_ff @(posedge clk) begin
+      if (!core_reset_copy_n[ENGINE_RESET + e]) begin
+        port_kernel_valid <= 1'b0;
+      end
+      else begin
+        port_kernel_valid <= kernel_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      port_kernel_index <= kernel_index;
+      port_kernel_value <= kernel_value;
+    end
+
     engine_port u_port (
       .clk             (clk),
       .reset_n         (core_reset_copy_n[ENGINE_RESET + e]),
       .tile_start_in   (tile_start[e]),
       .pixel_valid_in  (pixel_valid[e]),
       .pixel_data_in   (pixel_data[e]),
-      .kernel_valid_in (kernel_valid),
-      .kernel_index_in (kernel_index),
-      .kernel_value_in (kernel_value),
+      .kernel_valid_in (port_kernel_valid),
+      .kernel_index_in (port_kernel_index),
+      .kernel_value_in (port_kernel_value),
       .out_hold_in     (out_hold[e]),
       .tile_done_out   (engine_tile_done[e]),
       .idle_out        (engine_idle[e]),
