@@ -29,4 +29,6 @@ fec-4          31907db  fec          placement  -477.0  -84,186     -7.7   not r
 fec-5          5c922e2  fec          placement  -326.5  -70,051     -7.6   not run   n/a  212,533  163,618
 tile_engine-8  31907db  tile_engine  cts        +13.6   0           +10.3  not run   n/a  18,798   37,433
 fec-6          5c922e2  fec          placement  -457.4  -96,372     -7.6   not run   n/a  212,545  163,798
+fec-7          13e70b7  fec          placement  -332.7  -24,308     -7.6   not run   n/a  212,254  160,682
+fec-8          9b64b06  fec          placement  -413.6  -22,253     -7.6   not run   n/a  212,520  162,939
 =============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
