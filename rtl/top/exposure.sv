@@ -173,18 +173,26 @@ module exposure (
 
   // Nothing of the tile pass left anywhere: each side's figure is registered
   // beside it and crosses two stages to the meeting point, four cycles behind.
+  // The crossings' own flags are registered beside them first. That cycle of
+  // delay leaves no gap, because a collector stays busy from sending a request
+  // until its credit is back.
+  logic [3:0]      cross_quiet;
   logic [1:0]      side_quiet;
   logic [1:0][1:0] quiet_stage;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      cross_quiet <= '0;
       side_quiet <= '0;
       quiet_stage <= '0;
       idle <= 1'b0;
     end
     else begin
+      for (int e = 0; e < 4; e++) begin
+        cross_quiet[e] <= (cross_valid[e] == '0) && (credit_back[e] == '0);
+      end
       for (int side = 0; side < 2; side++) begin
-        side_quiet[side] <= !collector_busy[side] && !collector_busy[side + 2] && !side_busy[side] && (cross_valid[side] == '0) && (cross_valid[side + 2] == '0) && (credit_back[side] == '0) && (credit_back[side + 2] == '0) && (side_clear[side] == '0);
+        side_quiet[side] <= !collector_busy[side] && !collector_busy[side + 2] && !side_busy[side] && cross_quiet[side] && cross_quiet[side + 2] && (side_clear[side] == '0);
         quiet_stage[side] <= {quiet_stage[side][0], side_quiet[side]};
       end
       idle <= quiet_stage[0][1] && quiet_stage[1][1] && !clear_start;
