@@ -53,5 +53,6 @@ engines' ``out_data`` nets, by at most 14 ps.
 
 Sign-off's early run on the DEF (``signoff run signoff/fec.toml --early
 build/flow/fec-7/3_3_place.def``) passes lock, placement (taps), exceptions,
-constrained and sdc. Not run: the IR estimate, the clock tree and routing. Figures through the engines rest on
-their placed, ideal-clock views and are estimates.
+constrained and sdc. Not run: the IR estimate, the clock tree and routing.
+Figures through the engines rest on their placed, ideal-clock views and are
+estimates.

@@ -31,4 +31,5 @@ tile_engine-8  31907db  tile_engine  cts        +13.6   0           +10.3  not r
 fec-6          5c922e2  fec          placement  -457.4  -96,372     -7.6   not run   n/a  212,545  163,798
 fec-7          13e70b7  fec          placement  -332.7  -24,308     -7.6   not run   n/a  212,254  160,682
 fec-8          9b64b06  fec          placement  -413.6  -22,253     -7.6   not run   n/a  212,520  162,939
+fec-9          90c96f2  fec          placement  -535.1  -33,138     -7.7   not run   n/a  212,344  162,311
 =============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
