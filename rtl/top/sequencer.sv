@@ -274,14 +274,18 @@ module sequencer (
   end
 
   // Registered, because the ring crossing's start take fans out to every
-  // configuration register. It follows the phase in the same cycle and the
-  // intake's clear a cycle late.
+  // configuration register. It follows the phase in the same cycle, and the
+  // intake's clear, which comes from the west edge, two cycles late.
+  logic intake_clear;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      intake_clear <= 1'b0;
       core_idle <= 1'b0;
     end
     else begin
-      core_idle <= clear_done && ((phase == IDLE && !frame_start) || (phase == READOUT && readout_done));
+      intake_clear <= clear_done;
+      core_idle <= intake_clear && ((phase == IDLE && !frame_start) || (phase == READOUT && readout_done));
     end
   end
 
