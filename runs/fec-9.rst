@@ -59,6 +59,8 @@ What failed or was not checked
 Setup misses by 535 ps on the scan input above and by 231 ps without it. A
 shift-rate budget for the core ``scan_in`` ports in the layout's SDC, as
 ``scan_en`` and ``scan_out`` have, or an intake chain that starts near its
-port, is still to be done. Not run: the IR estimate, the clock tree and
-routing. Figures through the engines rest on their placed, ideal-clock views
+port, is still to be done. Sign-off's early run on the DEF (``signoff run
+signoff/fec.toml --early build/flow/fec-9/3_3_place.def``) passes lock,
+placement (taps), exceptions, constrained and sdc. Not run: the IR estimate,
+the clock tree and routing. Figures through the engines rest on their placed, ideal-clock views
 and are estimates.
