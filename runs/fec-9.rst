@@ -62,5 +62,5 @@ shift-rate budget for the core ``scan_in`` ports in the layout's SDC, as
 port, is still to be done. Sign-off's early run on the DEF (``signoff run
 signoff/fec.toml --early build/flow/fec-9/3_3_place.def``) passes lock,
 placement (taps), exceptions, constrained and sdc. Not run: the IR estimate,
-the clock tree and routing. Figures through the engines rest on their placed, ideal-clock views
-and are estimates.
+the clock tree and routing. Figures through the engines rest on their placed,
+ideal-clock views and are estimates.

@@ -32,4 +32,5 @@ fec-6          5c922e2  fec          placement  -457.4  -96,372     -7.6   not r
 fec-7          13e70b7  fec          placement  -332.7  -24,308     -7.6   not run   n/a  212,254  160,682
 fec-8          9b64b06  fec          placement  -413.6  -22,253     -7.6   not run   n/a  212,520  162,939
 fec-9          90c96f2  fec          placement  -535.1  -33,138     -7.7   not run   n/a  212,344  162,311
+fec-10         4a93436  fec          placement  -226.1  -14,011     -7.7   not run   n/a  212,207  159,484
 =============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
