@@ -56,5 +56,6 @@ placement, since the layout's SDC still times ``scan_in`` to ``SI`` at the
 core clock. Hold is not repaired before the clock tree. Sign-off's early run
 on the DEF (``signoff run signoff/fec.toml --early
 build/flow/fec-10/3_3_place.def``) passes lock, placement (taps), exceptions,
-constrained and sdc. Not run: the IR estimate, the clock tree and routing. Figures through the engines rest on
-their placed, ideal-clock views and are estimates.
+constrained and sdc. Not run: the IR estimate, the clock tree and routing.
+Figures through the engines rest on their placed, ideal-clock views and are
+estimates.
