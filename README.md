@@ -8,7 +8,7 @@ largest change falls under a threshold; the dose factors leave on the east edge.
 and status sit on a 100 MHz register ring. The top level `fec` holds 26 map and exposure SRAMs,
 4 row-sum regfiles and four copies of the hardened partition `tile_engine` (nine SRAMs each).
 
-![placed top level](runs/fec_placed.png)
+![placed top level](runs/fec-4.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full size at the real
 clock; the clock tree, routing, GDS and the sign-off command's full run are still to come. The
@@ -19,10 +19,10 @@ engine meets setup at placement, the top does not yet. Every open item stands in
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, engine | 740.7 ps, WNS >= 0 | +14.2 ps at placement, ideal clocks | tile_engine-4 |
-| Core clock, setup at SS, top | 740.7 ps, WNS >= 0 | -594.6 ps at placement, ideal clocks | fec-3 |
+| Core clock, setup at SS, engine | 740.7 ps, WNS >= 0 | +27.5 ps at placement, +13.6 ps after a trial clock tree | tile_engine-6, tile_engine-8 |
+| Core clock, setup at SS, top | 740.7 ps, WNS >= 0 | -226.1 ps at placement, ideal clocks | fec-10 |
 | Ring clock | 10 ns | not reported on its own yet | |
-| Hold at FF | >= 0 | not measured (no clock tree at the top) | |
+| Hold | >= 0 | engine +10.3 ps at SS after the trial tree; FF and the top not measured | tile_engine-8 |
 | Iteration cycles, full map | <= 44,100 | 39,838 | bench, RTL 8e5935f |
 | Intake rate | >= 0.99 shots a cycle | 1.00 (32,384 shots in 32,384 cycles) | bench, RTL 8e5935f |
 | Accumulate loop placed slack | >= 130 ps | +177.5 ps restructured, -27.8 ps plain | fec-3, fec-3-plain |
@@ -30,10 +30,10 @@ engine meets setup at placement, the top does not yet. Every open item stands in
 | Engine utilization | 66% | 67.0% | tile_engine-2 |
 | Channel between engines | <= 10 um | 9.99 um | fec-3 |
 | Static IR drop (estimate at placement) | 1% engine, 2% top | 1.15% engine (VSS), 1.82% top | tile_engine-4, fec-3 |
-| Scan chain length | <= 500 flops, one top chain <= 499 | engine 459, top 436 | tile_engine-2, fec-3 |
+| Scan chain length | <= 500 flops, one top chain <= 499 | engine 459, top 460 | tile_engine-2, fec-10 |
 | Cells at synthesis, engine | <= 1.5 x 140,000 (planned 70,000) | 34,670 | tile_engine-4 |
-| Cells at synthesis, top own logic | <= 1.5 x 76,000 (planned 38,000) | 87,612 | fec-3 |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 24 of 30 | sign-off mutant run, RTL 8e5935f |
+| Cells at synthesis, top own logic | <= 1.5 x 76,000 (planned 38,000) | 87,612; about 90,900 in a trial synthesis of RTL 4a93436 | fec-3 |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | sign-off mutant run, RTL 222f6ea |
 | Mutants caught, engine | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sign-off mutant run, RTL ec1b557 |
 | Equivalence, placed netlist to RTL | proved | proved at both levels | `make equiv`, RTL d8c96aa |
 
