@@ -10,6 +10,7 @@ Level          RTL         All caught      Control caught
 fec            8e5935f     24 of 30        passed (16 or more of 20)
 fec            222f6ea     26 of 30        17 of 20
 tile_engine    ec1b557     26 of 30        19 of 20
+fec            f1aa2ea     25 of 30        passed
 =============  ==========  ==============  ==================
 
 The first top draw left six survivors over all modules. The ``quadrants`` and ``status`` runs
@@ -39,3 +40,9 @@ prover, which cannot model the design's memories.
   last pixel beat, and the tile reader sends exactly 44 x 22 beats a tile.
 
 The collector and east-side notes rest on counts from a probe run, not on a proof.
+
+The long-path fixes after ``222f6ea`` moved the top's draw. At ``f1aa2ea`` it catches 25 of 30:
+the survivors are the kernel store, collector, engine output and east-side ones above, and the
+sequencer's registered copy of the intake's clear (``intake_clear`` stuck at 1), which only a
+START in the first cycles after a core reset can show. It stays in the pending list until the
+bench gets that case.

@@ -33,7 +33,7 @@ engine meets setup at placement, the top does not yet. Every open item stands in
 | Scan chain length | <= 500 flops, one top chain <= 499 | engine 459, top 460 | tile_engine-2, fec-10 |
 | Cells at synthesis, engine | <= 1.5 x 140,000 (planned 70,000) | 34,670 | tile_engine-4 |
 | Cells at synthesis, top own logic | <= 1.5 x 76,000 (planned 38,000) | 87,612; about 90,900 in a trial synthesis of RTL 4a93436 | fec-3 |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | sign-off mutant run, RTL 222f6ea |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 25 of 30 (26 of 30 and 17 of 20 at 222f6ea) | sign-off mutant run, RTL f1aa2ea |
 | Mutants caught, engine | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sign-off mutant run, RTL ec1b557 |
 | Equivalence, placed netlist to RTL | proved | proved at both levels | `make equiv`, RTL d8c96aa |
 
