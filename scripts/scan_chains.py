@@ -564,6 +564,15 @@ def check_level(text, args, directions, engine, positions):
             "last": last,
         }
 
+    # The reset synchronizers' asynchronous pairs are the only flops left
+    # without scan, as no scan flop of the kit has an asynchronous reset.
+    plain_flops = [(cell, name) for cell, name, pins in module.instances
+                   if "CLK" in pins and not is_scan_flop(cell) and not cell.startswith("ICG") and cell not in blocks]
+    unexpected = [name for cell, name in plain_flops if not cell.startswith("DFFASRHQN")]
+    if unexpected:
+        failures.append(f"{len(unexpected)} flops without scan beside the reset synchronizers, for example {unexpected[0]}")
+    report["plain_flops"] = len(plain_flops)
+
     off_chains = [f for f in scan_flops if f not in on_chains]
     if off_chains:
         failures.append(f"{len(off_chains)} scan flops on no chain, for example {off_chains[0]}")
@@ -646,7 +655,8 @@ def print_structure(report):
     for index, chain in chains.items():
         by_domain[(chain["domain"], chain["block"])].append(chain["length"])
     print(f"scan chains of {report['level']}: {len(chains)} chains, {sum(lengths)} flops, "
-          f"{report['on_chains']} of {report['scan_flops']} own scan flops on chains")
+          f"{report['on_chains']} of {report['scan_flops']} own scan flops on chains, "
+          f"{report['plain_flops']} flops without scan")
     for (domain, block), values in sorted(by_domain.items()):
         print(f"  {domain:10s} {len(values):3d} chains, {min(values)} to {max(values)} flops"
               f"{' (through the engines)' if block else ''}")
