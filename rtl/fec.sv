@@ -267,11 +267,11 @@ module fec
   logic [3:0]        engine_tile_done_stage;
   logic              readout_done_stage;
   logic [3:0]        map_tile_begin;
-  logic              map_tile_row_index;
-  logic              map_tile_column_index;
+  logic [3:0]        map_tile_row_index;
+  logic [3:0]        map_tile_column_index;
   logic [3:0]        exposure_tile_begin;
-  logic              exposure_tile_row_index;
-  logic              exposure_tile_column_index;
+  logic [3:0]        exposure_tile_row_index;
+  logic [3:0]        exposure_tile_column_index;
   logic              dose_step;
   logic [6:0]        dose_row;
   logic [3:0]        dose_word;
@@ -298,6 +298,7 @@ module fec
   // Registered hand-offs between the sequencer beside the west field and the
   // units it starts and waits for: each unit takes the tile start from its own
   // copy, and the engines' and the readout's flags come back through a stage.
+  // The tile indices take a copy for each quadrant and each collector.
   always_ff @(posedge clk) begin
     if (!core_reset_copy_n[SEQUENCER_RESET]) begin
       engine_idle_stage <= 4'd0;
@@ -316,10 +317,10 @@ module fec
   end
 
   always_ff @(posedge clk) begin
-    map_tile_row_index <= tile_row_index;
-    map_tile_column_index <= tile_column_index;
-    exposure_tile_row_index <= tile_row_index;
-    exposure_tile_column_index <= tile_column_index;
+    map_tile_row_index <= {4{tile_row_index}};
+    map_tile_column_index <= {4{tile_column_index}};
+    exposure_tile_row_index <= {4{tile_row_index}};
+    exposure_tile_column_index <= {4{tile_column_index}};
   end
 
   sequencer u_sequencer (

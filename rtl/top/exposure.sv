@@ -14,8 +14,8 @@ module exposure (
   // iteration control
   input  logic              clear_start,
   input  logic [3:0]        tile_begin,
-  input  logic              tile_row_index,
-  input  logic              tile_column_index,
+  input  logic [3:0]        tile_row_index,
+  input  logic [3:0]        tile_column_index,
   output logic              idle,
 
   // engine outputs, north-west, north-east, south-west, south-east
@@ -81,8 +81,8 @@ module exposure (
       .scan_en           (scan_en),
       .reset_n           (collector_reset_n[e]),
       .tile_begin        (tile_begin[e]),
-      .tile_row_index    (tile_row_index),
-      .tile_column_index (tile_column_index),
+      .tile_row_index    (tile_row_index[e]),
+      .tile_column_index (tile_column_index[e]),
       .beat_valid        (out_valid[e]),
       .beat_data         (out_data[e]),
       .beat_row          (out_row[e]),
@@ -99,33 +99,55 @@ module exposure (
     );
   end
 
-  // crossing stages, requests one way and credits the other
-  logic [3:0][1:0]         cross_valid;
-  logic [3:0][1:0][139:0]  cross_request;
-  logic [3:0][1:0]         credit_back;
-  logic [3:0]              side_credit;
+  // Crossing stages, requests one way and credits the other. The first request
+  // stage, the last credit stage and the quiet flag stand at the source's end
+  // of the band, the others at the destination's end, so each takes its reset
+  // from the unit beside it.
+  logic [3:0]        side_credit;
+  logic [3:0]        cross_arrived;
+  logic [3:0][139:0] cross_request;
+  logic [3:0]        cross_quiet;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      cross_valid <= '0;
-      credit_back <= '0;
-    end
-    else begin
-      for (int e = 0; e < 4; e++) begin
-        cross_valid[e] <= {cross_valid[e][0], remote_valid[e]};
-        credit_back[e] <= {credit_back[e][0], side_credit[e]};
+  for (genvar e = 0; e < 4; e++) begin : g_cross
+    logic         first_valid;
+    logic [139:0] first_request;
+    logic         second_valid;
+    logic [139:0] second_request;
+    logic         credit_first;
+    logic         credit_second;
+
+    always_ff @(posedge clk) begin
+      if (!collector_reset_n[e]) begin
+        first_valid <= 1'b0;
+        credit_second <= 1'b0;
+        cross_quiet[e] <= 1'b0;
+      end
+      else begin
+        first_valid <= remote_valid[e];
+        credit_second <= credit_first;
+        cross_quiet[e] <= !first_valid && !second_valid && !credit_first && !credit_second;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 4; e++) begin
-      cross_request[e] <= {cross_request[e][0], remote_request[e]};
+    always_ff @(posedge clk) begin
+      if (!side_reset_n[1 - e % 2]) begin
+        second_valid <= 1'b0;
+        credit_first <= 1'b0;
+      end
+      else begin
+        second_valid <= first_valid;
+        credit_first <= side_credit[e];
+      end
     end
-  end
 
-  for (genvar e = 0; e < 4; e++) begin : g_credit
-    assign remote_credit[e] = credit_back[e][1];
+    always_ff @(posedge clk) begin
+      first_request <= remote_request[e];
+      second_request <= first_request;
+    end
+
+    assign remote_credit[e] = credit_second;
+    assign cross_arrived[e] = second_valid;
+    assign cross_request[e] = second_request;
   end
 
   // sides: engine e is local to side e mod 2 and remote to the other
@@ -142,8 +164,8 @@ module exposure (
     for (genvar half = 0; half < 2; half++) begin : g_source
       assign side_local_valid[side][half] = local_valid[2 * half + side];
       assign side_local_request[side][half] = local_request[2 * half + side];
-      assign side_remote_valid[side][half] = cross_valid[2 * half + 1 - side][1];
-      assign side_remote_request[side][half] = cross_request[2 * half + 1 - side][1];
+      assign side_remote_valid[side][half] = cross_arrived[2 * half + 1 - side];
+      assign side_remote_request[side][half] = cross_request[2 * half + 1 - side];
       assign local_grant[2 * half + side] = side_local_grant[side][half];
       assign side_credit[2 * half + 1 - side] = side_remote_credit[side][half];
       assign lane_exposure[2 * half + side] = side_lane_exposure[side][half];
@@ -176,21 +198,16 @@ module exposure (
   // The crossings' own flags are registered beside them first. That cycle of
   // delay leaves no gap, because a collector stays busy from sending a request
   // until its credit is back.
-  logic [3:0]      cross_quiet;
   logic [1:0]      side_quiet;
   logic [1:0][1:0] quiet_stage;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      cross_quiet <= '0;
       side_quiet <= '0;
       quiet_stage <= '0;
       idle <= 1'b0;
     end
     else begin
-      for (int e = 0; e < 4; e++) begin
-        cross_quiet[e] <= (cross_valid[e] == '0) && (credit_back[e] == '0);
-      end
       for (int side = 0; side < 2; side++) begin
         side_quiet[side] <= !collector_busy[side] && !collector_busy[side + 2] && !side_busy[side] && cross_quiet[side] && cross_quiet[side + 2] && (side_clear[side] == '0);
         quiet_stage[side] <= {quiet_stage[side][0], side_quiet[side]};

@@ -21,8 +21,8 @@ module map_ctrl (
 
   // tiles
   input  logic [3:0]        tile_begin,
-  input  logic              tile_row_index,
-  input  logic              tile_column_index,
+  input  logic [3:0]        tile_row_index,
+  input  logic [3:0]        tile_column_index,
   input  logic [3:0]        pixel_hold,
   output logic [3:0]        tile_start,
   output logic [3:0]        pixel_valid,
@@ -320,8 +320,8 @@ module map_ctrl (
       .flush_address     (quadrant_flush_address[q]),
       .flush_data        (quadrant_flush_data[q]),
       .tile_begin        (tile_begin[q]),
-      .tile_row_index    (tile_row_index),
-      .tile_column_index (tile_column_index),
+      .tile_row_index    (tile_row_index[q]),
+      .tile_column_index (tile_column_index[q]),
       .pixel_hold        (pixel_hold[q]),
       .tile_start        (tile_start[q]),
       .pixel_valid       (pixel_valid[q]),
