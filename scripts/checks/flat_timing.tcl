@@ -40,6 +40,13 @@ read_verilog $flat_dir/tile_engine.v
 read_verilog $flat_dir/fec.v
 link_design fec
 
+read_spef $flat_dir/fec.spef
+foreach engine $engines {
+    read_spef -path $engine $flat_dir/tile_engine.spef
+}
+
+# The port budgets count from the mean arrival over the flat design's
+# registers once both levels have a tree.
 set built [expr {[source_fact fec clock_tree] eq "built" && [source_fact tile_engine clock_tree] eq "built"}]
 if {$built} {
     set ::clock_tree_built 1
@@ -51,10 +58,6 @@ read_sdc $::env(CHECK_SDC)
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-read_spef $flat_dir/fec.spef
-foreach engine $engines {
-    read_spef -path $engine $flat_dir/tile_engine.spef
-}
 if {$built} {
     set_propagated_clock [all_clocks]
     set clocks propagated
