@@ -3,10 +3,14 @@
 #   make synth LEVEL=tile_engine      netlist of one level
 #   make floorplan LEVEL=fec          outline, macros, pins, taps and grid
 #   make place LEVEL=fec              scan-stitched, placed and repaired
-#   make cts LEVEL=tile_engine        clock tree, hold repair
+#   make cts LEVEL=tile_engine        clock tree, setup and hold repair at both corners
+#   make route LEVEL=tile_engine      global and detailed route, repair on the routed database
+#   make finish LEVEL=tile_engine     fillers, final DEF, netlist and SPEF
+#   make gds LEVEL=fec                the final layout merged with its cells' layouts
 #   make ir LEVEL=fec                 static IR drop estimate of the placed level
 #   make early LEVEL=fec              sign-off's early checks on the placed level
 #   make ci-flow                      both levels as far as the flow goes
+#   make signoff                      both levels to GDS, then sign-off and the project's own checks
 
 LEVEL ?= tile_engine
 THREADS ?= 8
@@ -21,11 +25,12 @@ include tools/tools.mk
 include tests/scan_shift/scan.mk
 
 export LEVEL TOP FLOW_HOME TECH_LEF CELL_LEF MACRO_LEF SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_SLOW_LIBS \
-       MACRO_TYPICAL_LIBS MACRO_FAST_LIBS SDC RC_TCL TRACKS_TCL DONT_USE PNR_HOOKS
+       MACRO_TYPICAL_LIBS MACRO_FAST_LIBS SDC RC_TCL RC_RULES TRACKS_TCL DONT_USE PNR_HOOKS
 export BUILD_DIR := $(B)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts abstract flow ci ci-flow check-floorplan check-floorplan-bad picture ir early signoff clean-level FORCE
+.PHONY: synth floorplan place cts route finish gds abstract flow ci ci-flow check-floorplan check-floorplan-bad picture \
+        final-picture ir early signoff signoff-levels signoff-own clean-level FORCE
 
 # A stage is redone when the content of its inputs changes. Its stamp holds
 # the hashes of its inputs and settings, and is rewritten only when they differ.
@@ -43,8 +48,8 @@ LAYOUT_INPUTS := flow/common.tcl $(SETTINGS) $(SDC) $(MARGIN_SDC) $(wildcard $(P
 ifeq ($(LEVEL),fec)
 SYNTH_VIEWS := $(ENGINE_VIEWS)
 # ENGINE_RTL gives the engine's sources where the top is built from an export
-$(ENGINE_VIEWS): FORCE
-	@env -u MAKEFLAGS $(MAKE) --no-print-directory abstract LEVEL=tile_engine B=$(ENGINE_DIR) THREADS=$(THREADS) \
+$(ENGINE_VIEWS) $(MACRO_GDS): FORCE
+	@env -u MAKEFLAGS $(MAKE) --no-print-directory abstract gds LEVEL=tile_engine B=$(ENGINE_DIR) THREADS=$(THREADS) \
 	    $(if $(ENGINE_RTL),RTL='$(ENGINE_RTL)')
 endif
 
@@ -77,12 +82,31 @@ $(eval $(call layout_stage,2_6_pdn,$(B)/2_5_taps.odb,flow/$(LEVEL)/pdn.tcl))
 $(eval $(call layout_stage,3_1_place_initial,$(B)/2_6_pdn.odb,flow/place_initial.tcl))
 $(eval $(call layout_stage,3_2_scan_stitch,$(B)/3_1_place_initial.odb,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,3_3_place,$(B)/3_2_scan_stitch.odb,flow/place.tcl,$(wildcard flow/$(LEVEL)/place_reports.tcl)))
-$(eval $(call layout_stage,4_1_cts,$(B)/3_3_place.odb,flow/cts.tcl))
+$(eval $(call layout_stage,4_1_cts,$(B)/3_3_place.odb,flow/cts.tcl,flow/backend.tcl))
+$(eval $(call layout_stage,5_1_grt,$(B)/4_1_cts.odb,flow/route_global.tcl,flow/backend.tcl))
+$(eval $(call layout_stage,5_2_drt,$(B)/5_1_grt.odb,flow/route_detail.tcl,flow/backend.tcl))
+$(eval $(call layout_stage,5_3_eco,$(B)/5_2_drt.odb,flow/eco.tcl,flow/backend.tcl))
+$(eval $(call layout_stage,6_1_finish,$(B)/5_3_eco.odb,flow/finish.tcl,flow/backend.tcl))
 
-# the engine's views for the top: abstract and one timing view a corner,
-# each in a session of its own
-$(B)/stamps/abstract: $(B)/3_3_place.odb FORCE
-	$(call stamp,$(B)/3_3_place.odb flow/tile_engine/abstract.tcl $(LAYOUT_INPUTS),$(STAMP_WORDS))
+# the finish stage writes these beside its checkpoint
+$(B)/final.def $(B)/final.v $(B)/final.spef: $(B)/6_1_finish.odb ;
+
+# GDS: the final DEF with the layouts of the kit's cells and of the level's
+# hardened blocks, by the open layout viewer
+GDS_INPUTS := $(B)/final.def flow/gds.py $(LAYER_MAP) $(CELL_GDS) $(MACRO_GDS)
+$(B)/stamps/6_2_gds: $(GDS_INPUTS) FORCE
+	$(call stamp,$(GDS_INPUTS),$(LEVEL) $(EMPTY_CELLS))
+
+$(B)/final.gds: $(B)/stamps/6_2_gds
+	@echo "== $(LEVEL) 6_2_gds"
+	@klayout -b -r flow/gds.py -rd def_file=$(B)/final.def -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF))" \
+	    -rd gds_files="$(abspath $(CELL_GDS) $(MACRO_GDS))" -rd tech_file=$(LAYER_MAP) -rd empty_cells='$(EMPTY_CELLS)' \
+	    -rd output=$@ > $(B)/logs/6_2_gds.log 2>&1 || { tail -20 $(B)/logs/6_2_gds.log; exit 1; }
+
+# the engine's views for the top, from the final database: abstract and one
+# timing view a corner, each in a session of its own
+$(B)/stamps/abstract: $(B)/6_1_finish.odb $(B)/final.spef FORCE
+	$(call stamp,$(B)/6_1_finish.odb $(B)/final.spef flow/tile_engine/abstract.tcl $(LAYOUT_INPUTS),$(STAMP_WORDS))
 
 $(B)/tile_engine.lef $(B)/tile_engine_slow.lib: $(B)/stamps/abstract
 	@echo "== $(LEVEL) abstract, slow"
@@ -101,6 +125,9 @@ synth: $(B)/1_synth.v
 floorplan: $(B)/2_6_pdn.odb
 place: $(B)/3_3_place.odb
 cts: $(B)/4_1_cts.odb
+route: $(B)/5_3_eco.odb
+finish: $(B)/6_1_finish.odb
+gds: $(B)/final.gds
 abstract: $(B)/tile_engine.lef $(B)/tile_engine_slow.lib $(B)/tile_engine_typical.lib $(B)/tile_engine_fast.lib
 
 check-floorplan: $(B)/3_3_place.odb
@@ -148,9 +175,34 @@ ci-flow:
 	$(MAKE) --no-print-directory flow LEVEL=tile_engine THREADS=$(THREADS)
 	$(MAKE) --no-print-directory flow LEVEL=fec THREADS=$(THREADS)
 
+# picture of the final layout
+final-picture: $(B)/final.def
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/final.def PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=600 \
+	    openroad -exit -no_splash scripts/layout_picture.tcl > $(B)/logs/final_picture.log 2>&1 \
+	    || { tail -5 $(B)/logs/final_picture.log; exit 1; }
+
+# Sign-off of the whole design: both levels are built to GDS in their own
+# folders, the engine is signed off before the top that uses it, and the
+# project's own checks follow. SIGNOFF_OWN names the make targets of those
+# checks; each runs even where an earlier step failed, and any failure fails
+# the target.
+SIGNOFF_OWN ?=
 signoff:
-	@echo "signoff: the flow ends at placement so far; sign-off runs once both levels are routed"
-	@exit 1
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-levels THREADS=$(THREADS) || status=1; \
+	for target in $(SIGNOFF_OWN); do \
+	    $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-levels:
+	@status=0; \
+	$(MAKE) --no-print-directory gds LEVEL=tile_engine B=build/flow/tile_engine THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory gds LEVEL=fec B=build/flow/fec THREADS=$(THREADS) || status=1; \
+	[ $$status -eq 0 ] || { echo "signoff: a level did not reach its GDS"; exit 1; }; \
+	signoff run signoff/tile_engine.toml || status=1; \
+	signoff run signoff/fec.toml || status=1; \
+	exit $$status
 
 clean-level:
 	rm -rf $(B)

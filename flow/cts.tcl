@@ -1,17 +1,26 @@
-# Clock tree with the SRAMs' clock pins hung on the register tree, setup and
-# hold repair against the built tree
+# Clock tree with the SRAMs' clock pins on the register tree, then setup and
+# hold repair at the slow and fast corners
 
 source flow/common.tcl
+source flow/backend.tcl
 source flow/settings/$level.tcl
-load_checkpoint 3_3_place
+
+read_corner_views {slow fast}
+read_db $build_dir/3_3_place.odb
+read_constraints
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
+
+# Every port that switches needs a buffer of its own at sign-off. The clock
+# port gets its tree instead.
+buffer_ports -inputs -outputs
+detailed_placement
 estimate_parasitics -placement
 
 # The tree builder puts SRAM clock pins on a macro tree of their own, clocked
 # well before the registers. They leave their net while the tree is built and
-# join the register tree afterwards.
+# join the register tree afterwards, each through a buffer of its own.
 set sram_clocks {}
 foreach inst [instances_of $sram_pattern] {
     foreach iterm [$inst getITerms] {
@@ -34,168 +43,144 @@ proc driver_of {net} {
     return {}
 }
 
-# Each SRAM's clock pin goes one buffer above the leaf that clocks most of
-# the registers feeding it, so that it arrives about one buffer (the plan's
-# 50 ps) ahead of them and the SRAM's hold at its inputs needs no buffers.
-# Where that leaf hangs on a clock gate, the pin goes on the gate's input.
-foreach entry $sram_clocks {
-    lassign $entry iterm original
-    set inst [$iterm getInst]
-    set leaves [dict create]
-    set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
-    foreach register [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
-        set clock_iterm [[[block] findInst [get_full_name $register]] findITerm CLK]
-        if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"} {
-            dict incr leaves [[$clock_iterm getNet] getName]
-        }
-    }
-    set target $original
-    if {[dict size $leaves]} {
-        set leaf [[block] findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
-        set driver [driver_of $leaf]
-        if {$driver ne {}} {
-            set gate [string match ICG* [[[$driver getInst] getMaster] getName]]
-            set above [[$driver getInst] findITerm [expr {$gate ? "CLK" : "A"}]]
-            if {$above ne "NULL" && [$above getNet] ne "NULL"} {
-                set target [$above getNet]
+# nets of the tree that no clock gate separates from the port, each with the
+# net above it
+proc ungated_tree {net} {
+    set above [dict create [$net getName] {}]
+    set frontier [list $net]
+    while {[llength $frontier]} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && ![dict exists $above [$output getName]]} {
+                dict set above [$output getName] [$net getName]
+                lappend frontier $output
             }
         }
     }
-    $iterm connect $target
+    return $above
+}
+
+proc arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+proc feeding_clock_pins {inst} {
+    set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    set pins {}
+    foreach register [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
+        set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+        if {[llength $clock_pin]} {
+            lappend pins $clock_pin
+        }
+    }
+    return $pins
+}
+
+# Each SRAM clock pin gets a buffer beside it, fed from the first net that
+# brings the pin sram_clock_lead or more before the earliest register feeding
+# the SRAM. The candidates are the nets above the leaf that clocks most of
+# those registers, from the leaf upward, and never a net behind a clock gate:
+# the SRAM must see every edge. Its hold at its inputs then needs no buffers,
+# and its read side gains the lead.
+set clock_port_net [[[block] findBTerm $clock_port] getNet]
+set ungated [ungated_tree $clock_port_net]
+set sram_buffer [lindex $clock_buffers 1]
+set sram_report {}
+foreach entry $sram_clocks {
+    lassign $entry iterm original
+    set inst [$iterm getInst]
+    set pin_name [[$iterm getMTerm] getName]
+    set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]_$pin_name
+
+    set register_pins [feeding_clock_pins $inst]
+    set leaves [dict create]
+    foreach pin $register_pins {
+        set net [[[block] findInst [get_full_name [get_property $pin instance]]] findITerm CLK]
+        set net_name [[$net getNet] getName]
+        if {[dict exists $ungated $net_name]} {
+            dict incr leaves $net_name
+        }
+    }
+    set candidates {}
+    if {[dict size $leaves]} {
+        set net_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+        while {$net_name ne {}} {
+            lappend candidates [[block] findNet $net_name]
+            set net_name [dict get $ungated $net_name]
+        }
+    } else {
+        lappend candidates $clock_port_net
+    }
+
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $sram_buffer] clkbuf_sram_$name]
+    set local [odb::dbNet_create [block] clknet_sram_$name]
+    $local setSigType CLOCK
+    set box [$iterm getBBox]
+    set macro_box [$inst getBBox]
+    if {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax]} {
+        set x [expr {[$macro_box xMin] - [dbu 2.0]}]
+    } else {
+        set x [expr {[$macro_box xMax] + [dbu 1.0]}]
+    }
+    $buffer setLocation $x [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $iterm connect $local
+    [$buffer findITerm Y] connect $local
+    set sram_pin [get_pins [$inst getName]/$pin_name]
+
+    set earliest [tcl::mathfunc::min {*}[lmap pin $register_pins {arrival $pin}]]
+    set target [expr {$earliest - $sram_clock_lead}]
+    set best {}
+    foreach net $candidates {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+        estimate_parasitics -placement
+        set best $net
+        if {[arrival $sram_pin] <= $target} {
+            break
+        }
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+    lappend sram_report [list $inst $pin_name [$best getName]]
 }
 
 # The SDC is read again with the tree built, so that the port budgets count
 # from the mean arrival at the registers.
 set ::clock_tree_built 1
 read_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The tree builder puts the clock gates in front of the SRAMs at leaf level,
-# and the SRAMs hang on the gated branch's first net, which spans the engine,
-# so they got their edge up to 230 ps after their feeding registers
-# (tile_engine-5). Each gated SRAM gets a clock buffer of its own beside its
-# pin, and each gate moves up the tree, one net at a time, until its SRAMs
-# arrive sram_clock_lead ahead of the earliest register feeding them.
-proc arrivals {pins} {
-    return [lmap pin $pins {get_property $pin arrival_max_rise}]
-}
-
-set sram_buffer [lindex $clock_buffers 1]
-set gated_srams [dict create]
-foreach entry $sram_clocks {
-    set iterm [lindex $entry 0]
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        set driver [driver_of $net]
-        if {$driver eq {}} {
-            break
-        }
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            dict lappend gated_srams [$inst getName] $iterm
-            break
-        }
-        set input [$inst findITerm A]
-        if {$input eq "NULL"} {
-            break
-        }
-        set net [$input getNet]
-    }
-}
-
-dict for {gate_name iterms} $gated_srams {
-    set gate [[block] findInst $gate_name]
-    set sram_pins {}
-    set register_pins {}
-    foreach iterm $iterms {
-        set sram [$iterm getInst]
-        set pin_name [[$iterm getMTerm] getName]
-        lappend sram_pins [get_pins [$sram getName]/$pin_name]
-        set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"]
-        foreach register [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
-            set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
-            if {[llength $clock_pin]} {
-                lappend register_pins $clock_pin
-            }
-        }
-
-        # own buffer at the pin
-        set shared [$iterm getNet]
-        set name [string map {\\ {} [ _ ] _ . _} [$sram getName]]
-        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $sram_buffer] clkbuf_sram_$name]
-        set local [odb::dbNet_create [block] clknet_sram_$name]
-        $local setSigType CLOCK
-        set box [$iterm getBBox]
-        $buffer setLocation [expr {[$box xMin] - 2000}] [$box yMin]
-        $buffer setPlacementStatus PLACED
-        $iterm disconnect
-        $iterm connect $local
-        [$buffer findITerm Y] connect $local
-        [$buffer findITerm A] connect $shared
-    }
-    estimate_parasitics -placement
-    set before [tcl::mathfunc::max {*}[arrivals $sram_pins]]
-
-    # nets above the gate, nearest first, short of the clock port
-    set clock_iterm [$gate findITerm CLK]
-    set original [$clock_iterm getNet]
-    set candidates [list $original]
-    set net $original
-    while {1} {
-        set driver [driver_of $net]
-        if {$driver eq {}} {
-            break
-        }
-        set input [[$driver getInst] findITerm A]
-        if {$input eq "NULL" || [[$input getNet] getBTerms] ne {}} {
-            break
-        }
-        set net [$input getNet]
-        lappend candidates $net
-    }
-
-    set best $original
-    set best_error {}
-    foreach net $candidates {
-        $clock_iterm disconnect
-        $clock_iterm connect $net
-        estimate_parasitics -placement
-        set latest [tcl::mathfunc::max {*}[arrivals $sram_pins]]
-        set target [expr {[tcl::mathfunc::min {*}[arrivals $register_pins]] - $sram_clock_lead}]
-        if {$best_error eq {} || abs($latest - $target) < $best_error} {
-            set best $net
-            set best_error [expr {abs($latest - $target)}]
-        }
-        if {$latest <= $target} {
-            break
-        }
-    }
-    $clock_iterm disconnect
-    $clock_iterm connect $best
-
-    # buffers that clocked only the gate
-    set net $original
-    while {$net ne $best && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-        set buffer [[driver_of $net] getInst]
-        set above [[$buffer findITerm A] getNet]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        set net $above
-    }
-    estimate_parasitics -placement
-    puts [format "%s: %d SRAMs, latest at %.1f ps before and %.1f after, earliest feeding register at %.1f ps, gate clocked from %s" \
-        $gate_name [llength $sram_pins] $before [tcl::mathfunc::max {*}[arrivals $sram_pins]] \
-        [tcl::mathfunc::min {*}[arrivals $register_pins]] [$best getName]]
-}
-
+set scan_enable_buffers [hold_scan_enable_tree 1]
+puts "scan_en tree: $scan_enable_buffers buffers held through setup repair"
 repair_timing -setup
+hold_scan_enable_tree 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_stage 4_1_cts
+report_corners 4_1_cts
 report_cell_usage > $report_dir/4_1_cts.cells
 report_clock_skew > $report_dir/4_1_cts.skew
+
+# SRAM clock pins against their earliest feeding register, slow corner
+set file [open $report_dir/4_1_cts.sram w]
+puts $file [format "%-64s %8s %8s %8s  %s" "SRAM clock pin" "arrival" "feeder" "lead" "fed from"]
+foreach entry $sram_report {
+    lassign $entry inst pin_name net_name
+    set sram_arrival [arrival [get_pins [$inst getName]/$pin_name]]
+    set earliest [tcl::mathfunc::min {*}[lmap pin [feeding_clock_pins $inst] {arrival $pin}]]
+    puts $file [format "%-64s %8.1f %8.1f %8.1f  %s" "[$inst getName]/$pin_name" \
+        $sram_arrival $earliest [expr {$earliest - $sram_arrival}] $net_name]
+}
+close $file
 
 save_checkpoint 4_1_cts 1

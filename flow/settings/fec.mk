@@ -9,6 +9,7 @@ ENGINE_DIR := build/flow/tile_engine
 ENGINE_VIEWS := $(ENGINE_DIR)/tile_engine.lef $(ENGINE_DIR)/tile_engine_slow.lib $(ENGINE_DIR)/tile_engine_typical.lib \
                 $(ENGINE_DIR)/tile_engine_fast.lib
 
+MACRO_GDS := $(ENGINE_DIR)/final.gds
 MACRO_LEF := $(LEF_DIR)/fakeram7_256x256.lef $(LEF_DIR)/fakeregfile_128x64.lef $(ENGINE_DIR)/tile_engine.lef
 MACRO_SLOW_LIBS := $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeregfile_128x64.lib $(ENGINE_DIR)/tile_engine_slow.lib
 MACRO_TYPICAL_LIBS := $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeregfile_128x64.lib $(ENGINE_DIR)/tile_engine_typical.lib

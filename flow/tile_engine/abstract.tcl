@@ -1,4 +1,5 @@
-# tile_engine views for the top: the abstract, and one timing view a corner
+# tile_engine views for the top from the final database: the abstract, and
+# one timing view a corner, each in a session of its own
 
 source flow/common.tcl
 
@@ -12,7 +13,8 @@ set libs(fast) [list {*}$::env(FAST_LIBS) {*}$::env(MACRO_FAST_LIBS)]
 foreach lib $libs($corner) {
     read_liberty $lib
 }
-read_db $build_dir/3_3_place.odb
+read_db $build_dir/6_1_finish.odb
+read_spef $build_dir/final.spef
 
 # The views are timed without the port drivers, because the timing model
 # counts a driver into every arc and the top adds its own.
@@ -25,9 +27,9 @@ foreach line [split [read $input] \n] {
 }
 close $input
 close $output
+set ::clock_tree_built 1
 read_sdc $build_dir/abstract.sdc
-source $::env(RC_TCL)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name tile_engine_$corner -cell_name tile_engine $build_dir/tile_engine_$corner.lib
 if {$corner eq "slow"} {

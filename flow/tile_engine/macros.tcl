@@ -44,7 +44,10 @@ proc snap {value step} {
 set site [find_site asap7sc7p5t]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set slot_width [expr {ceil($width / $site_width) * $site_width}]
+# Macros that stand back to back keep macro_spacing between them, since their
+# obstructions cover every layer up to the pins' and would break the spacing
+# rule where they nearly touch.
+set slot_width [expr {ceil(($width + $macro_spacing) / $site_width) * $site_width}]
 
 # tier width and the channel that each pair faces
 set tier_width [expr {$macro_share_of_width * ($core_x1 - $core_x0)}]
@@ -52,11 +55,23 @@ set channel [expr {floor(($tier_width - 5 * $slot_width) / 2 / $site_width) * $s
 set tier_x0 [expr {$core_x1 - 5 * $slot_width - 2 * $channel}]
 puts [format "macros: tier %.2f um wide from x %.2f, channels %.2f um" [expr {$core_x1 - $tier_x0}] $tier_x0 $channel]
 
-set north_y [snap [expr {$core_y1 - $height}] $row_height]
-if {$north_y + $height > $core_y1} {
-    set north_y [expr {$north_y - $row_height}]
+# The SRAM pins are reachable only where they lie on the pin layer's
+# tracks, so each tier stands at the nearest height inside the core that puts
+# them there: the north tier moves down to it, the south tier up.
+set pin_shape [lindex [[lindex [[lindex [$master getMTerms] 0] getMPins] 0] getGeometry] 0]
+set pin_center [microns [expr {([$pin_shape yMin] + [$pin_shape yMax]) / 2}]]
+set track_grid [[block] findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]]
+lassign [$track_grid getGridPatternY 0] track_origin track_count track_step
+set track_origin [microns $track_origin]
+set track_step [microns $track_step]
+proc on_track {y direction} {
+    set offset [expr {$::track_origin - $::pin_center}]
+    set steps [expr {($y - $offset) / $::track_step}]
+    set steps [expr {$direction eq "down" ? floor($steps + 1e-6) : ceil($steps - 1e-6)}]
+    return [expr {$offset + $steps * $::track_step}]
 }
-set south_y $core_y0
+set north_y [on_track [expr {$core_y1 - $height}] down]
+set south_y [on_track $core_y0 up]
 
 set slots {}
 lappend slots [list [lindex $kernel 0] $tier_x0 $north_y R0]
