@@ -158,6 +158,31 @@ yet. One crossing path misses setup at the slow corner::
 
     crossing max -9.3 u_engine_se/u_control.tile_done$_DFF_P_/QN -> g_port[3].u_port.tile_done_out$_DFF_P_/D
 
+The routed engine tile_engine-9 (``final.def``, ``6_1_finish``, extracted
+``final.spef``) came after these runs. On it the checks give the following,
+with fec-10 as the top where one is needed.
+
+====================  ==============================================================  =======
+Check                 Figure                                                          Verdict
+====================  ==============================================================  =======
+SLVT share            13.9% of 38,683 cells, 13.0% of 314,216 for the block           PASS
+Utilization           66.0% at floorplan, 67.5% in ``final.def`` (cells +7.1%)        PASS
+Port register skew    worst loss 21.9 ps slow (tile_done), 8.7 ps fast (scan_in[11])  PASS
+Flat timing           setup -226.1 ps, hold -15.3 ps, crossing setup -65.9 ps         FAIL
+====================  ==============================================================  =======
+
+With the routed engine the ten worst crossing setup paths at func slow all run
+from the top's ``scan_in`` ports into the engines' chains, which mission mode
+times at the top's 185 ps input delay. The worst goes from ``scan_in[22]``
+through 423 ps of top-level buffers to the north-east engine, and then through
+two hold buffers that the engine's own repair put behind its scan input::
+
+    crossing max -65.9 scan_in[22] -> u_engine_ne/u_buffers.g_buffer[1].g_macro[0].address_q[5]$_DFF_P_/SI
+
+The worst crossing that carries no scan data now passes, at +6.2 ps
+(``u_engine_se`` tile_done into the top's port stage), from a separate session
+on the same netlists.
+
 The six checks took 1 s (SLVT, utilization, array, IR sum), 5 s (port skew of
 the engine, both corners) and 32 s (flat timing, six sessions) on these runs.
 
