@@ -209,7 +209,7 @@ netlists, it counted 41,426 drivers without parasitics.
 Not yet checked
 ---------------
 
-No level has a routed database, so no figure here rests on extracted
-parasitics or on sign-off's IR analysis. The top's port register skew can't
-run until the top has a clock tree, and flat timing propagates no clock until
-then. All SRAM timing rests on typical-only views and is an estimate.
+Only the engine is routed. The top's parasitics are estimates, and no IR
+figure here comes from sign-off's analysis. The top's port register skew
+can't run until the top has a clock tree, and flat timing propagates no clock
+until then. All SRAM timing rests on typical-only views and is an estimate.
