@@ -141,14 +141,14 @@ Flat timing of fec-10 with four tile_engine-8 engines, with parasitics
 estimated from the placements and ideal clocks (the top has no tree yet), in
 ps:
 
-======  ======  =========  =========  ========  ========  ==============  =============
-Mode    Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Crossing setup  Crossing hold
-======  ======  =========  =========  ========  ========  ==============  =============
-func    slow    -226.1     -14,010.9  -7.7      -290.1    -9.3            +117.9
-func    fast    -15.7      -15.7      -15.3     -10,478.2 +213.7          +55.9
-shift   slow    -0.8       -0.8       -7.7      -290.1    +4,598.3        +117.9
-shift   fast    +312.8     0          -15.3     -10,478.2 +5,291.9        +55.9
-======  ======  =========  =========  ========  ========  ==============  =============
+======  ======  =========  =========  ========  =========  ==============  =============
+Mode    Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS   Crossing setup  Crossing hold
+======  ======  =========  =========  ========  =========  ==============  =============
+func    slow    -226.1     -14,010.9  -7.7      -290.1     -9.3            +117.9
+func    fast    -15.7      -15.7      -15.3     -10,478.2  +213.7          +55.9
+shift   slow    -0.8       -0.8       -7.7      -290.1     +4,598.3        +117.9
+shift   fast    +312.8     0          -15.3     -10,478.2  +5,291.9        +55.9
+======  ======  =========  =========  ========  =========  ==============  =============
 
 The worst setup paths lie inside the top, in the exposure sides and on
 ``dose_valid`` from the east reset synchronizer, as in the fec-10 record. The
