@@ -47,10 +47,28 @@ for level in tile_engine fec; do
   step "equivalence $level" make --no-print-directory equiv LEVEL=$level THREADS="$threads"
 done
 
+# gate-level scan shift through every chain of each placed level
+for level in tile_engine fec; do
+  step "scan shift $level" make --no-print-directory scan-sim LEVEL=$level
+done
+
+# the project's layout and timing checks; a miss listed in signoff/pending reads OPEN
+step "SLVT share tile_engine" make --no-print-directory check-slvt LEVEL=tile_engine
+step "SLVT share fec" make --no-print-directory check-slvt LEVEL=fec
+step "engine utilization" make --no-print-directory check-utilization
+step "engine array and channels" make --no-print-directory check-engine-array
+step "IR drop estimate tile_engine" make --no-print-directory ir LEVEL=tile_engine THREADS="$threads"
+step "IR drop estimate fec" make --no-print-directory ir LEVEL=fec THREADS="$threads"
+step "summed IR drop" make --no-print-directory check-ir-sum PENDING=signoff/pending
+step "flat timing" make --no-print-directory check-flat-timing PENDING=signoff/pending
+
 # four-state reset check: no handshake output unknown after reset
 step "four-state reset check" bash tests/reset_x/run.sh
 
 # the project's own checks on bad inputs
+step "scan shift with planted faults, tile_engine" make --no-print-directory scan-sim-bad LEVEL=tile_engine
+step "scan shift with planted faults, fec" make --no-print-directory scan-sim-bad LEVEL=fec
+step "layout and timing checks on wrong inputs" make --no-print-directory checks-bad
 step "floorplan check on a wrong engine floorplan" make --no-print-directory check-floorplan-bad LEVEL=tile_engine
 step "floorplan check on a wrong top floorplan" make --no-print-directory check-floorplan-bad LEVEL=fec
 step_fails "four-state reset check with the resets skipped" bash tests/reset_x/run.sh +skip_reset
