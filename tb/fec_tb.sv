@@ -168,6 +168,13 @@ module fec_tb;
     else if (ring_edges < 1000)
       ring_edges <= ring_edges + 1;
 
+  // ring_tick at edge 1 after the last release of either reset
+  int release_tick = 0;
+
+  always @(posedge ring_clk)
+    if (ring_rst_n && ring_edges == 0)
+      release_tick = ring_tick;
+
   // handshake outputs fall at once with their reset
   always @(negedge rst_n) begin
     reset_epoch++;
@@ -990,10 +997,13 @@ module fec_tb;
     repeat (j) @(posedge clk);
   endtask
 
-  // the next beat driven goes out at edge 5 or later
+  // the next beat pushed is taken at edge 5, or later if the reset is already older
   task automatic wait_ring_open();
-    while (ring_edges < RING_FIRST_EDGE - 1)
+    #1ps;
+    while (ring_edges < RING_FIRST_EDGE - 1) begin
       @(posedge ring_clk);
+      #1ps;
+    end
   endtask
 
   task automatic power_up();
@@ -1066,6 +1076,60 @@ module fec_tb;
       return;
     end
     fail($sformatf("START not accepted in %0d tries", tries));
+  endtask
+
+  // A START at every ring edge, each as soon as the queue ahead of it has left, until one is
+  // answered DONE. Before it each is REFUSED (core in reset) or, where a ring reset may have
+  // left START_PENDING set, RETRY; the STARTs still in flight behind it are REFUSED.
+  task automatic start_every_edge(string what, bit retry_allowed, int limit = 40);
+    int ids [$];
+    bit lost;
+    bit accepted;
+    logic [31:0] code;
+    int done_at;
+    accepted = 1'b0;
+    while (request_queue.size() > 0)
+      @(posedge ring_clk);
+    while (!accepted && ids.size() < limit) begin
+      ids.push_back(ring_push(1'b1, CONTROL, 32'h1));
+      @(posedge ring_clk);
+      foreach (ids[i])
+        if (answer_seen.exists(ids[i]) && !answer_lost.exists(ids[i]) && answer_data[ids[i]] == DONE)
+          accepted = 1'b1;
+    end
+    done_at = -1;
+    foreach (ids[i]) begin
+      ring_wait(ids[i], lost, code);
+      if (lost)
+        fail($sformatf("START %0d at every ring edge %s lost", i, what));
+      else if (code == DONE && done_at < 0)
+        done_at = i;
+      else if (code != REFUSED && !(code == RETRY && retry_allowed && done_at < 0))
+        fail($sformatf("START %0d at every ring edge %s answered %0d", i, what, code));
+    end
+    if (done_at < 0)
+      fail($sformatf("no START answered DONE in %0d ring cycles %s", ids.size(), what));
+    else
+      $display("START at every ring edge %s: DONE at ring edge %0d after the release, %0d before it not DONE",
+               what, drive_tick[ids[done_at]] - release_tick + 1, done_at);
+  endtask
+
+  // core reset of the minimum length, the STARTs beginning 40 ns into it
+  task automatic start_after_core_reset();
+    fork
+      core_reset_pulse();
+    join_none
+    wait (rst_n === 1'b0);
+    #(RESET_MIN_NS * 1ns);
+    @(posedge ring_clk);
+    fork
+      begin
+        wait (rst_n === 1'b1);
+        @(posedge ring_clk);
+        release_tick = ring_tick;
+      end
+    join_none
+    start_every_edge("after a core reset", 1'b0);
   endtask
 
   task automatic wait_frame_done(longint limit_cycles);
@@ -1476,7 +1540,6 @@ module fec_tb;
     int id;
     int index;
     bit lost;
-    realtime released;
 
     power_up();
     kernel_load("gauss");
@@ -1494,12 +1557,18 @@ module fec_tb;
     read_expect(DROPPED, 0, "status after a core reset in intake");
     expect_quiet(40, "core reset in intake");
 
-    // first START after the reset, then mid-iteration
-    core_reset_pulse();
-    released = $realtime;
-    start_frame(60);
-    $display("START accepted %0.1f ns after the core reset ended", ($realtime - released) / 1ns);
-    wait_frame_open(2000);
+    // START in the first ring cycle that takes one after a reset, with the release swept over
+    // a ring period in clk cycles; each reset cuts off the frame before it after its first shots
+    for (int offset = 0; offset < 14; offset++) begin
+      @(posedge ring_clk);
+      repeat (offset) @(posedge clk);
+      start_after_core_reset();
+      wait_frame_open(2000);
+      while (shot_next < 16)
+        @(posedge clk);
+    end
+
+    // mid-iteration
     while (frame_state == INTAKE)
       @(posedge clk);
     repeat (3000) @(posedge clk);
@@ -1740,10 +1809,18 @@ module fec_tb;
       @(posedge clk);
     both_resets_pulse();
     ready_mode = READY_ALWAYS;
+
+    // a START at every ring edge from edge 5, taken with the reset configuration, and the
+    // frame's first shots; a core reset then ends it
+    start_every_edge("after both resets", 1'b1);
+    wait_frame_open(2000);
+    while (shot_next < 16)
+      @(posedge clk);
+    core_reset_pulse();
     read_expect(MAP_SIZE, 3, "MAP_SIZE after both resets");
     wait_core_ready();
     read_expect(ITERATIONS, 0, "status after both resets");
-    expect_quiet(40, "after both resets in the readout");
+    expect_quiet(40, "after both resets and a core reset");
     run_frame("both_resets");
   endtask
 
@@ -1779,12 +1856,25 @@ module fec_tb;
       fail($sformatf("STATUS at edge 7 after a ring reset reads %02h, expected both pending bits", value));
     expect_quiet(30, "START answered RETRY");
     wait_core_ready();
+
+    // again, with a START at every edge from edge 5 until one is taken, and its first shots
+    ring_reset_assert();
+    repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+    #2.5ns ring_rst_n = 1'b1;
+    wait_ring_open();
+    start_every_edge("after a ring reset", 1'b1);
+    wait_frame_open(2000);
+    while (shot_next < 16)
+      @(posedge clk);
+    core_reset_pulse();
+    wait_core_ready();
   endtask
 
   // figures in every iteration, iteration limit 6, shifts of 40 and 63, DROPPED held at 0xFFFF
   task automatic test_status();
     power_up();
     kernel_load("gauss");
+    prepare_frame("status_a");
     ring_reset_retry();
     run_frame_watched("status_a");
     run_frame("status_shift_40");

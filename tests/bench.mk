@@ -41,19 +41,21 @@ $(BENCH_DIR)/random/Vfec_tb: $(BENCH_SOURCES)
 	  || (tail -40 $(BENCH_DIR)/random/build.log; exit 1)
 
 $(BENCH_DIR)/zero/%.log: $(BENCH_DIR)/zero/Vfec_tb
-	/usr/bin/time -f "%e s" -o $(BENCH_DIR)/zero/$*.time \
+	/usr/bin/time -f "%U" -o $(BENCH_DIR)/zero/$*.time \
 	  $< +test=$* +seed=$(SEED) +period_ns=$(PERIOD_NS) > $@ 2>&1 || true
 
 $(BENCH_DIR)/random/%.log: $(BENCH_DIR)/random/Vfec_tb
-	/usr/bin/time -f "%e s" -o $(BENCH_DIR)/random/$*.time \
+	/usr/bin/time -f "%U" -o $(BENCH_DIR)/random/$*.time \
 	  $< +verilator+rand+reset+2 +verilator+seed+$(SEED) $(RANDOM_PLUSARGS) +test=$* +seed=$(SEED) \
 	  +period_ns=$(PERIOD_NS) > $@ 2>&1 || true
 
+# CPU seconds a run, and their sum against the bench's budget of 40
 define summary
 	@for run in $(BENCH_RUNS); do \
-	  printf "%-14s %-10s %s\n" $$run "$$(cat $(1)/$$run.time 2>/dev/null | tail -1)" \
+	  printf "%-14s %-10s %s\n" $$run "$$(cat $(1)/$$run.time 2>/dev/null | tail -1) s" \
 	    "$$(grep "^BENCH" $(1)/$$run.log | tail -1)"; \
 	done
+	@cat $(addprefix $(1)/,$(addsuffix .time,$(BENCH_RUNS))) | awk '{ total += $$1 } END { printf "%-14s %.2f s cpu\n", "total", total }'
 	@! grep -L "^BENCH PASS" $(addprefix $(1)/,$(addsuffix .log,$(BENCH_RUNS))) | grep -q .
 endef
 
