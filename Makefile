@@ -156,9 +156,11 @@ picture: $(B)/3_3_place.odb
 	    || { tail -5 $(B)/logs/picture.log; exit 1; }
 
 # static IR drop estimate of the placed level; the tool's report lines go to
-# reports/3_3_place.ir
+# reports/3_3_place.ir. The top draws the engine's power from the engine's
+# own estimate, so the engine's ir runs first.
+ENGINE_POWER ?= $(if $(ENGINE_DIR),$(ENGINE_DIR)/reports/3_3_place.power)
 ir: $(B)/3_3_place.odb
-	@$(call run_layout,ir_estimate,flow/ir_estimate.tcl)
+	@ENGINE_POWER='$(ENGINE_POWER)' $(call run_layout,ir_estimate,flow/ir_estimate.tcl)
 	@grep -E '^(Net|Supply voltage|Worstcase voltage|Worstcase IR drop|Percentage drop)' $(B)/logs/ir_estimate.log \
 	    > $(B)/reports/3_3_place.ir && [ $$(grep -c '^Percentage drop' $(B)/reports/3_3_place.ir) -eq 2 ] \
 	    || { echo "ir: no drop reported for both nets"; exit 1; }
