@@ -76,3 +76,47 @@ proc hold_scan_enable_tree {held} {
     }
     return [llength $cells]
 }
+
+# rising clock edge at a pin of one corner, midway between early and late
+proc rise_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin] at $corner"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc feeding_clock_pins {inst} {
+    set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    set pins {}
+    foreach register [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
+        set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+        if {[llength $clock_pin]} {
+            lappend pins $clock_pin
+        }
+    }
+    return $pins
+}
+
+# SRAM clock pins against the earliest register that feeds them, each corner
+proc report_sram_clocks {file pattern pin_names} {
+    set output [open $file w]
+    puts $output [format "%-64s %-8s %8s %8s %8s" "SRAM clock pin" corner arrival feeder lead]
+    foreach inst [instances_of $pattern] {
+        set feeders [feeding_clock_pins $inst]
+        foreach iterm [$inst getITerms] {
+            set name [[$iterm getMTerm] getName]
+            if {$name ni $pin_names || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [get_pins [$inst getName]/$name]
+            foreach corner [lmap scene [sta::scenes] {$scene name}] {
+                set arrival [rise_arrival $pin $corner]
+                set earliest [tcl::mathfunc::min {*}[lmap feeder $feeders {rise_arrival $feeder $corner}]]
+                puts $output [format "%-64s %-8s %8.1f %8.1f %8.1f" [get_full_name $pin] $corner \
+                    $arrival $earliest [expr {$earliest - $arrival}]]
+            }
+        }
+    }
+    close $output
+}

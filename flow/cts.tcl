@@ -70,18 +70,6 @@ proc arrival {pin} {
     return [get_property $pin arrival_max_rise]
 }
 
-proc feeding_clock_pins {inst} {
-    set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
-    set pins {}
-    foreach register [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
-        set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
-        if {[llength $clock_pin]} {
-            lappend pins $clock_pin
-        }
-    }
-    return $pins
-}
-
 # Each SRAM clock pin gets a buffer beside it, fed from the first net that
 # brings the pin sram_clock_lead or more before the earliest register feeding
 # the SRAM. The candidates are the nets above the leaf that clocks most of
@@ -91,7 +79,6 @@ proc feeding_clock_pins {inst} {
 set clock_port_net [[[block] findBTerm $clock_port] getNet]
 set ungated [ungated_tree $clock_port_net]
 set sram_buffer [lindex $clock_buffers 1]
-set sram_report {}
 foreach entry $sram_clocks {
     lassign $entry iterm original
     set inst [$iterm getInst]
@@ -148,7 +135,7 @@ foreach entry $sram_clocks {
     }
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $best
-    lappend sram_report [list $inst $pin_name [$best getName]]
+    puts "[$inst getName]/$pin_name: clocked from [$best getName]"
 }
 
 # The SDC is read again with the tree built, so that the port budgets count
@@ -171,16 +158,6 @@ report_corners 4_1_cts
 report_cell_usage > $report_dir/4_1_cts.cells
 report_clock_skew > $report_dir/4_1_cts.skew
 
-# SRAM clock pins against their earliest feeding register, slow corner
-set file [open $report_dir/4_1_cts.sram w]
-puts $file [format "%-64s %8s %8s %8s  %s" "SRAM clock pin" "arrival" "feeder" "lead" "fed from"]
-foreach entry $sram_report {
-    lassign $entry inst pin_name net_name
-    set sram_arrival [arrival [get_pins [$inst getName]/$pin_name]]
-    set earliest [tcl::mathfunc::min {*}[lmap pin [feeding_clock_pins $inst] {arrival $pin}]]
-    puts $file [format "%-64s %8.1f %8.1f %8.1f  %s" "[$inst getName]/$pin_name" \
-        $sram_arrival $earliest [expr {$earliest - $sram_arrival}] $net_name]
-}
-close $file
+report_sram_clocks $report_dir/4_1_cts.sram $sram_pattern $sram_clock_pins
 
 save_checkpoint 4_1_cts 1

@@ -22,3 +22,4 @@ report_corners 6_1_finish
 report_cell_usage > $report_dir/6_1_finish.cells
 report_clock_skew > $report_dir/6_1_finish.skew
 report_check_types -corner typical -max_slew -verbose > $report_dir/6_1_finish.typical_slew
+report_sram_clocks $report_dir/6_1_finish.sram $sram_pattern $sram_clock_pins

@@ -43,5 +43,9 @@ if missing:
     print("gds: no layout for %d cells: %s" % (len(missing), " ".join(sorted(missing)[:20])))
     sys.exit(1)
 
-layout.write(options["output"])
+# no time stamps, so that the same DEF always gives the same file, which
+# the top's sign-off compares with the partition's own run
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(options["output"], save_options)
 print("gds: %s, top cell %s, %d cells" % (options["output"], top.name, layout.cells()))
