@@ -189,23 +189,42 @@ module row_flush
   end
 
   // a row is settled once the shots have moved past it or the frame has ended
+  logic       zero_advance;
+  logic [7:0] zero_next_row;
+
   assign zero_done = zero_row == map_side;
   assign zero_decided = ended || (has_open && zero_row < open_row);
-  assign zero_row_shot = zero_row < 8'(MAP_PIXELS) && row_has_shots[zero_row];
   assign zero_skip = !zero_done && zero_decided && zero_row_shot;
   assign zero_emit = !zero_done && zero_decided && !zero_row_shot && !word_complete;
+  assign zero_advance = zero_skip || (zero_emit && zero_word == last_word);
+  assign zero_next_row = zero_row + 8'd1;
 
   always_ff @(posedge clk) begin
     if (!reset_n || frame_start) begin
       zero_row <= 8'd0;
       zero_word <= 5'd0;
     end
-    else if (zero_skip || (zero_emit && zero_word == last_word)) begin
-      zero_row <= zero_row + 8'd1;
+    else if (zero_advance) begin
+      zero_row <= zero_next_row;
       zero_word <= 5'd0;
     end
     else if (zero_emit) begin
       zero_word <= zero_word + 5'd1;
+    end
+  end
+
+  // Whether the zero row had shots is registered, looked up for the row that
+  // comes next and kept up to date with the row being opened, so the row table's
+  // multiplexer stays out of the cycle that decides the step.
+  always_ff @(posedge clk) begin
+    if (!reset_n || frame_start) begin
+      zero_row_shot <= 1'b0;
+    end
+    else if (zero_advance) begin
+      zero_row_shot <= zero_next_row < 8'(MAP_PIXELS) && (row_has_shots[zero_next_row] || (row_opened && open_row == zero_next_row));
+    end
+    else begin
+      zero_row_shot <= zero_row_shot || (zero_row < 8'(MAP_PIXELS) && row_opened && open_row == zero_row);
     end
   end
 

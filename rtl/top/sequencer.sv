@@ -89,14 +89,18 @@ module sequencer (
     end
   end
 
-  // dose scan extent
+  // Dose scan extent. The scan position is kept twice: dose_row and dose_word
+  // drive the map's and the exposure's copies on both sides of the block, and
+  // the sequencer counts and compares on its own copy beside it.
   logic [6:0] last_dose_row;
   logic [3:0] last_dose_word;
+  logic [6:0] scan_row;
+  logic [3:0] scan_word;
   logic       scan_end;
 
   assign last_dose_row = (cfg_tiles_minus_one == 2'd0) ? 7'd43 : 7'd87;
   assign last_dose_word = (cfg_tiles_minus_one == 2'd0) ? 4'd5 : 4'd10;
-  assign scan_end = dose_row == last_dose_row && dose_word == last_dose_word;
+  assign scan_end = scan_row == last_dose_row && scan_word == last_dose_word;
 
   assign limit = (cfg_iteration_limit == 8'd0) ? 8'd1 : cfg_iteration_limit;
 
@@ -110,6 +114,8 @@ module sequencer (
       dose_phase <= 3'd0;
       dose_row <= 7'd0;
       dose_word <= 4'd0;
+      scan_row <= 7'd0;
+      scan_word <= 4'd0;
       exposure_clear <= 1'b0;
       tile_begin <= 4'd0;
       tile_row_index <= 1'b0;
@@ -196,6 +202,8 @@ module sequencer (
             dose_phase <= 3'd0;
             dose_row <= 7'd0;
             dose_word <= 4'd0;
+            scan_row <= 7'd0;
+            scan_word <= 4'd0;
           end
         end
 
@@ -211,12 +219,15 @@ module sequencer (
               phase <= DOSE_WAIT;
               wait_count <= 4'd0;
             end
-            else if (dose_word == last_dose_word) begin
+            else if (scan_word == last_dose_word) begin
               dose_word <= 4'd0;
-              dose_row <= dose_row + 7'd1;
+              dose_row <= scan_row + 7'd1;
+              scan_word <= 4'd0;
+              scan_row <= scan_row + 7'd1;
             end
             else begin
-              dose_word <= dose_word + 4'd1;
+              dose_word <= scan_word + 4'd1;
+              scan_word <= scan_word + 4'd1;
             end
           end
         end

@@ -69,22 +69,23 @@ module shot_area (
     end
   end
 
-  // times dose, low and high byte of dose
-  logic [31:0] scaled_low;
-  logic [31:0] scaled_high;
-  logic [16:0] scaled_place;
+  // times dose, one product for each four bits of dose, so that the sum of
+  // four in the last stage carries what a byte-wide product could not
+  logic [3:0][27:0] scaled;
+  logic [16:0]      scaled_place;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      scaled_low <= product * product_dose[7:0];
-      scaled_high <= product * product_dose[15:8];
+      for (int k = 0; k < 4; k++) begin
+        scaled[k] <= product * product_dose[4 * k +: 4];
+      end
       scaled_place <= product_place;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      head_area <= {8'd0, scaled_low} + {scaled_high, 8'd0};
+      head_area <= {12'd0, scaled[0]} + {8'd0, scaled[1], 4'd0} + {4'd0, scaled[2], 8'd0} + {scaled[3], 12'd0};
       head_end <= scaled_place[16];
       head_column <= scaled_place[15:8];
       head_row <= scaled_place[7:0];
