@@ -1,8 +1,9 @@
 # Static IR drop of a placed level, an estimate before the clock tree
 #
-# Cells take Liberty power at an input activity of 0.2, and each SRAM the
-# power that the requirements give it. The block is fed over its supply pins
-# (the top straps), so the figure is the level's own share of the drop.
+# Cells and SRAMs take Liberty power at an input activity of 0.2, and each
+# SRAM draws the power that the requirements give it on top. The block is fed
+# over its supply pins (the top straps), so the figure is the level's own
+# share of the drop.
 
 source flow/common.tcl
 source flow/settings/$level.tcl
@@ -13,12 +14,14 @@ set_power_activity -input -activity 0.2
 set scene [sta::cmd_scene]
 set level_watts [lindex [sta::design_power $scene] 3]
 
-# SRAMs at the locked figures
+# Each SRAM draws the locked figure on top of its Liberty power. Sign-off
+# counts it so: its run of tile_engine-9 gave each fakeram_256x128 3.8 mW from
+# Liberty and added the 5 mW.
 foreach {master watts} {fakeram7_256x256 0.008 fakeram_256x128 0.005 fakeregfile_128x64 0.003} {
     foreach inst [instances_of $master] {
         set liberty_watts [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3]
-        set level_watts [expr {$level_watts - $liberty_watts + $watts}]
-        set_pdnsim_inst_power -inst [$inst getName] -power $watts
+        set level_watts [expr {$level_watts + $watts}]
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$liberty_watts + $watts}]
     }
 }
 
