@@ -380,3 +380,76 @@ Crossings
   cycles (four-phase).
 * Reset flags: each side synchronizes the other's reset state; a pending request is withdrawn
   when the core is seen in reset, and the core ignores requests while the ring is seen in reset.
+
+Floorplan
+---------
+
+Both outlines follow from the cells that synthesis gave and the macros they must hold. Figures
+come from the runs named; runs/ holds their records.
+
+Engine
+~~~~~~
+
+With each flop counted at the size of its scan twin, the engine's cells take 5,717 um\ :sup:`2`
+and its nine SRAMs 12,640 um\ :sup:`2` (tile_engine-1). At 66% utilization the core needs
+27,814 um\ :sup:`2`, a square of 166.8 um. The SRAMs stand in two tiers of 84 um along the north
+and south edges with a 12 um strip between them, so the core is 180.09 um tall and, to keep the
+utilization, 154.49 um wide (die 156.65 x 182.25 um with a 1.08 um margin). The tiers take 70%
+of the width at the far side from the port edge, in facing pairs (MY, channel, R0), which leaves
+channels of 12.2 um for the read registers and a 46 um zone at the port edge for the pipe and the
+port logic. All ports are on the west edge on M4. The engine routes on M2 to M6, and its supply
+pins are its M6 straps.
+
+Top
+~~~
+
+The top's width is the sum of its bands from west to east: the intake strip (20 um) and the
+regfile column, the west field of three macro columns with its 20 um channel and 25 um logic band
+(177.2 um in all), the engine array of 2 x 156.65 um with a 10 um channel (323.3 um), and the east
+field with the merge strip (164.8 um). At the 1.4 : 1 aspect ratio that gives a core of
+665.28 x 475.20 um and a die of 669.60 x 479.52 um. The array is 374.5 um tall, which leaves bands
+of 50 um north and south of it for the registered west-east stages. Placed, the channels between
+the engines are 9.99 um wide (fec-3). Shots enter on the west edge, dose factors leave on the
+east edge, the ring ports are on the north edge, and the clock, reset and scan pins are on the
+south edge. The top routes on M2 to M7, and its supply pins are its M7 straps.
+
+The west engines keep R0 and the east ones MY, so that every engine's port edge faces its map
+macros, and the lower row is mirrored about x. The SRAMs and regfiles keep R0 or MY so that their
+pins face a logic channel. The port stages of the intake, the readout and the ring stop are held
+within 32 um of their edge, and the accumulate loop's registers stand in a 12 um region beside
+the regfiles at 45% utilization.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails run under every row, with M5 straps every 2.7 um and M6 straps every 5.4 um at
+both levels. The top adds M7 straps of 0.544 um, every 10.8 um over the engines and every 5.4 um
+over the outer fields, where the M5 straps are also doubled (1.35 um), because the densest logic
+stands there (power-grid-2). An M7 pair runs down the channel between the engine columns. The
+static drop is shared out as 2% of the supply for the top and 1% for each engine, and the sum of
+the top's worst drop and the engine's must stay within 3% on each rail.
+
+Clock tree and scan
+~~~~~~~~~~~~~~~~~~~
+
+The core clock enters on the south edge, and its trunk runs up the channel between the engine
+columns. The engines carry their own trees, and the top balances to the engines' clock pins by
+the latency that their timing views give. SRAM and regfile clock pins hang on the register tree
+one buffer above the leaf that clocks their input registers, so that they see the edge about
+50 ps before those registers and need no hold buffers at their inputs. ``scan_en`` has a buffer
+tree of its own.
+
+Each engine has 16 chains and the top 64, of which one is the ring clock's, so the top has 128
+scan ports. A chain holds at most 500 flops, never mixes the two clocks and never ends on a
+synchronizer's first stage; the top's chain nearest the intake holds at most 499, so that one
+more flop fits.
+
+Margins
+~~~~~~~
+
+Setup is timed at the SS corner with 5% on-chip variation and 22 ps of clock uncertainty, hold
+at FF with 8 ps. The flow repairs hold with 10 ps of margin, since hold inside an engine read 4 to
+6 ps worse in flat timing than at the engine alone. The accumulate loop keeps at least 130 ps of
+placed slack for the saturation that the next stepping adds; synthesis and placement repair bound
+its paths to 500 ps to get there. The engine boundary is registered on both sides, and each side
+takes half of the period.
