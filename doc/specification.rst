@@ -410,8 +410,8 @@ field with the merge strip (164.8 um). At the 1.4 : 1 aspect ratio that gives a 
 665.28 x 475.20 um and a die of 669.60 x 479.52 um. The array is 374.5 um tall, which leaves bands
 of 50 um north and south of it for the registered west-east stages. Placed, the channels between
 the engines are 9.99 um wide (fec-3). Shots enter on the west edge, dose factors leave on the
-east edge, the ring ports are on the north edge, and the clock, reset and scan pins are on the
-south edge. The top routes on M2 to M7, and its supply pins are its M7 straps.
+east edge, the ring ports with ``ring_clk`` and ``ring_rst_n`` are on the north edge, and ``clk``,
+``rst_n`` and the scan pins are on the south edge. The top routes on M2 to M7, and its supply pins are its M7 straps.
 
 The west engines keep R0 and the east ones MY, so that every engine's port edge faces its map
 macros, and the lower row is mirrored about x. The SRAMs and regfiles keep R0 or MY so that their
