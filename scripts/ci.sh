@@ -71,6 +71,7 @@ step "scan shift with planted faults, fec" make --no-print-directory scan-sim-ba
 step "layout and timing checks on wrong inputs" make --no-print-directory checks-bad
 step "floorplan check on a wrong engine floorplan" make --no-print-directory check-floorplan-bad LEVEL=tile_engine
 step "floorplan check on a wrong top floorplan" make --no-print-directory check-floorplan-bad LEVEL=fec
+step_fails "top IR estimate without the engine's power" make --no-print-directory ir LEVEL=fec ENGINE_POWER=/nonexistent THREADS="$threads"
 step_fails "four-state reset check with the resets skipped" bash tests/reset_x/run.sh +skip_reset
 step_fails "slack check on a pending list without the slack rows" \
   python3 scripts/check_slack.py fec tests/cases/pending_bad/3_3_place.slack tests/cases/pending_bad/pending
