@@ -6,11 +6,54 @@ source flow/settings/$level.tcl
 load_checkpoint 3_2_scan_stitch
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# The repairs put the buffers they make into the group of the cell they
+# buffer, and legalization then pulls them into its region, away from the
+# wire they were meant for (a crossing stage's buffers into its band in
+# fec-14, leaving 74 fF on one buffer). Such buffers leave the group; a band
+# region also lets go of any other new cell, since only its stages belong
+# there.
+set band_names {}
+if {[info exists band_regions]} {
+    foreach {name spans members} $band_regions {
+        lappend band_names $name
+    }
+}
+set region_members [dict create]
+foreach group [[block] getGroups] {
+    if {[$group getRegion] ne "NULL" && [[$group getRegion] getRegionType] eq "INCLUSIVE"} {
+        dict set region_members [$group getName] [lmap inst [$group getInsts] {$inst getName}]
+    }
+}
+proc release_new_members {} {
+    set released 0
+    dict for {name members} $::region_members {
+        set group [[block] findGroup $name]
+        set band [expr {$name in $::band_names}]
+        set kept [dict create]
+        foreach member $members {
+            dict set kept $member 1
+        }
+        foreach inst [$group getInsts] {
+            if {[dict exists $kept [$inst getName]]} {
+                continue
+            }
+            if {$band || [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                $group removeInst $inst
+                incr released
+            }
+        }
+    }
+    puts "regions: $released new cells released"
+}
+
 run_hook place
 global_placement -timing_driven -density $place_density -skip_initial_place
+release_new_members
 
 estimate_parasitics -placement
 repair_design
+release_new_members
 
 # Where the scan enable has the shift rate's cycles, its tree, as the
 # electrical repair has buffered it, is kept out of setup repair. That repair
@@ -53,6 +96,7 @@ repair_timing -setup
 if {[info exists repair_margin_sdc]} {
     unset_path_exceptions -to $margin_pins
 }
+release_new_members
 foreach object [concat $scan_enable_nets $scan_enable_cells] {
     $object setDoNotTouch 0
 }

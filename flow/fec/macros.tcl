@@ -259,4 +259,62 @@ foreach {edge patterns} $port_regions {
     puts [format "port region %s: %d registers in %.1f %.1f %.1f %.1f" $edge [llength $members] $x0 $y0 $x1 $y1]
 }
 
+# band regions
+# The stages that cross west to east stand in thirds of the north and south
+# bands, so that each hop of a crossing is about a third of its way. A member
+# is named by a regular expression, and by the range of its last index where
+# one array holds registers of several places. The legalizer keeps every
+# other cell out of a region, so only stages with little logic of their own
+# are placed this way, in boxes that never overlap.
+set third [expr {($array_x1 - $array_x) / 3}]
+set x_spans [dict create \
+    array_west   [list $array_x [expr {$array_x + $third}]] \
+    array_middle [list [expr {$array_x + $third}] [expr {$array_x1 - $third}]] \
+    array_east   [list [expr {$array_x1 - $third}] $array_x1]]
+set y_spans [dict create \
+    north_band [list $array_y1 [expr {$core_y1 - $port_region_depth}]] \
+    south_band [list $core_y0 $array_y]]
+
+proc region_member {name members} {
+    foreach member $members {
+        lassign $member pattern low high
+        if {![regexp $pattern $name]} {
+            continue
+        }
+        if {$low eq {}} {
+            return 1
+        }
+        if {[regexp {\[(\d+)\][^\[]*$} $name -> index] && $index >= $low && $index <= $high} {
+            return 1
+        }
+    }
+    return 0
+}
+
+foreach {name spans members} $band_regions {
+    lassign $spans x_span y_span
+    lassign [dict get $x_spans $x_span] x0 x1
+    lassign [dict get $y_spans $y_span] y0 y1
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[region_member [string map {\\ {}} [$inst getName]] $members]} {
+            lappend found $inst
+        }
+    }
+    if {![llength $found]} {
+        error "band region $name: no register matches"
+    }
+    set region [odb::dbRegion_create [block] $name]
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $found {
+        $group addInst $inst
+    }
+    puts [format "band region %s: %d registers in %.1f %.1f %.1f %.1f" $name [llength $found] $x0 $y0 $x1 $y1]
+}
+
 save_checkpoint 2_3_macros

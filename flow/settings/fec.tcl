@@ -21,12 +21,47 @@ set exposure_macros {west {*side\[0\]*} east {*side\[1\]*}}
 # units at the block's edges: registers kept within port_region_depth of
 # their pins' edge, over port_region_span along it
 set port_regions {
-    west  {u_intake.*}
-    east  {u_readout.*}
+    west  {u_intake.* u_core_reset.*}
+    east  {u_readout.* u_core_reset_east.*}
     north {u_ring_stop.* u_ring_cdc.u_ring_side.*}
 }
 set port_region_depth 32.0
 set port_region_span 300.0
+
+# band regions, each a box given by an x span and a y span of the floorplan
+# and its members' names. A crossing's first request stage stands in the
+# band's third at its source, its second in the third at its destination, and
+# its credits the other way round.
+set band_regions {
+    band_north_west {array_west north_band} {
+        {{^u_exposure\.g_cross\[0\]\.(first_|credit_second)}}
+        {{^u_exposure\.g_cross\[1\]\.(second_|credit_first)}}
+        {{^u_exposure\.cross_quiet\[} 0 0}
+        {{^u_map\.flush_(\w+_)?east(\[|\$)}}
+        {{^u_map\.readout_(2|south|right|macro|base|quadrant_word)(\[|\$)}}
+        {{^u_map\.west_doses\[} 0 127}
+        {{^u_map\.west_valid\[} 0 0}
+    }
+    band_north_east {array_east north_band} {
+        {{^u_exposure\.g_cross\[1\]\.(first_|credit_second)}}
+        {{^u_exposure\.g_cross\[0\]\.(second_|credit_first)}}
+        {{^u_exposure\.cross_quiet\[} 1 1}
+        {{^u_map\.flush_(\w+_)?east_2(\[|\$)}}
+        {{^u_map\.readout_(1|row_1|word_1|east|south_east|macro_east|address_east)(\[|\$)}}
+        {{^u_map\.west_doses\[} 128 255}
+        {{^u_map\.west_valid\[} 1 1}
+    }
+    band_south_west {array_west south_band} {
+        {{^u_exposure\.g_cross\[2\]\.(first_|credit_second)}}
+        {{^u_exposure\.g_cross\[3\]\.(second_|credit_first)}}
+        {{^u_exposure\.cross_quiet\[} 2 2}
+    }
+    band_south_east {array_east south_band} {
+        {{^u_exposure\.g_cross\[3\]\.(first_|credit_second)}}
+        {{^u_exposure\.g_cross\[2\]\.(second_|credit_first)}}
+        {{^u_exposure\.cross_quiet\[} 3 3}
+    }
+}
 
 # accumulate loop: its registers and the file registers that feed it, fenced
 # beside the regfiles at loop_region_utilization
