@@ -92,3 +92,27 @@ set scan_chain_limit 499
 set place_density 0.60
 set repair_margin_sdc constraints/fec_loop_margin.sdc
 set scan_enable_tree_held 1
+
+# clock tree; SRAM and regfile clock pins hang on the register tree, the
+# engines stay on the tree builder's, which balances them by the latency
+# that their timing views give
+set clock_port clk
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set sram_pattern fake*
+set sram_clock_pins {clk rclk wclk}
+set hold_margin 10
+set sram_clock_lead 50
+
+# global route; the clock keeps to the layers above the macros' pins
+set min_clock_routing_layer M4
+set routing_adjustment 0.25
+
+# repair on the routed database
+set eco_rounds 3
+set eco_setup_margin 5
+
+# finish
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
