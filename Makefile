@@ -14,6 +14,9 @@
 
 LEVEL ?= tile_engine
 THREADS ?= 8
+# The engine is built with a thread count of its own, so that the top always
+# reads the same engine, the one that its own sign-off run judged.
+ENGINE_THREADS ?= 6
 FLOW_HOME ?= /opt/orfs/flow
 B ?= build/flow/$(LEVEL)
 PICTURE ?= runs/$(LEVEL)_placed.png
@@ -50,7 +53,7 @@ ifeq ($(LEVEL),fec)
 SYNTH_VIEWS := $(ENGINE_VIEWS)
 # ENGINE_RTL gives the engine's sources where the top is built from an export
 $(ENGINE_VIEWS) $(MACRO_GDS): FORCE
-	@env -u MAKEFLAGS $(MAKE) --no-print-directory abstract gds LEVEL=tile_engine B=$(ENGINE_DIR) THREADS=$(THREADS) \
+	@env -u MAKEFLAGS $(MAKE) --no-print-directory abstract gds LEVEL=tile_engine B=$(ENGINE_DIR) THREADS=$(ENGINE_THREADS) \
 	    $(if $(ENGINE_RTL),RTL='$(ENGINE_RTL)')
 endif
 
@@ -200,7 +203,7 @@ signoff:
 
 signoff-levels:
 	@status=0; \
-	$(MAKE) --no-print-directory gds LEVEL=tile_engine B=build/flow/tile_engine THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory gds abstract LEVEL=tile_engine B=build/flow/tile_engine THREADS=$(ENGINE_THREADS) || status=1; \
 	$(MAKE) --no-print-directory gds LEVEL=fec B=build/flow/fec THREADS=$(THREADS) || status=1; \
 	[ $$status -eq 0 ] || { echo "signoff: a level did not reach its GDS"; exit 1; }; \
 	signoff run signoff/tile_engine.toml || status=1; \
