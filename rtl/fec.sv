@@ -69,7 +69,8 @@ module fec
   localparam int LANE_RESET = 14;
   localparam int READOUT_RESET = 18;
   localparam int ENGINE_RESET = 19;
-  localparam int RESET_COPIES = 23;
+  localparam int CROSSING_RESET = 23;
+  localparam int RESET_COPIES = 24;
 
   logic                    core_reset_stage_n;
   logic [RESET_COPIES-1:0] core_reset_copy_n;
@@ -172,7 +173,7 @@ module fec
     .ring_clk                    (ring_clk),
     .ring_reset_n                (ring_reset_n),
     .clk                         (clk),
-    .core_reset_n                (core_reset_n),
+    .core_reset_n                (core_reset_copy_n[CROSSING_RESET]),
     .ring_start_request          (ring_start_request),
     .ring_start_tag              (ring_start_tag),
     .ring_config_tiles_minus_one (ring_config_tiles_minus_one),

@@ -55,8 +55,28 @@ module exposure_side #(
   logic [1:0][139:0]      remote_head;
   logic [1:0]             remote_pop;
 
+  // The read pointers and the grant each select 140 bits, so every slice of
+  // 35 bits takes its selects from copies of its own, placed beside it.
+  localparam int SLICES = 4;
+  localparam int SLICE_BITS = 140 / SLICES;
+
+  logic [SLICES-1:0][1:0] head_select;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_select <= '0;
+    end
+    else begin
+      for (int k = 0; k < SLICES; k++) begin
+        head_select[k] <= head_select[k] ^ remote_pop;
+      end
+    end
+  end
+
   for (genvar s = 0; s < 2; s++) begin : g_remote
-    assign remote_head[s] = remote_entries[s][remote_read[s]];
+    for (genvar k = 0; k < SLICES; k++) begin : g_slice
+      assign remote_head[s][SLICE_BITS * k +: SLICE_BITS] = remote_entries[s][head_select[k][s]][SLICE_BITS * k +: SLICE_BITS];
+    end
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -161,10 +181,27 @@ module exposure_side #(
   end
 
   // request of the granted source, then a second stage on the way to the banks
+  logic [SLICES-1:0][3:0] issue_select;
+
   always_ff @(posedge clk) begin
-    issue_request <= ({140{granted[0]}} & head_request[0]) | ({140{granted[1]}} & head_request[1]) | ({140{granted[2]}} & head_request[2]) | ({140{granted[3]}} & head_request[3]);
+    if (!reset_n) begin
+      issue_select <= '0;
+    end
+    else begin
+      issue_select <= {SLICES{grant}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SLICES; k++) begin
+      for (int b = SLICE_BITS * k; b < SLICE_BITS * (k + 1); b++) begin
+        issue_request[b] <= (issue_select[k][0] && head_request[0][b]) || (issue_select[k][1] && head_request[1][b]) || (issue_select[k][2] && head_request[2][b]) || (issue_select[k][3] && head_request[3][b]);
+      end
+    end
     bank_request <= issue_request;
   end
+
+  copies_agree : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) (issue_select == {SLICES{granted}}) && (head_select == {SLICES{remote_read}}));
 
   assign local_grant = granted[1:0];
   assign remote_pop = granted[3:2];
