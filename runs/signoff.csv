@@ -1,0 +1,18 @@
+name,figure,value
+tile_engine,bench_first_iteration_cycles,40048
+tile_engine,bench_frame_cycles,119936
+tile_engine,bench_intake_cycles,32384
+tile_engine,bench_intake_shots,32384
+tile_engine,bench_iteration_cycles,39838
+tile_engine,bench_readout_cycles,7744
+tile_engine,cell_area_um2,6140.06
+tile_engine,core_area_um2,27842.3
+tile_engine,die_area_um2,28569.9
+tile_engine,excepted_endpoints,0
+tile_engine,exceptions,2
+tile_engine,hold_slack_ns,0.007031
+tile_engine,period_ns,0.7407
+tile_engine,setup_slack_ns,0.014917
+tile_engine,synth_cells,34661
+tile_engine,timed_endpoints,31980
+tile_engine,wire_length_um,283396
