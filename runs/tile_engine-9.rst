@@ -65,8 +65,8 @@ After that:
 Sign-off
 --------
 
-Every check that ran passed except ``record``, which had no row for the
-engine yet (``runs/signoff.csv``). Some lines of the report::
+Every check passed except ``record``, which had no row for the engine yet
+(``runs/signoff.csv``). Some lines of the report::
 
     PASS  slack        36 of 36 items passed, 179 s
     PASS  clocks       10 of 10 items passed, 408 s
@@ -95,6 +95,15 @@ The 1,846 hold buffers come from the FF corner: about 535 feed scan inputs,
 clock arrives about 28 ps after the mean that the port budget counts from)
 and 40 the tile SRAMs' write data. Paths that touch the SRAMs rest on their
 typical-only views, so those slacks are estimates.
+
+A second run with ``--record`` (out ``build/signoff/b_tile_engine-9r``) on
+the same DEF and GDS wrote the row, and passed 24 checks, but ``mutants``,
+``power`` and ``ir`` could not run: the bench had changed in between
+(``9df3b17``), and its workload now stops in Verilator on the RTL and on the
+final netlist::
+
+    %Error: .../verilated_timing.cpp:76: %Error: Encountered process that should've been resumed at an earlier simulation time. Missed a time slot?
+    SIGNOFF FAIL tile_engine (not signed off): 24 passed; failed: mutants, power, ir
 
 Not checked here: flat timing with the top (the top has no routed database
 yet), and the engine's port registers' hold against a top that is built.
