@@ -1,11 +1,11 @@
-fec-route-1 to fec-route-6: the top's first clock trees
+fec-route-1 to fec-route-7: the top's first clock trees
 =========================================================
 
 These runs took the top's back end as far as the clock tree, on the top of
 ``a22e016`` (RTL, constraints and floorplan) with the back-end settings of
 ``498762d``, exported and built with ``make gds LEVEL=fec
 B=build/flow/fec-route-1 THREADS=6``. The engine views were those of
-tile_engine-9. fec-route-2 to fec-route-6 took fec-route-1's placement and
+tile_engine-9. fec-route-2 to fec-route-7 took fec-route-1's placement and
 ran the clock tree stage again with one change each. None of them is routed.
 
 What fec-route-1 showed
@@ -47,6 +47,7 @@ fec-route-3  as 2, sinks' insertion delay ignored          596 to 902 ps    401 
 fec-route-4  as 2, with -max_skew 80                      322 to 595 ps    231 ps      31,420        -397.5 ps
 fec-route-5  as 4, buffers at most 50 um apart            324 to 604 ps    242 ps      37,283        -567.7 ps
 fec-route-6  as 2, -max_skew 40 and the tool's tree pass  411 to 732 ps    238 ps      39,238        -374.4 ps
+fec-route-7  trunk in the channels, trees below its ends   80 to 452 ps     696 ps      not run       not run
 ===========  ===========================================  ===============  ==========  ============  ===========
 
 Setup is the SS estimate on placed wires after repair; most of it is the
@@ -55,13 +56,21 @@ that the top can use, and none of the changes was kept in the flow: copying
 the gates shortened the wire (138 to 92 mm) but not the latency, and the
 tool's own tree pass (``repair_clock_tree``) kept the skew at 238 ps.
 
+fec-route-7 laid a trunk of 26 buffers up the channel between the engine
+columns and out along the channels to four ends just outside the array, each
+side's sinks on its end, and built the tree below the ends and below every
+clock gate (``-clk_nets``). The tree builder then balances each given net on
+its own: the gated branches and the four ends came out between 80 and 452 ps,
+and the ring clock got no tree, since the list replaces the clocks' sources.
+The run was stopped before hold repair and the script was not kept.
+
 What is next
 ------------
 
-- The trunk that the plan asks for, built by the flow: buffers placed up the
-  channel between the engine columns to the array's centre and then out
-  along the channel between the engine rows, so that no stage crosses an
-  engine, with the tree built below its ends.
+- The trunk that the plan asks for, as fec-route-7 laid it, but with the
+  branches below its ends and below the clock gates balanced against each
+  other afterwards (each gate's clock moved up or down the tree, as the
+  SRAMs' are), and the ring clock's tree built apart.
 - Every macro of the top has its signal pins off the M4 tracks (all 34, by
   a check of fec-route-1's placement), which stopped the engine's first
   detailed route (DRT-0073, 2,403 SRAM pins without access). The top's macro
