@@ -187,11 +187,11 @@ final-picture: $(B)/final.def
 	    openroad -exit -no_splash scripts/layout_picture.tcl > $(B)/logs/final_picture.log 2>&1 \
 	    || { tail -5 $(B)/logs/final_picture.log; exit 1; }
 
-# Sign-off of the whole design: both levels are built to GDS in their own
-# folders, the engine is signed off before the top that uses it, and the
-# project's own checks follow. SIGNOFF_OWN names the make targets of those
-# checks; each runs even where an earlier step failed, and any failure fails
-# the target.
+# Sign-off of the whole design: each level is built to GDS in its own folder
+# and signed off where it got there, the engine before the top that uses it,
+# and the project's own checks follow. SIGNOFF_OWN names the make targets of
+# those checks; each runs even where an earlier step failed, and any failure
+# fails the target.
 SIGNOFF_OWN ?=
 signoff:
 	@status=0; \
@@ -203,11 +203,12 @@ signoff:
 
 signoff-levels:
 	@status=0; \
-	$(MAKE) --no-print-directory gds abstract LEVEL=tile_engine B=build/flow/tile_engine THREADS=$(ENGINE_THREADS) || status=1; \
-	$(MAKE) --no-print-directory gds LEVEL=fec B=build/flow/fec THREADS=$(THREADS) || status=1; \
-	[ $$status -eq 0 ] || { echo "signoff: a level did not reach its GDS"; exit 1; }; \
-	signoff run signoff/tile_engine.toml || status=1; \
-	signoff run signoff/fec.toml || status=1; \
+	if $(MAKE) --no-print-directory gds abstract LEVEL=tile_engine B=build/flow/tile_engine THREADS=$(ENGINE_THREADS); then \
+	    signoff run signoff/tile_engine.toml || status=1; \
+	else echo "signoff: the engine did not reach its GDS"; status=1; fi; \
+	if $(MAKE) --no-print-directory gds LEVEL=fec B=build/flow/fec THREADS=$(THREADS); then \
+	    signoff run signoff/fec.toml || status=1; \
+	else echo "signoff: the top did not reach its GDS"; status=1; fi; \
 	exit $$status
 
 clean-level:
