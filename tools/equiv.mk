@@ -6,6 +6,10 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 900
 EQUIV_MEMORY ?= 16
 
+# the layout stage whose netlist is proved: 3_3_place, or 6_1_finish once the
+# level is routed
+EQUIV_STAGE ?= 3_3_place
+
 # clocks and held inputs by level
 # At the top the engines' scan_in pins come straight from the scan_in ports,
 # where the RTL ties them to zero, so those ports are held at zero as well.
@@ -39,7 +43,7 @@ endef
 EQUIV_SCAN_OUTPUTS := scan_out\[*\]
 equiv_netlist_log = $(patsubst %/inputs/netlist.v,%/netlist.log,$(1))
 equiv_netlist = mkdir -p $(dir $(1)) && \
-	EQUIV_DATABASE=$(B)/3_3_place.odb EQUIV_NETLIST=$(1) EQUIV_SCAN_OUTPUTS='$(EQUIV_SCAN_OUTPUTS)' EQUIV_SWAP_PORT='$(2)' \
+	EQUIV_DATABASE=$(B)/$(EQUIV_STAGE).odb EQUIV_NETLIST=$(1) EQUIV_SCAN_OUTPUTS='$(EQUIV_SCAN_OUTPUTS)' EQUIV_SWAP_PORT='$(2)' \
 	$(PNR_TOOL) -threads 1 -no_splash -exit -log $(call equiv_netlist_log,$(1)) tools/equiv/write_netlist.tcl > /dev/null 2>&1 \
 	|| { tail -20 $(call equiv_netlist_log,$(1)); exit 1; }
 
@@ -65,7 +69,7 @@ equiv_stages = $(MAKE) --no-print-directory $(EQUIV_SYNTH_DIR)/1_synth.v LEVEL=$
 
 .PHONY: equiv equiv-bad equiv-all equiv-inputs
 
-equiv-inputs: $(B)/3_3_place.odb
+equiv-inputs: $(B)/$(EQUIV_STAGE).odb
 	@rm -rf $(EQUIV_DIR)/inputs
 	@$(call equiv_netlist,$(EQUIV_DIR)/inputs/netlist.v)
 	@$(equiv_reference)
