@@ -1,11 +1,11 @@
-fec-route-1 to fec-route-7: the top's first clock trees
+fec-route-1 to fec-route-8: the top's first clock trees
 =========================================================
 
 These runs took the top's back end as far as the clock tree, on the top of
 ``a22e016`` (RTL, constraints and floorplan) with the back-end settings of
 ``498762d``, exported and built with ``make gds LEVEL=fec
 B=build/flow/fec-route-1 THREADS=6``. The engine views were those of
-tile_engine-9. fec-route-2 to fec-route-7 took fec-route-1's placement and
+tile_engine-9. fec-route-2 to fec-route-8 took fec-route-1's placement and
 ran the clock tree stage again with one change each. None of them is routed.
 
 What fec-route-1 showed
@@ -48,6 +48,7 @@ fec-route-4  as 2, with -max_skew 80                      322 to 595 ps    231 p
 fec-route-5  as 4, buffers at most 50 um apart            324 to 604 ps    242 ps      37,283        -567.7 ps
 fec-route-6  as 2, -max_skew 40 and the tool's tree pass  411 to 732 ps    238 ps      39,238        -374.4 ps
 fec-route-7  trunk in the channels, trees below its ends   80 to 452 ps     696 ps      not run       not run
+fec-route-8  as 7, gates copied per 60 um and not listed  202 to 729 ps    546 ps      not run       not run
 ===========  ===========================================  ===============  ==========  ============  ===========
 
 Setup is the SS estimate on placed wires after repair; most of it is the
@@ -63,6 +64,10 @@ clock gate (``-clk_nets``). The tree builder then balances each given net on
 its own: the gated branches and the four ends came out between 80 and 452 ps,
 and the ring clock got no tree, since the list replaces the clocks' sources.
 The run was stopped before hold repair and the script was not kept.
+fec-route-8 left the gated nets off the list, with every gate copied per
+60 um group and sized up to ICGx4, so that the tree builder would balance the
+gates as sinks: it did, but the gated nets then had no tree, and the
+registers behind them saw slews of up to 1.8 ns.
 
 What is next
 ------------
