@@ -1,11 +1,11 @@
-fec-route-1 to fec-route-8: the top's first clock trees
+fec-route-1 to fec-route-9: the top's first clock trees
 =========================================================
 
 These runs took the top's back end as far as the clock tree, on the top of
 ``a22e016`` (RTL, constraints and floorplan) with the back-end settings of
 ``498762d``, exported and built with ``make gds LEVEL=fec
 B=build/flow/fec-route-1 THREADS=6``. The engine views were those of
-tile_engine-9. fec-route-2 to fec-route-8 took fec-route-1's placement and
+tile_engine-9. fec-route-2 to fec-route-9 took fec-route-1's placement and
 ran the clock tree stage again with one change each. None of them is routed.
 
 What fec-route-1 showed
@@ -49,6 +49,7 @@ fec-route-5  as 4, buffers at most 50 um apart            324 to 604 ps    242 p
 fec-route-6  as 2, -max_skew 40 and the tool's tree pass  411 to 732 ps    238 ps      39,238        -374.4 ps
 fec-route-7  trunk in the channels, trees below its ends   80 to 452 ps     696 ps      not run       not run
 fec-route-8  as 7, gates copied per 60 um and not listed  202 to 729 ps    546 ps      not run       not run
+fec-route-9  as 7, ends and gates balanced afterwards     to 1,065 ps      856 ps      27,725        -484.2 ps
 ===========  ===========================================  ===============  ==========  ============  ===========
 
 Setup is the SS estimate on placed wires after repair; most of it is the
@@ -67,15 +68,23 @@ The run was stopped before hold repair and the script was not kept.
 fec-route-8 left the gated nets off the list, with every gate copied per
 60 um group and sized up to ICGx4, so that the tree builder would balance the
 gates as sinks: it did, but the gated nets then had no tree, and the
-registers behind them saw slews of up to 1.8 ns.
+registers behind them saw slews of up to 1.8 ns. fec-route-9 took
+fec-route-7's trees and balanced them afterwards: the four ends got delay
+buffers until they were within 25 ps of the latest (685 ps), and each clock
+gate moved up its parent tree, or got delay buffers in front of it, until its
+own registers met that latency (1,904 moves, 329 buffers). The moves hang
+gates on nets far from them, whose wires then made their branches late, so
+hold missed by 364 ps after repair.
 
 What is next
 ------------
 
-- The trunk that the plan asks for, as fec-route-7 laid it, but with the
-  branches below its ends and below the clock gates balanced against each
-  other afterwards (each gate's clock moved up or down the tree, as the
-  SRAMs' are), and the ring clock's tree built apart.
+- The trunk that the plan asks for. fec-route-9 shows that balancing the
+  given nets afterwards by moving gates is not enough: the gates' clocks
+  must come from trunk taps near them, so the trunk needs more ends than
+  four (one for each part of the fields and bands), or the gated registers
+  must stand closer together, which is the placement's part (the dose lanes'
+  347 registers over 341 x 414 um).
 - Every macro of the top has its signal pins off the M4 tracks (all 34, by
   a check of fec-route-1's placement), which stopped the engine's first
   detailed route (DRT-0073, 2,403 SRAM pins without access). The top's macro
