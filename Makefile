@@ -33,7 +33,7 @@ export LEVEL TOP FLOW_HOME TECH_LEF CELL_LEF MACRO_LEF SLOW_LIBS TYPICAL_LIBS FA
 export BUILD_DIR := $(B)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route finish gds abstract flow ci ci-flow check-floorplan check-floorplan-bad picture \
+.PHONY: synth floorplan place cts route finish gds abstract flow ci ci-flow own-checks check-floorplan check-floorplan-bad picture \
         final-picture ir early signoff signoff-levels signoff-own clean-level FORCE
 
 # A stage is redone when the content of its inputs changes. Its stamp holds
@@ -178,7 +178,7 @@ ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
 ci-flow:
-	$(MAKE) --no-print-directory flow LEVEL=tile_engine THREADS=$(THREADS)
+	$(MAKE) --no-print-directory flow LEVEL=tile_engine THREADS=$(ENGINE_THREADS)
 	$(MAKE) --no-print-directory flow LEVEL=fec THREADS=$(THREADS)
 
 # picture of the final layout
@@ -192,7 +192,22 @@ final-picture: $(B)/final.def
 # and the project's own checks follow. SIGNOFF_OWN names the make targets of
 # those checks; each runs even where an earlier step failed, and any failure
 # fails the target.
-SIGNOFF_OWN ?=
+SIGNOFF_OWN ?= own-checks
+
+# the project's own checks on each level's final layout
+own-checks:
+	@status=0; \
+	for level in tile_engine fec; do \
+	    $(MAKE) --no-print-directory scan-sim LEVEL=$$level SCAN_STAGE=6_1_finish || status=1; \
+	    $(MAKE) --no-print-directory check-slvt LEVEL=$$level || status=1; \
+	    $(MAKE) --no-print-directory check-port-skew LEVEL=$$level || status=1; \
+	done; \
+	for target in check-utilization check-engine-array check-ir-sum check-flat-timing; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	bash tests/reset_x/run.sh || status=1; \
+	exit $$status
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-levels THREADS=$(THREADS) || status=1; \
