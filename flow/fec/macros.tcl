@@ -53,11 +53,69 @@ set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
 set middle_y [expr {($core_y0 + $core_y1) / 2}]
 
+# Pin centres of a placed macro on the horizontal pin layer, in twice the
+# database unit, so that a centre between two units stays exact
+proc pin_centres {inst} {
+    set centres {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set boxes {}
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $::pin_layer_horizontal} {
+                    lappend boxes $box
+                }
+            }
+        }
+        if {[llength $boxes] == 1} {
+            set pin [$iterm getBBox]
+            lappend centres [expr {[$pin yMin] + [$pin yMax]}]
+        }
+    }
+    return $centres
+}
+
+# Each macro's signal pins must lie on the pin layer's tracks, or the router
+# finds no access to them. After the row snap a macro moves towards the core's
+# middle to the nearest height that does, so that the engine channels never
+# widen and the fields stay inside the core. The offset is read from the
+# placed pins, which covers every orientation.
+set pin_track_grid [[block] findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_horizontal]]
+lassign [$pin_track_grid getGridPatternY 0] pin_track_origin pin_track_count pin_track_step
+
+proc track_offset {inst} {
+    set offsets [lsort -unique -integer [lmap centre [pin_centres $inst] {
+        expr {($centre - 2 * $::pin_track_origin) % (2 * $::pin_track_step)}
+    }]]
+    if {[llength $offsets] != 1 || [lindex $offsets 0] % 2} {
+        error "[$inst getName]: pins at [llength $offsets] offsets to the $::pin_layer_horizontal tracks, no height puts them all on a track"
+    }
+    return [expr {[lindex $offsets 0] / 2}]
+}
+
 proc place {name x y orientation} {
     set x [on_grid $x $::site_width]
     set y [on_grid $y $::row_height]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-    [[block] findInst $name] setPlacementStatus FIRM
+    set inst [[block] findInst $name]
+    set offset [track_offset $inst]
+    set box [$inst getBBox]
+    if {$offset} {
+        if {[$box yMin] + [$box yMax] > 2 * [dbu $::middle_y]} {
+            set move [expr {-$offset}]
+        } else {
+            set move [expr {$::pin_track_step - $offset}]
+        }
+        set y [microns [expr {[dbu $y] + $move}]]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+        if {[track_offset $inst]} {
+            error "$name: pins still off the $::pin_layer_horizontal tracks at y $y"
+        }
+    }
+    $inst setPlacementStatus FIRM
     puts [format "  %-50s %8.3f %8.3f %s" $name $x $y $orientation]
 }
 
