@@ -7,12 +7,13 @@ load_checkpoint 3_2_scan_stitch
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# The repairs put the buffers they make into the group of the cell they
-# buffer, and legalization then pulls them into its region, away from the
-# wire they were meant for (a crossing stage's buffers into its band in
-# fec-14, leaving 74 fF on one buffer). Such buffers leave the group; a band
-# region also lets go of any other new cell, since only its stages belong
-# there.
+# The repairs put the cells they make into the group of the cell they work
+# on, and legalization then pulls them into its region, away from the wire
+# they were meant for (a crossing stage's buffers into its band in fec-14,
+# leaving 74 fF on one buffer). A band region lets go of every new cell,
+# since only its stages belong there; the others let go of those that stand
+# outside their boxes, and keep those inside, which the legalizer would
+# otherwise push out.
 set band_names {}
 if {[info exists band_regions]} {
     foreach {name spans members} $band_regions {
@@ -38,7 +39,14 @@ proc release_new_members {} {
             if {[dict exists $kept [$inst getName]]} {
                 continue
             }
-            if {$band || [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            lassign [$inst getLocation] x y
+            set inside 0
+            foreach box [[$group getRegion] getBoundaries] {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    set inside 1
+                }
+            }
+            if {$band || !$inside} {
                 $group removeInst $inst
                 incr released
             }
@@ -79,9 +87,6 @@ if {[info exists scan_enable_tree_held] && $scan_enable_tree_held} {
             }
         }
     }
-    foreach object [concat $scan_enable_nets $scan_enable_cells] {
-        $object setDoNotTouch 1
-    }
     puts "scan_en tree: [llength $scan_enable_cells] buffers on [llength $scan_enable_nets] nets held through setup repair"
 }
 
@@ -89,72 +94,92 @@ if {[info exists scan_enable_tree_held] && $scan_enable_tree_held} {
 # netlist can reach; hold waits for the clock tree. A level may repair some
 # paths to a tighter bound for margin that a later change needs. The bound
 # holds only during repair, so every report is against the clock.
-if {[info exists repair_margin_sdc]} {
-    source $repair_margin_sdc
-}
-repair_timing -setup
-if {[info exists repair_margin_sdc]} {
-    unset_path_exceptions -to $margin_pins
-}
-release_new_members
-foreach object [concat $scan_enable_nets $scan_enable_cells] {
-    $object setDoNotTouch 0
+proc repair_setup {} {
+    foreach object [concat $::scan_enable_nets $::scan_enable_cells] {
+        $object setDoNotTouch 1
+    }
+    if {[info exists ::repair_margin_sdc]} {
+        source $::repair_margin_sdc
+    }
+    repair_timing -setup
+    if {[info exists ::repair_margin_sdc]} {
+        unset_path_exceptions -to $margin_pins
+    }
+    release_new_members
+    foreach object [concat $::scan_enable_nets $::scan_enable_cells] {
+        $object setDoNotTouch 0
+    }
 }
 
 # Repair buffers join no group, so legalization would push those of a fence's
 # nets out of it. Every new cell whose nets reach only the fence's members and
 # other such cells joins the fence's group.
-foreach group [[block] getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} {
-        continue
-    }
-    set candidates [dict create]
-    foreach member [$group getInsts] {
-        foreach iterm [$member getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                set inst [$other getInst]
-                if {[$inst getGroup] eq "NULL" && ![$inst isFixed]} {
-                    dict set candidates [$inst getName] $inst
-                }
-            }
+proc join_fence_cells {} {
+    foreach group [[block] getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} {
+            continue
         }
-    }
-    set changed 1
-    while {$changed} {
-        set changed 0
-        dict for {name inst} $candidates {
-            foreach iterm [$inst getITerms] {
+        set candidates [dict create]
+        foreach member [$group getInsts] {
+            foreach iterm [$member getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
                     continue
                 }
-                set foreign [llength [$net getBTerms]]
                 foreach other [$net getITerms] {
-                    set other_inst [$other getInst]
-                    if {[$other_inst getGroup] ne $group && ![dict exists $candidates [$other_inst getName]]} {
-                        set foreign 1
+                    set inst [$other getInst]
+                    if {[$inst getGroup] eq "NULL" && ![$inst isFixed]} {
+                        dict set candidates [$inst getName] $inst
                     }
-                }
-                if {$foreign} {
-                    dict unset candidates $name
-                    set changed 1
-                    break
                 }
             }
         }
+        set changed 1
+        while {$changed} {
+            set changed 0
+            dict for {name inst} $candidates {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                        continue
+                    }
+                    set foreign [llength [$net getBTerms]]
+                    foreach other [$net getITerms] {
+                        set other_inst [$other getInst]
+                        if {[$other_inst getGroup] ne $group && ![dict exists $candidates [$other_inst getName]]} {
+                            set foreign 1
+                        }
+                    }
+                    if {$foreign} {
+                        dict unset candidates $name
+                        set changed 1
+                        break
+                    }
+                }
+            }
+        }
+        dict for {name inst} $candidates {
+            $group addInst $inst
+        }
+        puts "[$group getName]: [dict size $candidates] repair cells joined the fence"
     }
-    dict for {name inst} $candidates {
-        $group addInst $inst
-    }
-    puts "[$group getName]: [dict size $candidates] repair cells joined the fence"
 }
 
+repair_setup
+join_fence_cells
 detailed_placement
+
+# Legalization moves cells off the places that repair priced (from -64 to
+# -207 ps in fec-18). Where a level asks for it, setup is repaired once more
+# on the legal placement, and the few cells that this moves are legalized
+# again.
+if {[info exists repair_after_legalization] && $repair_after_legalization} {
+    estimate_parasitics -placement
+    repair_setup
+    join_fence_cells
+    detailed_placement
+}
 check_placement -verbose
 
 estimate_parasitics -placement

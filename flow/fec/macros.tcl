@@ -274,7 +274,7 @@ puts [format "loop region: %d cells, %.1f um2 in %.2f %.2f %.2f %.2f" \
 set spans [dict create \
     west  [list $core_x0 [expr {$middle_y - $port_region_span / 2}] [expr {$core_x0 + $port_region_depth}] [expr {$middle_y + $port_region_span / 2}]] \
     east  [list [expr {$core_x1 - $port_region_depth}] [expr {$middle_y - $port_region_span / 2}] $core_x1 [expr {$middle_y + $port_region_span / 2}]] \
-    north [list [expr {($core_x0 + $core_x1 - $port_region_span) / 2}] [expr {$core_y1 - $port_region_depth}] [expr {($core_x0 + $core_x1 + $port_region_span) / 2}] $core_y1]]
+    north [list [expr {($core_x0 + $core_x1 - $ring_region_span) / 2}] [expr {$core_y1 - $port_region_depth}] [expr {($core_x0 + $core_x1 + $ring_region_span) / 2}] $core_y1]]
 foreach {edge patterns} $port_regions {
     set members {}
     foreach inst [[block] getInsts] {
@@ -330,7 +330,7 @@ set x_spans [dict create \
     array_middle [list [expr {$array_x + $third}] [expr {$array_x1 - $third}]] \
     array_east   [list [expr {$array_x1 - $third}] $array_x1]]
 set y_spans [dict create \
-    north_band [list $array_y1 [expr {$core_y1 - $port_region_depth}]] \
+    north_band [list $array_y1 $core_y1] \
     south_band [list $core_y0 $array_y]]
 
 proc region_member {name members} {

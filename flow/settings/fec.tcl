@@ -19,14 +19,18 @@ set map_macros {nw {*quadrant\[0\]*} ne {*quadrant\[1\]*} sw {*quadrant\[2\]*} s
 set exposure_macros {west {*side\[0\]*} east {*side\[1\]*}}
 
 # units at the block's edges: registers kept within port_region_depth of
-# their pins' edge, over port_region_span along it
+# their pins' edge, over port_region_span along it (ring_region_span at the
+# north edge, which leaves the thirds of the north band free for the
+# crossings). Of the intake only the shot port's skid buffer is held, since
+# the rest of its logic would be pushed out of the strip.
 set port_regions {
-    west  {u_intake.* u_core_reset.*}
+    west  {u_intake.u_skid.* u_core_reset.*}
     east  {u_readout.* u_core_reset_east.*}
     north {u_ring_stop.* u_ring_cdc.u_ring_side.*}
 }
 set port_region_depth 32.0
 set port_region_span 300.0
+set ring_region_span 90.0
 
 # band regions, each a box given by an x span and a y span of the floorplan
 # and its members' names. A crossing's first request stage stands in the
@@ -88,10 +92,12 @@ set scan_port_edge bottom
 set scan_chain_limit 499
 
 # placement; repair_margin_sdc holds bounds for placement repair alone, and
-# the scan_en tree is held out of setup repair, since its paths have 13 cycles
+# the scan_en tree is held out of setup repair, since its paths have 13 cycles;
+# setup is repaired once more after legalization
 set place_density 0.60
 set repair_margin_sdc constraints/fec_loop_margin.sdc
 set scan_enable_tree_held 1
+set repair_after_legalization 1
 
 # clock tree; SRAM and regfile clock pins hang on the register tree, the
 # engines stay on the tree builder's, which balances them by the latency
