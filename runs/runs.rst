@@ -10,7 +10,10 @@ gives the RTL's, and each record names the flow's. fec-3-plain is fec-3 with
 the plain accumulate loop (see accumulate_loop), and sizing records the cell
 counts at synthesis and the lane count. fec-6 tried a flow change that was
 not kept, and tile_engine-7 a first version of the clock gates' move (see
-tile_engine-8).
+tile_engine-8). Of fec-11 to fec-23 only the band regions (fec-14, fec-16),
+the freed north band and intake (fec-18) and the second setup repair (fec-19,
+fec-23) were kept; each record says why the others were not. fec-22 was
+stopped before its placement ended.
 
 =============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
 Run            Commit   Level        Stage      WNS     TNS         Hold   Overflow  DRC  Area     Cells
@@ -33,6 +36,18 @@ fec-7          13e70b7  fec          placement  -332.7  -24,308     -7.6   not r
 fec-8          9b64b06  fec          placement  -413.6  -22,253     -7.6   not run   n/a  212,520  162,939
 fec-9          90c96f2  fec          placement  -535.1  -33,138     -7.7   not run   n/a  212,344  162,311
 fec-10         4a93436  fec          placement  -226.1  -14,011     -7.7   not run   n/a  212,207  159,484
+fec-11         85d930a  fec          placement  -743.6  -44,320     -7.5   not run   n/a  214,526  183,099
+fec-12         85d930a  fec          placement  -1236   -121,822    -7.6   not run   n/a  214,526  183,099
+fec-13         85d930a  fec          placement  -10512  -4.96e7      -9.2   not run   n/a  220,072  252,410
+fec-14         85d930a  fec          placement  -785.0  -18,221     -7.6   not run   n/a  213,930  179,751
+fec-15         36ee232  fec          placement  -1521   -160,680    -7.7   not run   n/a  212,367  161,116
+fec-16         36ee232  fec          placement  -176.3  -11,045     -7.6   not run   n/a  213,455  174,259
+fec-17         36ee232  fec          placement  -385.6  -16,932     -8.2   not run   n/a  213,487  175,254
+fec-18         36ee232  fec          placement  -207.0  -3,033      -7.2   not run   n/a  213,123  170,336
+fec-19         0b6444f  fec          placement  -305.6  -14,318     -7.1   not run   n/a  213,708  175,428
+fec-20         0b6444f  fec          placement  -547.7  -128,655    -7.6   not run   n/a  213,954  179,098
+fec-21         0b6444f  fec          placement  -281.9  -9,840      -0.0   not run   n/a  214,558  186,816
+fec-23         0b6444f  fec          placement  -214.4  -3,706      -7.4   not run   n/a  214,043  180,947
 fec-pg-0       85d930a  fec          placement  -228.8  -16,404     -7.7   143,168   n/a  212,409  161,507
 fec-pg-1       85d930a  fec          placement  -195.6  -11,895     -7.6   140,061   n/a  212,389  161,160
 tile_engine-9  c850f03  tile_engine  sign-off   +14.9   0           +7.0   0         0    18,893   38,683
