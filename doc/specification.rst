@@ -415,9 +415,13 @@ east edge, the ring ports with ``ring_clk`` and ``ring_rst_n`` are on the north 
 
 The west engines keep R0 and the east ones MY, so that every engine's port edge faces its map
 macros, and the lower row is mirrored about x. The SRAMs and regfiles keep R0 or MY so that their
-pins face a logic channel. The port stages of the intake, the readout and the ring stop are held
-within 32 um of their edge, and the accumulate loop's registers stand in a 12 um region beside
-the regfiles at 45% utilization.
+pins face a logic channel. The shot port's skid buffer with the core reset synchronizer, the
+readout with the east synchronizer, and the ring stop are held within 32 um of their edge (the
+ring stop over 90 um of it), and the accumulate loop's registers stand in a 12 um region beside
+the regfiles at 45% utilization. The west-east stages are placed by thirds of the north and south
+bands: a crossing's first stage in the third at its source, its second in the third at its
+destination, and its credits the other way round. Nothing else may stand in such a box, so only
+stages with little logic of their own are placed this way.
 
 Power grid
 ~~~~~~~~~~
