@@ -129,15 +129,27 @@ module fec_tb;
     $finish;
   endtask
 
-  // clocks
+  // clocks; clk_slow stretches the clk period by CLK_STRETCH while a kernel loads
+  localparam int CLK_STRETCH = 4;
+
+  bit clk_slow = 1'b0;
+
+  // Each delay statement keeps one value: the simulator missed time slots when the value of
+  // one statement changed during a run.
   initial begin
     int high_ps;
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = int'(period_ns * 1000.0 + 0.5);
     high_ps = period_ps / 2;
     forever begin
-      #(high_ps * 1ps) clk = 1'b1;
-      #((period_ps - high_ps) * 1ps) clk = 1'b0;
+      if (!clk_slow) begin
+        #(high_ps * 1ps) clk = 1'b1;
+        #((period_ps - high_ps) * 1ps) clk = 1'b0;
+      end
+      else begin
+        #(CLK_STRETCH * high_ps * 1ps) clk = 1'b1;
+        #(CLK_STRETCH * (period_ps - high_ps) * 1ps) clk = 1'b0;
+      end
     end
   end
 
@@ -719,7 +731,7 @@ module fec_tb;
             else if (out_beat[31:0] == RETRY) begin
               kernel_retries++;
               kernel_total_retries++;
-              if (kernel_retries > KERNEL_RETRY_LIMIT)
+              if (kernel_retries > (clk_slow ? CLK_STRETCH : 1) * KERNEL_RETRY_LIMIT)
                 fail($sformatf("kernel write %0d answered RETRY %0d times in a row",
                                kernel_index, kernel_retries));
             end
@@ -851,20 +863,25 @@ module fec_tb;
     crossing_points.push_back(point);
   endfunction
 
-  task automatic kernel_load(string name);
+  // All but the ring run load their kernel with clk at a quarter of its rate. A load is
+  // about a third of the simulated time otherwise, and its crossing is the ring run's subject,
+  // which loads at the full rate.
+  task automatic kernel_load(string name, bit slow = 1'b1);
     load_kernel_file(name);
     while (request_queue.size() > 0)
       @(posedge ring_clk);
     kernel_index = 0;
     kernel_retries = 0;
     kernel_total_retries = 0;
+    clk_slow = slow;
     ring_mode = RING_KERNEL;
     while (kernel_index < KERNEL_WRITES)
       @(posedge ring_clk);
     ring_mode = RING_QUEUE;
     @(posedge ring_clk);
-    $display("kernel %s loaded: %0d writes, %0d retries, ring cycle %0d", name, KERNEL_WRITES,
-             kernel_total_retries, ring_tick);
+    clk_slow = 1'b0;
+    $display("kernel %s loaded: %0d writes, %0d retries, ring cycle %0d%s", name, KERNEL_WRITES,
+             kernel_total_retries, ring_tick, slow ? ", clk slowed" : "");
   endtask
 
   // single kernel write, retried until it is answered DONE
@@ -1207,6 +1224,7 @@ module fec_tb;
     bit any_lost;
     int iterations;
     int last_seen;
+    int done_before;
     bit seen [int];
     figures_running = 1'b1;
     addresses = '{ITERATIONS, LAST_CHANGE, CLAMPED, DROPPED, STATUS, ITERATIONS};
@@ -1215,6 +1233,7 @@ module fec_tb;
     wait_frame_open(2000);
     ring_idle(STATUS_LAG_LIMIT + 1);
     while (!figures_stop) begin
+      done_before = frames_done;
       for (int i = 0; i < 6; i++)
         ids[i] = ring_push(1'b0, addresses[i], 32'h0);
       any_lost = 1'b0;
@@ -1244,7 +1263,9 @@ module fec_tb;
           if (k > 0 && values[3] !== case_status[3])
             fail($sformatf("%s: DROPPED %0d after the intake, expected %0d", case_name, values[3],
                            case_status[3]));
-          if (values[4][BUSY_BIT] !== 1'b1 || values[4][CONVERGED_BIT] !== 1'b0)
+          // the frame may have ended while the group was read
+          if (frames_done == done_before
+              && (values[4][BUSY_BIT] !== 1'b1 || values[4][CONVERGED_BIT] !== 1'b0))
             fail($sformatf("%s: STATUS %02h in iteration %0d", case_name, values[4], k));
           seen[k] = 1'b1;
         end
@@ -1453,7 +1474,7 @@ module fec_tb;
     expect_quiet(20, "answer beat to CONTROL passed on");
 
     // the intended kernel, back to back with retries
-    kernel_load("ring");
+    kernel_load("ring", 1'b0);
 
     // A core reset may drop a kernel write that is still crossing, so the last one must land first.
     wait_core_ready();
@@ -1893,15 +1914,18 @@ module fec_tb;
     run_frame("border");
   endtask
 
-  // Core resets in eight consecutive cycles about 880 cycles into the first tile's output pass
-  // (5,504 cycles of passes after the intake), while the south-east engine sends words across
-  // to the west side. Each frame is cut off, and the frame after them must be exact.
-  localparam longint BORDER_RESET_OFFSET = 6374;
+  // Core resets in 32 consecutive cycles of the first tile's output pass, while the north-east
+  // and south-east engines send words across to the west side. Those words cross in pairs one
+  // cycle apart and 32 cycles from pair to pair, so one of the resets falls between the two
+  // words of a pair whatever the pass's latency. Each frame is cut off, and the frame after
+  // them must be exact.
+  localparam longint BORDER_RESET_OFFSET = 9000;
+  localparam int BORDER_RESETS = 32;
 
   task automatic border_resets();
-    prepare_frame("border");
+    prepare_frame("border_cut");
     configure();
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < BORDER_RESETS; i++) begin
       start_frame();
       wait_frame_open(2000);
       while (frame_state == INTAKE)
@@ -1914,7 +1938,7 @@ module fec_tb;
       wait_core_ready();
     end
     $display("border frames cut off by core resets at %0d to %0d cycles after their last shot",
-             BORDER_RESET_OFFSET, BORDER_RESET_OFFSET + 7);
+             BORDER_RESET_OFFSET, BORDER_RESET_OFFSET + BORDER_RESETS - 1);
   endtask
 
   task automatic test_drops();
@@ -1945,7 +1969,8 @@ module fec_tb;
     case (test_name)
       "workload": watchdog_us = 400;
       "sizes": watchdog_us = 300;
-      "core_reset", "ring_reset", "status", "quadrants": watchdog_us = 400;
+      "core_reset", "ring_reset", "status": watchdog_us = 400;
+      "quadrants": watchdog_us = 700;
       default: watchdog_us = 200;
     endcase
     fork

@@ -514,6 +514,12 @@ def border():
 
     write_frame("border", shots, config, "shift", [far_words])
 
+    # frames that the bench cuts off by a core reset in their first output pass: few shots, so
+    # that the intake is short
+    cut_shots = end([shot(rng, row, rng.randrange(side), (8, 48), (8, 48), (500, 3000))
+                     for row in (0, 1, 2, 3)])
+    write_frame("border_cut", cut_shots, config, "shift")
+
 
 def main():
     os.makedirs(CASES, exist_ok=True)
