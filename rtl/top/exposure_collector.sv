@@ -365,8 +365,29 @@ module exposure_collector
   // of an entry sit behind their own gate
   logic [LOCAL_DEPTH-1:0][139:0] local_entries;
 
+  // The read pointer selects 140 bits, so every slice of 35 bits takes it
+  // from a copy of its own, placed beside it.
+  localparam int SLICES = 4;
+  localparam int SLICE_BITS = 140 / SLICES;
+
+  logic [SLICES-1:0][1:0] request_select;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_select <= '0;
+    end
+    else if (local_grant) begin
+      for (int k = 0; k < SLICES; k++) begin
+        request_select[k] <= (request_select[k] == 2'(LOCAL_DEPTH - 1)) ? 2'd0 : request_select[k] + 2'd1;
+      end
+    end
+  end
+
   assign local_valid = local_count != 2'd0;
-  assign local_request = local_entries[local_read];
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_request_slice
+    assign local_request[SLICE_BITS * k +: SLICE_BITS] = local_entries[request_select[k]][SLICE_BITS * k +: SLICE_BITS];
+  end
 
   for (genvar e = 0; e < LOCAL_DEPTH; e++) begin : g_local
     logic address_clk;
@@ -488,6 +509,7 @@ module exposure_collector
   group_start : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) second_valid && !group_open |-> (second_place == 2'd0) || second_start);
   group_runs : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) second_valid && group_open |-> second_place == open_place + 2'd1);
   no_overflow : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) (count == 6'(DEPTH)) |-> !push || pop);
+  copies_agree : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) request_select == {SLICES{local_read}});
   grant_only_valid : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) local_grant |-> local_valid);
 
 endmodule

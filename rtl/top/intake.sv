@@ -233,11 +233,22 @@ module intake
       pair_row[head_row[0]] <= head_row;
   end
 
-  // dropped shots
+  // Dropped shots. The drop is registered beside the head before it is
+  // counted, because the counter stands by the ring crossing that reads it;
+  // the count follows a cycle late.
+  logic drop_taken;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n || frame_start)
+      drop_taken <= 1'b0;
+    else
+      drop_taken <= head_take && drop;
+  end
+
   always_ff @(posedge clk) begin
     if (!core_reset_n || frame_start)
       dropped_count <= 16'd0;
-    else if (head_take && drop && dropped_count != 16'hFFFF)
+    else if (drop_taken && dropped_count != 16'hFFFF)
       dropped_count <= dropped_count + 16'd1;
   end
 
