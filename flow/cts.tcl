@@ -32,7 +32,12 @@ foreach inst [instances_of $sram_pattern] {
 }
 puts "[llength $sram_clocks] SRAM clock pins taken off the clock net"
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+# A level may bring a tree of its own.
+if {[file exists flow/$level/cts_tree.tcl]} {
+    source flow/$level/cts_tree.tcl
+} else {
+    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+}
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -76,8 +81,17 @@ proc arrival {pin} {
 # those registers, from the leaf upward, and never a net behind a clock gate:
 # the SRAM must see every edge. Its hold at its inputs then needs no buffers,
 # and its read side gains the lead.
+# A level's own trunk and taps (sram_clock_stop) are never a candidate, nor a
+# net more than sram_clock_levels above the leaf, since an SRAM's long wire on
+# them would delay all below.
 set clock_port_net [[[block] findBTerm $clock_port] getNet]
 set ungated [ungated_tree $clock_port_net]
+if {![info exists sram_clock_stop]} {
+    set sram_clock_stop {}
+}
+if {![info exists sram_clock_levels]} {
+    set sram_clock_levels 1000
+}
 set sram_buffer [lindex $clock_buffers 1]
 foreach entry $sram_clocks {
     lassign $entry iterm original
@@ -97,7 +111,11 @@ foreach entry $sram_clocks {
     set candidates {}
     if {[dict size $leaves]} {
         set net_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-        while {$net_name ne {}} {
+        while {$net_name ne {} && [llength $candidates] <= $sram_clock_levels} {
+            if {[llength $candidates] && [llength [lmap pattern $sram_clock_stop {
+                    if {[string match $pattern $net_name]} {set pattern} else continue}]]} {
+                break
+            }
             lappend candidates [[block] findNet $net_name]
             set net_name [dict get $ungated $net_name]
         }
@@ -138,12 +156,21 @@ foreach entry $sram_clocks {
     puts "[$inst getName]/$pin_name: clocked from [$best getName]"
 }
 
+if {[file exists flow/$level/cts_balance.tcl]} {
+    source flow/$level/cts_balance.tcl
+}
+
 # The SDC is read again with the tree built, so that the port budgets count
 # from the mean arrival at the registers.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Copies of the clock gates leave long enable nets.
+if {[info exists gate_copies] && $gate_copies} {
+    repair_design
+}
 
 set scan_enable_buffers [hold_scan_enable_tree 1]
 puts "scan_en tree: $scan_enable_buffers buffers held through setup repair"

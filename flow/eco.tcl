@@ -7,6 +7,14 @@ source flow/settings/$level.tcl
 load_routed_checkpoint 5_2_drt
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set route_limit {}
+if {[info exists detailed_route_time_limit]} {
+    set route_limit [list -droute_time_limit $detailed_route_time_limit]
+}
+set congestion {}
+if {[info exists global_route_allow_congestion] && $global_route_allow_congestion} {
+    set congestion -allow_congestion
+}
 extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
 report_corners 5_3_eco_before
 
@@ -29,9 +37,9 @@ while {$round < $eco_rounds && ([worst max] < 0 || [worst min] < 0)} {
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     check_placement -verbose
-    global_route -end_incremental
+    global_route -end_incremental {*}$congestion
     detailed_route -output_drc $report_dir/5_3_eco.drc -bottom_routing_layer $min_routing_layer \
-        -top_routing_layer $max_routing_layer -verbose 1
+        -top_routing_layer $max_routing_layer -verbose 1 {*}$route_limit
     extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
 }
 puts [format "eco after %d rounds: setup %.2f, hold %.2f" $round [worst max] [worst min]]

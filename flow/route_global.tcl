@@ -8,7 +8,11 @@ load_routed_checkpoint 4_1_cts
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 run_hook route_global
-global_route -congestion_report_file $report_dir/5_1_grt.congestion
+set congestion {}
+if {[info exists global_route_allow_congestion] && $global_route_allow_congestion} {
+    set congestion -allow_congestion
+}
+global_route -congestion_report_file $report_dir/5_1_grt.congestion {*}$congestion
 
 # Repair on the global routes' parasitics. The cells that moved are routed
 # again at the end of the incremental session.

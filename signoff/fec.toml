@@ -1,10 +1,16 @@
 include = "signoff/fec.limits.toml"
 design = "designs/fec.json"
 
+# the layout's and the engine's build folders; a run record names its own
+# with -D layout=... -D engine=...
+[vars]
+layout = "build/flow/fec"
+engine = "build/flow/tile_engine"
+
 [files]
-synth = "build/flow/fec/1_synth.v"
-def = "build/flow/fec/final.def"
-gds = "build/flow/fec/final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -19,9 +25,9 @@ model = ["sim/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "tile_engine"
-lef = "build/flow/tile_engine/tile_engine.lef"
-gds = "build/flow/tile_engine/final.gds"
-lib = { slow = "build/flow/tile_engine/tile_engine_slow.lib", typical = "build/flow/tile_engine/tile_engine_typical.lib", fast = "build/flow/tile_engine/tile_engine_fast.lib" }
+lef = "$engine/tile_engine.lef"
+gds = "$engine/final.gds"
+lib = { slow = "$engine/tile_engine_slow.lib", typical = "$engine/tile_engine_typical.lib", fast = "$engine/tile_engine_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -99,9 +99,8 @@ set repair_margin_sdc constraints/fec_loop_margin.sdc
 set scan_enable_tree_held 1
 set repair_after_legalization 1
 
-# clock tree; SRAM and regfile clock pins hang on the register tree, the
-# engines stay on the tree builder's, which balances them by the latency
-# that their timing views give
+# clock tree; SRAM and regfile clock pins hang on the register tree, and
+# the engines are balanced by the latency that their timing views give
 set clock_port clk
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -112,12 +111,25 @@ set sram_clock_pins {clk rclk wclk}
 set hold_margin 10
 set sram_clock_lead 50
 
-# global route; the clock keeps to the layers above the macros' pins
+# The top's tree has a trunk of our own through the engine channels, with
+# buffers at most trunk_step apart, and each clock gate is copied for every
+# region and square of clock_gate_span that holds its registers.
+set trunk_step 110.0
+set clock_gate_span 60.0
+set sram_clock_stop {clknet_trunk_* clknet_pad_* clknet_region_*}
+set sram_clock_levels 2
+
+# global route; the clock keeps to the layers above the macros' pins. The
+# engine bands overflow (fec-route-11), so the route is taken on with its
+# congestion, and detailed routing is cut off at detailed_route_time_limit
+# seconds, to reach a first sign-off run.
 set min_clock_routing_layer M4
 set routing_adjustment 0.25
+set global_route_allow_congestion 1
+set detailed_route_time_limit 900
 
-# repair on the routed database
-set eco_rounds 3
+# repair on the routed database; none in the first pass to sign-off
+set eco_rounds 0
 set eco_setup_margin 5
 
 # finish
