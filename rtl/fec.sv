@@ -281,20 +281,19 @@ module fec
 
   // Configuration copies for the units away from the ring crossing. The values
   // change only when a frame starts and nobody reads them in its first cycles,
-  // so copies a cycle late are safe. Each dose lane takes gain and target
-  // from a copy of its own, since the lanes stand in both fields.
-  logic [1:0]       sequencer_tiles_minus_one;
-  logic [1:0]       map_tiles_minus_one;
-  logic [1:0]       readout_tiles_minus_one;
-  logic [3:0][15:0] dose_gain;
-  logic [3:0][15:0] dose_target;
+  // so copies a cycle late are safe.
+  logic [1:0]  sequencer_tiles_minus_one;
+  logic [1:0]  map_tiles_minus_one;
+  logic [1:0]  readout_tiles_minus_one;
+  logic [15:0] dose_gain;
+  logic [15:0] dose_target;
 
   always_ff @(posedge clk) begin
     sequencer_tiles_minus_one <= cfg_tiles_minus_one;
     map_tiles_minus_one <= cfg_tiles_minus_one;
     readout_tiles_minus_one <= cfg_tiles_minus_one;
-    dose_gain <= {4{cfg_gain}};
-    dose_target <= {4{cfg_target}};
+    dose_gain <= cfg_gain;
+    dose_target <= cfg_target;
   end
 
   // Registered hand-offs between the sequencer beside the west field and the

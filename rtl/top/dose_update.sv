@@ -13,8 +13,8 @@ module dose_update (
 
   input  logic             active,
   input  logic             start,
-  input  logic [3:0][15:0] gain,
-  input  logic [3:0][15:0] target,
+  input  logic [15:0]      gain,
+  input  logic [15:0]      target,
 
   input  logic [3:0]       pixel_valid,
   input  logic [3:0][15:0] density,
@@ -53,8 +53,8 @@ module dose_update (
       .reset_n        (lane_reset_n[l]),
       .active         (side_active[l % 2][1]),
       .start          (side_start[l % 2][1]),
-      .gain           (gain[l]),
-      .target         (target[l]),
+      .gain           (gain),
+      .target         (target),
       .pixel_valid    (pixel_valid[l]),
       .density        (density[l]),
       .dose           (dose[l]),
