@@ -6,7 +6,7 @@ fec-23 places the RTL of ``0b6444f`` with the flow of ``32c1ed0``
 tile_engine-6 copied into the run folder, which the make call takes as given
 with ``-o``). Against fec-19 it has no sequencer region, and a port region
 now keeps the new cells that stand inside its box instead of letting its new
-buffers go. It is the latest top run. fec-22 started with the same change and
+buffers go. fec-22 started with the same change and
 fec-21's sequencer box and was stopped, since that box had already cost the
 accumulate loop its margin in fec-21.
 
