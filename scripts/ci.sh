@@ -31,10 +31,40 @@ step_fails() {
   fi
 }
 
-# sign-off's function checks on the RTL
+# A step that runs beside the others, on threads of its own; its log is
+# printed and judged where finish_background is called.
+background=()
+step_background() {
+  local name=$1
+  shift
+  mkdir -p build/ci
+  local log="build/ci/$(echo "$name" | tr -c 'A-Za-z0-9_\n' '_').log"
+  echo "=== $name (started beside the others)"
+  ( start=$SECONDS; "$@"; status=$?; echo "elapsed $((SECONDS - start)) s"; exit $status ) > "$log" 2>&1 &
+  background+=("$!|$name|$log")
+}
+
+finish_background() {
+  local entry pid name log
+  for entry in "${background[@]}"; do
+    IFS='|' read -r pid name log <<< "$entry"
+    if wait "$pid"; then
+      cat "$log"
+      echo "=== $name: pass ($(tail -1 "$log"))"
+    else
+      cat "$log"
+      echo "=== $name: FAIL ($(tail -1 "$log"))"
+      failed+=("$name")
+    fi
+  done
+  background=()
+}
+
+# sign-off's function checks on the RTL, beside the flow
+function_threads=${FUNCTION_THREADS:-3}
 for level in tile_engine fec; do
-  step "signoff $level lock,design,bench,mutants" \
-    signoff run signoff/$level.toml --only lock,design,bench,mutants --out build/signoff/ci_$level -j "$threads"
+  step_background "signoff $level lock,design,bench,mutants" \
+    signoff run signoff/$level.toml --only lock,design,bench,mutants --out build/signoff/ci_$level -j "$function_threads"
 done
 
 # The engine is always built with its own thread count, since the stamps
@@ -71,6 +101,8 @@ step "IR drop estimate tile_engine" make --no-print-directory ir LEVEL=tile_engi
 step "IR drop estimate fec" make --no-print-directory ir LEVEL=fec THREADS="$threads"
 step "summed IR drop" make --no-print-directory check-ir-sum PENDING=signoff/pending
 step "flat timing" make --no-print-directory check-flat-timing PENDING=signoff/pending
+
+finish_background
 
 # four-state reset check: no handshake output unknown after reset
 step "four-state reset check" bash tests/reset_x/run.sh
