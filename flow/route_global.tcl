@@ -15,18 +15,21 @@ if {[info exists global_route_allow_congestion] && $global_route_allow_congestio
 global_route -congestion_report_file $report_dir/5_1_grt.congestion {*}$congestion
 
 # Repair on the global routes' parasitics. The cells that moved are routed
-# again at the end of the incremental session.
+# again at the end of the incremental session. A level may leave it out
+# (global_route_repair 0) where the route's detours make it run for long.
 estimate_parasitics -global_routing
 report_corners 5_1_grt_before
-global_route -start_incremental
-repair_design
-hold_scan_enable_tree 1
-repair_timing -setup
-hold_scan_enable_tree 0
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_incremental.congestion
+if {![info exists global_route_repair] || $global_route_repair} {
+    global_route -start_incremental
+    repair_design
+    hold_scan_enable_tree 1
+    repair_timing -setup
+    hold_scan_enable_tree 0
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_incremental.congestion
+}
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing there;
 # the step stays for kits that have them.

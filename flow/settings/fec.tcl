@@ -121,11 +121,13 @@ set sram_clock_levels 2
 
 # global route; the clock keeps to the layers above the macros' pins. The
 # engine bands overflow (fec-route-11), so the route is taken on with its
-# congestion, and detailed routing is cut off at detailed_route_time_limit
-# seconds, to reach a first sign-off run.
+# congestion and without repair on its wires, whose detours took repair_design
+# alone 17 minutes (fec-route-12), and detailed routing is cut off at
+# detailed_route_time_limit seconds, to reach a first sign-off run.
 set min_clock_routing_layer M4
 set routing_adjustment 0.25
 set global_route_allow_congestion 1
+set global_route_repair 0
 set detailed_route_time_limit 900
 
 # repair on the routed database; none in the first pass to sign-off
