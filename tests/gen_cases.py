@@ -499,20 +499,40 @@ def border():
     for row in range(120, 130):
         for column in range(106, 122):
             cells.add((row, column))
-    shots = [shot(rng, row, column, (8, 48), (8, 48), (500, 3000)) for row, column in sorted(cells)]
+    # Full-scale pixels that the shift kernel moves into one exposure pixel (50, 50) from all
+    # four tiles around it, so that their sum saturates in the first iteration; map pixel
+    # (40, 40) reads it
+    full_scale = [(8, 8), (8, 72), (72, 8), (72, 72)]
+    cells.update(full_scale)
+    cells.add((40, 40))
+    shots = [model.pack_shot(row, column, 100, 100, 1000) if (row, column) in full_scale
+             else shot(rng, row, column, (8, 48), (8, 48), (500, 3000))
+             for row, column in sorted(cells)]
     end(shots)
-    config = model.Config(map_size=2, density_shift=7, initial_dose=0x6000, target=9000,
+    config = model.Config(map_size=2, density_shift=7, initial_dose=0xC000, target=9000,
                           gain=1500, threshold=0, iteration_limit=2)
+    dose = np.full((side, side), config.initial_dose)
+    kernel = model.unfold_kernel(KERNELS["shift"])
 
     def far_words(result):
         # exposure row 107, columns 96 and 97: tile (1, 2) output rows 53, columns 62 and 63
         density = result["density"]
-        output, _ = model.tile_engine(model.tile_input(density, np.full_like(density, 0x6000), 1, 2),
-                                      model.unfold_kernel(KERNELS["shift"]))
+        output, _ = model.tile_engine(model.tile_input(density, dose, 1, 2), kernel)
         assert int(output[53, 62]) > 0 and int(output[53, 63]) > 0
         assert int(density[97, 86]) > 0 and int(density[97, 87]) > 0
 
-    write_frame("border", shots, config, "shift", [far_words])
+    def saturates(result):
+        total = 0
+        for tile_row in range(2):
+            for tile_column in range(2):
+                output, _ = model.tile_engine(
+                    model.tile_input(result["density"], dose, tile_row, tile_column), kernel)
+                placed = model.exposure_order(output)
+                total += int(placed[50 - 44 * tile_row, 50 - 44 * tile_column])
+        assert total > 0xFFFF
+        assert int(result["density"][40, 40]) > 0
+
+    write_frame("border", shots, config, "shift", [far_words, saturates])
 
     # frames that the bench cuts off by a core reset in their first output pass: few shots, so
     # that the intake is short
