@@ -10,10 +10,12 @@ gives the RTL's, and each record names the flow's. fec-3-plain is fec-3 with
 the plain accumulate loop (see accumulate_loop), and sizing records the cell
 counts at synthesis and the lane count. fec-6 tried a flow change that was
 not kept, and tile_engine-7 a first version of the clock gates' move (see
-tile_engine-8). Of fec-11 to fec-25 only the band regions (fec-14, fec-16),
+tile_engine-8). Of fec-11 to fec-27 only the band regions (fec-14, fec-16),
 the freed north band and intake (fec-18), the second setup repair (fec-19,
 fec-23) and the copied selects (fec-24) were kept; each record says why the
-others were not. fec-22 was stopped before its placement ended.
+others were not. fec-22 was stopped before its placement ended. fec-26 and
+fec-27 placed RTL changes on top of c9e80a2 that were never committed, and
+their records give the changes.
 
 =============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
 Run            Commit   Level        Stage      WNS     TNS         Hold   Overflow  DRC  Area     Cells
@@ -50,6 +52,8 @@ fec-21         0b6444f  fec          placement  -281.9  -9,840      -0.0   not r
 fec-23         0b6444f  fec          placement  -214.4  -3,706      -7.4   not run   n/a  214,043  180,947
 fec-24         281f709  fec          placement  -64.7   -634        +0.7   not run   n/a  213,282  170,470
 fec-25         b7c8777  fec          placement  -528.4  -13,476     -7.0   not run   n/a  213,674  178,934
+fec-26         c9e80a2  fec          placement  -295.0  -13,296     -7.6   not run   n/a  213,288  171,664
+fec-27         c9e80a2  fec          placement  -642.3  -22,417     -7.5   not run   n/a  213,735  177,831
 fec-pg-0       85d930a  fec          placement  -228.8  -16,404     -7.7   143,168   n/a  212,409  161,507
 fec-pg-1       85d930a  fec          placement  -195.6  -11,895     -7.6   140,061   n/a  212,389  161,160
 tile_engine-9  c850f03  tile_engine  sign-off   +14.9   0           +7.0   0         0    18,893   38,683
