@@ -15,7 +15,13 @@ save_checkpoint 6_1_finish
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
-extract_parasitics -ext_model_file $::env(RC_RULES)
+# A route taken on with its congestion keeps its parasitics despite its
+# shorts and opens, so that the rest of the stage still reports.
+set extraction {}
+if {[info exists global_route_allow_congestion] && $global_route_allow_congestion} {
+    set extraction -allow_connection_faults
+}
+extract_parasitics -ext_model_file $::env(RC_RULES) {*}$extraction
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 report_corners 6_1_finish
