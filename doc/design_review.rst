@@ -41,13 +41,15 @@ Serious findings
        synchronized core-in-reset flag aborting a pending request, reset lengths covering the
        other side's synchronizer.
      - Bench ``core_reset`` and ``ring_reset``: each reset alone in mid-frame and in each ring
-       cycle of the start and kernel handshakes.
+       cycle of the start and kernel handshakes; ``core_reset``, ``status`` and
+       ``both_resets``: a START at every ring edge after each reset until one is taken.
    * - R4
      - A synchronous reset never reaches registers behind a closed clock gate, so from a random
        start ``dose_valid`` can stay high after reset.
      - Every clock gate's enable includes its domain's reset; the minimum reset length counts
        the gate's latch.
-     - Bench ``both_resets`` and every run under sign-off's gate-level simulation from random
+     - Bench ``both_resets``, every run from a random start (``bench-random`` in
+       ``tests/bench.mk``) and every run under sign-off's gate-level simulation from random
        starts.
    * - R5
      - Back-to-back kernel writes arrive faster than the crossing takes them; later writes are
@@ -63,8 +65,10 @@ Serious findings
      - Reset synchronizers assert asynchronously and force the handshake outputs low at once;
        a ready input drives only its own port stage's load enable; a skid buffer on the shot
        port; the first accepted cycle after each reset is specified.
-     - Bench ``core_reset``, ``ring_reset`` (first access at the first allowed edge) and
-       ``backpressure`` (long stalls and one-cycle ready pulses).
+     - Bench ``ring_reset`` (a ring beat at the first allowed edge), ``core_reset``,
+       ``status`` and ``both_resets`` (a START at every ring edge after the reset, the first
+       one taken, and shots from the cycle ``shot_ready`` rises) and ``backpressure`` (long
+       stalls and one-cycle ready pulses).
    * - R7
      - One fixed transpose layout cannot serve the column passes: without a write mask a
        full-word write keeps one point in four, and a radix-2 pipe reading rows m and m + 32
