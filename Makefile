@@ -44,7 +44,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SETTINGS := flow/settings/platform.mk flow/settings/$(LEVEL).mk flow/settings/$(LEVEL).tcl tools/tools.mk
+SETTINGS := flow/settings/platform.mk flow/settings/$(LEVEL).mk flow/settings/$(LEVEL).tcl $(wildcard flow/settings/$(LEVEL)_*.tcl) tools/tools.mk
 STAMP_WORDS := $(LEVEL) $(THREADS) $(TOOL_VERSIONS)
 LAYOUT_INPUTS := flow/common.tcl $(SETTINGS) $(SDC) $(MARGIN_SDC) $(wildcard $(PNR_HOOKS)/*.tcl)
 
