@@ -12,6 +12,7 @@ tile_engine,excepted_endpoints,0
 tile_engine,exceptions,2
 tile_engine,hold_slack_ns,0.007031
 tile_engine,period_ns,0.7407
+tile_engine,power_mw,81.2904
 tile_engine,setup_slack_ns,0.014917
 tile_engine,synth_cells,34661
 tile_engine,timed_endpoints,31980
