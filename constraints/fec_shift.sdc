@@ -60,8 +60,11 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 # resets
 # rst_n and ring_rst_n set the synchronizers' first flops directly, so they
 # are asynchronous. They keep the mission bound, with no hold check.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+# Their delay counts from the pin's edge, not from the mean clock arrival:
+# the bound ignores the capture latency, so an input delay that carried the
+# tree's latency (about 760 ps at the slow corner) would leave it no time.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 740.7 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -92,6 +92,41 @@ if {![info exists sram_clock_stop]} {
 if {![info exists sram_clock_levels]} {
     set sram_clock_levels 1000
 }
+# With sram_clock_nearest set, the leaf is the ungated net whose driver
+# stands nearest the SRAM's clock pin. Gated registers count as no leaf, so
+# where most feeding registers are gated the leaf of the few others can lie
+# across the die, and the SRAM is then clocked far too late.
+set tree_drivers {}
+if {[info exists sram_clock_nearest] && $sram_clock_nearest} {
+    foreach net_name [dict keys $ungated] {
+        set net [[block] findNet $net_name]
+        if {$net eq $clock_port_net || [llength [lmap pattern $sram_clock_stop {
+                if {[string match $pattern $net_name]} {set pattern} else continue}]]} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver ne {}} {
+            lassign [[$driver getInst] getLocation] x y
+            lappend tree_drivers [list $net_name $x $y]
+        }
+    }
+}
+
+proc nearest_tree_net {drivers iterm} {
+    set box [$iterm getBBox]
+    set best {}
+    set best_distance 1e18
+    foreach entry $drivers {
+        lassign $entry net_name x y
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net_name
+        }
+    }
+    return $best
+}
+
 set sram_buffer [lindex $clock_buffers 1]
 foreach entry $sram_clocks {
     lassign $entry iterm original
@@ -109,6 +144,9 @@ foreach entry $sram_clocks {
         }
     }
     set candidates {}
+    if {[llength $tree_drivers]} {
+        set leaves [dict create [nearest_tree_net $tree_drivers $iterm] 1]
+    }
     if {[dict size $leaves]} {
         set net_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
         while {$net_name ne {} && [llength $candidates] <= $sram_clock_levels} {

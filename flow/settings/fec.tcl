@@ -57,6 +57,7 @@ set trunk_step 110.0
 set clock_gate_span 60.0
 set sram_clock_stop {clknet_trunk_* clknet_pad_* clknet_region_*}
 set sram_clock_levels 2
+set sram_clock_nearest 1
 
 # global route; the clock keeps to the layers above the macros' pins. The
 # engine bands overflow (fec-route-11), so the route is taken on with its
