@@ -10,58 +10,67 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # The repairs put the cells they make into the group of the cell they work
 # on, and legalization then pulls them into its region, away from the wire
 # they were meant for (a crossing stage's buffers into its band in fec-14,
-# leaving 74 fF on one buffer). A band region lets go of every new cell,
-# since only its stages belong there; the others let go of those that stand
-# outside their boxes, and keep those inside, which the legalizer would
-# otherwise push out.
-set band_names {}
-if {[info exists band_regions]} {
-    foreach {name spans members} $band_regions {
-        lappend band_names $name
-    }
+# leaving 74 fF on one buffer). So a region lets go of every new cell that
+# stands outside its boxes. A new cell that stands inside a box belongs to
+# that region, since the legalizer would otherwise push it out, away from its
+# wire (band stages' buffers at the boxes' edges in fec-30, 1.6 ns a mm).
+set original_cells [dict create]
+foreach inst [[block] getInsts] {
+    dict set original_cells [$inst getName] 1
 }
-set region_members [dict create]
+set region_boxes {}
 foreach group [[block] getGroups] {
-    if {[$group getRegion] ne "NULL" && [[$group getRegion] getRegionType] eq "INCLUSIVE"} {
-        dict set region_members [$group getName] [lmap inst [$group getInsts] {$inst getName}]
+    set region [$group getRegion]
+    if {$region ne "NULL" && [$region getRegionType] eq "INCLUSIVE"} {
+        foreach box [$region getBoundaries] {
+            lappend region_boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
     }
 }
-proc release_new_members {} {
-    set released 0
-    dict for {name members} $::region_members {
-        set group [[block] findGroup $name]
-        set band [expr {$name in $::band_names}]
-        set kept [dict create]
-        foreach member $members {
-            dict set kept $member 1
-        }
-        foreach inst [$group getInsts] {
-            if {[dict exists $kept [$inst getName]]} {
-                continue
-            }
-            lassign [$inst getLocation] x y
-            set inside 0
-            foreach box [[$group getRegion] getBoundaries] {
-                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                    set inside 1
-                }
-            }
-            if {$band || !$inside} {
-                $group removeInst $inst
-                incr released
-            }
+proc region_box_of {inst} {
+    lassign [$inst getLocation] x y
+    foreach entry $::region_boxes {
+        lassign $entry group x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            return $group
         }
     }
-    puts "regions: $released new cells released"
+    return "NULL"
+}
+proc settle_new_cells {} {
+    set released 0
+    set joined 0
+    foreach inst [[block] getInsts] {
+        if {[dict exists $::original_cells [$inst getName]] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set group [$inst getGroup]
+        if {$group ne "NULL" && ([$group getRegion] eq "NULL" || [[$group getRegion] getRegionType] ne "INCLUSIVE")} {
+            continue
+        }
+        set home [region_box_of $inst]
+        if {$group eq $home} {
+            continue
+        }
+        if {$group ne "NULL"} {
+            $group removeInst $inst
+            incr released
+        }
+        if {$home ne "NULL"} {
+            $home addInst $inst
+            incr joined
+        }
+    }
+    puts "regions: $released new cells released, $joined joined the box they stand in"
 }
 
 run_hook place
 global_placement -timing_driven -density $place_density -skip_initial_place
-release_new_members
+settle_new_cells
 
 estimate_parasitics -placement
 repair_design
-release_new_members
+settle_new_cells
 
 # Where the scan enable has the shift rate's cycles, its tree, as the
 # electrical repair has buffered it, is kept out of setup repair. That repair
@@ -105,7 +114,7 @@ proc repair_setup {} {
     if {[info exists ::repair_margin_sdc]} {
         unset_path_exceptions -to $margin_pins
     }
-    release_new_members
+    settle_new_cells
     foreach object [concat $::scan_enable_nets $::scan_enable_cells] {
         $object setDoNotTouch 0
     }

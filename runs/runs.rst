@@ -58,4 +58,5 @@ fec-pg-0       85d930a  fec          placement  -228.8  -16,404     -7.7   143,1
 fec-pg-1       85d930a  fec          placement  -195.6  -11,895     -7.6   140,061   n/a  212,389  161,160
 tile_engine-9  c850f03  tile_engine  sign-off   +14.9   0           +7.0   0         0    18,893   38,683
 fec-route-1    a22e016  fec          cts        -305.5  -39,662     -81.3  GRT fail  n/a  216,671  202,575
+fec-30         dd74fd9  fec          placement  -60.1   -199        -7.2   not run   n/a  213,495  174,422
 =============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
