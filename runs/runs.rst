@@ -17,46 +17,47 @@ others were not. fec-22 was stopped before its placement ended. fec-26 and
 fec-27 placed RTL changes on top of c9e80a2 that were never committed, and
 their records give the changes.
 
-=============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
-Run            Commit   Level        Stage      WNS     TNS         Hold   Overflow  DRC  Area     Cells
-=============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
-tile_engine-1  00c3ccd  tile_engine  placement  +15.0   0           -9.3   not run   n/a  18,653   35,952
-fec-1          c5e5d40  fec          placement  -770.2  -1,437,894  -7.6   not run   n/a  216,817  216,967
-tile_engine-2  48841d6  tile_engine  placement  +26.5   0           -7.9   not run   n/a  18,653   35,811
-fec-2          48841d6  fec          placement  -982.0  -1,780,830  -7.7   not run   n/a  216,676  218,168
-tile_engine-3  8e5935f  tile_engine  placement  +12.6   0           -7.6   not run   n/a  18,641   35,777
-tile_engine-4  c850f03  tile_engine  placement  +14.2   0           -8.0   not run   n/a  18,664   36,450
-fec-3          c850f03  fec          placement  -594.6  -151,611    -7.7   not run   n/a  211,765  158,287
-fec-3-plain    c850f03  fec          placement  -459.0  -160,298    -7.7   not run   n/a  211,956  159,665
-tile_engine-5  c850f03  tile_engine  cts        +4.7    0           +10.5  not run   n/a  18,846   38,052
-tile_engine-6  31907db  tile_engine  placement  +27.5   0           -7.9   not run   n/a  18,668   36,505
-fec-4          31907db  fec          placement  -477.0  -84,186     -7.7   not run   n/a  211,570  156,185
-fec-5          5c922e2  fec          placement  -326.5  -70,051     -7.6   not run   n/a  212,533  163,618
-tile_engine-8  31907db  tile_engine  cts        +13.6   0           +10.3  not run   n/a  18,798   37,433
-fec-6          5c922e2  fec          placement  -457.4  -96,372     -7.6   not run   n/a  212,545  163,798
-fec-7          13e70b7  fec          placement  -332.7  -24,308     -7.6   not run   n/a  212,254  160,682
-fec-8          9b64b06  fec          placement  -413.6  -22,253     -7.6   not run   n/a  212,520  162,939
-fec-9          90c96f2  fec          placement  -535.1  -33,138     -7.7   not run   n/a  212,344  162,311
-fec-10         4a93436  fec          placement  -226.1  -14,011     -7.7   not run   n/a  212,207  159,484
-fec-11         85d930a  fec          placement  -743.6  -44,320     -7.5   not run   n/a  214,526  183,099
-fec-12         85d930a  fec          placement  -1236   -121,822    -7.6   not run   n/a  214,526  183,099
-fec-13         85d930a  fec          placement  -10512  -4.96e7      -9.2   not run   n/a  220,072  252,410
-fec-14         85d930a  fec          placement  -785.0  -18,221     -7.6   not run   n/a  213,930  179,751
-fec-15         36ee232  fec          placement  -1521   -160,680    -7.7   not run   n/a  212,367  161,116
-fec-16         36ee232  fec          placement  -176.3  -11,045     -7.6   not run   n/a  213,455  174,259
-fec-17         36ee232  fec          placement  -385.6  -16,932     -8.2   not run   n/a  213,487  175,254
-fec-18         36ee232  fec          placement  -207.0  -3,033      -7.2   not run   n/a  213,123  170,336
-fec-19         0b6444f  fec          placement  -305.6  -14,318     -7.1   not run   n/a  213,708  175,428
-fec-20         0b6444f  fec          placement  -547.7  -128,655    -7.6   not run   n/a  213,954  179,098
-fec-21         0b6444f  fec          placement  -281.9  -9,840      -0.0   not run   n/a  214,558  186,816
-fec-23         0b6444f  fec          placement  -214.4  -3,706      -7.4   not run   n/a  214,043  180,947
-fec-24         281f709  fec          placement  -64.7   -634        +0.7   not run   n/a  213,282  170,470
-fec-25         b7c8777  fec          placement  -528.4  -13,476     -7.0   not run   n/a  213,674  178,934
-fec-26         c9e80a2  fec          placement  -295.0  -13,296     -7.6   not run   n/a  213,288  171,664
-fec-27         c9e80a2  fec          placement  -642.3  -22,417     -7.5   not run   n/a  213,735  177,831
-fec-pg-0       85d930a  fec          placement  -228.8  -16,404     -7.7   143,168   n/a  212,409  161,507
-fec-pg-1       85d930a  fec          placement  -195.6  -11,895     -7.6   140,061   n/a  212,389  161,160
-tile_engine-9  c850f03  tile_engine  sign-off   +14.9   0           +7.0   0         0    18,893   38,683
-fec-route-1    a22e016  fec          cts        -305.5  -39,662     -81.3  GRT fail  n/a  216,671  202,575
-fec-30         dd74fd9  fec          placement  -60.1   -199        -7.2   not run   n/a  213,495  174,422
-=============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
+==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
+Run             Commit   Level        Stage      WNS     TNS         Hold   Overflow  DRC  Area     Cells
+==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
+tile_engine-1   00c3ccd  tile_engine  placement  +15.0   0           -9.3   not run   n/a  18,653   35,952
+fec-1           c5e5d40  fec          placement  -770.2  -1,437,894  -7.6   not run   n/a  216,817  216,967
+tile_engine-2   48841d6  tile_engine  placement  +26.5   0           -7.9   not run   n/a  18,653   35,811
+fec-2           48841d6  fec          placement  -982.0  -1,780,830  -7.7   not run   n/a  216,676  218,168
+tile_engine-3   8e5935f  tile_engine  placement  +12.6   0           -7.6   not run   n/a  18,641   35,777
+tile_engine-4   c850f03  tile_engine  placement  +14.2   0           -8.0   not run   n/a  18,664   36,450
+fec-3           c850f03  fec          placement  -594.6  -151,611    -7.7   not run   n/a  211,765  158,287
+fec-3-plain     c850f03  fec          placement  -459.0  -160,298    -7.7   not run   n/a  211,956  159,665
+tile_engine-5   c850f03  tile_engine  cts        +4.7    0           +10.5  not run   n/a  18,846   38,052
+tile_engine-6   31907db  tile_engine  placement  +27.5   0           -7.9   not run   n/a  18,668   36,505
+fec-4           31907db  fec          placement  -477.0  -84,186     -7.7   not run   n/a  211,570  156,185
+fec-5           5c922e2  fec          placement  -326.5  -70,051     -7.6   not run   n/a  212,533  163,618
+tile_engine-8   31907db  tile_engine  cts        +13.6   0           +10.3  not run   n/a  18,798   37,433
+fec-6           5c922e2  fec          placement  -457.4  -96,372     -7.6   not run   n/a  212,545  163,798
+fec-7           13e70b7  fec          placement  -332.7  -24,308     -7.6   not run   n/a  212,254  160,682
+fec-8           9b64b06  fec          placement  -413.6  -22,253     -7.6   not run   n/a  212,520  162,939
+fec-9           90c96f2  fec          placement  -535.1  -33,138     -7.7   not run   n/a  212,344  162,311
+fec-10          4a93436  fec          placement  -226.1  -14,011     -7.7   not run   n/a  212,207  159,484
+fec-11          85d930a  fec          placement  -743.6  -44,320     -7.5   not run   n/a  214,526  183,099
+fec-12          85d930a  fec          placement  -1236   -121,822    -7.6   not run   n/a  214,526  183,099
+fec-13          85d930a  fec          placement  -10512  -4.96e7     -9.2   not run   n/a  220,072  252,410
+fec-14          85d930a  fec          placement  -785.0  -18,221     -7.6   not run   n/a  213,930  179,751
+fec-15          36ee232  fec          placement  -1521   -160,680    -7.7   not run   n/a  212,367  161,116
+fec-16          36ee232  fec          placement  -176.3  -11,045     -7.6   not run   n/a  213,455  174,259
+fec-17          36ee232  fec          placement  -385.6  -16,932     -8.2   not run   n/a  213,487  175,254
+fec-18          36ee232  fec          placement  -207.0  -3,033      -7.2   not run   n/a  213,123  170,336
+fec-19          0b6444f  fec          placement  -305.6  -14,318     -7.1   not run   n/a  213,708  175,428
+fec-20          0b6444f  fec          placement  -547.7  -128,655    -7.6   not run   n/a  213,954  179,098
+fec-21          0b6444f  fec          placement  -281.9  -9,840      -0.0   not run   n/a  214,558  186,816
+fec-23          0b6444f  fec          placement  -214.4  -3,706      -7.4   not run   n/a  214,043  180,947
+fec-24          281f709  fec          placement  -64.7   -634        +0.7   not run   n/a  213,282  170,470
+fec-25          b7c8777  fec          placement  -528.4  -13,476     -7.0   not run   n/a  213,674  178,934
+fec-26          c9e80a2  fec          placement  -295.0  -13,296     -7.6   not run   n/a  213,288  171,664
+fec-27          c9e80a2  fec          placement  -642.3  -22,417     -7.5   not run   n/a  213,735  177,831
+fec-pg-0        85d930a  fec          placement  -228.8  -16,404     -7.7   143,168   n/a  212,409  161,507
+fec-pg-1        85d930a  fec          placement  -195.6  -11,895     -7.6   140,061   n/a  212,389  161,160
+tile_engine-9   c850f03  tile_engine  sign-off   +14.9   0           +7.0   0         0    18,893   38,683
+tile_engine-10  cd731d5  tile_engine  sign-off   +14.9   0           +7.0   0         0    18,893   38,683
+fec-route-1     a22e016  fec          cts        -305.5  -39,662     -81.3  GRT fail  n/a  216,671  202,575
+fec-30          dd74fd9  fec          placement  -60.1   -199        -7.2   not run   n/a  213,495  174,422
+==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
