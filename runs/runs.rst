@@ -15,7 +15,10 @@ the freed north band and intake (fec-18), the second setup repair (fec-19,
 fec-23) and the copied selects (fec-24) were kept; each record says why the
 others were not. fec-22 was stopped before its placement ended. fec-26 and
 fec-27 placed RTL changes on top of c9e80a2 that were never committed, and
-their records give the changes.
+their records give the changes. fec-route-10 to fec-route-12 share one
+record; fec-route-13 to fec-route-15 ran the RTL of dd74fd9 with the back-end
+changes that their records give, and their overflow is in tracks at
+placement (fec-route-13: overflowing markers at global route).
 
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
 Run             Commit   Level        Stage      WNS     TNS         Hold   Overflow  DRC  Area     Cells
@@ -59,5 +62,8 @@ fec-pg-1        85d930a  fec          placement  -195.6  -11,895     -7.6   140,
 tile_engine-9   c850f03  tile_engine  sign-off   +14.9   0           +7.0   0         0    18,893   38,683
 tile_engine-10  cd731d5  tile_engine  sign-off   +14.9   0           +7.0   0         0    18,893   38,683
 fec-route-1     a22e016  fec          cts        -305.5  -39,662     -81.3  GRT fail  n/a  216,671  202,575
+fec-route-13    dd74fd9  fec          grt        -373.9  -149,688    -45.1  16,982    n/a  215,740  189,564
+fec-route-14    dd74fd9  fec          route      -228.7  -12,202     -19.3  64,361    896  214,642  182,791
+fec-route-15    dd74fd9  fec          finish     -154.7  -5,357      +10.4  90        100  217,803  217,339
 fec-30          dd74fd9  fec          placement  -60.1   -199        -7.2   not run   n/a  213,495  174,422
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
