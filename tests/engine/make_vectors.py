@@ -51,6 +51,10 @@ def tiles(rng, noise):
     response = np.real(np.fft.ifft2(model.unfold_kernel(noise)))
     matched = np.array([[0xFFFF if response[-i % 64, -j % 64] > 0 else 0 for j in range(TILE)]
                         for i in range(TILE)])
+    # A faint tile leaves the row pass below 32 in magnitude, so its first block shift is 11
+    # and takes the shift encoder's branches for magnitudes under 32.
+    faint_density = np.array([[rng.randint(0, 1300) for _ in range(TILE)] for _ in range(TILE)])
+    faint_dose = np.full(shape, 4096, dtype=np.int64)
     # (kernel, density, dose)
     return [
         (0, random_density, random_dose),
@@ -62,6 +66,7 @@ def tiles(rng, noise):
         (2, matched, matched),
         (3, ramp_density, ramp_dose),
         (4, sparse_density, sparse_dose),
+        (0, faint_density, faint_dose),
     ]
 
 

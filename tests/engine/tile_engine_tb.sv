@@ -5,7 +5,7 @@ module tile_engine_tb;
 
   import fec_pkg::*;
 
-  localparam int TILES = 9;
+  localparam int TILES = 10;
   localparam int KERNELS = 5;
   localparam int COEFFICIENTS = 1089;
   localparam int BEATS_IN = 968;
@@ -105,6 +105,7 @@ module tile_engine_tb;
   int          beats_after_hold;
   int          most_after_hold;
   logic [42:0] out_previous;
+  logic [1:0]  reset_history = 2'b11;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -113,8 +114,17 @@ module tile_engine_tb;
       $display("BENCH FAIL");
       $finish;
     end
+    // The engine registers rst_n, so its outputs follow the pin two edges late. In reset no
+    // tile runs and pixel_hold is high.
+    if (reset_history[1] == 1'b0) begin
+      if (pixel_hold !== 1'b1 || idle !== 1'b1 || tile_done !== 1'b0 || out_valid !== 1'b0) begin
+        fail($sformatf("in reset: pixel_hold %b idle %b tile_done %b out_valid %b", pixel_hold, idle,
+                       tile_done, out_valid));
+      end
+    end
+    reset_history = {reset_history[0], rst_n};
     if (!rst_n) begin
-      // the engine registers rst_n, so its outputs are checked again two edges after the release
+      // outputs are checked again two edges after the release
       settle = 2;
       tile_running = 1'b0;
       out_count = 0;
@@ -253,10 +263,13 @@ module tile_engine_tb;
     for (int beat = 0; beat < BEATS_IN; beat++) begin
       // the first beat comes with tile_start or later
       if (stalls && $urandom_range(0, 9) == 0) begin
+        // pixel_data carries noise while pixel_valid is low
         pixel_valid <= 1'b0;
-        @(posedge clk);
-        tile_start <= 1'b0;
-        repeat ($urandom_range(0, 40)) @(posedge clk);
+        repeat (1 + $urandom_range(0, 40)) begin
+          pixel_data <= {$urandom, $urandom};
+          @(posedge clk);
+          tile_start <= 1'b0;
+        end
       end
       pixel_valid <= 1'b1;
       pixel_data <= pixels[number*BEATS_IN + beat];
@@ -264,7 +277,7 @@ module tile_engine_tb;
       tile_start <= 1'b0;
     end
     pixel_valid <= 1'b0;
-    pixel_data <= 64'($urandom);
+    pixel_data <= {$urandom, $urandom};
     while (tiles_finished == finished) begin
       @(posedge clk);
     end
