@@ -12,6 +12,18 @@ read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
 
+# An inclusive region keeps every cell that is not its member out, so the
+# buffers that the tree and the repairs add on wires through it were stacked
+# at its edges (1,548 at fec-route-14's placement). A level may release these
+# regions once placed (release_regions); fences stay.
+if {[info exists release_regions] && $release_regions} {
+    foreach region [[block] getRegions] {
+        if {[$region getRegionType] eq "INCLUSIVE"} {
+            odb::dbRegion_destroy $region
+        }
+    }
+}
+
 # Every port that switches needs a buffer of its own at sign-off. The clock
 # port gets its tree instead.
 buffer_ports -inputs -outputs
@@ -208,6 +220,12 @@ estimate_parasitics -placement
 # Copies of the clock gates leave long enable nets.
 if {[info exists gate_copies] && $gate_copies} {
     repair_design
+}
+
+# a level's own buffering of long port nets
+if {[file exists flow/$level/cts_ports.tcl]} {
+    source flow/$level/cts_ports.tcl
+    estimate_parasitics -placement
 }
 
 set scan_enable_buffers [hold_scan_enable_tree 1]

@@ -16,12 +16,17 @@ global_route -congestion_report_file $report_dir/5_1_grt.congestion {*}$congesti
 
 # Repair on the global routes' parasitics. The cells that moved are routed
 # again at the end of the incremental session. A level may leave it out
-# (global_route_repair 0) where the route's detours make it run for long.
+# (global_route_repair 0) where the route's detours make it run for long, or
+# leave out its design repair alone (global_route_repair_design 0): on the
+# top's routes that buffered 26,918 nets for their length and for edges over
+# the blocks, which no limit asks for, and lost 60 ps of setup (fec-route-15).
 estimate_parasitics -global_routing
 report_corners 5_1_grt_before
 if {![info exists global_route_repair] || $global_route_repair} {
     global_route -start_incremental
-    repair_design
+    if {![info exists global_route_repair_design] || $global_route_repair_design} {
+        repair_design
+    }
     hold_scan_enable_tree 1
     repair_timing -setup
     hold_scan_enable_tree 0

@@ -79,16 +79,22 @@ foreach name [ports_matching scan_in[*]] {
         lappend free_pairs $pair
     } else {
         set box [$engine getBBox]
-        lappend engine_pairs [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $index $pair]
+        lappend engine_pairs [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $index $pair]
     }
 }
+# The upper engines' chains run furthest, up the logic band beside their
+# column, so their pins take the outer ends of the row.
 set west_pairs {}
 set east_pairs {}
-foreach item [lsort -real -index 0 [lsort -integer -index 1 $engine_pairs]] {
+foreach item [lsort -real -decreasing -index 1 [lsort -integer -index 2 $engine_pairs]] {
     if {[lindex $item 0] < $middle_x} {
-        lappend west_pairs {*}[lindex $item 2]
-    } else {
-        lappend east_pairs {*}[lindex $item 2]
+        lappend west_pairs {*}[lindex $item 3]
+    }
+}
+foreach item [lsort -real -index 1 [lsort -integer -index 2 $engine_pairs]] {
+    if {[lindex $item 0] >= $middle_x} {
+        lappend east_pairs {*}[lindex $item 3]
     }
 }
 set half [expr {[llength $free_pairs] / 2}]

@@ -5,7 +5,7 @@ set aspect_ratio 1.4
 set core_margin 2.16
 set engine_master tile_engine
 set engine_channel 10.0
-set engine_band 25.0
+set engine_band 45.0
 set field_channel 20.0
 set intake_strip 20.0
 set merge_strip 20.0
@@ -59,20 +59,33 @@ set sram_clock_stop {clknet_trunk_* clknet_pad_* clknet_region_*}
 set sram_clock_levels 2
 set sram_clock_nearest 1
 
-# global route; the clock keeps to the layers above the macros' pins. The
-# engine bands overflow (fec-route-11), so the route is taken on with its
-# congestion and without repair on its wires, whose detours took repair_design
-# alone 17 minutes (fec-route-12), and detailed routing is cut off at
-# detailed_route_time_limit seconds, to reach a first sign-off run.
+# After placement the regions are released, and long port nets (pins to the
+# engines' scan ports and to the reset synchronizers) get buffer chains of
+# their own along their path.
+set release_regions 1
+set port_nets_skipped {clk ring_clk scan_en}
+set port_net_reach 100.0
+set port_net_loads 4
+set port_buffer_step 50.0
+set port_buffer_cell BUFx6f_ASAP7_75t_SL
+set port_edge_inset 3.0
+
+# global route; the clock keeps to the layers above the macros' pins. Setup
+# and hold are repaired on its wires, but not the design rules, whose repair
+# buffers for length and edges over the blocks. Detailed routing is bounded
+# by detailed_route_time_limit seconds.
 set min_clock_routing_layer M4
 set routing_adjustment 0.25
-set global_route_allow_congestion 1
-set global_route_repair 0
+set global_route_allow_congestion 0
+set global_route_repair 1
+set global_route_repair_design 0
 set detailed_route_time_limit 900
 
-# repair on the routed database; none in the first pass to sign-off
-set eco_rounds 0
+# repair on the routed database; a round's detailed route also clears most
+# of what the first route left (554 to 1 in fec-route-15)
+set eco_rounds 1
 set eco_setup_margin 5
+set eco_finish_route 1
 
 # finish
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
