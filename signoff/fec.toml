@@ -48,6 +48,34 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "outside reset pins, each synchronized in its own domain"
 
+# the register ring crossing (specification, Clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.u_ring_side.start_request", "u_ring_cdc.u_ring_side.kernel_request",
+        "u_ring_cdc.u_ring_side.status_request", "u_ring_cdc.u_core_side.start_acknowledge",
+        "u_ring_cdc.u_core_side.kernel_acknowledge", "u_ring_cdc.u_core_side.status_acknowledge"]
+reason = "four-phase request and acknowledge levels, each into a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.u_core_side.core_in_reset", "u_ring_cdc.u_ring_side.ring_in_reset"]
+reason = "each side's in-reset flag, a registered level, into a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.u_ring_side.shadow_*"]
+reason = "configuration and kernel words held in the ring domain while a start or kernel request is up; the core side loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.u_core_side.snapshot_*"]
+reason = "status snapshot held in the core domain from its acknowledge until the request falls; the ring side loads it only on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["shot_data[57]", "shot_data[58]", "shot_data[59]", "shot_data[60]", "shot_data[61]", "shot_data[62]", "shot_data[63]"]
+reason = "flag bits 63:57 of the shot record are ignored (interface, Shot port)"
+
 # The ring clock's chain is the last scan port, timed on its own clock.
 [[timing.port]]
 name = "scan_in[127]"
