@@ -1390,6 +1390,9 @@ module fec_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 90;
     run_frame("sizes_2");
+
+    // one tile whose row pass stays under 32 in magnitude
+    run_frame("faint");
   endtask
 
   task automatic test_ring();

@@ -312,6 +312,41 @@ def sizes():
         write_frame(f"sizes_{size}", shots, config, "gauss")
 
 
+# faint: one tile whose row pass stays under 32 in magnitude, so that its first block shift is
+# 11, on a dose update steep enough to show a one-step change in the exposure
+
+def faint():
+    rng = random.Random(1401)
+    shots = end(sparse_frame(rng, 44, 44, 30, (1, 16), (1, 16), (100, 2000)))
+    config = model.Config(map_size=0, density_shift=7, initial_dose=0x1000, target=60,
+                          gain=20000, threshold=0, iteration_limit=1)
+    kernel = model.unfold_kernel(KERNELS["gauss"])
+
+    def small_block(result):
+        trace = {}
+        dose = np.full_like(result["density"], config.initial_dose)
+        model.tile_engine(model.tile_input(result["density"], dose, 0, 0), kernel, trace)
+        assert trace["shift1"] == 11, trace["shift1"]
+
+        # a block shift that clears bit 1 for magnitudes under 32 must change the beats
+        exact = model.block_shift
+
+        def coarse(re, im):
+            shift = exact(re, im)
+            return shift & ~2 if shift >= 10 else shift
+
+        model.block_shift = coarse
+        try:
+            wrong = model.run_frame(shots, config, KERNELS["gauss"])
+        finally:
+            model.block_shift = exact
+        changed = sum(1 for x, y in zip(wrong["beats"], result["beats"]) if x != y)
+        assert changed > 0, "a coarse block shift gives the same beats"
+        print(f"  faint: a coarse block shift changes {changed} beats")
+
+    write_frame("faint", shots, config, "gauss", [small_block])
+
+
 # one-tile frames for the ring, reset, back-pressure and drop runs
 
 def small_frame(seed, rows=44, per_row=40):
@@ -548,6 +583,7 @@ def main():
     workload()
     accumulate()
     sizes()
+    faint()
     small_runs()
     drops()
     status_runs()
