@@ -31,7 +31,7 @@ lassign [master_size $engine_master] engine_width engine_height
 lassign [master_size $sram_master] sram_width sram_height
 lassign [master_size $regfile_master] regfile_width regfile_height
 
-set field_width [expr {3 * $sram_width + $field_channel + $engine_band}]
+set field_width [expr {3 * $sram_width + $column_gap + $field_channel + $engine_band}]
 set west_width [expr {$intake_strip + $regfile_width + 2 * $macro_halo + $field_width}]
 set east_width [expr {$field_width + $merge_strip}]
 set array_width [expr {2 * $engine_width + $engine_channel}]

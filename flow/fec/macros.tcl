@@ -123,10 +123,10 @@ proc place {name x y orientation} {
 set regfile_x [on_grid [expr {$core_x0 + $intake_strip}] $site_width]
 set west_outer_x [on_grid [expr {$regfile_x + $regfile_width + 2 * $macro_halo}] $site_width]
 set west_next_x [on_grid [expr {$west_outer_x + $sram_width + $field_channel}] $site_width]
-set west_inner_x [expr {$west_next_x + $sram_width}]
+set west_inner_x [on_grid [expr {$west_next_x + $sram_width + $column_gap}] $site_width]
 set array_x [on_grid [expr {$west_inner_x + $sram_width + $engine_band}] $site_width]
 set east_inner_x [on_grid [expr {$array_x + 2 * $engine_width + $engine_channel + $engine_band}] $site_width]
-set east_next_x [expr {$east_inner_x + $sram_width}]
+set east_next_x [on_grid [expr {$east_inner_x + $sram_width + $column_gap}] $site_width]
 set east_outer_x [on_grid [expr {$east_next_x + $sram_width + $field_channel}] $site_width]
 if {$east_outer_x + $sram_width + $merge_strip > $core_x1 + $site_width} {
     error "east field ends at [expr {$east_outer_x + $sram_width}] um, leaving less than the merge strip"

@@ -82,7 +82,10 @@ define_pdn_grid -name memories -macro -cells [list $sram_master $regfile_master]
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
 
-define_pdn_grid -name engines -macro -cells $engine_master -voltage_domains CORE
+# The core's M6 straps stop short of the engines by the halo. Cut at the
+# engines' edges they ended 35 nm from the east engines' M6 obstructions.
+define_pdn_grid -name engines -macro -cells $engine_master -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

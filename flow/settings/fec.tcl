@@ -7,6 +7,9 @@ set engine_master tile_engine
 set engine_channel 10.0
 set engine_band 45.0
 set field_channel 20.0
+# back-to-back macro columns keep apart by this much, or their obstructions
+# break the spacing rules on M1 to M4
+set column_gap 1.08
 set intake_strip 20.0
 set merge_strip 20.0
 set slot_gap 2.16
