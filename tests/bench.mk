@@ -1,4 +1,4 @@
-# Top-level testbench runs: make -f tests/bench.mk [bench|bench-random|bench-four-state|reset-x]
+# Top-level testbench runs: make -f tests/bench.mk [bench|bench-random|bench-four-state|reset-x|proofs]
 # from the repository root. Each run writes build/bench/NAME.log and ends in BENCH PASS or BENCH FAIL.
 
 BENCH_DIR := build/bench
@@ -25,7 +25,7 @@ VERILATOR ?= verilator
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   --top-module fec_tb --build-jobs $(BENCH_THREADS) -O2
 
-.PHONY: bench bench-random bench-four-state reset-x cases clean-bench
+.PHONY: bench bench-random bench-four-state reset-x proofs cases clean-bench
 
 # two-state, every flop starting at 0
 $(BENCH_DIR)/zero/Vfec_tb: $(BENCH_SOURCES)
@@ -87,6 +87,10 @@ bench-four-state:
 
 reset-x:
 	SIM_FOUR_STATE=$(SIM_FOUR_STATE) tests/reset_x/run.sh
+
+# the lemmas behind the mutants that no port shows (runs/mutants.rst)
+proofs:
+	tests/proofs/prove.sh
 
 cases:
 	python3 tests/gen_cases.py
