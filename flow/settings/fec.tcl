@@ -90,5 +90,9 @@ set eco_rounds 1
 set eco_setup_margin 5
 set eco_finish_route 1
 
+# The routed setup came out about 20 ps worse at sign-off than in the flow
+# (fec-route-17), so the last repair on the routed database aims 25 ps above.
+set eco_routed_setup_margin 25
+
 # finish
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
