@@ -55,6 +55,8 @@ def tiles(rng, noise):
     # and takes the shift encoder's branches for magnitudes under 32.
     faint_density = np.array([[rng.randint(0, 1300) for _ in range(TILE)] for _ in range(TILE)])
     faint_dose = np.full(shape, 4096, dtype=np.int64)
+    # fainter still: x is at most 3, so the row pass holds only -1 and 0 and its magnitude OR is 0
+    dim_density = np.array([[rng.randint(0, 100) for _ in range(TILE)] for _ in range(TILE)])
     # (kernel, density, dose)
     return [
         (0, random_density, random_dose),
@@ -67,6 +69,7 @@ def tiles(rng, noise):
         (3, ramp_density, ramp_dose),
         (4, sparse_density, sparse_dose),
         (0, faint_density, faint_dose),
+        (2, dim_density, faint_dose),
     ]
 
 

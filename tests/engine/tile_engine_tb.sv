@@ -5,7 +5,7 @@ module tile_engine_tb;
 
   import fec_pkg::*;
 
-  localparam int TILES = 10;
+  localparam int TILES = 11;
   localparam int KERNELS = 5;
   localparam int COEFFICIENTS = 1089;
   localparam int BEATS_IN = 968;
