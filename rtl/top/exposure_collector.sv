@@ -239,7 +239,7 @@ module exposure_collector
   // FIFO entry: end, place, side, half, word, bank, data. The oldest entry
   // waits in a head register so that the builder does not see the array's
   // read multiplexer.
-  logic [47:0]       entries [DEPTH-1];
+  logic [DEPTH-2:0][47:0] entries;
   logic [47:0]       incoming;
   logic [4:0]        write_pointer;
   logic [4:0]        read_pointer;
