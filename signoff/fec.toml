@@ -38,10 +38,10 @@ name = "shift"
 sdc = ["constraints/fec_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_in = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched after placement"
+reason = "scan flops are swapped in and chains stitched after placement; the engines' scan inputs then come from the scan_in ports, where the RTL ties them to zero"
 
 [[crossing]]
 scheme = "reset"
