@@ -1904,6 +1904,9 @@ module fec_tb;
     run_frame("status_shift_40");
     run_frame("status_shift_63");
     run_frame_watched("status_dropped");
+
+    // pixels whose dose + delta is exactly 0 are not counted in CLAMPED
+    run_frame("status_edge");
   endtask
 
   // a full map whose four dose lanes all clamp, then a kernel that sends data to every
