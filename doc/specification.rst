@@ -421,7 +421,9 @@ ring stop over 90 um of it), and the accumulate loop's registers stand in a 12 u
 the regfiles at 45% utilization. The west-east stages are placed by thirds of the north and south
 bands: a crossing's first stage in the third at its source, its second in the third at its
 destination, and its credits the other way round. Nothing else may stand in such a box, so only
-stages with little logic of their own are placed this way.
+stages with little logic of their own are placed this way. A cell that a repair
+adds inside a box joins that box's region, and one outside leaves it, so that
+repair buffers stand on their wire and not at the boxes' edges (fec-30).
 
 Power grid
 ~~~~~~~~~~
