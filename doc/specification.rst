@@ -404,14 +404,28 @@ Top
 ~~~
 
 The top's width is the sum of its bands from west to east: the intake strip (20 um) and the
-regfile column, the west field of three macro columns with its 20 um channel and 25 um logic band
-(177.2 um in all), the engine array of 2 x 156.65 um with a 10 um channel (323.3 um), and the east
-field with the merge strip (164.8 um). At the 1.4 : 1 aspect ratio that gives a core of
-665.28 x 475.20 um and a die of 669.60 x 479.52 um. The array is 374.5 um tall, which leaves bands
-of 50 um north and south of it for the registered west-east stages. Placed, the channels between
+regfile column, the west field of three macro columns with its 20 um channel and 45 um logic band
+(198.2 um in all), the engine array of 2 x 156.65 um with a 10 um channel (323.5 um), and the east
+field with the merge strip (185.9 um). The two columns of each field that stand back to back keep
+1.08 um apart, since their obstructions and supply pins on M1 to M4 would otherwise break the
+spacing rules. At the 1.4 : 1 aspect ratio that gives a core of 707.67 x 505.71 um and a die of
+711.99 x 510.03 um. The array is 374.5 um tall, which leaves bands of 65 um north and south of it
+for the registered west-east stages. Placed, the channels between
 the engines are 9.99 um wide (fec-3). Shots enter on the west edge, dose factors leave on the
 east edge, the ring ports with ``ring_clk`` and ``ring_rst_n`` are on the north edge, and ``clk``,
 ``rst_n`` and the scan pins are on the south edge. The top routes on M2 to M7, and its supply pins are its M7 straps.
+
+The logic bands between the inner macro columns and the engines set the width. Beside each
+engine's 64 ``pixel_data`` pins every quadrant's 256-bit write data register meets its four
+SRAMs, whose ``wd_in`` and ``rd_out`` pins lie 86 um apart in the inner column and across the
+outer pair, so about 2,000 nets cross the band there. At 25 um the band had about 1,200 vertical
+tracks and global route overflowed (fec-route-13), at 35 um the detailed route still left 896
+violations over the inner macros' pin edges (fec-route-14), and at 45 um the overflow at
+placement is 90 tracks (fec-route-15).
+
+On the south edge the pins of the engines' chains stand below their engine column, with the
+upper engine's at the outer end of each half, since its chains run furthest, up the logic band
+beside the column. The top's own chains take the middle with ``clk``, ``rst_n`` and ``scan_en``.
 
 The west engines keep R0 and the east ones MY, so that every engine's port edge faces its map
 macros, and the lower row is mirrored about x. The SRAMs and regfiles keep R0 or MY so that their
@@ -421,7 +435,9 @@ ring stop over 90 um of it), and the accumulate loop's registers stand in a 12 u
 the regfiles at 45% utilization. The west-east stages are placed by thirds of the north and south
 bands: a crossing's first stage in the third at its source, its second in the third at its
 destination, and its credits the other way round. Nothing else may stand in such a box, so only
-stages with little logic of their own are placed this way. A cell that a repair
+stages with little logic of their own are placed this way. The boxes hold during placement
+only: the clock tree stage releases them (the loop's fence stays), so that the buffers of the
+tree and of later repairs can stand in them. A cell that a repair
 adds inside a box joins that box's region, and one outside leaves it, so that
 repair buffers stand on their wire and not at the boxes' edges (fec-30).
 
@@ -431,7 +447,8 @@ Power grid
 M1 and M2 rails run under every row, with M5 straps every 2.7 um and M6 straps every 5.4 um at
 both levels. The top adds M7 straps of 0.544 um, every 10.8 um over the engines and every 5.4 um
 over the outer fields, where the M5 straps are also doubled (1.35 um), because the densest logic
-stands there (power-grid-2). An M7 pair runs down the channel between the engine columns. The
+stands there (power-grid-2). The top's M5 and M6 straps stop 2 um short of the engines and
+the SRAMs. An M7 pair runs down the channel between the engine columns. The
 static drop is shared out as 2% of the supply for the top and 1% for each engine, and the sum of
 the top's worst drop and the engine's must stay within 3% on each rail.
 
@@ -441,9 +458,15 @@ Clock tree and scan
 The core clock enters on the south edge, and its trunk runs up the channel between the engine
 columns. The engines carry their own trees, and the top balances to the engines' clock pins by
 the latency that their timing views give. SRAM and regfile clock pins hang on the register tree
-one buffer above the leaf that clocks their input registers, so that they see the edge about
-50 ps before those registers and need no hold buffers at their inputs. ``scan_en`` has a buffer
-tree of its own.
+through a buffer of their own, fed from the ungated tree net nearest to the pin or one or two
+levels above it, so that they see the edge up to 50 ps before their input registers and need
+few hold buffers at their inputs. In fec-route-18 they saw it between 49 ps after and 124 ps
+before their earliest input register at SS, so the lead is not yet met everywhere. ``scan_en`` has a buffer tree of its own.
+
+The nets from the south pins to the engines' scan ports and to the two reset synchronizers run
+up to 600 um. After the tree each port net whose loads lie over 100 um from its pin keeps its
+port buffer and gets a buffer every 50 um along a path that clears the macros: first along the
+edge, then up the logic band or the die's side to its loads.
 
 Each engine has 16 chains and the top 64, of which one is the ring clock's, so the top has 128
 scan ports. A chain holds at most 500 flops, never mixes the two clocks and never ends on a
