@@ -18,7 +18,10 @@ fec-27 placed RTL changes on top of c9e80a2 that were never committed, and
 their records give the changes. fec-route-10 to fec-route-12 share one
 record; fec-route-13 to fec-route-15 ran the RTL of dd74fd9 with the back-end
 changes that their records give, and their overflow is in tracks at
-placement (fec-route-13: overflowing markers at global route). fec-28 to
+placement (fec-route-13: overflowing markers at global route; from
+fec-route-16 on the tracks over the adjusted capacity at global route, all
+of them with free tracks). fec-route-18's slack and hold are sign-off's
+(mission mode, SS and FF), its DRC count that of sign-off's routing check. fec-28 to
 fec-34 tried placement boxes for single units and register copies (fec-32 to
 fec-34 on RTL changes that were never committed, as their records give); of
 these only fec-30's placement script was kept. fec-33 and fec-34 each stand
@@ -70,6 +73,9 @@ fec-route-1     a22e016  fec          cts        -305.5  -39,662     -81.3  GRT 
 fec-route-13    dd74fd9  fec          grt        -373.9  -149,688    -45.1  16,982    n/a  215,740  189,564
 fec-route-14    dd74fd9  fec          route      -228.7  -12,202     -19.3  64,361    896  214,642  182,791
 fec-route-15    dd74fd9  fec          finish     -154.7  -5,357      +10.4  90        100  217,803  217,339
+fec-route-16    dd74fd9  fec          gds        +6.5    0           +10.5  107       100  215,044  183,022
+fec-route-17    dd74fd9  fec          gds        -23.1   -258        +11.4  138       0    215,705  189,056
+fec-route-18    dd74fd9  fec          sign-off   +0.3    0           +10.9  138       24   215,777  189,926
 fec-28          dd74fd9  fec          placement  -461.5  -45,322     -7.6   not run   n/a  214,940  189,895
 fec-29          dd74fd9  fec          placement  -946.4  -94,645     -6.3   not run   n/a  215,514  199,055
 fec-30          dd74fd9  fec          placement  -60.1   -199        -7.2   not run   n/a  213,495  174,422

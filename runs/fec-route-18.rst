@@ -1,0 +1,59 @@
+fec-route-18: routed setup closed by repeaters, sign-off's timing met
+=====================================================================
+
+fec-route-18 took fec-route-17's detailed route (``5_2_drt.odb`` of
+``build/flow/fec-g5``, copied to ``build/flow/fec-g6``) and ran the repair on
+the routed database and the finish again with the hook of ``9e46ad3`` and the
+setting of ``79069cb`` (``make finish LEVEL=fec B=build/flow/fec-g6
+THREADS=4``, earlier stages held with ``-o``), then the GDS. Sign-off's
+slack, electrical, clocks and routing checks ran on it in
+``build/signoff/g2_3`` (``-D layout=build/flow/fec-g6 -j 3``).
+
+Cause
+-----
+
+fec-route-17 missed setup on one register of the north band's readout
+crossing by 23.1 ps in the flow and 41.8 ps at sign-off. Its wire to the
+readout at the east edge goes round, and the flow's repair on routed wires
+only resizes. laypnr's ``repair_routed_timing`` puts repeaters where such
+wires went round and routes late long nets again; with a margin of 25 ps,
+for the difference between the flow's extraction and sign-off's, its first
+round put in 10 repeaters and was kept, its second was undone for too little
+gain::
+
+    [INFO RCX-0910] Routed: setup slack -23.070, total -257.190, hold slack 11.346, pins at or over limits 8.
+    [INFO RCX-0911] Round 1 kept: setup slack 21.610, total 0.000, hold slack 11.346, pins at or over limits 0.
+
+========================================  ================  ================
+Figure (ps)                               fec-route-17      fec-route-18
+========================================  ================  ================
+Flow, setup at SS                         -23.1             +22.5
+Flow, hold at FF                          +11.4             +11.4
+Router's violations                       0                 0
+Sign-off, mission setup at SS             -41.8             +0.3
+Sign-off, mission hold at FF              not read          +10.9
+Sign-off, mission setup and hold at TT    met               met
+Sign-off, routing check                   not run           24 markers
+Standard cells (no taps), area            189,056, 215,705  189,926, 215,777
+========================================  ================  ================
+
+Sign-off's routing check found 24 markers in its first strip, at the west
+edge (x 12 to 36 um, y 235 to 297 um, beside the regfiles and the accumulate
+loop's fence): 11 end-of-line keep-outs, 6 minimum widths, 3 metal
+spacings, 2 end-of-line spacings and 2 corner spacings on M1 to M6 over 12
+nets. The flow's router, which reads some of these rules more loosely, counts
+none of them::
+
+    violation type: Lef58EolKeepOut
+        srcs: net:net5353
+        bbox = (35.9390, 235.9040) - (35.9570, 235.9360) on Layer M6
+
+What failed or was not checked
+------------------------------
+
+The routing check fails on those 24 markers and stopped at that strip, so
+the rest of the die was not judged by it. The DRC deck was not run, since
+the routing check does not pass yet. Setup at SS has 0.3 ps in hand at
+sign-off, so any edit of the routed wires must be timed again. The SRAM
+clocks arrive between 49 ps after and 124 ps before their earliest feeding
+register at SS, not the 50 ps before it that the plan asks for everywhere.
