@@ -70,22 +70,38 @@ proc is_flop {inst} {
     return [expr {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]}]
 }
 
-# the flop whose D samples a flop of another domain, through buffers
+# the flop whose D input has a flop of another domain in its logic cone, such
+# as a synchronizer's first stage or a register that loads a word from the
+# other domain behind its enable
 proc first_stage {inst domain} {
-    set net [[$inst findITerm D] getNet]
-    while {$net ne "NULL"} {
+    set frontier [list [[$inst findITerm D] getNet]]
+    set seen [dict create]
+    while {[llength $frontier]} {
+        set net [lindex $frontier end]
+        set frontier [lrange $frontier 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
         set driver [driver_of $net]
         if {$driver eq {}} {
-            return 0
+            continue
         }
         set source [$driver getInst]
+        if {[[$source getMaster] isBlock]} {
+            continue
+        }
         if {[is_flop $source]} {
-            return [expr {[clock_root [[$source findITerm CLK] getNet]] ne $domain}]
+            if {[clock_root [[$source findITerm CLK] getNet]] ne $domain} {
+                return 1
+            }
+            continue
         }
-        if {![regexp {^(BUF|HB|INV)} [[$source getMaster] getName]]} {
-            return 0
+        foreach iterm [$source getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend frontier [$iterm getNet]
+            }
         }
-        set net [[$source findITerm A] getNet]
     }
     return 0
 }
@@ -381,13 +397,16 @@ foreach chain $chains {
 
     # The chain ends on the flop nearest its scan_out port and starts on the
     # one nearest scan_in, so that no port path crosses the block.
-    set last {}
+    set by_distance {}
     foreach flop $order {
-        if {[first_stage $flop $domain] || [drives_port $flop]} {
-            continue
-        }
-        if {$last eq {} || [distance $flop $scan_out] < [distance $last $scan_out]} {
+        lappend by_distance [list [distance $flop $scan_out] $flop]
+    }
+    set last {}
+    foreach entry [lsort -real -index 0 $by_distance] {
+        set flop [lindex $entry 1]
+        if {![drives_port $flop] && ![first_stage $flop $domain]} {
             set last $flop
+            break
         }
     }
     if {$last eq {}} {
