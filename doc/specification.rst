@@ -482,3 +482,12 @@ at FF with 8 ps. The flow repairs hold with 10 ps of margin, since hold inside a
 placed slack for the saturation that the next stepping adds; synthesis and placement repair bound
 its paths to 500 ps to get there. The engine boundary is registered on both sides, and each side
 takes half of the period.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``fb66679``. The last changes before the freeze came from the first
+full passes to sign-off: long placed paths at the top, and the exposure collector's FIFO
+entries, which became a packed array so that sign-off's RTL reader maps them into flops. From
+the freeze on, an RTL change needs a reason from a sign-off report, a review finding or a failing
+test, and its commit names that reason.
