@@ -48,6 +48,11 @@ none of them::
         srcs: net:net5353
         bbox = (35.9390, 235.9040) - (35.9570, 235.9360) on Layer M6
 
+.. image:: fec-route-18.png
+
+The picture is the final layout's placement density, made by ``make
+final-picture LEVEL=fec B=build/flow/fec-g6 PICTURE=runs/fec-route-18.png``.
+
 What failed or was not checked
 ------------------------------
 
