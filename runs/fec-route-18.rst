@@ -33,12 +33,27 @@ Router's violations                       0                 0
 Sign-off, mission setup at SS             -41.8             +0.3
 Sign-off, mission hold at FF              not read          +10.9
 Sign-off, mission setup and hold at TT    met               met
-Sign-off, routing check                   not run           24 markers
+Sign-off, slack and electrical checks     not run           pass
+Sign-off, clocks check (port skew)        not run           79.2 ps (37.0)
+Sign-off, routing check (7 strips read)   not run           283 markers
 Standard cells (no taps), area            189,056, 215,705  189,926, 215,777
 ========================================  ================  ================
 
-Sign-off's routing check found 24 markers in its first strip, at the west
-edge (x 12 to 36 um, y 235 to 297 um, beside the regfiles and the accumulate
+Sign-off's slack check passed all 42 items (both modes, every corner) and its
+electrical check all 13. Its clocks check failed only on the skew at port
+registers in the mission mode, where 10 of 376 port registers at SS, 8 at TT
+and 1 at FF stand over 37.0 ps from the mean, the worst a scan port's
+register in the west exposure side::
+
+    fail port_skew/func/SS/clk: 0.079229 ns (at most 0.037035), u_exposure.g_side[0].u_side.remote_entries[346]$_DFF_P_/CLK at 0.7111, mean 0.6319; 10 of 376 port registers over
+
+The regions' taps are padded to one latency, but the registers behind the
+gated trees and the regions' own trees still spread by about 80 ps at SS.
+
+Sign-off's routing check works in strips from the west edge. Its first strip
+found 24 markers (x 12 to 36 um, y 235 to 297 um, beside the regfiles and the
+accumulate loop's fence), and the first seven 283 in all, when the run was
+left at the deadline. The first strip's markers are (x 12 to 36 um, y 235 to 297 um, beside the regfiles and the accumulate
 loop's fence): 11 end-of-line keep-outs, 6 minimum widths, 3 metal
 spacings, 2 end-of-line spacings and 2 corner spacings on M1 to M6 over 12
 nets. The flow's router, which reads some of these rules more loosely, counts
@@ -56,8 +71,9 @@ final-picture LEVEL=fec B=build/flow/fec-g6 PICTURE=runs/fec-route-18.png``.
 What failed or was not checked
 ------------------------------
 
-The routing check fails on those 24 markers and stopped at that strip, so
-the rest of the die was not judged by it. The DRC deck was not run, since
+The routing check fails (283 markers in its first seven strips), and its
+remaining strips were not read before the deadline; the clocks check fails on
+port skew. The DRC deck was not run, since
 the routing check does not pass yet. Setup at SS has 0.3 ps in hand at
 sign-off, so any edit of the routed wires must be timed again. The SRAM
 clocks arrive between 49 ps after and 124 ps before their earliest feeding

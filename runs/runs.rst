@@ -84,4 +84,5 @@ fec-32          dd74fd9  fec          placement  -46.1   -201        -6.6   not 
 fec-33          dd74fd9  fec          placement  -17.3   -17         -7.0   not run   n/a  214,797  185,246
 fec-34          0c8b1cb  fec          placement  +2.0    0           -7.7   not run   n/a  212,693  164,569
 fec-35          73f6f48  fec          placement  +4.4    0           -7.6   not run   n/a  212,270  162,101
+fec-36          70288a6  fec          routed     +1.7    0           +10.6  0         0    n/a      n/a
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======

@@ -8,38 +8,79 @@ largest change falls under a threshold; the dose factors leave on the east edge.
 and status sit on a 100 MHz register ring. The top level `fec` holds 26 map and exposure SRAMs,
 4 row-sum regfiles and four copies of the hardened partition `tile_engine` (nine SRAMs each).
 
-![placed top level](runs/fec-4.png)
+![routed top level](runs/fec-36.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full size at the real
-clock; the clock tree, routing, GDS and the sign-off command's full run are still to come. The
-engine meets setup at placement, the top does not yet. Every open item stands in
-`signoff/pending`; run records are in `runs/`.
+**Status: the engine is signed off, the top is not.** `tile_engine` passes every sign-off check
+(SIGNOFF PASS, run tile_engine-10). The top `fec` is routed to GDS at full size with no router
+violation (run fec-36), but its sign-off has not run whole yet. The RTL is frozen at commit
+`fb66679` (see below). Open items stand in `signoff/pending`; run records are in `runs/`.
 
 ## Targets and results
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, engine | 740.7 ps, WNS >= 0 | +27.5 ps at placement, +13.6 ps after a trial clock tree | tile_engine-6, tile_engine-8 |
-| Core clock, setup at SS, top | 740.7 ps, WNS >= 0 | -226.1 ps at placement, ideal clocks | fec-10 |
-| Ring clock | 10 ns | not reported on its own yet | |
-| Hold | >= 0 | engine +10.3 ps at SS after the trial tree; FF and the top not measured | tile_engine-8 |
-| Iteration cycles, full map | <= 44,100 | 39,838 | bench, RTL 8e5935f |
-| Intake rate | >= 0.99 shots a cycle | 1.00 (32,384 shots in 32,384 cycles) | bench, RTL 8e5935f |
-| Accumulate loop placed slack | >= 130 ps | +177.5 ps restructured, -27.8 ps plain | fec-3, fec-3-plain |
-| SLVT share | <= 25% of cells | 13.3% engine, 14.9% top | tile_engine-4, fec-3 |
-| Engine utilization | 66% | 67.0% | tile_engine-2 |
-| Channel between engines | <= 10 um | 9.99 um | fec-3 |
-| Static IR drop (estimate at placement) | 1% engine, 2% top | 1.15% engine (VSS), 1.82% top | tile_engine-4, fec-3 |
-| Scan chain length | <= 500 flops, one top chain <= 499 | engine 459, top 460 | tile_engine-2, fec-10 |
-| Cells at synthesis, engine | <= 1.5 x 140,000 (planned 70,000) | 34,670 | tile_engine-4 |
-| Cells at synthesis, top own logic | <= 1.5 x 76,000 (planned 38,000) | 87,612; about 90,900 in a trial synthesis of RTL 4a93436 | fec-3 |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 25 of 30 (26 of 30 and 17 of 20 at 222f6ea) | sign-off mutant run, RTL f1aa2ea |
-| Mutants caught, engine | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sign-off mutant run, RTL ec1b557 |
-| Equivalence, placed netlist to RTL | proved | proved at both levels | `make equiv`, RTL d8c96aa |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile_engine-10, cd731d5 |
+| Core clock, engine setup at SS (sign-off) | 740.7 ps, slack >= 0 | +14.9 ps | tile_engine-10 |
+| Engine hold at FF (sign-off) | >= 0 | +7.0 ps | tile_engine-10 |
+| Core clock, top setup at SS, placed | WNS >= about -37 ps | +8.3 ps, TNS 0 | fec-36, 70288a6 |
+| Top setup and hold, routed (flow's extraction) | >= 0 | setup +1.7 ps at SS, hold +10.6 ps at FF | fec-36 |
+| Top setup and hold at sign-off | >= 0 | setup +0.3 ps at SS, hold +10.9 ps at FF, every mode and corner | fec-route-18, 79069cb |
+| Router violations | 0 | engine 0, top 0 | tile_engine-10, fec-36 |
+| Sign-off routing check, top | 0 markers | 283 markers in the first 7 strips, the rest not read | fec-route-18 |
+| Clock slew at TT | <= 60 ps | engine 33.1 ps | tile_engine-10 |
+| Port register skew (sign-off clocks check) | <= 37.0 ps | engine 23.5 ps; top 79.2 ps (10 of 376 registers over) | tile_engine-10, fec-route-18 |
+| Iteration cycles, full map | <= 44,100 | 39,838 | bench, 687e4b0 |
+| Intake rate | >= 0.99 shots a cycle | 1.00 (32,384 shots in 32,384 cycles) | bench, 687e4b0 |
+| Accumulate loop placed slack | >= 130 ps | +242.6 ps (plain loop -27.8 ps in fec-3-plain) | fec-36 |
+| SLVT share | <= 25% of cells | engine 13.9%, top 16.8%, block 15.5% | tile_engine-10, fec-36 |
+| Engine utilization | 66% | 66.0% at the floorplan, 67.5% routed | tile_engine-10 |
+| Channels between engines | <= 10 um | 9.96 and 9.99 um | fec-36 |
+| Static IR drop | engine 1%, top 2%, sum 3% | engine 0.26% (sign-off); top 1.02% / 1.29%, sum 1.87% / 2.03% (placement estimate) | tile_engine-10, fec-pg-1 |
+| Scan chains | <= 500 flops, intake chain <= 499 | 128 top chains shift intact at gate level, longest 462, intake chain 462; engine 459 | fec-36, tile_engine-10 |
+| Cells at synthesis, engine | <= 1.5 x 140,000 | 34,661 | tile_engine-10 |
+| Cells at synthesis, top own logic | <= 1.5 x 76,000 | 87,612 at fec-3; 91,625 now | fec-3, fec-36 |
+| Coverage, all benches | >= 90% lines and branches | top 99.5% / 99.0%, engine 99.8% / 98.3% | sign-off coverage, 687e4b0 |
+| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | c2_mut_fec2, 8edd60f |
+| Mutants, engine | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | c2_mut_engine2, 8edd60f |
+| Equivalence, final netlist to RTL | proved | engine routed netlist proved; top routed netlist passes sign-off's equiv and rtl | tile_engine-10, fec-route-18, fec-36 |
+| Power on the workload (TT) | reported | engine 81.3 mW | tile_engine-10 |
 
-The sizing parameter `LANES` is 2 (runs/sizing.rst). IR figures are estimates at placement with
-the SRAMs at their specified power, before a clock tree; SRAM timing rests on the kit's
-typical-only views, so every figure through a macro is an estimate.
+The sizing parameter `LANES` is 2 (runs/sizing.rst). SRAM timing rests on the kit's
+typical-only views, so every slack through a macro is an estimate, and the SRAMs' power is the
+figure that the specification gives them.
+
+## What is closed and what is open
+
+Closed:
+
+- Both levels are built at full size from a clean checkout to GDS, with their own clock trees
+  and scan chains, and the router leaves no violation at either level.
+- The engine passes the whole sign-off (tile_engine-10), and the top uses its final views.
+- The top's placed setup meets the specification's margin (+8.3 ps against about -37 ps,
+  fec-36), and its routed netlist met setup and hold in sign-off's slack check (fec-route-18).
+- The bench, coverage, mutants, scan shift at gate level and the project's own checks run in CI;
+  each own check is seen to fail on a bad input there.
+
+Open (each in `signoff/pending` with its figure):
+
+- The top has no complete sign-off run. Three whole runs of `signoff run signoff/fec.toml` were
+  stopped by the machine's out-of-memory killer, with sign-off's own process at 22 to 29 GB of the
+  machine's 47 GB while other runs shared it. The checks that finished on the routed top passed:
+  lock, size, design, structure, equiv, rtl, placement, crossings, grid, bench and coverage (runs
+  lead_fec_whole2 on fec-route-18 and fec_final on fec-36), and slack and electrical on
+  fec-route-18. Not run on the routed top: macros, sdc, constrained, exceptions, corners,
+  parasitics, power, ir, drc, lvs, gatesim, mutants, levels, record.
+- Sign-off's routing check finds 283 markers in the first seven strips of fec-route-18 that the
+  router does not count (end-of-line keep-outs, minimum widths and spacings at the west edge).
+- The top's port registers spread up to 79.2 ps from the mean clock arrival at SS, against 37.0 ps.
+- The placed setup of the top depends on the placer's draw: one of four seeds missed by 164 ps
+  (fec-34), on long single hops of the configuration and status network.
+- The core scan_out ports keep a seven-cycle exception in mission mode with no assertion or proof.
+
+## RTL freeze
+
+The RTL was frozen at commit `fb66679`. From there on an RTL change needs a reason from a
+sign-off report, a review finding or a failing test, named in its commit message.
 
 ## Layout of the repository
 
@@ -48,21 +89,35 @@ typical-only views, so every figure through a macro is an estimate.
 | `doc/` | specification, interface, design review |
 | `rtl/` | SystemVerilog: `fec_pkg`, `common/` wrappers, `top/` units, `engine/` tile engine |
 | `model/` | bit-exact Python reference model |
-| `tb/`, `tests/` | top-level testbench, case generator and cases, unit benches |
+| `tb/`, `tests/` | top-level testbench, case generator and cases, engine and unit benches, scan shift bench, mutant proofs and probes |
 | `sim/` | simulation models of the SRAM macros and the two kit cells used in RTL |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, placement and later stages, one script a stage |
+| `flow/` | floorplan, macros, pins, power grid, placement, clock tree, routing, repair and finish, one script a stage |
+| `scripts/` | floorplan and scan check, the project's own layout and timing checks, CI |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | sign-off configurations, the specification's limits, pending items |
+| `signoff/` | sign-off configurations, the specification's limits, pending items, the sign-off record |
 | `runs/` | run table and run records |
+
+## Building
+
+    make gds abstract LEVEL=tile_engine THREADS=6   # the engine to GDS and its views for the top
+    make gds LEVEL=fec                              # the top to GDS
+    make signoff                                    # both levels, sign-off, then the project's own checks
+
+Each stage saves a database under `build/flow/LEVEL` and is redone only when the content of its
+inputs changes. The engine is always built with six threads (`ENGINE_THREADS`) and the top with
+eight, so that a build repeats exactly.
 
 ## Test command
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks at both levels, the flow at full
-size as far as it goes today, the early sign-off on each placed level, the equivalence check of
-the last netlist and the floorplan check. CI calls it from `.ci/run`.
+It runs the sign-off command's lock, design, bench and mutant checks at both levels, the engine
+through routing to its GDS and views with sign-off's slack, electrical, clocks and routing checks,
+the top's flow to placement, sign-off's early checks on each placed level, the equivalence check
+of the last netlists, the scan shift simulation, the floorplan check and the project's own layout
+and timing checks, each of the project's checks also on a bad input that it must fail. CI calls it
+from `.ci/run`.
 
 The tools the project needs: the `signoff` command (the project's sign-off), the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, Yosys,
