@@ -53,8 +53,7 @@ gated trees and the regions' own trees still spread by about 80 ps at SS.
 Sign-off's routing check works in strips from the west edge. Its first strip
 found 24 markers (x 12 to 36 um, y 235 to 297 um, beside the regfiles and the
 accumulate loop's fence), and the first seven 283 in all, when the run was
-left at the deadline. The first strip's markers are (x 12 to 36 um, y 235 to 297 um, beside the regfiles and the accumulate
-loop's fence): 11 end-of-line keep-outs, 6 minimum widths, 3 metal
+left at the deadline. The first strip's markers are 11 end-of-line keep-outs, 6 minimum widths, 3 metal
 spacings, 2 end-of-line spacings and 2 corner spacings on M1 to M6 over 12
 nets. The flow's router, which reads some of these rules more loosely, counts
 none of them::
