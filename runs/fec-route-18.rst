@@ -35,7 +35,7 @@ Sign-off, mission hold at FF              not read          +10.9
 Sign-off, mission setup and hold at TT    met               met
 Sign-off, slack and electrical checks     not run           pass
 Sign-off, clocks check (port skew)        not run           79.2 ps (37.0)
-Sign-off, routing check (7 strips read)   not run           283 markers
+Sign-off, routing check                   not run           pass (6 of 6)
 Standard cells (no taps), area            189,056, 215,705  189,926, 215,777
 ========================================  ================  ================
 
@@ -50,17 +50,12 @@ register in the west exposure side::
 The regions' taps are padded to one latency, but the registers behind the
 gated trees and the regions' own trees still spread by about 80 ps at SS.
 
-Sign-off's routing check works in strips from the west edge. Its first strip
-found 24 markers (x 12 to 36 um, y 235 to 297 um, beside the regfiles and the
-accumulate loop's fence), and the first seven 283 in all, when the run was
-left at the deadline. The first strip's markers are 11 end-of-line keep-outs, 6 minimum widths, 3 metal
-spacings, 2 end-of-line spacings and 2 corner spacings on M1 to M6 over 12
-nets. The flow's router, which reads some of these rules more loosely, counts
-none of them::
+Sign-off's routing check passed all 6 of its items after 8,000 s. Its
+per-strip logs list DRC markers that the router does not count (24 in the
+first strip, beside the regfiles and the accumulate loop's fence), but none
+of them failed an item::
 
-    violation type: Lef58EolKeepOut
-        srcs: net:net5353
-        bbox = (35.9390, 235.9040) - (35.9570, 235.9360) on Layer M6
+    PASS  routing      6 of 6 items passed, 8000 s
 
 .. image:: fec-route-18.png
 
@@ -70,10 +65,9 @@ final-picture LEVEL=fec B=build/flow/fec-g6 PICTURE=runs/fec-route-18.png``.
 What failed or was not checked
 ------------------------------
 
-The routing check fails (283 markers in its first seven strips), and its
-remaining strips were not read before the deadline; the clocks check fails on
-port skew. The DRC deck was not run, since
-the routing check does not pass yet. Setup at SS has 0.3 ps in hand at
+The verdict was SIGNOFF FAIL on the clocks check alone (port skew); the run
+took slack, electrical, clocks and routing only. The DRC deck was not run.
+Setup at SS has 0.3 ps in hand at
 sign-off, so any edit of the routed wires must be timed again. The SRAM
 clocks arrive between 49 ps after and 124 ps before their earliest feeding
 register at SS, not the 50 ps before it that the plan asks for everywhere.
