@@ -1905,7 +1905,7 @@ module fec_tb;
     run_frame("status_shift_63");
     run_frame_watched("status_dropped");
 
-    // pixels whose dose + delta is exactly 0 are not counted in CLAMPED
+    // pixels whose dose + delta is exactly -1 clamp to 0 and count in CLAMPED
     run_frame("status_edge");
   endtask
 

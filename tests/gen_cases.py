@@ -466,12 +466,12 @@ def status_runs():
     write_frame("status_dropped", small_frame(1103, rows=20, per_row=20), config, "gauss",
                 [saturated], filler=65600)
 
-    # Three tiles a side, where a gain of 15 x 4096 makes dose + delta exactly 0 at a pixel in
-    # the north-west and one in the south-west quadrant: those reach the clamp but do not count
-    # in CLAMPED, while every pixel with more exposure does.
+    # Three tiles a side, where a gain of 15 x 4096 makes dose + delta exactly -1 at a pixel in
+    # the north-west and one in the south-west quadrant: the smallest step below the clamp, so
+    # those doses become 0 and count in CLAMPED.
     rng = random.Random(1501)
     shots = end(sparse_frame(rng, 132, 80, 24))
-    config = model.Config(map_size=2, density_shift=5, initial_dose=15 * 1092, target=12,
+    config = model.Config(map_size=2, density_shift=5, initial_dose=15 * 1092 - 1, target=21,
                           gain=15 * 4096, threshold=0, iteration_limit=1)
 
     def edge(result):
@@ -479,8 +479,8 @@ def status_runs():
         exposure = model.exposure_map(density, dose, model.unfold_kernel(KERNELS["gauss"]), 3)
         seen = exposure[model.BORDER:model.BORDER + 132, model.BORDER:model.BORDER + 132]
         raw = dose + ((config.gain * (config.target - seen) + 2048) >> 12)
-        zero = (density != 0) & (raw == 0)
-        assert zero[:88, :88].any() and zero[88:, :88].any(), "no pixel on the clamp's edge"
+        edge = (density != 0) & (raw == -1)
+        assert edge[:88, :88].any() and edge[88:, :88].any(), "no pixel just below the clamp"
         assert result["status"]["clamped"] > 0
 
     write_frame("status_edge", shots, config, "gauss", [edge])
