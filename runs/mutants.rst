@@ -8,27 +8,36 @@ top's bench runs with the mutant in the north-west engine only, beside the engin
 (``tests/engine``). Only the top's bench counts at a release, so the engine's figure by that
 bench alone is given too.
 
-=============  ==============  =======  ============  ==============  ======================
-Level          Run             Commit   All caught    Control caught  Top bench alone
-=============  ==============  =======  ============  ==============  ======================
-fec            first draw      8e5935f  24 of 30      16 or more      
-fec            second draw     222f6ea  26 of 30      17 of 20        
-tile_engine    first draw      ec1b557  26 of 30      19 of 20        
-fec            third draw      f1aa2ea  25 of 30      passed          
-tile_engine    tile_engine-10  cd731d5  26 of 30      19 of 20        
-fec            c2_mut_fec      dd74fd9  26 of 30      18 of 20        
-tile_engine    c2_mut_engine   b2652cd  28 of 30      20 of 20        26 of 30, 16 of 20
-tile_engine    c2_mut_engine2  8edd60f  28 of 30      20 of 20        27 of 30, 16 of 20
-fec            c2_mut_fec2     8edd60f  26 of 30      18 of 20        
-=============  ==============  =======  ============  ==============  ======================
+=============  ================  =======  ============  ==============  ======================
+Level          Run               Commit   All caught    Control caught  Top bench alone
+=============  ================  =======  ============  ==============  ======================
+fec            first draw        8e5935f  24 of 30      16 or more
+fec            second draw       222f6ea  26 of 30      17 of 20
+tile_engine    first draw        ec1b557  26 of 30      19 of 20
+fec            third draw        f1aa2ea  25 of 30      passed
+tile_engine    tile_engine-10    cd731d5  26 of 30      19 of 20
+fec            c2_mut_fec        dd74fd9  26 of 30      18 of 20
+tile_engine    c2_mut_engine     b2652cd  28 of 30      20 of 20        26 of 30, 16 of 20
+tile_engine    c2_mut_engine2    8edd60f  28 of 30      20 of 20        27 of 30, 16 of 20
+fec            c2_mut_fec2       8edd60f  26 of 30      18 of 20
+tile_engine    c2_mut_engine3    71258bc  28 of 30      20 of 20        27 of 30, 16 of 20
+fec            c2_mut_fec3       73f6f48  27 of 30      18 of 20
+tile_engine    c2_mut_engine_s2  8edd60f  24 of 30      17 of 20        24 of 30, 16 of 20
+fec            c2_mut_fec_s2     8edd60f  21 of 30      16 of 20
+fec            c2_mut_fec_s2b    73f6f48  22 of 30      16 of 20
+=============  ================  =======  ============  ==============  ======================
 
 tile_engine-10 is the engine's whole sign-off run of that run record. The c2 runs are the
-output folders of ``--only mutants`` runs. RTL and benches were the same at cd731d5 and
-dd74fd9, and c2_mut_fec2 ran at 0c8b1cb, whose RTL and benches are those of 8edd60f. The first top draw left six survivors, and the ``quadrants`` and
-``status`` runs were added for them. They catch an inverted dose-lane start, a CLAMPED copy
-outside the decision state and a lost reset on an exposure side's remote write pointer. The
-sequencer's registered intake clear stuck at 1, a survivor at f1aa2ea, is caught since the
-bench sends a START at every ring edge after a core reset (``core_reset`` in c2_mut_fec).
+output folders of ``--only mutants`` runs, and those ending in s2 or s2b drew with ``--seed 2``
+(Second draws, below). RTL and benches were the same at cd731d5 and dd74fd9, and c2_mut_fec2
+ran at 0c8b1cb, whose RTL and benches are those of 8edd60f. From fb66679 on the collector's
+queue entries are a packed array, so the command's prover can read the top. In c2_mut_fec3 it
+proved the kernel store's ``32 - read_frequency`` survivor equivalent and drew another mutant
+in its place. The first top draw left six survivors, and the ``quadrants`` and ``status`` runs
+were added for them. They catch an inverted dose-lane start, a CLAMPED copy outside the
+decision state and a lost reset on an exposure side's remote write pointer. The sequencer's
+registered intake clear stuck at 1, a survivor at f1aa2ea, is caught since the bench sends a
+START at every ring edge after a core reset (``core_reset`` in c2_mut_fec).
 
 Engine survivors of tile_engine-10
 ----------------------------------
@@ -86,7 +95,8 @@ Top survivors of c2_mut_fec
 ---------------------------
 
 c2_mut_fec left six survivors, and c2_mut_fec2, on the bench with the faint frame, the same
-six. No port of ``fec`` can show them.
+six. c2_mut_fec3 proved the first of them equivalent and left the other five. No port of
+``fec`` can show them.
 
 * ``kernel_store.sv:100``, bit 4 of ``6'd32 - 6'(read_frequency)`` stuck at 0. That branch
   serves frequencies 17 to 31, where the difference is 1 to 15. ``tests/proofs/prove.sh``
@@ -114,6 +124,69 @@ six. No port of ``fec`` can show them.
   tile reader sends exactly 968 beats a tile and nothing more until the next tile, which waits
   for the engine's ``idle``. The engine's bench sees it: by hand, every engine run fails on
   ``pixel_hold``.
+
+Second draws
+------------
+
+A draw with ``--seed 2`` shows how much the figures above owe to the draw. On the RTL and
+benches of 8edd60f the engine's caught 24 of 30 and 17 of 20 (c2_mut_engine_s2) and the top's
+21 of 30 and 16 of 20 (c2_mut_fec_s2), both under the bar for all modules. Two of their
+survivors now fail a bench, each checked by hand as above.
+
+* ``engine_write.sv:181``, bit 1 of ``~part[14:0]`` inverted in the block-shift magnitude of a
+  negative imaginary part. Engine tile 10 has x at most 3, so its row pass holds only -1 and 0
+  and its magnitude OR is 0. With the mutation in either lane, ``basic`` and both ``stalls``
+  runs fail on 14 beats of tile 10.
+* ``dose_lane.sv:139``, bit 0 of the constant in the south-west lane's ``raw_3 < 0``
+  inverted. The draw's netlist compares with a one-bit signed constant, so the mutant reads
+  ``raw_3 < -1``: a pixel whose dose + delta is exactly -1 keeps 0xFFFF and is not counted in
+  CLAMPED. The top frame ``status_edge`` (three tiles a side, gain 15 x 4096, initial dose
+  16,379, target 21) puts dose + delta at -1 on one north-west and one south-west pixel. By
+  hand, with the mutation in every lane, the ``status`` run fails on those pixels' beats and on
+  CLAMPED.
+
+The first form of ``status_edge`` put dose + delta at 0, after a reading of the mutant as
+``raw_3 < 1``, and the top's rerun on it (c2_mut_fec_s2b, 22 of 30 with one set aside, 16 of
+20) still left the lane's survivor, which is how the one-bit constant was found. The engine's
+rerun (c2_mut_engine_s2b) was stopped before it ended, so the engine's second draw has not been
+repeated on the new engine bench.
+
+Of the other survivors, these have been looked at, by reasoning unless a figure is given:
+
+* ``complex_multiplier.sv:35``, the negative saturation of stage 2's twiddle product never
+  taken. No tile reaches it. In a scratch search with the model (not kept), 3,000 tile and
+  kernel pairs (random, sinusoidal and striped tiles under each kernel of the engine bench)
+  gave no stage-2 product under -32768. The row pass cannot reach it, since with inputs of 0
+  to 32767 its most negative stage-2 product is about -12,288. Passes 2 to 4 could, down to about -46,340, but only for inputs that no tile
+  was found to give.
+* ``tile_engine.sv:53``, the macro strobes cleared a cycle late. A coefficient write cut by a
+  reset may then land, which the interface allows (Kernel writes), so no test may require either
+  outcome.
+* ``engine_output.sv:48`` (``done_q`` without reset), ``readout.sv:36`` and ``:98`` (``done``
+  and ``request_valid`` without reset) and ``engine_port.sv:65`` (``out_valid_out`` without
+  reset): each register reloads in every cycle of the reset, or at the next start, from logic
+  that is reset, so it is clear long before the 64-cycle reset ends.
+* The kernel multiplier's gate with its test enable inverted, ``kernel_store.sv:132`` (the
+  macro enabled in every cycle) and ``:156`` (the merge register loaded in every cycle):
+  registers that load more often than needed, read only in the cycles in which they hold the
+  same value as before, as with the kernel data gate above.
+* ``exposure_collector.sv:151``, every beat of the north-east collector ending its group: the
+  sums stay the same, since the bank adds every place of a request and the first beat of a
+  group zeros the others, but the tile pass makes more read-add-writes. The bench does not hold
+  the iteration's cycle count to a limit.
+* ``engine_control.sv:152``, the south-west engine's ``pixel_hold`` with ``state_next !=
+  STATE_IDLE`` inverted: as with ``loaded_q`` above, the tile reader never sends a beat that
+  ``pixel_hold`` would stop, and the engine's bench checks ``pixel_hold`` at every edge.
+
+Open, with a port that can show them and no test yet: ``exposure_bank.sv:126`` (the saturated
+sum of east bank 3 written as 0xEFFF, which needs an east exposure pixel of that bank to
+saturate under a map pixel with density) and ``exposure_collector.sv:346`` (the south-west
+collector starting a group without queue space or credit). Not analysed:
+``engine_write.sv:158``, ``engine_read.sv:111`` and ``:140``, ``tile_buffers.sv:136``,
+``exposure.sv:128``, ``readout.sv:53`` and ``exposure_collector.sv:344``. For the last, the
+same change written into the RTL for every use of ``to_local`` fails the ``quadrants`` run on
+the border frame by hand, but the draw's mutation, which reaches only some of its uses,
+passed.
 
 Probe runs
 ----------
