@@ -26,7 +26,7 @@ violation (run fec-36), but its sign-off has not run whole yet. The RTL is froze
 | Top setup and hold, routed (flow's extraction) | >= 0 | setup +1.7 ps at SS, hold +10.6 ps at FF | fec-36 |
 | Top setup and hold at sign-off | >= 0 | setup +0.3 ps at SS, hold +10.9 ps at FF, every mode and corner | fec-route-18, 79069cb |
 | Router violations | 0 | engine 0, top 0 | tile_engine-10, fec-36 |
-| Sign-off routing check, top | 0 markers | 283 markers in the first 7 strips, the rest not read | fec-route-18 |
+| Sign-off routing check, top | 0 violations | passes, 6 of 6 items | fec-route-18 |
 | Clock slew at TT | <= 60 ps | engine 33.1 ps | tile_engine-10 |
 | Port register skew (sign-off clocks check) | <= 37.0 ps | engine 23.5 ps; top 79.2 ps (10 of 376 registers over) | tile_engine-10, fec-route-18 |
 | Iteration cycles, full map | <= 44,100 | 39,838 | bench, 687e4b0 |
@@ -40,8 +40,8 @@ violation (run fec-36), but its sign-off has not run whole yet. The RTL is froze
 | Cells at synthesis, engine | <= 1.5 x 140,000 | 34,661 | tile_engine-10 |
 | Cells at synthesis, top own logic | <= 1.5 x 76,000 | 87,612 at fec-3; 91,625 now | fec-3, fec-36 |
 | Coverage, all benches | >= 90% lines and branches | top 99.5% / 99.0%, engine 99.8% / 98.3% | sign-off coverage, 687e4b0 |
-| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | c2_mut_fec2, 8edd60f |
-| Mutants, engine | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | c2_mut_engine2, 8edd60f |
+| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | c2_mut_fec3, 73f6f48 |
+| Mutants, engine | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | c2_mut_engine3, 71258bc |
 | Equivalence, final netlist to RTL | proved | engine routed netlist proved; top routed netlist passes sign-off's equiv and rtl | tile_engine-10, fec-route-18, fec-36 |
 | Power on the workload (TT) | reported | engine 81.3 mW | tile_engine-10 |
 
@@ -67,11 +67,9 @@ Open (each in `signoff/pending` with its figure):
   stopped by the machine's out-of-memory killer, with sign-off's own process at 22 to 29 GB of the
   machine's 47 GB while other runs shared it. The checks that finished on the routed top passed:
   lock, size, design, structure, equiv, rtl, placement, crossings, grid, bench and coverage (runs
-  lead_fec_whole2 on fec-route-18 and fec_final on fec-36), and slack and electrical on
+  lead_fec_whole2 on fec-route-18 and fec_final on fec-36), and slack, electrical and routing on
   fec-route-18. Not run on the routed top: macros, sdc, constrained, exceptions, corners,
   parasitics, power, ir, drc, lvs, gatesim, mutants, levels, record.
-- Sign-off's routing check finds 283 markers in the first seven strips of fec-route-18 that the
-  router does not count (end-of-line keep-outs, minimum widths and spacings at the west edge).
 - The top's port registers spread up to 79.2 ps from the mean clock arrival at SS, against 37.0 ps.
 - The placed setup of the top depends on the placer's draw: one of four seeds missed by 164 ps
   (fec-34), on long single hops of the configuration and status network.
