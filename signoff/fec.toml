@@ -1,5 +1,7 @@
 include = "signoff/fec.limits.toml"
 design = "designs/fec.json"
+# the top holds 318,000 cells: every tool gets three times its default time-out
+patience = 3
 
 # the layout's and the engine's build folders; a run record names its own
 # with -D layout=... -D engine=...
