@@ -1,0 +1,41 @@
+tile_engine-11: the engine signed off again at the current bench
+================================================================
+
+The bench, which tests the engine through the top, changed after tile_engine-10
+(status_edge frame, tests for mutant survivors), so the engine's whole sign-off ran again at
+``714613b``. The layout is that of tile_engine-10: ``make gds abstract LEVEL=tile_engine
+THREADS=6`` found every stage up to date in ``build/flow/tile_engine``. The run was
+``signoff run signoff/tile_engine.toml -j 3 --out build/signoff/tile_engine-11``, beside
+the top's whole run, and took 41 minutes::
+
+    PASS  slack        36 of 36 items passed, 405 s
+    PASS  clocks       10 of 10 items passed, 980 s
+    PASS  power        3 of 3 items passed, 884 s
+    PASS  routing      6 of 6 items passed, 925 s
+    PASS  bench        14 of 14 items passed, 1151 s
+    PASS  coverage     3 of 3 items passed, 1320 s
+    PASS  gatesim      22 of 22 items passed, 2029 s
+    PASS  drc          3 of 3 items passed, 2086 s
+    PASS  mutants      2 of 2 items passed, 2439 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tile_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+==========================  ===============  ===============
+Figure (sign-off)           tile_engine-10   tile_engine-11
+==========================  ===============  ===============
+Setup, func, SS             +14.9 ps         +14.9 ps
+Hold, func, FF              +7.0 ps          +7.0 ps
+Port register skew at SS    23.5 ps          23.5 ps
+Clock slew at TT            33.1 ps          33.1 ps
+Power on the workload (TT)  81.29 mW         81.29 mW
+IR drop VDD, VSS            0.26%, 0.25%     0.26%, 0.25%
+Coverage, lines, branches   99.8%, 98.3%     99.8%, 98.3%
+Mutants, all                26 of 30         28 of 30
+Mutants, control            19 of 20         20 of 20
+==========================  ===============  ===============
+
+The two survivors of the draw are ``complex_multiplier.sv:22`` (bit 3 of the rounding sum
+inverted) and ``kernel_store.sv:185`` (the data gate's reset term stuck), both listed with
+their analysis in the mutants record. The DRC deck ran on 61 of the die's 304 windows, and
+34,153 markers in 12 rules that stock blocks break too were not judged (the command's own
+notes). Paths through the tile SRAMs rest on their typical-only views.
