@@ -63,11 +63,18 @@ module tile_buffers (
   end
 
   // Assertions judge nothing before the first reset, because the flops that they read
-  // hold their start values until then. The flag drives no logic, so synthesis drops it.
+  // hold their start values until then. Those start values can also hold the registered
+  // reset low for a few cycles before the pin ever falls, so only a reset of eight cycles
+  // counts (the pin's shortest is 64). The flags drive no logic, so synthesis drops them.
+  bit [2:0] reset_cycles = 3'd0;
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd7) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else begin
       reset_seen <= 1'b1;
     end
   end
