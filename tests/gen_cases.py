@@ -534,6 +534,58 @@ def quadrants():
     write_frame("quadrants", shots, config, "gauss", [every_lane])
 
 
+def shift_sources(row, column, tiles):
+    """Map pixels that the shift kernel moves onto exposure pixel (row, column), one a tile."""
+    sources = []
+    for tile_row in range(tiles):
+        for tile_column in range(tiles):
+            i = row - model.TILE * tile_row
+            j = column - model.TILE * tile_column
+            if 0 <= i < model.POINTS and 0 <= j < model.POINTS:
+                a = (i - model.BORDER - model.POINTS // 2) % model.POINTS
+                b = (j - model.BORDER - model.POINTS // 2) % model.POINTS
+                if a < model.TILE and b < model.TILE:
+                    sources.append((model.TILE * tile_row + a, model.TILE * tile_column + b))
+    return sources
+
+
+def exposure_bank(row, column):
+    """Side and bank of an exposure pixel: (row + group) mod 5, west banks 0 to 4, east 5 to 9."""
+    east = column >= 98
+    group = (column - 98) // 8 if east else column // 8
+    return 5 * east + (row + group) % 5
+
+
+def beats_changed(shots, config, kernel, where, value):
+    """Beats that differ when a sum that saturates at a pixel chosen by where(row, column) is
+    written as value instead of 65535."""
+    exact = model.exposure_map
+
+    def faulty(density, dose, kernel_full, tiles):
+        exposure = np.zeros((model.EXPOSURE_SIDE, model.EXPOSURE_SIDE), dtype=np.int64)
+        for tile_row in range(tiles):
+            for tile_column in range(tiles):
+                output, _ = model.tile_engine(model.tile_input(density, dose, tile_row, tile_column), kernel_full)
+                placed = model.exposure_order(output)
+                rows = slice(model.TILE * tile_row, model.TILE * tile_row + model.POINTS)
+                columns = slice(model.TILE * tile_column, model.TILE * tile_column + model.POINTS)
+                total = exposure[rows, columns] + placed
+                added = np.minimum(total, 0xFFFF)
+                for i, j in zip(*np.nonzero(total > 0xFFFF)):
+                    if where(model.TILE * tile_row + i, model.TILE * tile_column + j):
+                        added[i, j] = value
+                exposure[rows, columns] = added
+        return exposure
+
+    right = model.run_frame(shots, config, KERNELS[kernel])
+    model.exposure_map = faulty
+    try:
+        wrong = model.run_frame(shots, config, KERNELS[kernel])
+    finally:
+        model.exposure_map = exact
+    return sum(1 for x, y in zip(wrong["beats"], right["beats"]) if x != y)
+
+
 # border: with the shift kernel every exposure word that a tile reaches gets a contribution,
 # up to the last word that the north-east engine's second tile sends across to the west side
 
@@ -553,12 +605,14 @@ def border():
     for row in range(120, 130):
         for column in range(106, 122):
             cells.add((row, column))
-    # Full-scale pixels that the shift kernel moves into one exposure pixel (50, 50) from all
-    # four tiles around it, so that their sum saturates in the first iteration; map pixel
-    # (40, 40) reads it
-    full_scale = [(8, 8), (8, 72), (72, 8), (72, 72)]
+    # Full-scale pixels that the shift kernel moves into one exposure pixel from all four
+    # tiles around it, so that their sum saturates in the first iteration, and the map pixel
+    # that reads it. Exposure rows 46 to 50 of columns 50 (west) and 100 (east) fall in
+    # every bank of both sides.
+    saturated = [(row, column) for column in (50, 100) for row in range(46, 51)]
+    full_scale = [source for pixel in saturated for source in shift_sources(*pixel, 3)]
     cells.update(full_scale)
-    cells.add((40, 40))
+    cells.update((row - model.BORDER, column - model.BORDER) for row, column in saturated)
     shots = [model.pack_shot(row, column, 100, 100, 1000) if (row, column) in full_scale
              else shot(rng, row, column, (8, 48), (8, 48), (500, 3000))
              for row, column in sorted(cells)]
@@ -576,15 +630,27 @@ def border():
         assert int(density[97, 86]) > 0 and int(density[97, 87]) > 0
 
     def saturates(result):
-        total = 0
-        for tile_row in range(2):
-            for tile_column in range(2):
-                output, _ = model.tile_engine(
-                    model.tile_input(result["density"], dose, tile_row, tile_column), kernel)
-                placed = model.exposure_order(output)
-                total += int(placed[50 - 44 * tile_row, 50 - 44 * tile_column])
-        assert total > 0xFFFF
-        assert int(result["density"][40, 40]) > 0
+        density = result["density"]
+        banks = set()
+        for row, column in saturated:
+            total = 0
+            for tile_row in range(2):
+                for tile_column in range(column // 44 - 1, column // 44 + 1):
+                    output, _ = model.tile_engine(
+                        model.tile_input(density, dose, tile_row, tile_column), kernel)
+                    placed = model.exposure_order(output)
+                    total += int(placed[row - 44 * tile_row, column - 44 * tile_column])
+            assert total > 0xFFFF, (row, column, total)
+            assert int(density[row - model.BORDER, column - model.BORDER]) > 0
+            banks.add(exposure_bank(row, column))
+        assert len(banks) == 10, banks
+
+        # a bank that writes any other value for a saturated sum must change the beats
+        for bank in sorted(banks):
+            changed = beats_changed(shots, config, "shift", lambda row, column: exposure_bank(row, column) == bank,
+                                    0xEFFF)
+            assert changed > 0, f"a saturated sum written as 0xEFFF in bank {bank} gives the same beats"
+        print(f"  border: a saturated sum written as 0xEFFF changes the beats in each of the {len(banks)} banks")
 
     write_frame("border", shots, config, "shift", [far_words, saturates])
 
