@@ -64,7 +64,8 @@ set_input_delay {*}$core -min 0 [get_ports [list scan_en {*}$core_scan_in]]
 # spans the whole block, so the layout gives it 13 core cycles (9.6 ns) to
 # settle. The mission-mode file holds scan_en at 0 and leaves this out.
 # The ring registers take the same time through a bound of their own, which
-# wins over the crossing bound below.
+# wins over the crossing bound below. The gate-level scan testbench fails when
+# scan_en changes less than 13 core cycles ahead of a clk or ring_clk edge.
 if {![info exists scan_enable_held]} {
     set_multicycle_path 13 -setup -from [get_ports scan_en]
     set_multicycle_path 12 -hold -from [get_ports scan_en]
@@ -78,6 +79,8 @@ set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 # edge, and strobes scan_out up to 4 ns (the shift budget) ahead of that edge,
 # so the captured value has at least 5.6 ns. Seven core cycles (5.18 ns) with
 # the port's 185 ps fit inside that. Shift mode times these ports at 10 ns.
+# The gate-level scan testbench fails when it strobes a core chain's scan_out
+# less than 7 core cycles after a clk edge.
 set_multicycle_path 7 -setup -to [get_ports $core_scan_out]
 set_multicycle_path 6 -hold -to [get_ports $core_scan_out]
 

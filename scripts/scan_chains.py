@@ -279,6 +279,7 @@ def trace_chains(graph, port_count, block_chains):
     for index in range(port_count):
         net = f"scan_in[{index}]"
         flops = []
+        ahead = []
         inversions = 0
         problems = []
         lockups = 0
@@ -308,6 +309,7 @@ def trace_chains(graph, port_count, block_chains):
                 pin_index = int(re.search(r"\[(\d+)\]", pin).group(1))
                 block = block_chains[name][pin_index]
                 flops.extend(f"{name}/{flop}" for flop in block["flops"])
+                ahead.extend(inversions + count for count in block["ahead"])
                 inversions += block["inversions"]
                 problems.extend(f"{name}: {p}" for p in block["problems"])
                 net = graph.pin_net(name, f"scan_out[{pin_index}]")
@@ -319,9 +321,11 @@ def trace_chains(graph, port_count, block_chains):
                 net = graph.pin_net(name, "Q")
                 continue
             flops.append(name)
+            ahead.append(inversions)
             inversions += 1
             net = graph.pin_net(name, "QN")
-        chains[index] = {"flops": flops, "inversions": inversions % 2, "problems": problems, "lockups": lockups}
+        chains[index] = {"flops": flops, "ahead": ahead, "inversions": inversions % 2, "problems": problems,
+                         "lockups": lockups}
     return chains
 
 
@@ -339,12 +343,22 @@ def read_record(path):
 
 # fixtures for the must-fail run: a fault planted in a copy of the real netlist
 
-FAULTS = ("cut", "cross", "swap", "domains", "sync")
+FAULTS = ("cut", "cross", "swap", "domains", "sync", "enable", "settle", "strobe")
+
+# Protocol faults leave the netlist alone. The testbench breaks the capture
+# protocol instead, and its monitor must name the broken rule.
+PROTOCOL_FAULTS = {
+    "settle": "scan_en changes 9.0 ns ahead of the first capture edge, under 13 core cycles",
+    "strobe": "the first bit after the capture is strobed 5.0 ns after the capture edge, under 7 core cycles",
+}
 
 
 def plant_fault(text, fault, chains, graph):
     """Returns the faulty text, the chains it breaks, a description, and the
     finding that must name each of those chains (the shift's or the trace's)."""
+    if fault in PROTOCOL_FAULTS:
+        return text, [], PROTOCOL_FAULTS[fault], ("protocol", fault)
+
     own = [c for c in sorted(chains) if chains[c]["flops"] and "/" not in chains[c]["flops"][0]]
     domain = {c: graph.clock_domain(chains[c]["flops"][0]) for c in own}
     main = max(set(domain.values()), key=list(domain.values()).count)
@@ -377,6 +391,14 @@ def plant_fault(text, fault, chains, graph):
         text = set_pin(text, b, "SI", before_a)
         text = set_pin(text, after_b[0][0], "SI", graph.pin_net(a, "QN"))
         return text, [first], f"chain {first}: {a} and {b} (positions 10 and 11) swapped", ("trace", "order differs")
+
+    # The scan enable of sixteen flops in the middle of a chain is tied high,
+    # so they shift where they should capture. Only the capture check sees it.
+    if fault == "enable":
+        middle = len(flops) // 2
+        for victim in flops[middle:middle + 16]:
+            text = set_pin(text, victim, "SE", "1'b1")
+        return text, [first], f"chain {first}: scan enable tied high on 16 flops from position {middle}", ("shift", "capture")
 
     # a chain of the smaller clock domain crosses one of the main domain
     if fault == "domains":
@@ -441,6 +463,23 @@ def set_pin(text, instance, pin, net):
 
 
 # prepare
+
+def hierarchical(name):
+    """A path element as a hierarchical reference spells it."""
+    return name if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", name) else "\\" + name + " "
+
+
+def capture_pins(flops):
+    """The capture testbench's view of every listed flop's D, CLK and QN pins."""
+    lines = ["// written by scripts/scan_chains.py for this netlist", "module scan_capture_pins;",
+             "  logic d [`SCAN_FLOPS];", "  logic clock [`SCAN_FLOPS];", "  logic qn [`SCAN_FLOPS];", "",
+             "  task automatic read();"]
+    for index, flop in enumerate(flops):
+        path = "scan_shift_tb.dut." + ".".join(hierarchical(part) for part in flop.split("/", 1))
+        lines.append(f"    d[{index}] = {path}.D; clock[{index}] = {path}.CLK; qn[{index}] = {path}.QN;")
+    lines += ["  endtask", "endmodule", ""]
+    return "\n".join(lines)
+
 
 def module_text_for_simulation(text):
     return re.sub(r"^(\s*\w+?)_ASAP7_75t_(L|SL)(\s)", r"\1_ASAP7_75t_R\3", text, flags=re.M)
@@ -616,10 +655,14 @@ def prepare(args):
     # The fixture for the must-fail run: a fault planted in a copy of the real
     # netlist, which the trace and the simulation then both read.
     fault = None
+    plusargs = []
     if args.fault:
         text, faulted, description, (source, finding) = plant_fault(text, args.fault, chains, graph)
         fault = {"kind": args.fault, "chains": faulted, "description": description, "source": source, "finding": finding}
-        report, graph, chains, _, port_count = check_level(text, args, directions, engine, positions)
+        if source == "protocol":
+            plusargs.append(f"+protocol_fault={args.fault}")
+        else:
+            report, graph, chains, _, port_count = check_level(text, args, directions, engine, positions)
     report["fault"] = fault
 
     # the netlists the simulator reads
@@ -628,6 +671,7 @@ def prepare(args):
     if engine:
         (out / "engine.v").write_text(module_text_for_simulation(Path(args.engine_netlist).read_text()))
         files.append(str(out / "engine.v"))
+    files.append(str(out / "capture_pins.sv"))
     files.append(args.testbench)
     (out / "files.f").write_text("\n".join(files) + "\n")
 
@@ -636,7 +680,23 @@ def prepare(args):
         for index in range(port_count):
             length = len(record.get(index, []))
             file.write(f"{index} {length} {length % 2}\n")
-    defines = [f"SCAN_CHAINS={port_count}", f"LEVEL_{report['level'].upper()}"]
+    # Every flop of every chain as traced, in shift order, with the parity of
+    # the inversions from its output to the chain's scan_out. The testbench
+    # compares the captured state that it shifts out against these flops, and
+    # reads their pins through the module written beside the list, one entry
+    # a line of the list.
+    listed = []
+    with open(out / "capture.txt", "w") as file:
+        for index in range(port_count):
+            data = chains.get(index, {"flops": [], "ahead": [], "inversions": 0})
+            for position, (flop, ahead) in enumerate(zip(data["flops"], data["ahead"])):
+                file.write(f"{index} {position} {(data['inversions'] - ahead) % 2} {flop}\n")
+                listed.append(flop)
+    plusargs.append(f"+capture={out / 'capture.txt'}")
+    (out / "capture_pins.sv").write_text(capture_pins(listed))
+    (out / "plusargs.txt").write_text(" ".join(plusargs) + "\n")
+
+    defines = [f"SCAN_CHAINS={port_count}", f"SCAN_FLOPS={max(len(listed), 1)}", f"LEVEL_{report['level'].upper()}"]
     (out / "defines.txt").write_text(" ".join(defines) + "\n")
     (out / "structure.json").write_text(json.dumps(report, indent=1, sort_keys=True))
     with open(out / "chains.tsv", "w") as file:
@@ -679,7 +739,11 @@ def judge(args):
     report = json.loads((out / "structure.json").read_text())
     chains = report["chains"]
     seen = {}
+    captured = {}
+    protocol = []
     verdict = None
+    capture_verdict = None
+    protocol_verdict = None
     exit_status = None
     try:
         lines = Path(args.log).read_text(errors="replace").splitlines()
@@ -691,6 +755,14 @@ def judge(args):
             seen[match.group(1)] = match
         elif line.startswith("SCAN_SHIFT "):
             verdict = line.split()[1]
+        elif match := re.match(r"^SCAN protocol (\w+) FAIL: (.*)$", line):
+            protocol.append(f"{match.group(1)}: {match.group(2)}")
+        elif line.startswith("SCAN_PROTOCOL "):
+            protocol_verdict = line.split()[1]
+        elif line.startswith("SCAN_CAPTURE "):
+            capture_verdict = line.split()[1]
+        elif match := re.match(r"^SCAN capture chain (\d+) compared (\d+) unknown (\d+) mismatched (\d+) (PASS|FAIL)(.*)$", line):
+            captured[match.group(1)] = match
         elif line.startswith("simulator exit "):
             exit_status = int(line.split()[2])
 
@@ -710,10 +782,35 @@ def judge(args):
     elif verdict != "PASS" and not failures:
         failures.append(f"the simulation ended in {verdict}")
 
+    # the state captured in mission mode and shifted out
+    compared = unknown = 0
+    for index in sorted(chains, key=int):
+        match = captured.get(index)
+        if match is None:
+            failures.append(f"chain {index}: no capture line from the simulation")
+            continue
+        compared += int(match.group(2))
+        unknown += int(match.group(3))
+        if match.group(5) != "PASS":
+            failures.append(f"chain {index}: capture {match.group(4)} of {match.group(2)} flops mismatched{match.group(6)}")
+    if capture_verdict is None:
+        failures.append("the simulation gave no capture verdict")
+    elif capture_verdict != "PASS" and not any("capture" in f for f in failures):
+        failures.append(f"the capture ended in {capture_verdict}")
+
+    # every break of the capture protocol, by rule
+    failures.extend(f"protocol {finding}" for finding in protocol)
+    if protocol_verdict is None:
+        failures.append("the simulation gave no protocol verdict")
+    elif protocol_verdict != "PASS" and not protocol:
+        failures.append(f"the protocol monitor ended in {protocol_verdict}")
+
     lengths = [c["length"] for c in chains.values()] or [0]
     intact = sum(1 for m in seen.values() if m.group(5) == "PASS")
     print(f"scan shift of {report['level']}: {intact} of {len(chains)} chains shift intact, "
           f"{sum(lengths)} flops, longest {max(lengths)}")
+    print(f"capture of {report['level']}: {compared} flops compared, {unknown} unknown in the simulation, "
+          f"{len(protocol)} protocol findings")
     for failure in report["failures"]:
         print(f"FAIL trace: {failure}")
     for failure in failures:
@@ -727,12 +824,21 @@ def judge(args):
         if not fault:
             print("scan-sim-bad: FAIL, no fault was planted")
             return 1
-        found = failures if fault["source"] == "shift" else report["failures"]
-        caught = [c for c in fault["chains"] if any(f.startswith(f"chain {c}:") and fault["finding"] in f for f in found)]
-        complete = len(caught) == len(fault["chains"]) and not ok
-        print(f"planted {fault['kind']}: {fault['description']}; caught on chains "
-              f"{', '.join(map(str, caught)) or 'none'} of {', '.join(map(str, fault['chains']))}: "
-              f"{'PASS' if complete else 'FAIL'}")
+        found = report["failures"] if fault["source"] == "trace" else failures
+        if fault["source"] == "protocol":
+            named = any(f.startswith(f"protocol {fault['finding']}:") for f in found)
+            caught = ["the monitor"] if named else []
+            complete = named and not ok
+        else:
+            caught = [c for c in fault["chains"] if any(f.startswith(f"chain {c}:") and fault["finding"] in f for f in found)]
+            complete = len(caught) == len(fault["chains"]) and not ok
+        if fault["source"] == "protocol":
+            print(f"protocol fault {fault['kind']}: {fault['description']}; "
+                  f"{'named by the monitor' if caught else 'not named by the monitor'}: {'PASS' if complete else 'FAIL'}")
+        else:
+            print(f"planted {fault['kind']}: {fault['description']}; caught on chains "
+                  f"{', '.join(map(str, caught)) or 'none'} of {', '.join(map(str, fault['chains']))}: "
+                  f"{'PASS' if complete else 'FAIL'}")
         return 0 if complete else 1
     print(f"scan-sim {report['level']}: {'PASS' if ok else 'FAIL'}")
     return 0 if ok else 1

@@ -1,12 +1,12 @@
-# Scan shift simulation through every chain of a level: make scan-sim, make scan-sim-bad
+# Scan shift and capture simulation through every chain of a level: make scan-sim, make scan-sim-bad
 
 SCAN_SIM_HOOK ?= tools/scan_sim.sh
 SCAN_STAGE ?= 3_3_place
 SCAN_DIR = build/scan_shift/$(LEVEL)
 SCAN_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 SCAN_MACROS = $(wildcard sim/macros/*.v)
-SCAN_FAULTS_tile_engine := cut cross swap
-SCAN_FAULTS_fec := cut cross swap domains sync
+SCAN_FAULTS_tile_engine := cut cross swap enable settle strobe
+SCAN_FAULTS_fec := cut cross swap domains sync enable settle strobe
 
 # At the top the engines run from their own netlist, and their chains reach
 # the top's ports from the bases in the flow's settings.
@@ -39,7 +39,8 @@ define scan_run
 	    --testbench tests/scan_shift/scan_shift_tb.sv $(if $(2),--fault $(2)) > $(1).prepare.log 2>&1 \
 	    || { cat $(1).prepare.log; echo "scan-sim $(LEVEL): FAIL, the trace did not run"; exit 1; }; \
 	cat $(1).prepare.log; \
-	$(SCAN_SIM_HOOK) sim $(1)/files.f $(1)/sim.log $$(cat $(1)/defines.txt) -- +expected=$(1)/expected.txt; \
+	$(SCAN_SIM_HOOK) sim $(1)/files.f $(1)/sim.log $$(cat $(1)/defines.txt) -- +expected=$(1)/expected.txt \
+	    $$(cat $(1)/plusargs.txt); \
 	echo "simulator exit $$?" >> $(1)/sim.log
 endef
 
@@ -52,7 +53,10 @@ scan-sim: scan-netlist
 # must fail the chains it touches. A cut or a crossing must fail in the shift
 # itself. Two swapped neighbours keep every length and polarity, so they must
 # fail the order check, and a crossing of the two clock domains or a chain that
-# ends on a synchronizer's first stage must fail the trace by name.
+# ends on a synchronizer's first stage must fail the trace by name. Flops whose
+# scan enable is tied high must fail the capture check. The settle and strobe
+# runs keep the netlist and break the capture protocol, and the testbench's
+# monitor must name the rule.
 scan-sim-bad: scan-netlist
 	@status=0; for fault in $(SCAN_FAULTS_$(LEVEL)); do \
 	    rm -rf $(SCAN_DIR)/bad_$$fault; \
