@@ -2,7 +2,8 @@ Scan shift simulation
 =====================
 
 Every scan chain of a level is shifted at gate level, from its scan_in port to
-its scan_out port, on the netlist written from the level's placed database.
+its scan_out port, on the netlist written from the level's placed database,
+and then captures once in mission mode and shifts the captured state out.
 ``make scan-sim LEVEL=<level>`` first traces each chain through the netlist and
 holds it to the flow's stitch record (``scan_chains.tsv``), the chain length
 targets and the clock domains. It then runs the testbench in
@@ -14,17 +15,55 @@ stitch record, and the polarity equals the count's parity (the kit's scan flop
 has only QN, so an odd chain comes out inverted). The netlist starts from X,
 so the first cycles of every chain are unknown until the stream has filled it.
 ``ring_clk`` rises 2 ns after ``clk`` so that the two domains never share an
-edge.
+edge. Both resets are pulsed in the first cycles, so that the reset
+synchronizers, the only flops off the chains, hold known values by the capture.
 
+Capture
+-------
+
+After the shift the testbench follows the tester's protocol. ``scan_en`` falls
+1 ns after the last shift cycle and settles for 10 ns, ``clk`` gives two pulses
+at the core period (741 ps at the testbench's 1 ps resolution), ``scan_en``
+rises 1 ns after the last of them, and the first shift edge comes 10 ns later.
+``ring_clk`` gets no capture edge, so the ring chain keeps its shifted state.
+The captured state is then shifted out through every chain at 10 ns a cycle.
+
+A monitor in the testbench holds this protocol to the two multicycle exceptions
+of the layout's constraints (constraints/fec.sdc). It fails the run when
+``scan_en`` changes less than 13 core periods (9.629 ns) ahead of a rising edge
+of ``clk`` or ``ring_clk``, and when the core chains' ``scan_out`` is strobed
+less than 7 core periods (5.185 ns) after the last rising edge of ``clk``. Each
+break is logged with its rule (``SCAN protocol settle FAIL`` or ``SCAN protocol
+strobe FAIL``). The shift itself strobes 9 ns after the last edge, and the first
+strobe after the capture comes 10 ns after the last capture edge.
+
+The shifted-out state is compared flop by flop with the netlist's own next
+state as the simulator computes it. The trace script lists every flop of every
+chain with the parity of the inversions from its output to its scan_out, and
+writes a module that reads each listed flop's D, CLK and QN pins by
+hierarchical reference. The testbench reads them 0.1 ns ahead of each capture
+edge and 0.1 ns after it. A flop whose own clock pin rose takes the D that it
+had ahead of the edge, and a gated flop keeps its shifted state. A flop whose
+clock pin is unknown, or whose D was unknown, has an unknown expectation and is
+counted, not compared. Unknown values come from the SRAM models, which start
+unwritten, and the logic behind them. What is compared is the capture path of
+each flop (its scan enable low at the capture, D taken at its own clock) and
+the order and polarity of the shift-out. What is not compared is the
+combinational logic itself, since D is the simulator's value of the same
+netlist, and nothing is timed, since the cells switch in zero time.
 At the top the engines are not black boxes here. Each engine instance runs
 the placed netlist of the engine whose abstract the top was built with
 (``ENGINE_DIR``), so an engine chain is shifted from the top's port through
 the engine and back. The cells run from the kit's Verilog models. The kit ships them for RVT only, so LVT and SLVT cells are mapped to
 the RVT model of the same function. The SRAMs run from ``sim/macros``.
 
-The commands were run from commit d12e4bc, with the Makefile extended on the
-command line by the check's make include (``make -f Makefile -f
-tests/scan_shift/scan.mk ...``).
+Runs scan-1 to scan-5 were made from commit d12e4bc, with the Makefile extended
+on the command line by the check's make include (``make -f Makefile -f
+tests/scan_shift/scan.mk ...``). Runs scan-6 and scan-7 were made from the
+testbench of commit da1a5ce with ``make scan-sim LEVEL=<level>
+SCAN_DIR=build/scan_shift/c3-<level>``. Their time is the wall time of the
+whole make target, netlist and trace included, with the simulator on two
+threads.
 
 Results
 -------
@@ -40,7 +79,24 @@ scan-2  build/flow/fec/3_3_place.odb            10ff68474267  128     57,203  45
 scan-3  build/flow/fec-10/3_3_place.odb         f4382502b4b8  128     58,697  460 (chain 64)  PASS    14.5 s
 scan-4  build/flow/tile_engine-8/4_1_cts.odb    f61143628f08  16      7,340   459             PASS    3.0 s
 scan-5  build/flow/tile_engine-6/3_3_place.odb  4041e89e085a  16      7,340   459             PASS    3.6 s
+scan-6  build/flow/tile_engine/3_3_place.odb    7f8c61456209  16      7,340   459             PASS    3.1 s
+scan-7  build/flow/fec/3_3_place.odb            478def376c84  128     58,843  462 (chain 66)  PASS    18.8 s
 ======  ======================================  ============  ======  ======  ==============  ======  ======
+
+scan-7 runs the engine of scan-6 inside the top. Their captures:
+
+======  ========  ========  ==========  ==========================
+Run     Compared  Unknown   Mismatched  Flops clocked at a capture
+======  ========  ========  ==========  ==========================
+scan-6  6,156     1,184     0           7,340 of 7,340
+scan-7  52,192    6,651     0           47,463 of 58,843
+======  ========  ========  ==========  ==========================
+
+Every chain had at least 20 flops compared (chain 27 of scan-7, which holds
+438 unknown), and neither run logged a protocol finding. A line of scan-7's
+log::
+
+    SCAN_CAPTURE PASS 0 of 128 chains failed, 52192 flops compared, 6651 unknown, 0 mismatched, 47463 clocked in the capture
 
 scan-2 runs the engine of scan-1 inside the top, as that top was built with it.
 scan-3 is the top of run fec-10, whose engine is tile_engine-6, so it was run
@@ -80,9 +136,12 @@ Planted faults
 
 ``make scan-sim-bad LEVEL=<level>`` plants faults in a copy of the real netlist.
 The trace and the simulation then both read that copy, against the real stitch
-record. Each fault must fail the chains it touches. Both runs passed, because
-every fault was caught (tile_engine 14.4 s, fec 92.2 s, on the databases of
-scan-1 and scan-2).
+record. Each fault must fail the chains it touches. The two protocol faults
+keep the real netlist and break the capture protocol instead, and the monitor
+must name the broken rule. Both runs passed, because every fault was caught
+(tile_engine 14.4 s, fec 92.2 s, on the databases of scan-1 and scan-2, with
+the first five faults; with all of them on the databases of scan-6 and scan-7,
+about 25 s and 3.5 minutes).
 
 =======  ======  ==========================================  ================================  =========================
 Fault    Levels  Planted                                     Must fail                         Seen
@@ -93,6 +152,12 @@ swap     both    two neighbouring flops trade places         the trace's order c
 domains  top     a clk chain and the ring_clk chain cross    the trace: mixes without lockup   also no delay fits
 sync     top     scan_out taken from a synchronizer's        the trace: ends on a flop that    also 293 of 436 flops
                  first stage, the rest of the chain cut      samples another clock domain
+enable   both    scan enable tied high on 16 flops in the    the capture, on that chain        11 of 16 mismatched at
+                 middle of a chain                                                             each level
+settle   both    scan_en 9.0 ns ahead of the first capture   the monitor, rule settle          2 findings (the capture
+                 edge and of the first shift edge after it                                     and the shift edge)
+strobe   both    the first bit after the capture strobed     the monitor, rule strobe          1 finding, 5.000 ns
+                 5.0 ns after the last capture edge
 =======  ======  ==========================================  ================================  =========================
 
 The swap shows what the shift alone cannot see. Two flops that trade places
@@ -104,8 +169,13 @@ Not checked
 -----------
 
 The simulation has no delays, so it checks the connections of the chains and
-not their timing. Setup and hold of the shift paths are left to sign-off's
-shift mode. Only shifting is simulated, with no capture cycle in between.
+the capture path, not their timing. Setup and hold of the shift paths are left
+to sign-off's shift mode, and the capture's timing to its mission mode with the
+two exceptions, whose assumptions the monitor holds the testbench to. The
+monitor checks the testbench's own tester, not a tester program. The ring
+chain's strobe is timed on ``ring_clk`` at 4 ns and is not checked, and the ring
+domain is not captured. One capture of two pulses from one shift pattern is
+simulated, so most of the mission logic's function is left to the RTL benches.
 Neither level has been routed yet, so no routed netlist has been shifted. The
 make include takes the stage as ``SCAN_STAGE`` for when one is. The check
 cannot tell whether ``ENGINE_DIR`` names the engine that a top was built with.
