@@ -25,6 +25,8 @@ fec            c2_mut_fec3       73f6f48  27 of 30      18 of 20
 tile_engine    c2_mut_engine_s2  8edd60f  24 of 30      17 of 20        24 of 30, 16 of 20
 fec            c2_mut_fec_s2     8edd60f  21 of 30      16 of 20
 fec            c2_mut_fec_s2b    73f6f48  22 of 30      16 of 20
+fec            c3_mut            e31fc2a  27 of 30      18 of 20
+fec            c3_mut_s2         e31fc2a  24 of 30      16 of 20
 =============  ================  =======  ============  ==============  ======================
 
 tile_engine-10 is the engine's whole sign-off run of that run record. The c2 runs are the
@@ -33,7 +35,9 @@ output folders of ``--only mutants`` runs, and those ending in s2 or s2b drew wi
 ran at 0c8b1cb, whose RTL and benches are those of 8edd60f. From fb66679 on the collector's
 queue entries are a packed array, so the command's prover can read the top. In c2_mut_fec3 it
 proved the kernel store's ``32 - read_frequency`` survivor equivalent and drew another mutant
-in its place. The first top draw left six survivors, and the ``quadrants`` and ``status`` runs
+in its place. c3_mut and c3_mut_s2 (seed 2) ran ``signoff run signoff/fec.toml --only
+lock,design,bench,coverage,mutants -j 3`` on the RTL and benches of e31fc2a. c3_mut left the
+same five survivors as c2_mut_fec3. The first top draw left six survivors, and the ``quadrants`` and ``status`` runs
 were added for them. They catch an inverted dose-lane start, a CLAMPED copy outside the
 decision state and a lost reset on an exposure side's remote write pointer. The sequencer's
 registered intake clear stuck at 1, a survivor at f1aa2ea, is caught since the bench sends a
@@ -130,7 +134,7 @@ Second draws
 
 A draw with ``--seed 2`` shows how much the figures above owe to the draw. On the RTL and
 benches of 8edd60f the engine's caught 24 of 30 and 17 of 20 (c2_mut_engine_s2) and the top's
-21 of 30 and 16 of 20 (c2_mut_fec_s2), both under the bar for all modules. Two of their
+21 of 30 and 16 of 20 (c2_mut_fec_s2), both under the bar for all modules. Three of their
 survivors now fail a bench, each checked by hand as above.
 
 * ``engine_write.sv:181``, bit 1 of ``~part[14:0]`` inverted in the block-shift magnitude of a
@@ -144,10 +148,22 @@ survivors now fail a bench, each checked by hand as above.
   16,379, target 21) puts dose + delta at -1 on one north-west and one south-west pixel. By
   hand, with the mutation in every lane, the ``status`` run fails on those pixels' beats and on
   CLAMPED.
+* ``exposure_bank.sv:126``, bit 12 of the saturation constant inverted in east bank 3, so a
+  saturated sum is written as 0xEFFF. No frame saturated an east pixel. The ``border`` frame
+  now saturates one exposure pixel in every bank of both sides (rows 46 to 50 of exposure
+  columns 50 and 100, four full-scale map pixels each through the shift kernel), each read by
+  a map pixel with density, and the generator checks that 0xEFFF in any one bank changes the
+  beats. By hand, with the mutation in east bank 3, the ``quadrants`` run fails on 8 beats of
+  the border frame, and passes with the old cases.
 
 The first form of ``status_edge`` put dose + delta at 0, after a reading of the mutant as
 ``raw_3 < 1``, and the top's rerun on it (c2_mut_fec_s2b, 22 of 30 with one set aside, 16 of
-20) still left the lane's survivor, which is how the one-bit constant was found. The engine's
+20) still left the lane's survivor, which is how the one-bit constant was found. The rerun
+c3_mut_s2 catches both the lane's and the bank's survivor (``status`` and ``quadrants``) and
+gives 24 of 30 with one set aside (80%, under the bar of 85%) and 16 of 20. Its other
+survivors are ``readout.sv:98`` and ``:36``, ``exposure.sv:128``,
+``exposure_collector.sv:151``, ``engine_read.sv:111``, ``engine_control.sv:152``,
+``engine_port.sv:65``, ``readout.sv:53``, ``exposure_collector.sv:344`` and ``:346``. The engine's
 rerun (c2_mut_engine_s2b) was stopped before it ended, so the engine's second draw has not been
 repeated on the new engine bench.
 
@@ -177,13 +193,19 @@ Of the other survivors, these have been looked at, by reasoning unless a figure 
 * ``engine_control.sv:152``, the south-west engine's ``pixel_hold`` with ``state_next !=
   STATE_IDLE`` inverted: as with ``loaded_q`` above, the tile reader never sends a beat that
   ``pixel_hold`` would stop, and the engine's bench checks ``pixel_hold`` at every edge.
+* ``exposure_collector.sv:346``, ``building || can_start`` stuck at 1 in the south-west
+  collector, which then starts a group without local queue space or a remote credit. No
+  port can show it, because the south-west collector never waits to start a group. Engines at
+  one quadrant position start in the same cycle, a tile takes a fixed number of cycles and
+  its beats leave at a fixed rate, so the requests that meet at each exposure side depend on
+  the map size alone, not on the data. The bench runs every map size. In probe-3 the
+  south-west collector waits 0 cycles over all eleven runs, while the north-east and
+  south-east collectors wait 120 and 360 cycles for queue space in each of the two 4-tile
+  frames (``workload`` and ``quadrants``), the same in both. By hand, with the mutation in
+  the south-west collector, all eleven runs pass.
 
-Open, with a port that can show them and no test yet: ``exposure_bank.sv:126`` (the saturated
-sum of east bank 3 written as 0xEFFF, which needs an east exposure pixel of that bank to
-saturate under a map pixel with density) and ``exposure_collector.sv:346`` (the south-west
-collector starting a group without queue space or credit). Not analysed:
-``engine_write.sv:158``, ``engine_read.sv:111`` and ``:140``, ``tile_buffers.sv:136``,
-``exposure.sv:128``, ``readout.sv:53`` and ``exposure_collector.sv:344``. For the last, the
+Not analysed: ``engine_write.sv:158``, ``engine_read.sv:111`` and ``:140``,
+``tile_buffers.sv:136``, ``exposure.sv:128``, ``readout.sv:53`` and ``exposure_collector.sv:344``. For the last, the
 same change written into the RTL for every use of ``to_local`` fails the ``quadrants`` run on
 the border frame by hand, but the draw's mutation, which reaches only some of its uses,
 passed.
@@ -194,11 +216,14 @@ Probe runs
 ``tests/probes/run.sh`` copies the RTL, the bench and the cases to ``/tmp``, applies the
 patches it is given and runs the eleven bench runs from a random start (``bench-random``, seed
 1). The probes only count, except ``collector_count.patch``, which is the collector mutation
-above. Both runs were made on the RTL and bench of dd74fd9.
+above. probe-1 and probe-2 were made on the RTL and bench of dd74fd9, and probe-3, whose
+``probes.patch`` also counts the cycles in which a collector's next group waits for queue
+space or a credit, on those of e31fc2a.
 
 =======  ==============================================  ==================================
 Run      Patches                                         Result
 =======  ==============================================  ==================================
 probe-1  ``probes.patch``                                every run passes, figures above
 probe-2  ``probes.patch``, ``collector_count.patch``     every run passes, deepest queue 13
+probe-3  ``probes.patch``                                every run passes, deepest queue 10
 =======  ==============================================  ==================================

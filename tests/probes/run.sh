@@ -19,7 +19,7 @@ make -s -f tests/bench.mk bench-random BENCH_THREADS=$threads
 logs=$(ls build/bench/random/*.log | grep -v build.log)
 
 # a probe that printed nothing gives no figure, so the run fails
-for probe in kernel_data collector_depth bank_gap drain; do
+for probe in kernel_data collector_depth collector_start bank_gap drain; do
   if ! grep -q "^PROBE $probe" $logs; then
     echo "no PROBE $probe lines: the patches did not put this probe in"
     exit 1
@@ -33,6 +33,11 @@ grep -h "^PROBE kernel_data" $logs | awk '{ d += $5; s += $7; x += $9 } END {
 
 grep -h "^PROBE collector_depth" $logs | awk '{ if ($5 > m) m = $5; depth = $7 } END {
   printf "collectors: deepest queue %d of %d\n", m, depth }'
+
+# cycles in which a collector's next group waits for local queue space or a remote credit,
+# by collector, over every run
+grep -h "^PROBE collector_start" $logs | awk '{ local[$3] += $5; credit[$3] += $7 } END {
+  for (name in local) printf "%s: waits %d cycles for queue space, %d for a credit\n", name, local[name], credit[name] }' | sort
 
 grep -h "^PROBE bank_gap" $logs | awk '{
   side = ($3 ~ /g_side\[1\]/) ? "east" : "west"; reads[side] += $5
