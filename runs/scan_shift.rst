@@ -59,7 +59,7 @@ the RVT model of the same function. The SRAMs run from ``sim/macros``.
 
 Runs scan-1 to scan-5 were made from commit d12e4bc, with the Makefile extended
 on the command line by the check's make include (``make -f Makefile -f
-tests/scan_shift/scan.mk ...``). Runs scan-6 and scan-7 were made from the
+tests/scan_shift/scan.mk ...``). Runs scan-6 to scan-8 were made from the
 testbench of commit da1a5ce with ``make scan-sim LEVEL=<level>
 SCAN_DIR=build/scan_shift/c3-<level>``. Their time is the wall time of the
 whole make target, netlist and trace included, with the simulator on two
@@ -81,15 +81,18 @@ scan-4  build/flow/tile_engine-8/4_1_cts.odb    f61143628f08  16      7,340   45
 scan-5  build/flow/tile_engine-6/3_3_place.odb  4041e89e085a  16      7,340   459             PASS    3.6 s
 scan-6  build/flow/tile_engine/3_3_place.odb    7f8c61456209  16      7,340   459             PASS    3.1 s
 scan-7  build/flow/fec/3_3_place.odb            478def376c84  128     58,843  462 (chain 66)  PASS    18.8 s
+scan-8  build/flow/tile_engine/6_1_finish.odb   b9315d87413b  16      7,340   459             PASS    3.2 s
 ======  ======================================  ============  ======  ======  ==============  ======  ======
 
-scan-7 runs the engine of scan-6 inside the top. Their captures:
+scan-7 runs the engine of scan-6 inside the top, and scan-8 is that engine
+routed, with its clock tree and hold buffers. Their captures:
 
 ======  ========  ========  ==========  ==========================
 Run     Compared  Unknown   Mismatched  Flops clocked at a capture
 ======  ========  ========  ==========  ==========================
 scan-6  6,156     1,184     0           7,340 of 7,340
 scan-7  52,192    6,651     0           47,463 of 58,843
+scan-8  6,156     1,184     0           7,340 of 7,340
 ======  ========  ========  ==========  ==========================
 
 Every chain had at least 20 flops compared (chain 27 of scan-7, which holds
@@ -176,7 +179,8 @@ monitor checks the testbench's own tester, not a tester program. The ring
 chain's strobe is timed on ``ring_clk`` at 4 ns and is not checked, and the ring
 domain is not captured. One capture of two pulses from one shift pattern is
 simulated, so most of the mission logic's function is left to the RTL benches.
-Neither level has been routed yet, so no routed netlist has been shifted. The
-make include takes the stage as ``SCAN_STAGE`` for when one is. The check
+The routed engine was shifted and captured in scan-8 (``SCAN_STAGE=6_1_finish``).
+The routed top was not run with the capture, because its database of 1.4 GB
+would have shared the machine's memory with a whole sign-off run. The check
 cannot tell whether ``ENGINE_DIR`` names the engine that a top was built with.
 It must be given the same folder as the flow run of that top.
