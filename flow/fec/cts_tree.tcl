@@ -219,8 +219,15 @@ set north_middle [trunk $centre north [list [list $channel_x $channel_y] [list $
 set west_band [trunk $centre west [list [list $channel_x $channel_y] [list $west_band_x $channel_y]]]
 set east_band [trunk $centre east [list [list $channel_x $channel_y] [list $east_band_x $channel_y]]]
 
+# The south band's taps hang on a trunk of their own from the centre back
+# down the channel, like the north band's. Fed from the band point, they
+# stood 210 ps ahead of the rest at FF and took 17 pad buffers each, whose
+# delay grows more than the trunks' wires from FF to SS and after routing
+# (south_middle 83 ps after the mean at SS in fec-36).
+set south_return [trunk $centre south_return [list [list $channel_x $channel_y] [list $channel_x $south_band_y]]]
+
 set feeds [dict create]
-foreach band {south north} middle [list $south_middle $north_middle] {
+foreach band {south north} middle [list $south_return $north_middle] {
     set y [expr {$band eq "south" ? $south_band_y : $north_band_y}]
     foreach part {west middle east} {
         lassign [tap_point ${band}_$part] x

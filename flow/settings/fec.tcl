@@ -62,6 +62,16 @@ set sram_clock_stop {clknet_trunk_* clknet_pad_* clknet_region_*}
 set sram_clock_levels 2
 set sram_clock_nearest 1
 
+# Once the taps are balanced, a port register more than trim_window early
+# of the mean arrival, or an SRAM clock pin that far from its lead, gets up
+# to trim_buffers_max delay buffers. An SRAM's clock may move up the tree to
+# nets whose driver lies within sram_clock_reach of its pin.
+set trim_window 15.0
+set trim_buffers_max 6
+set trim_buffer BUFx4_ASAP7_75t_L
+set trim_ports_skipped {scan_en}
+set sram_clock_reach 150.0
+
 # After placement the regions are released, and long port nets (pins to the
 # engines' scan ports and to the reset synchronizers) get buffer chains of
 # their own along their path.
