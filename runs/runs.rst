@@ -26,7 +26,10 @@ fec-34 tried placement boxes for single units and register copies (fec-32 to
 fec-34 on RTL changes that were never committed, as their records give); of
 these only fec-30's placement script was kept. fec-33 and fec-34 each stand
 for several draws of the placer's seed, and their rows give the flow's own
-draw.
+draw. fec-t1 to fec-t6 ran the clock tree stage alone on fec-36's
+placement, the first five with versions of the tree scripts that were never
+committed (fec-37 gives them); fec-37 is the top from a clean folder with
+the tree of 47322c6.
 
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
 Run             Commit   Level        Stage      WNS     TNS         Hold   Overflow  DRC  Area     Cells
@@ -85,4 +88,11 @@ fec-33          dd74fd9  fec          placement  -17.3   -17         -7.0   not 
 fec-34          0c8b1cb  fec          placement  +2.0    0           -7.7   not run   n/a  212,693  164,569
 fec-35          73f6f48  fec          placement  +4.4    0           -7.6   not run   n/a  212,270  162,101
 fec-36          70288a6  fec          routed     +1.7    0           +10.6  0         0    n/a      n/a
+fec-t1          714613b  fec          cts        -14.6   n/a         +10.0  not run   n/a  n/a      n/a
+fec-t2          714613b  fec          routed     +22.3   0           +10.9  n/a       0    n/a      n/a
+fec-t3          714613b  fec          cts        -9.9    n/a         +10.0  not run   n/a  n/a      n/a
+fec-t4          714613b  fec          routed     +29.5   0           +10.7  n/a       0    n/a      n/a
+fec-t5          714613b  fec          routed     +16.5   0           +10.8  n/a       0    n/a      n/a
+fec-t6          47322c6  fec          routed     +34.6   0           +10.6  n/a       0    n/a      n/a
+fec-37          47322c6  fec          routed     +34.6   0           +10.6  n/a       0    n/a      n/a
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
