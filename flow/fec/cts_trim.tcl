@@ -145,7 +145,7 @@ foreach entry [concat $early $late] {
 
 # SRAM clock pins: each should lead its earliest feeding register by
 # sram_clock_lead at the slow corner, read midway between early and late as
-# in the SRAM report. A pin that leads by less takes its buffer's input up
+# in the SRAM report. A pin that leads by less is fed from a net further up
 # the tree, and one that leads by more gets delay buffers.
 proc sram_lead {pin feeders} {
     set earliest [tcl::mathfunc::min {*}[lmap feeder $feeders {rise_arrival $feeder slow}]]
@@ -153,6 +153,7 @@ proc sram_lead {pin feeders} {
 }
 
 set sram_buffered 0
+set sram_feeds 0
 foreach entry $sram_clocks {
     set iterm [lindex $entry 0]
     set inst [$iterm getInst]
@@ -162,27 +163,37 @@ foreach entry $sram_clocks {
         continue
     }
     set buffer [[block] findInst [string map {clknet_sram_ clkbuf_sram_} [[$iterm getNet] getName]]]
+    set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]_[[$iterm getMTerm] getName]
     set before [sram_lead $pin $feeders]
     set lead $before
     set input [$buffer findITerm A]
     if {$lead < $sram_clock_lead - $trim_window} {
-        # The SRAM's buffer moves next to the driver of each net tried, so
-        # that the long wire to the SRAM loads only that buffer. Left beside
-        # the SRAM, its wire on the upper nets made the intake's port
-        # registers 25 ps later once routed.
-        set best [list [$input getNet] [$buffer getLocation]]
+        # A feed buffer beside the driver of each net tried drives the long
+        # wire to the SRAM's own buffer, which stays beside the SRAM. Hung on
+        # the upper net from beside the SRAM, that wire made the intake's port
+        # registers 25 ps later once routed; driven straight into the SRAM's
+        # pin, it gave that pin up to 97 ps of slew at TT.
+        set original [$input getNet]
+        set feed [odb::dbInst_create [block] [[ord::get_db] findMaster $sram_buffer] clkfeed_sram_$name]
+        set feed_net [odb::dbNet_create [block] clknet_feed_sram_$name]
+        $feed_net setSigType CLOCK
+        [$feed findITerm Y] connect $feed_net
+        $feed setPlacementStatus PLACED
+        $input disconnect
+        $input connect $feed_net
+        set best {}
         set best_lead $lead
         set box [$iterm getBBox]
-        set net [$input getNet]
+        set net $original
         while {[set net [net_above $net]] ne {}} {
             set location [[[driver_of $net] getInst] getLocation]
             lassign $location x y
             if {[microns [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]] > $sram_clock_reach} {
                 break
             }
-            $input disconnect
-            $input connect $net
-            $buffer setLocation {*}$location
+            [$feed findITerm A] disconnect
+            [$feed findITerm A] connect $net
+            $feed setLocation {*}$location
             estimate_parasitics -placement
             set trial [sram_lead $pin $feeders]
             if {$trial > $best_lead} {
@@ -193,16 +204,23 @@ foreach entry $sram_clocks {
                 break
             }
         }
-        lassign $best net location
-        $input disconnect
-        $input connect $net
-        $buffer setLocation {*}$location
+        [$feed findITerm A] disconnect
+        if {[llength $best]} {
+            lassign $best net location
+            [$feed findITerm A] connect $net
+            $feed setLocation {*}$location
+            incr sram_feeds
+        } else {
+            $input disconnect
+            $input connect $original
+            odb::dbInst_destroy $feed
+            odb::dbNet_destroy $feed_net
+        }
         estimate_parasitics -placement
         set lead [sram_lead $pin $feeders]
     }
     set offsets [dict create slow [expr {-$lead}] fast 0.0]
     set goal [dict create slow [expr {-$sram_clock_lead}] fast 0.0]
-    set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]_[[$iterm getMTerm] getName]
     set count [trim_by_buffers [get_pins [$buffer getName]/A] $offsets $goal {slow 26.0 fast 0.0} sram_$name]
     if {$count} {
         incr sram_buffered $count
@@ -211,4 +229,4 @@ foreach entry $sram_clocks {
     puts [format "%s: leads its feeders by %.1f ps at the slow corner, %.1f before %d delay buffers" \
         [$inst getName]/[[$iterm getMTerm] getName] [sram_lead $pin $feeders] $before $count]
 }
-puts "SRAM clocks: $sram_buffered delay buffers"
+puts "SRAM clocks: $sram_feeds fed from upper nets, $sram_buffered delay buffers"
