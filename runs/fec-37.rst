@@ -132,3 +132,12 @@ Open
   +91 ps about the planned 50.
 - The intake's regfile read clock (``u_intake.g_file[0]``) finds no net
   within reach that leads its feeders by more than 10 ps.
+- The SRAM buffers that moved beside an upper net's driver drive up to
+  150 um of wire into the SRAM's pin, which gives nine SRAM clock pins 60 to
+  97 ps of slew at TT (fec-36: 35 ps at most). Sign-off's clock slew limit
+  reads register pins only, but fec-38 mends it.
+
+Sign-off was started on fec-37 (``build/signoff/a4_2``, slack, electrical
+and clocks) and stopped after 18 minutes, before any check had finished,
+once fec-t7's tree had replaced this one. None of sign-off's checks ran on
+fec-37.

@@ -26,10 +26,10 @@ fec-34 tried placement boxes for single units and register copies (fec-32 to
 fec-34 on RTL changes that were never committed, as their records give); of
 these only fec-30's placement script was kept. fec-33 and fec-34 each stand
 for several draws of the placer's seed, and their rows give the flow's own
-draw. fec-t1 to fec-t6 ran the clock tree stage alone on fec-36's
+draw. fec-t1 to fec-t7 ran the clock tree stage alone on fec-36's
 placement, the first five with versions of the tree scripts that were never
-committed (fec-37 gives them); fec-37 is the top from a clean folder with
-the tree of 47322c6.
+committed (fec-37 gives them). fec-37 and fec-38 are the top from a clean
+folder with the trees of 47322c6 and 3bddd8d.
 
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
 Run             Commit   Level        Stage      WNS     TNS         Hold   Overflow  DRC  Area     Cells
@@ -95,4 +95,6 @@ fec-t4          714613b  fec          routed     +29.5   0           +10.7  n/a 
 fec-t5          714613b  fec          routed     +16.5   0           +10.8  n/a       0    n/a      n/a
 fec-t6          47322c6  fec          routed     +34.6   0           +10.6  n/a       0    n/a      n/a
 fec-37          47322c6  fec          routed     +34.6   0           +10.6  n/a       0    n/a      n/a
+fec-t7          3bddd8d  fec          routed     +35.7   0           +11.2  n/a       0    n/a      n/a
+fec-38          3bddd8d  fec          routed     +35.7   0           +11.2  n/a       0    n/a      n/a
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
