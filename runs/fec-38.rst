@@ -67,7 +67,11 @@ The first run of sign-off's slack, electrical and clocks checks on fec-38
 with -9``) while two other sign-off runs of the top shared the machine. Its
 session at SS had finished and written its reports, whose worst mission
 setup path has +24.0 ps and worst hold path +32.9 ps (fec_final_timing on
-fec-36: +14.0 ps). These are report lines, not a verdict. A second run
-(``build/signoff/a4_4``) was started at once.
-
-SIGNOFF_RESULT
+fec-36: +14.0 ps). A second run (``build/signoff/a4_4``) ended the same way
+after 2,598 s, its mission session at SS killed. Its mission session at FF
+had finished, with the worst hold path at +10.5 ps and the worst setup path
+at +194.5 ps. No report of either run lists a violating path. These are the
+reports' lines, not a verdict: sign-off's clocks check, and so its port
+skew figure, has not run on fec-38, nor have slack and electrical as checks.
+Its worst slew in mission mode at SS is the input of an SRAM's own buffer
+fed over the long wire, 118 ps against a limit of 320 ps.
