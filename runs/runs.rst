@@ -29,7 +29,8 @@ for several draws of the placer's seed, and their rows give the flow's own
 draw. fec-t1 to fec-t7 ran the clock tree stage alone on fec-36's
 placement, the first five with versions of the tree scripts that were never
 committed (fec-37 gives them). fec-37 and fec-38 are the top from a clean
-folder with the trees of 47322c6 and 3bddd8d.
+folder with the trees of 47322c6 and 3bddd8d. fec-signoff-1 is the whole
+sign-off run on fec-36, its slack and hold sign-off's (mission mode, SS and FF).
 
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
 Run             Commit   Level        Stage      WNS     TNS         Hold   Overflow  DRC  Area     Cells
@@ -98,4 +99,5 @@ fec-t6          47322c6  fec          routed     +34.6   0           +10.6  n/a 
 fec-37          47322c6  fec          routed     +34.6   0           +10.6  n/a       0    n/a      n/a
 fec-t7          3bddd8d  fec          routed     +35.7   0           +11.2  n/a       0    n/a      n/a
 fec-38          3bddd8d  fec          routed     +35.7   0           +11.2  n/a       0    n/a      n/a
+fec-signoff-1   714613b  fec          sign-off   +14.0   0           +10.5  n/a       n/a  n/a      n/a
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======

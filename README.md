@@ -11,39 +11,43 @@ and status sit on a 100 MHz register ring. The top level `fec` holds 26 map and 
 ![routed top level](runs/fec-36.png)
 
 **Status: the engine is signed off, the top is not.** `tile_engine` passes every sign-off check
-(SIGNOFF PASS, run tile_engine-10). The top `fec` is routed to GDS at full size with no router
-violation (run fec-36), but its sign-off has not run whole yet. The RTL is frozen at commit
+(SIGNOFF PASS, run tile_engine-11). The top `fec` is routed to GDS at full size with no router
+violation. Its first whole sign-off run (fec-signoff-1, on the layout fec-36) passed every check
+that finished but two: gatesim, on an assertion that has been fixed since, and the clocks check
+on port register skew, which the clock tree of fec-38 addresses. The DRC deck did not finish in
+that run. HEAD builds fec-38, which sign-off has not judged yet. The RTL is frozen at commit
 `fb66679` (see below). Open items stand in `signoff/pending`; run records are in `runs/`.
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile_engine-10, cd731d5 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile_engine-11, 714613b |
+| Top sign-off, whole run | SIGNOFF PASS | not finished: 22 of the 24 checks that finished pass; gatesim failed (fixed since, 22 of 22 in fix_gatesim), clocks fails on port skew; routing, mutants and drc unfinished, levels and record not started | fec-signoff-1 on fec-36, 714613b |
 | Core clock, engine setup at SS (sign-off) | 740.7 ps, slack >= 0 | +14.9 ps | tile_engine-10 |
 | Engine hold at FF (sign-off) | >= 0 | +7.0 ps | tile_engine-10 |
 | Core clock, top setup at SS, placed | WNS >= about -37 ps | +8.3 ps, TNS 0 | fec-36, 70288a6 |
-| Top setup and hold, routed (flow's extraction) | >= 0 | setup +1.7 ps at SS, hold +10.6 ps at FF | fec-36 |
-| Top setup and hold at sign-off | >= 0 | setup +0.3 ps at SS, hold +10.9 ps at FF, every mode and corner | fec-route-18, 79069cb |
-| Router violations | 0 | engine 0, top 0 | tile_engine-10, fec-36 |
+| Top setup and hold, routed (flow's extraction) | >= 0 | setup +35.7 ps at SS, hold +11.2 ps at FF | fec-38 |
+| Top setup and hold at sign-off | >= 0 | slack check passes, 42 of 42 items; setup +14.0 ps at SS, hold +10.5 ps at FF | fec-signoff-1 and fec_final_timing, both on fec-36 |
+| Router violations | 0 | engine 0, top 0 | tile_engine-10, fec-38 |
 | Sign-off routing check, top | 0 violations | passes, 6 of 6 items | fec-route-18 |
-| Clock slew at TT | <= 60 ps | engine 33.1 ps | tile_engine-10 |
-| Port register skew (sign-off clocks check) | <= 37.0 ps | engine 23.5 ps; top 79.2 ps (10 of 376 registers over) | tile_engine-10, fec-route-18 |
+| Clock slew at TT | <= 60 ps | engine 33.1 ps, top 29.8 ps | tile_engine-10, fec_final_timing on fec-36 |
+| Port register skew (sign-off clocks check) | <= 37.0 ps | engine 23.5 ps; top 76.4 ps at SS (15 of 376 registers over) on fec-36; fec-38 not run by sign-off, 25.9 ps by our own check | tile_engine-11, fec-signoff-1, fec-38 |
 | Iteration cycles, full map | <= 44,100 | 39,838 | bench, 687e4b0 |
 | Intake rate | >= 0.99 shots a cycle | 1.00 (32,384 shots in 32,384 cycles) | bench, 687e4b0 |
 | Accumulate loop placed slack | >= 130 ps | +242.6 ps (plain loop -27.8 ps in fec-3-plain) | fec-36 |
 | SLVT share | <= 25% of cells | engine 13.9%, top 16.8%, block 15.5% | tile_engine-10, fec-36 |
 | Engine utilization | 66% | 66.0% at the floorplan, 67.5% routed | tile_engine-10 |
 | Channels between engines | <= 10 um | 9.96 and 9.99 um | fec-36 |
-| Static IR drop | engine 1%, top 2%, sum 3% | engine 0.26% (sign-off); top 1.02% / 1.29%, sum 1.87% / 2.03% (placement estimate) | tile_engine-10, fec-pg-1 |
-| Scan chains | <= 500 flops, intake chain <= 499 | 128 top chains shift intact at gate level, longest 462, intake chain 462; engine 459 | fec-36, tile_engine-10 |
+| Static IR drop | engine 1%, top 2%, sum 3% | engine 0.26% / 0.25%, top 1.50% / 1.63% (VDD / VSS, sign-off), sum 1.76% / 1.88% | tile_engine-11, fec-signoff-1 |
+| Scan chains | <= 500 flops, intake chain <= 499 | 128 top chains shift intact at gate level, longest 462, intake chain 462; engine 459; capture after shift matches at both levels | fec-36, tile_engine-10, scan-7 |
 | Cells at synthesis, engine | <= 1.5 x 140,000 | 34,661 | tile_engine-10 |
 | Cells at synthesis, top own logic | <= 1.5 x 76,000 | 87,612 at fec-3; 91,625 now | fec-3, fec-36 |
 | Coverage, all benches | >= 90% lines and branches | top 99.5% / 99.0%, engine 99.8% / 98.3% | sign-off coverage, 687e4b0 |
-| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | c2_mut_fec3, 73f6f48 |
-| Mutants, engine | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | c2_mut_engine3, 71258bc |
-| Equivalence, final netlist to RTL | proved | engine routed netlist proved; top routed netlist passes sign-off's equiv and rtl | tile_engine-10, fec-route-18, fec-36 |
-| Power on the workload (TT) | reported | engine 81.3 mW | tile_engine-10 |
+| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | c3_mut, e31fc2a |
+| Mutants, engine | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | tile_engine-11, 714613b |
+| Equivalence, final netlist to RTL | proved | engine routed netlist proved; top routed netlist passes sign-off's equiv and rtl | tile_engine-11, fec-signoff-1 |
+| Power on the workload (TT) | reported | engine 81.3 mW; top 674 mW in sign-off's IR analysis, four engines included | tile_engine-11, fec-signoff-1 |
 
 The sizing parameter `LANES` is 2 (runs/sizing.rst). SRAM timing rests on the kit's
 typical-only views, so every slack through a macro is an estimate, and the SRAMs' power is the
@@ -55,30 +59,34 @@ Closed:
 
 - Both levels are built at full size from a clean checkout to GDS, with their own clock trees
   and scan chains, and the router leaves no violation at either level.
-- The engine passes the whole sign-off (tile_engine-10), and the top uses its final views.
+- The engine passes the whole sign-off (tile_engine-11), and the top uses its final views.
 - The top's placed setup meets the specification's margin (+8.3 ps against about -37 ps,
-  fec-36), and its routed netlist met setup and hold in sign-off's slack check (fec-route-18).
-- The bench, coverage, mutants, scan shift at gate level and the project's own checks run in CI;
-  each own check is seen to fail on a bad input there.
+  fec-36), and sign-off's slack, electrical, equivalence, LVS, grid, IR and power checks pass on
+  the routed top (fec-signoff-1).
+- The bench, coverage, mutants, scan shift and capture at gate level and the project's own
+  checks run in CI; each own check is seen to fail on a bad input there.
+- The two multicycle exceptions inside the core clock (scan_en, core scan_out) are backed by the
+  scan testbench's protocol monitor, which fails a run that breaks their reasons (scan-6, scan-7).
 
 Open (each in `signoff/pending` with its figure):
 
-- The top has no complete sign-off run. Three whole runs of `signoff run signoff/fec.toml` were
-  stopped by the machine's out-of-memory killer, with sign-off's own process at 22 to 29 GB of the
-  machine's 47 GB while other runs shared it. The checks that finished on the routed top passed:
-  lock, size, design, structure, equiv, rtl, placement, crossings, grid, bench and coverage (runs
-  lead_fec_whole2 on fec-route-18 and fec_final on fec-36), and slack, electrical and routing on
-  fec-route-18. Not run on the routed top: macros, sdc, constrained, exceptions, corners,
-  parasitics, power, ir, drc, lvs, gatesim, mutants, levels, record.
-- The top's port registers spread up to 79.2 ps from the mean clock arrival at SS, against 37.0 ps.
+- The top's whole sign-off run did not finish (fec-signoff-1). The DRC deck runs the top's 749
+  windows one at a time and had done 187 after three and a half hours, when the run was stopped;
+  routing and mutants had not finished, and levels and record had not started. A run of the deck
+  alone, with more cores, and a whole run on fec-38 come next.
+- Port register skew at the top: 76.4 ps at SS on fec-36 in sign-off, against 37.0 ps. The
+  clock tree of fec-38 brings it to 25.9 ps in our own check, but sign-off's clocks check has not
+  run on fec-38: its runs beside the whole run were stopped by the out-of-memory killer.
 - The placed setup of the top depends on the placer's draw: one of four seeds missed by 164 ps
   (fec-34), on long single hops of the configuration and status network.
-- The core scan_out ports keep a seven-cycle exception in mission mode with no assertion or proof.
 
 ## RTL freeze
 
 The RTL was frozen at commit `fb66679`. From there on an RTL change needs a reason from a
 sign-off report, a review finding or a failing test, named in its commit message.
+
+One change has been made since: `66ad966` changes only the assertion blocks' reset flag, after
+sign-off's gatesim check failed on it in fec-signoff-1. Synthesis gives the same netlists.
 
 ## Layout of the repository
 
