@@ -74,6 +74,7 @@ fec-pg-1        85d930a  fec          placement  -195.6  -11,895     -7.6   140,
 tile_engine-9   c850f03  tile_engine  sign-off   +14.9   0           +7.0   0         0    18,893   38,683
 tile_engine-10  cd731d5  tile_engine  sign-off   +14.9   0           +7.0   0         0    18,893   38,683
 tile_engine-11  714613b  tile_engine  sign-off   +14.9   0           +7.0   0         0    18,893   38,683
+tile_engine-12  614b08e  tile_engine  sign-off   +14.9   0           +7.0   0         0    18,893   38,683
 fec-route-1     a22e016  fec          cts        -305.5  -39,662     -81.3  GRT fail  n/a  216,671  202,575
 fec-route-13    dd74fd9  fec          grt        -373.9  -149,688    -45.1  16,982    n/a  215,740  189,564
 fec-route-14    dd74fd9  fec          route      -228.7  -12,202     -19.3  64,361    896  214,642  182,791

@@ -39,3 +39,13 @@ inverted) and ``kernel_store.sv:185`` (the data gate's reset term stuck), both l
 their analysis in the mutants record. The DRC deck ran on 61 of the die's 304 windows, and
 34,153 markers in 12 rules that stock blocks break too were not judged (the command's own
 notes). Paths through the tile SRAMs rest on their typical-only views.
+
+tile_engine-12
+--------------
+
+The whole run again at ``614b08e``, with the assertion blocks' reset flag of ``66ad966``
+and the bench of the scan capture and border-frame tests, on the same layout (the engine
+synthesizes to the same netlist byte for byte): ``signoff run signoff/tile_engine.toml -j 3
+--out build/signoff/tile_engine-12``, 41 minutes. SIGNOFF PASS, 28 checks passed, with the
+figures of tile_engine-11 but coverage (99.8% of lines, 581 of 582; 98.3% of branches, 236 of
+240, the new flag's lines counted) and the same two mutant survivors (28 of 30, 20 of 20).

@@ -11,7 +11,7 @@ and status sit on a 100 MHz register ring. The top level `fec` holds 26 map and 
 ![routed top level](runs/fec-36.png)
 
 **Status: the engine is signed off, the top is not.** `tile_engine` passes every sign-off check
-(SIGNOFF PASS, run tile_engine-11). The top `fec` is routed to GDS at full size with no router
+(SIGNOFF PASS, run tile_engine-12). The top `fec` is routed to GDS at full size with no router
 violation. Its first whole sign-off run (fec-signoff-1, on the layout fec-36) passed every check
 that finished but two: gatesim, on an assertion that has been fixed since, and the clocks check
 on port register skew, which the clock tree of fec-38 addresses. The DRC deck did not finish in
@@ -22,7 +22,7 @@ that run. HEAD builds fec-38, which sign-off has not judged yet. The RTL is froz
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile_engine-11, 714613b |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile_engine-12, 614b08e |
 | Top sign-off, whole run | SIGNOFF PASS | not finished: 22 of the 24 checks that finished pass; gatesim failed (fixed since, 22 of 22 in fix_gatesim), clocks fails on port skew; routing, mutants and drc unfinished, levels and record not started | fec-signoff-1 on fec-36, 714613b |
 | Core clock, engine setup at SS (sign-off) | 740.7 ps, slack >= 0 | +14.9 ps | tile_engine-10 |
 | Engine hold at FF (sign-off) | >= 0 | +7.0 ps | tile_engine-10 |
