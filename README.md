@@ -59,7 +59,7 @@ Closed:
 
 - Both levels are built at full size from a clean checkout to GDS, with their own clock trees
   and scan chains, and the router leaves no violation at either level.
-- The engine passes the whole sign-off (tile_engine-11), and the top uses its final views.
+- The engine passes the whole sign-off (tile_engine-12), and the top uses its final views.
 - The top's placed setup meets the specification's margin (+8.3 ps against about -37 ps,
   fec-36), and sign-off's slack, electrical, equivalence, LVS, grid, IR and power checks pass on
   the routed top (fec-signoff-1).
