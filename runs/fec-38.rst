@@ -75,3 +75,24 @@ reports' lines, not a verdict: sign-off's clocks check, and so its port
 skew figure, has not run on fec-38, nor have slack and electrical as checks.
 Its worst slew in mission mode at SS is the input of an SRAM's own buffer
 fed over the long wire, 118 ps against a limit of 320 ps.
+
+Sign-off on fec-38
+------------------
+
+With the machine free of the whole run, ``signoff run signoff/fec.toml --only
+clocks,slack,electrical -D layout=build/flow/fec-p3 -j 2 --out build/signoff/fec38_timing``
+ran in 81 minutes. ``make gds LEVEL=fec`` at ``4000845`` with eight threads then gave this
+final DEF byte for byte in ``build/flow/fec``::
+
+    PASS  electrical   13 of 13 items passed, 3134 s
+    PASS  slack        42 of 42 items passed, 3136 s
+    FAIL  clocks       16 of 17 items passed, 4851 s
+            fail pending/port_skew/func/*/clk: nothing fails under the pending row fec:clocks:port_skew/func/*/clk: remove the row
+
+    port_skew/func/SS/clk pass 0.025247 ns (at most 0.037035), u_map.flush_data_east_3[157]$_DFF_P_/CLK at 0.5616, mean 0.5364; 0 of 376 port registers over
+    port_skew/func/TT/clk pass 0.020754 ns (at most 0.037035), ...; 0 of 376 port registers over
+    port_skew/func/FF/clk pass 0.020631 ns (at most 0.037035), ...; 0 of 376 port registers over
+
+The only failure was the pending row for the port skew of fec-36, which has come out. Setup is
++24.0 ps at SS (u_exposure.g_side[1].u_side.head_select[5] to issue_request[97]) and hold
++10.5 ps at FF in both modes; clock slew at TT 30.5 ps. The other checks have not run on fec-38.

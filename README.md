@@ -14,8 +14,9 @@ and status sit on a 100 MHz register ring. The top level `fec` holds 26 map and 
 (SIGNOFF PASS, run tile_engine-12). The top `fec` is routed to GDS at full size with no router
 violation. Its first whole sign-off run (fec-signoff-1, on the layout fec-36) passed every check
 that finished but two: gatesim, on an assertion that has been fixed since, and the clocks check
-on port register skew, which the clock tree of fec-38 addresses. The DRC deck did not finish in
-that run. HEAD builds fec-38, which sign-off has not judged yet. The RTL is frozen at commit
+on port register skew. The DRC deck did not finish in that run. HEAD builds fec-38, whose
+reworked clock tree passes sign-off's clocks, slack and electrical checks (fec38_timing); the
+other checks have not run on it yet. The RTL is frozen at commit
 `fb66679` (see below). Open items stand in `signoff/pending`; run records are in `runs/`.
 
 ## Targets and results
@@ -28,11 +29,11 @@ that run. HEAD builds fec-38, which sign-off has not judged yet. The RTL is froz
 | Engine hold at FF (sign-off) | >= 0 | +7.0 ps | tile_engine-10 |
 | Core clock, top setup at SS, placed | WNS >= about -37 ps | +8.3 ps, TNS 0 | fec-36, 70288a6 |
 | Top setup and hold, routed (flow's extraction) | >= 0 | setup +35.7 ps at SS, hold +11.2 ps at FF | fec-38 |
-| Top setup and hold at sign-off | >= 0 | slack check passes, 42 of 42 items; setup +14.0 ps at SS, hold +10.5 ps at FF | fec-signoff-1 and fec_final_timing, both on fec-36 |
+| Top setup and hold at sign-off | >= 0 | 42 of 42 items pass; setup +24.0 ps at SS, hold +10.5 ps at FF on fec-38 (fec-36: +14.0, +10.5) | fec38_timing; fec-signoff-1 and fec_final_timing on fec-36 |
 | Router violations | 0 | engine 0, top 0 | tile_engine-10, fec-38 |
 | Sign-off routing check, top | 0 violations | passes, 6 of 6 items | fec-route-18 |
-| Clock slew at TT | <= 60 ps | engine 33.1 ps, top 29.8 ps | tile_engine-10, fec_final_timing on fec-36 |
-| Port register skew (sign-off clocks check) | <= 37.0 ps | engine 23.5 ps; top 76.4 ps at SS (15 of 376 registers over) on fec-36; fec-38 not run by sign-off, 25.9 ps by our own check | tile_engine-11, fec-signoff-1, fec-38 |
+| Clock slew at TT | <= 60 ps | engine 33.1 ps, top 30.5 ps | tile_engine-10, fec38_timing |
+| Port register skew (sign-off clocks check) | <= 37.0 ps | engine 23.5 ps; top 25.2 ps at SS, 20.8 at TT, 20.6 at FF on fec-38 (fec-36: 76.4 ps at SS) | tile_engine-11, fec38_timing, fec-signoff-1 |
 | Iteration cycles, full map | <= 44,100 | 39,838 | bench, 687e4b0 |
 | Intake rate | >= 0.99 shots a cycle | 1.00 (32,384 shots in 32,384 cycles) | bench, 687e4b0 |
 | Accumulate loop placed slack | >= 130 ps | +242.6 ps (plain loop -27.8 ps in fec-3-plain) | fec-36 |
@@ -60,6 +61,8 @@ Closed:
 - Both levels are built at full size from a clean checkout to GDS, with their own clock trees
   and scan chains, and the router leaves no violation at either level.
 - The engine passes the whole sign-off (tile_engine-12), and the top uses its final views.
+- Port register skew at the top: the clock tree of fec-38 passes sign-off's clocks check (25.2 ps
+  at SS against 37.0 ps, fec38_timing), where fec-36 missed it by 39.4 ps.
 - The top's placed setup meets the specification's margin (+8.3 ps against about -37 ps,
   fec-36), and sign-off's slack, electrical, equivalence, LVS, grid, IR and power checks pass on
   the routed top (fec-signoff-1).
@@ -74,9 +77,6 @@ Open (each in `signoff/pending` with its figure):
   windows one at a time and had done 187 after three and a half hours, when the run was stopped;
   routing and mutants had not finished, and levels and record had not started. A run of the deck
   alone, with more cores, and a whole run on fec-38 come next.
-- Port register skew at the top: 76.4 ps at SS on fec-36 in sign-off, against 37.0 ps. The
-  clock tree of fec-38 brings it to 25.9 ps in our own check, but sign-off's clocks check has not
-  run on fec-38: its runs beside the whole run were stopped by the out-of-memory killer.
 - The placed setup of the top depends on the placer's draw: one of four seeds missed by 164 ps
   (fec-34), on long single hops of the configuration and status network.
 
