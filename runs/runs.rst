@@ -30,7 +30,9 @@ draw. fec-t1 to fec-t7 ran the clock tree stage alone on fec-36's
 placement, the first five with versions of the tree scripts that were never
 committed (fec-37 gives them). fec-37 and fec-38 are the top from a clean
 folder with the trees of 47322c6 and 3bddd8d. fec-signoff-1 is the whole
-sign-off run on fec-36, its slack and hold sign-off's (mission mode, SS and FF).
+sign-off run on fec-36 and fec-signoff-2 that on fec-38 (rebuilt at 6566779), their slack and
+hold sign-off's (mission mode, SS and FF), fec-signoff-2's DRC count that of sign-off's routing
+check. tile_engine-13 is the engine rebuilt from an empty folder at 6566779 and signed off again.
 
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
 Run             Commit   Level        Stage      WNS     TNS         Hold   Overflow  DRC  Area     Cells
@@ -75,6 +77,7 @@ tile_engine-9   c850f03  tile_engine  sign-off   +14.9   0           +7.0   0   
 tile_engine-10  cd731d5  tile_engine  sign-off   +14.9   0           +7.0   0         0    18,893   38,683
 tile_engine-11  714613b  tile_engine  sign-off   +14.9   0           +7.0   0         0    18,893   38,683
 tile_engine-12  614b08e  tile_engine  sign-off   +14.9   0           +7.0   0         0    18,893   38,683
+tile_engine-13  6566779  tile_engine  sign-off   +14.9   0           +7.0   0         0    18,893   38,683
 fec-route-1     a22e016  fec          cts        -305.5  -39,662     -81.3  GRT fail  n/a  216,671  202,575
 fec-route-13    dd74fd9  fec          grt        -373.9  -149,688    -45.1  16,982    n/a  215,740  189,564
 fec-route-14    dd74fd9  fec          route      -228.7  -12,202     -19.3  64,361    896  214,642  182,791
@@ -101,4 +104,5 @@ fec-37          47322c6  fec          routed     +34.6   0           +10.6  n/a 
 fec-t7          3bddd8d  fec          routed     +35.7   0           +11.2  n/a       0    n/a      n/a
 fec-38          3bddd8d  fec          routed     +35.7   0           +11.2  n/a       0    n/a      n/a
 fec-signoff-1   714613b  fec          sign-off   +14.0   0           +10.5  n/a       n/a  n/a      n/a
+fec-signoff-2   6566779  fec          sign-off   +24.0   0           +10.5  n/a       0    n/a      n/a
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======

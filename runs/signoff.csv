@@ -1,4 +1,25 @@
 name,figure,value
+fec,bench_first_iteration_cycles,40048
+fec,bench_frame_cycles,119936
+fec,bench_intake_cycles,32384
+fec,bench_intake_shots,32384
+fec,bench_iteration_cycles,39838
+fec,bench_readout_cycles,7744
+fec,cell_area_um2,26210.8
+fec,core_area_um2,357876
+fec,die_area_um2,363136
+fec,excepted_endpoints,1054
+fec,exceptions,16
+fec,hold_slack_ns,0.010458
+fec,intake_rate,1
+fec,max_delays_ns,0.7407
+fec,multicycles,13
+fec,period_ns,0.7407
+fec,power_mw,674.248
+fec,setup_slack_ns,0.023989
+fec,synth_cells,91591
+fec,timed_endpoints,135306
+fec,wire_length_um,2.93119e+06
 tile_engine,bench_first_iteration_cycles,40048
 tile_engine,bench_frame_cycles,119936
 tile_engine,bench_intake_cycles,32384

@@ -49,3 +49,22 @@ synthesizes to the same netlist byte for byte): ``signoff run signoff/tile_engin
 --out build/signoff/tile_engine-12``, 41 minutes. SIGNOFF PASS, 28 checks passed, with the
 figures of tile_engine-11 but coverage (99.8% of lines, 581 of 582; 98.3% of branches, 236 of
 240, the new flag's lines counted) and the same two mutant survivors (28 of 30, 20 of 20).
+
+tile_engine-13
+--------------
+
+The whole run again at ``6566779`` on a fresh machine, from an empty build folder: ``make gds
+abstract LEVEL=tile_engine B=build/flow/tile_engine THREADS=6`` took 3 minutes from synthesis to
+the GDS and the three timing views (final DEF sha256 ``4b156fb1...``), then ``signoff run
+signoff/tile_engine.toml -j 4`` into the default folder, where the top's levels check reads it,
+beside the top's flow and the start of its whole run. 37 minutes::
+
+    PASS  gatesim      22 of 22 items passed, 1841 s
+    PASS  drc          3 of 3 items passed, 1870 s
+    PASS  mutants      2 of 2 items passed, 2205 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tile_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Every figure equals tile_engine-12's: setup +14.9 ps (func, SS), hold +7.0 ps (FF), port
+register skew 23.5 ps, clock slew 33.1 ps at TT, 81.29 mW, IR drop 0.26%, coverage 99.8% of
+lines and 98.3% of branches, mutants 28 of 30 and 20 of 20 with the same two survivors.

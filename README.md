@@ -8,47 +8,49 @@ largest change falls under a threshold; the dose factors leave on the east edge.
 and status sit on a 100 MHz register ring. The top level `fec` holds 26 map and exposure SRAMs,
 4 row-sum regfiles and four copies of the hardened partition `tile_engine` (nine SRAMs each).
 
-![routed top level](runs/fec-36.png)
+![routed top level](runs/fec-38.png)
 
-**Status: the engine is signed off, the top is not.** `tile_engine` passes every sign-off check
-(SIGNOFF PASS, run tile_engine-12). The top `fec` is routed to GDS at full size with no router
-violation. Its first whole sign-off run (fec-signoff-1, on the layout fec-36) passed every check
-that finished but two: gatesim, on an assertion that has been fixed since, and the clocks check
-on port register skew. The DRC deck did not finish in that run. HEAD builds fec-38, whose
-reworked clock tree passes sign-off's clocks, slack and electrical checks (fec38_timing); the
-other checks have not run on it yet. The RTL is frozen at commit
-`fb66679` (see below). Open items stand in `signoff/pending`; run records are in `runs/`.
+**Status: the engine is signed off; the top has passed every check of a whole sign-off run but
+one, which failed on a stale pending row.** `tile_engine` passes every sign-off check (SIGNOFF
+PASS, runs tile_engine-12 and tile_engine-13). The top `fec` is routed to GDS at full size with
+no router violation. Its whole sign-off run on the layout fec-38, which HEAD builds
+(fec-signoff-2), ran every check to its end: 28 passed, among them drc (0 violations), routing,
+clocks, slack, gatesim, mutants and ir. The one failure was the drc check's pending row `fec:drc`,
+left from the unfinished deck of fec-signoff-1, under which nothing failed; the row has come out
+since, and no whole run has been made without it. The RTL is frozen at commit `fb66679` (see
+below). Open items stand in `signoff/pending`; run records are in `runs/`.
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile_engine-12, 614b08e |
-| Top sign-off, whole run | SIGNOFF PASS | not finished: 22 of the 24 checks that finished pass; gatesim failed (fixed since, 22 of 22 in fix_gatesim), clocks fails on port skew; routing, mutants and drc unfinished, levels and record not started | fec-signoff-1 on fec-36, 714613b |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile_engine-12, 614b08e; tile_engine-13, 6566779 |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed; drc failed only on its stale pending row fec:drc (deck: 0 violations), removed since | fec-signoff-2 on fec-38, 6566779 |
 | Core clock, engine setup at SS (sign-off) | 740.7 ps, slack >= 0 | +14.9 ps | tile_engine-10 |
 | Engine hold at FF (sign-off) | >= 0 | +7.0 ps | tile_engine-10 |
 | Core clock, top setup at SS, placed | WNS >= about -37 ps | +8.3 ps, TNS 0 | fec-36, 70288a6 |
 | Top setup and hold, routed (flow's extraction) | >= 0 | setup +35.7 ps at SS, hold +11.2 ps at FF | fec-38 |
-| Top setup and hold at sign-off | >= 0 | 42 of 42 items pass; setup +24.0 ps at SS, hold +10.5 ps at FF on fec-38 (fec-36: +14.0, +10.5) | fec38_timing; fec-signoff-1 and fec_final_timing on fec-36 |
+| Top setup and hold at sign-off | >= 0 | 42 of 42 items pass; setup +24.0 ps at SS, hold +10.5 ps at FF on fec-38 (fec-36: +14.0, +10.5) | fec-signoff-2; fec-signoff-1 on fec-36 |
 | Router violations | 0 | engine 0, top 0 | tile_engine-10, fec-38 |
-| Sign-off routing check, top | 0 violations | passes, 6 of 6 items | fec-route-18 |
-| Clock slew at TT | <= 60 ps | engine 33.1 ps, top 30.5 ps | tile_engine-10, fec38_timing |
-| Port register skew (sign-off clocks check) | <= 37.0 ps | engine 23.5 ps; top 25.2 ps at SS, 20.8 at TT, 20.6 at FF on fec-38 (fec-36: 76.4 ps at SS) | tile_engine-11, fec38_timing, fec-signoff-1 |
+| Sign-off routing check, top | 0 violations | 0 violations, 0 opens, 0 shorts (6 of 6 items) | fec-signoff-2 |
+| Sign-off DRC deck, top | 0 violations | 0 violations in the 749 windows drawn, 258 rules | fec-signoff-2 |
+| Clock slew at TT | <= 60 ps | engine 33.1 ps, top 30.5 ps | tile_engine-13, fec-signoff-2 |
+| Port register skew (sign-off clocks check) | <= 37.0 ps | engine 23.5 ps; top 25.2 ps at SS, 20.8 at TT, 20.6 at FF on fec-38 (fec-36: 76.4 ps at SS) | tile_engine-13, fec-signoff-2 |
 | Iteration cycles, full map | <= 44,100 | 39,838 | bench, 687e4b0 |
 | Intake rate | >= 0.99 shots a cycle | 1.00 (32,384 shots in 32,384 cycles) | bench, 687e4b0 |
 | Accumulate loop placed slack | >= 130 ps | +242.6 ps (plain loop -27.8 ps in fec-3-plain) | fec-36 |
 | SLVT share | <= 25% of cells | engine 13.9%, top 16.8%, block 15.5% | tile_engine-10, fec-36 |
 | Engine utilization | 66% | 66.0% at the floorplan, 67.5% routed | tile_engine-10 |
 | Channels between engines | <= 10 um | 9.96 and 9.99 um | fec-36 |
-| Static IR drop | engine 1%, top 2%, sum 3% | engine 0.26% / 0.25%, top 1.50% / 1.63% (VDD / VSS, sign-off), sum 1.76% / 1.88% | tile_engine-11, fec-signoff-1 |
+| Static IR drop | engine 1%, top 2%, sum 3% | engine 0.26% / 0.25%, top 1.50% / 1.63% (VDD / VSS, sign-off), sum 1.76% / 1.88% | tile_engine-11, fec-signoff-2 |
 | Scan chains | <= 500 flops, intake chain <= 499 | 128 top chains shift intact at gate level, longest 462, intake chain 462; engine 459; capture after shift matches at both levels | fec-36, tile_engine-10, scan-7 |
 | Cells at synthesis, engine | <= 1.5 x 140,000 | 34,661 | tile_engine-10 |
 | Cells at synthesis, top own logic | <= 1.5 x 76,000 | 87,612 at fec-3; 91,625 now | fec-3, fec-36 |
-| Coverage, all benches | >= 90% lines and branches | top 99.5% / 99.0%, engine 99.8% / 98.3% | sign-off coverage, 687e4b0 |
-| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | c3_mut, e31fc2a |
+| Coverage, all benches | >= 90% lines and branches | top 99.5% / 99.0%, engine 99.8% / 98.3% | fec-signoff-2, tile_engine-13 |
+| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | fec-signoff-2 (c3_mut, e31fc2a) |
 | Mutants, engine | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | tile_engine-11, 714613b |
-| Equivalence, final netlist to RTL | proved | engine routed netlist proved; top routed netlist passes sign-off's equiv and rtl | tile_engine-11, fec-signoff-1 |
-| Power on the workload (TT) | reported | engine 81.3 mW; top 674 mW in sign-off's IR analysis, four engines included | tile_engine-11, fec-signoff-1 |
+| Equivalence, final netlist to RTL | proved | engine routed netlist proved; top routed netlist passes sign-off's equiv and rtl | tile_engine-13, fec-signoff-2 |
+| Power on the workload (TT) | reported | engine 81.3 mW; top 674 mW, four engines included | tile_engine-13, fec-signoff-2 |
 
 The sizing parameter `LANES` is 2 (runs/sizing.rst). SRAM timing rests on the kit's
 typical-only views, so every slack through a macro is an estimate, and the SRAMs' power is the
@@ -60,12 +62,15 @@ Closed:
 
 - Both levels are built at full size from a clean checkout to GDS, with their own clock trees
   and scan chains, and the router leaves no violation at either level.
-- The engine passes the whole sign-off (tile_engine-12), and the top uses its final views.
-- Port register skew at the top: the clock tree of fec-38 passes sign-off's clocks check (25.2 ps
-  at SS against 37.0 ps, fec38_timing), where fec-36 missed it by 39.4 ps.
+- The engine passes the whole sign-off (tile_engine-12, and again from an empty build folder
+  in tile_engine-13), and the top uses its final views.
+- The top's whole sign-off run on fec-38 ran every check to its end in 3 hours 48 minutes at
+  -j 8 (fec-signoff-2): every check passed but drc, whose deck found 0 violations and which failed
+  only on its stale pending row. Routing (0 violations, opens or shorts), clocks (port skew
+  25.2 ps at SS against 37.0 ps), slack (setup +24.0 ps at SS, hold +10.5 ps at FF), gatesim (22
+  of 22), mutants (27 of 30, 18 of 20), IR, LVS, equivalence and levels pass.
 - The top's placed setup meets the specification's margin (+8.3 ps against about -37 ps,
-  fec-36), and sign-off's slack, electrical, equivalence, LVS, grid, IR and power checks pass on
-  the routed top (fec-signoff-1).
+  fec-36).
 - The bench, coverage, mutants, scan shift and capture at gate level and the project's own
   checks run in CI; each own check is seen to fail on a bad input there.
 - The two multicycle exceptions inside the core clock (scan_en, core scan_out) are backed by the
@@ -73,10 +78,8 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-- The top's whole sign-off run did not finish (fec-signoff-1). The DRC deck runs the top's 749
-  windows one at a time and had done 187 after three and a half hours, when the run was stopped;
-  routing and mutants had not finished, and levels and record had not started. A run of the deck
-  alone, with more cores, and a whole run on fec-38 come next.
+- The top has no SIGNOFF PASS yet: the pending row that failed fec-signoff-2's drc check has come
+  out, and no whole run has been made since (about four hours at -j 8 on this machine).
 - The placed setup of the top depends on the placer's draw: one of four seeds missed by 164 ps
   (fec-34), on long single hops of the configuration and status network.
 
@@ -102,7 +105,7 @@ sign-off's gatesim check failed on it in fec-signoff-1. Synthesis gives the same
 | `scripts/` | floorplan and scan check, the project's own layout and timing checks, CI |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations, the specification's limits, pending items, the sign-off record |
-| `runs/` | run table and run records |
+| `runs/` | run table and run records; `signoff.csv` holds the recorded figures, written by `signoff run --record` (engine in tile_engine-9, top in fec-signoff-2) |
 
 ## Building
 
@@ -112,7 +115,11 @@ sign-off's gatesim check failed on it in fec-signoff-1. Synthesis gives the same
 
 Each stage saves a database under `build/flow/LEVEL` and is redone only when the content of its
 inputs changes. The engine is always built with six threads (`ENGINE_THREADS`) and the top with
-eight, so that a build repeats exactly.
+eight, so that a build repeats exactly. From an empty folder the engine reaches its GDS and views
+in about 3 minutes and the top its GDS in about 18 (tile_engine-13, fec-signoff-2). The engine's
+whole sign-off takes about 40 minutes; the top's took 3 hours 48 minutes with `-j 8`, its own
+process peaking at 36 GB (fec-signoff-2), and the top's levels check reads the engine's report in
+`build/signoff/tile_engine`, so the engine's run comes first.
 
 ## Test command
 
