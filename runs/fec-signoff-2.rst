@@ -60,7 +60,16 @@ What failed
 windows it drew; the GDS holds every wire, via, pin and cell of the database). The item that
 failed is the pending row ``fec:drc``, which had stood for the unfinished deck of fec-signoff-1:
 sign-off fails a pending row under which nothing fails. The row has come out after this run.
-The verdict of a whole run with the row removed has not been seen; no other check failed here.
+With it removed, ``signoff run signoff/fec.toml --only drc -j 14 --out build/signoff/fec_drc_2``
+on the same layout took 47 minutes and passed::
+
+    PASS  drc          3 of 3 items passed, 2844 s
+            note: the deck ran on 749 of the die's 3744 windows; --seed draws others
+            note: 585205 markers lie in 16 rules that stock blocks break too, and are not judged
+    SIGNOFF PARTIAL fec (not signed off): 1 passed; not run: lock, design, ...
+
+That run is partial and no sign-off; the verdict of a whole run without the row has not been
+seen. No other check failed in fec-signoff-2.
 
 The routing check cut the die into twelve strips and ran the router's checker on each, once on
 each of two grids of its own (tiles 17 and 21). The strips' own reports hold 460 markers on the

@@ -17,7 +17,7 @@ no router violation. Its whole sign-off run on the layout fec-38, which HEAD bui
 (fec-signoff-2), ran every check to its end: 28 passed, among them drc (0 violations), routing,
 clocks, slack, gatesim, mutants and ir. The one failure was the drc check's pending row `fec:drc`,
 left from the unfinished deck of fec-signoff-1, under which nothing failed; the row has come out
-since, and no whole run has been made without it. The RTL is frozen at commit `fb66679` (see
+since, drc alone then passed (fec_drc_2, a partial run), and no whole run has been made without it. The RTL is frozen at commit `fb66679` (see
 below). Open items stand in `signoff/pending`; run records are in `runs/`.
 
 ## Targets and results
@@ -79,7 +79,8 @@ Closed:
 Open (each in `signoff/pending` with its figure):
 
 - The top has no SIGNOFF PASS yet: the pending row that failed fec-signoff-2's drc check has come
-  out, and no whole run has been made since (about four hours at -j 8 on this machine).
+  out, and drc alone then passed on the same layout (fec_drc_2, a partial run of 47 minutes at
+  -j 14), but no whole run has been made since (about four hours at -j 8 on this machine).
 - The placed setup of the top depends on the placer's draw: one of four seeds missed by 164 ps
   (fec-34), on long single hops of the configuration and status network.
 
