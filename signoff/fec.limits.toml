@@ -85,3 +85,8 @@ max = 44100
 figure = "intake_rate"
 value = "bench_intake_shots / bench_intake_cycles"
 min = 0.99
+
+# outline at RTL freeze: a die of 711.99 x 510.03 um, 1.4 : 1
+[[goal]]
+figure = "die_area_um2"
+max = 363140

@@ -30,3 +30,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
+
+# outline at RTL freeze: 66% utilization gives a die of 156.76 x 182.25 um
+[[goal]]
+figure = "die_area_um2"
+max = 28570
