@@ -212,18 +212,41 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-levels THREADS=$(THREADS) || status=1; \
 	for target in $(SIGNOFF_OWN); do \
+	    echo "signoff: $$target start $$(date -u +%FT%TZ)"; \
 	    $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || { echo "signoff: $$target failed"; status=1; }; \
+	    echo "signoff: $$target end $$(date -u +%FT%TZ)"; \
 	done; \
 	exit $$status
 
+# The schedule: the engine's GDS and views first; then the engine's sign-off
+# beside the top's build, and the top's sign-off once both are done (its power
+# and levels checks read the engine's report, and the two sign-offs together
+# would pass the machine's memory). Each step prints its start and end.
+ENGINE_SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 signoff-levels:
-	@status=0; \
+	@status=0; mkdir -p build/logs; \
+	echo "signoff: engine build start $$(date -u +%FT%TZ)"; \
 	if $(MAKE) --no-print-directory gds abstract LEVEL=tile_engine B=build/flow/tile_engine THREADS=$(ENGINE_THREADS); then \
-	    signoff run signoff/tile_engine.toml || status=1; \
-	else echo "signoff: the engine did not reach its GDS"; status=1; fi; \
-	if $(MAKE) --no-print-directory gds LEVEL=fec B=build/flow/fec THREADS=$(THREADS); then \
-	    signoff run signoff/fec.toml || status=1; \
-	else echo "signoff: the top did not reach its GDS"; status=1; fi; \
+	    echo "signoff: engine build end, engine sign-off start $$(date -u +%FT%TZ)"; \
+	    ( signoff run signoff/tile_engine.toml -j $(ENGINE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/logs/signoff_tile_engine.log 2>&1; \
+	      echo $$? > build/logs/signoff_tile_engine.rc ) & engine_pid=$$!; \
+	else echo "signoff: the engine did not reach its GDS"; status=1; engine_pid=; fi; \
+	echo "signoff: top build start $$(date -u +%FT%TZ)"; \
+	if $(MAKE) --no-print-directory gds LEVEL=fec B=build/flow/fec THREADS=$(THREADS); then top=1; \
+	else echo "signoff: the top did not reach its GDS"; status=1; top=0; fi; \
+	echo "signoff: top build end $$(date -u +%FT%TZ)"; \
+	if [ -n "$$engine_pid" ]; then \
+	    wait $$engine_pid; cat build/logs/signoff_tile_engine.log; \
+	    [ "$$(cat build/logs/signoff_tile_engine.rc)" = 0 ] || status=1; \
+	    echo "signoff: engine sign-off end $$(date -u +%FT%TZ)"; \
+	fi; \
+	if [ $$top = 1 ]; then \
+	    echo "signoff: top sign-off start $$(date -u +%FT%TZ)"; \
+	    signoff run signoff/fec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	    echo "signoff: top sign-off end $$(date -u +%FT%TZ)"; \
+	fi; \
 	exit $$status
 
 clean-level:
