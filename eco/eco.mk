@@ -82,5 +82,5 @@ eco-equiv-bad: eco
 
 # scan shift and capture through every chain of the ECO's final netlist
 eco-scan-sim: eco
-	@env -u MAKEFLAGS $(MAKE) --no-print-directory scan-sim LEVEL=fec B=$(ECO_DIR) SCAN_STAGE=eco_5_finish \
+	@env -u MAKEFLAGS $(MAKE) --no-print-directory scan-sim LEVEL=fec B=$(ECO_DIR) SCAN_STAGE=6_1_finish \
 	    SCAN_DIR=build/scan_shift/fec_eco

@@ -105,6 +105,7 @@ proc loop_setup_report {file} {
     report_checks -path_delay max -corner slow -from $sources -to $ends -group_path_count 3 \
         -format full_clock_expanded -fields {slew cap fanout} > $file
     set path [lindex [find_timing_paths -path_delay max -scenes slow -from $sources -to $ends] 0]
+    set ::loop_path "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
     return [get_property $path slack]
 }
 
@@ -126,9 +127,11 @@ proc corner_slack {corner side} {
     return [tcl::mathfunc::min {*}$slacks]
 }
 
-# the figures that the report sets before and after the ECO
-proc timing_figures {} {
-    return [list loop_setup_slow [loop_setup_report [file join $::report_dir scratch.loop]] \
+# the figures that the report sets before and after the ECO, with the loop's
+# worst paths written to a file
+proc timing_figures {loop_file} {
+    set loop [loop_setup_report $loop_file]
+    return [list loop_setup_slow $loop loop_path $::loop_path \
         setup_slow [corner_slack slow max] setup_fast [corner_slack fast max] \
         hold_slow [corner_slack slow min] hold_fast [corner_slack fast min]]
 }

@@ -21,8 +21,7 @@ report_corners eco_5_finish
 report_cell_usage > $report_dir/eco_5_finish.cells
 report_clock_skew > $report_dir/eco_5_finish.skew
 report_check_types -corner typical -max_slew -verbose > $report_dir/eco_5_finish.typical_slew
-set after [timing_figures]
-loop_setup_report $report_dir/eco_5_finish.loop
+set after [timing_figures $report_dir/eco_5_finish.loop]
 
 # Cells against the base, top-level instances without fill: added, removed,
 # resized (another master) and moved (another place or orientation).
@@ -121,6 +120,9 @@ foreach {key label} {loop_setup_slow "loop setup at SS (u_intake.u_loop.*)" setu
         hold_fast "design hold at FF" setup_fast "design setup at FF" hold_slow "design hold at SS"} {
     puts $output [format "  %-44s %9.1f %9.1f" $label [dict get $before $key] [dict get $after $key]]
 }
+puts $output "  worst loop path before: [dict get $before loop_path]"
+puts $output "  worst loop path after:  [dict get $after loop_path]"
+puts $output "  (full paths: eco_2_patch.loop_before and eco_5_finish.loop)"
 foreach kind {added moved resized removed} {
     puts $output "\nCells $kind"
     foreach entry [dict get $changes $kind] {

@@ -1,14 +1,17 @@
 # Overflow ECO, the patch: saturating sum, sticky overflow flag and its path
-# to the status snapshot, made by hand over the base's own nets
+# to the status snapshot, made by hand over the base's own nets. The fan-in
+# cones of the changed registers in the patched RTL's netlist hold 834 cells
+# (the whole select and adder), far past the ECO's 200, so the base's adder
+# stays and only the saturation is added to it.
 
 source flow/eco/common.tcl
 load_eco_checkpoint $base_dir/6_1_finish.odb
 read_spef $base_dir/final.spef
 
-set before [loop_setup_report $report_dir/eco_2_patch.loop_before]
-puts [format "loop setup slack before the patch: %.1f ps" $before]
+set before [timing_figures $report_dir/eco_2_patch.loop_before]
+puts [format "loop setup slack before the patch: %.1f ps" [dict get $before loop_setup_slow]]
 set output [open $build_dir/eco_2_patch.timing w]
-puts $output [timing_figures]
+puts $output $before
 close $output
 
 # the base as it stands, for the counts of the report

@@ -10,12 +10,10 @@ set loop [loop_setup_report $report_dir/eco_4_repair.loop_before]
 puts [format "extracted: loop setup %.1f ps, design setup %.2f ps, hold %.2f ps" $loop [worst_slack max] [worst_slack min]]
 
 # A repair round as the base's repair stage makes it, with every cell that
-# it does not touch locked in place. It moves no cells and leaves the clock
-# tree alone. Setup aims at the base's own routed margin, since sign-off
-# has read the routed top about 20 ps worse than the flow. Hold is repaired
-# only where it fails, since its margin alone would add buffers that count
-# against the bound. Its cells count against the bound, so
-# the report holds them beside the patch's.
+# it does not touch locked in place. Setup aims at the base's own routed
+# margin, because sign-off has read the routed top about 20 ps worse than
+# the flow. Hold is repaired only where it fails, since a margin alone would
+# add buffers that count against the ECO's bound.
 set masters [dict create]
 foreach inst [[block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
