@@ -26,8 +26,13 @@ except = [
     # the patch's own cells: saturation ORs, carry out, overflow logic and
     # repeaters, snapshot gates, and fill in the gaps they leave
     "eco_*",
+    # the saturated sum's path, swapped in place to a lower threshold voltage
+    "_126572_", "_126573_", "_126585_", "_151841_", "_151849_", "_151979_", "_151982_",
+    "_151989_", "_151993_", "_152043_", "rebuffer5444", "rebuffer58223", "load_slew239598",
+    # the base's fill where the new cells stand (236 of 4.37 million)
+    "FILLER_*",
 ]
-reason = "overflow ECO (requirements, ECO after netlist freeze): the saturating sum, the sticky overflow register and its path to the status snapshot are new cells; 13 base cells took a lower threshold voltage in place"
+reason = "overflow ECO (requirements, ECO after netlist freeze): the saturating sum, the sticky overflow register and its path to the status snapshot are new cells, 13 cells of the sum's path took a lower threshold voltage in place, and fill gave way under the new cells"
 
 # the specification's bound on the ECO, with the other changes beside it
 [[goal]]
