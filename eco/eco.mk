@@ -43,9 +43,15 @@ ECO_LAYOUT_INPUTS = flow/eco/common.tcl $(LAYOUT_INPUTS)
 eco_layout = BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_FLOP='$(shell cat $(ECO_DIR)/eco_1_synth.flop 2>/dev/null)' \
 	$(call run_layout,$(1),$(2))
 
-# what the patch writes beside its database, for the report at the finish
+# what the patch writes beside its database: the nets it changed, for the
+# route, and the base's cells, the new cells and the timing, for the report
 ECO_PATCH_RECORDS := $(addprefix $(ECO_DIR)/eco_2_patch.,base_cells cells timing)
-$(ECO_PATCH_RECORDS): $(ECO_DIR)/eco_2_patch.odb ;
+$(ECO_DIR)/eco_2_patch.nets $(ECO_PATCH_RECORDS): $(ECO_DIR)/eco_2_patch.odb ;
+
+# the router's violations after the patch and after any repair round
+ECO_ROUTE_RECORDS := $(ECO_DIR)/eco_3_route.violations $(ECO_DIR)/eco_4_repair.rounds
+$(ECO_DIR)/eco_3_route.violations: $(ECO_DIR)/eco_3_route.odb ;
+$(ECO_DIR)/eco_4_repair.rounds: $(ECO_DIR)/eco_4_repair.odb ;
 
 # name, files before, script
 define eco_stage
@@ -58,9 +64,9 @@ $(ECO_DIR)/$(1).odb: $(ECO_DIR)/stamps/$(1)
 endef
 
 $(eval $(call eco_stage,eco_2_patch,$(ECO_BASE)/6_1_finish.odb $(ECO_BASE)/final.spef $(ECO_BASE)/scan_chains.tsv $(ECO_DIR)/eco_1_synth.flop,flow/eco/patch.tcl))
-$(eval $(call eco_stage,eco_3_route,$(ECO_DIR)/eco_2_patch.odb,flow/eco/route.tcl))
+$(eval $(call eco_stage,eco_3_route,$(ECO_DIR)/eco_2_patch.odb $(ECO_DIR)/eco_2_patch.nets,flow/eco/route.tcl))
 $(eval $(call eco_stage,eco_4_repair,$(ECO_DIR)/eco_3_route.odb,flow/eco/repair.tcl))
-$(eval $(call eco_stage,eco_5_finish,$(ECO_DIR)/eco_4_repair.odb $(ECO_PATCH_RECORDS),flow/eco/finish.tcl))
+$(eval $(call eco_stage,eco_5_finish,$(ECO_DIR)/eco_4_repair.odb $(ECO_PATCH_RECORDS) $(ECO_ROUTE_RECORDS),flow/eco/finish.tcl))
 
 eco-layout: $(ECO_DIR)/eco_5_finish.odb
 ifneq ($(B),$(ECO_DIR))

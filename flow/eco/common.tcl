@@ -135,3 +135,22 @@ proc timing_figures {loop_file} {
         setup_slow [corner_slack slow max] setup_fast [corner_slack fast max] \
         hold_slow [corner_slack slow min] hold_fast [corner_slack fast min]]
 }
+
+# Each net named in the file, if it joins two pins or more, must have wires.
+proc check_routed {file} {
+    set unrouted {}
+    set channel [open $file]
+    foreach name [split [read -nonewline $channel] "\n"] {
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} {
+            error "route: no net $name"
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            lappend unrouted $name
+        }
+    }
+    close $channel
+    if {[llength $unrouted]} {
+        error "route: [llength $unrouted] changed nets have no wires: [lrange $unrouted 0 9]"
+    }
+}

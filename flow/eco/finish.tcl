@@ -108,6 +108,18 @@ puts $output [format "  %-8s %4d  (bound 200)" "added + moved" \
     [expr {[llength [dict get $changes added]] + [llength [dict get $changes moved]]}]]
 puts $output [format "  fill: %d base fill cells removed under new cells, %d new fill cells" \
     [dict get $fill "base fill removed"] $eco_fill]
+set channel [open $build_dir/eco_3_route.violations]
+set routes "after the patch [string trim [read $channel]]"
+close $channel
+set channel [open $build_dir/eco_4_repair.rounds]
+lassign [read $channel] rounds violations
+close $channel
+if {$rounds} {
+    append routes ", after $rounds repair rounds $violations"
+} else {
+    append routes ", no repair round"
+}
+puts $output "  router violations: $routes"
 puts $output ""
 puts $output "New register $overflow_flop ([[$flop getMaster] getName])"
 puts $output "  clock net   [$clock_net getName]"

@@ -57,10 +57,14 @@ while {$round < $eco_rounds && ([worst_slack max] < $eco_routed_setup_margin || 
     global_route -end_incremental
     detailed_route -output_drc $report_dir/eco_4_repair.drc -bottom_routing_layer $min_routing_layer \
         -top_routing_layer $max_routing_layer -verbose 1
-    puts "repair round $round route: [count_violations $report_dir/eco_4_repair.drc] violations"
+    set violations [count_violations $report_dir/eco_4_repair.drc]
+    puts "repair round $round route: $violations violations"
     extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
 }
 puts [format "after %d repair rounds: design setup %.2f ps, hold %.2f ps" $round [worst_slack max] [worst_slack min]]
+set output [open $build_dir/eco_4_repair.rounds w]
+puts $output [expr {$round ? "$round $violations" : 0}]
+close $output
 
 # Fill. The base's fill that the patch took out goes back under its own
 # name wherever no new, resized or moved cell now stands; the gaps left are
