@@ -78,7 +78,7 @@ endif
 # hints. That synthesis is run again with the ECO's own thread count, so that
 # it gives the same netlist.
 ECO_EQUIV = $(ECO_MAKE) THREADS=$(ECO_SYNTH_THREADS) EQUIV_STAGE=eco_5_finish EQUIV_DIR=build/equiv/fec_eco \
-	-o $(ECO_DIR)/eco_5_finish.odb
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_MEMORY=$(EQUIV_MEMORY) EQUIV_WALL=$(EQUIV_WALL) -o $(ECO_DIR)/eco_5_finish.odb
 
 eco-equiv: eco
 	@$(ECO_EQUIV) equiv
