@@ -26,16 +26,16 @@ power the block.
    * - Macros
      - 26 fakeram7_256x256 and 4 fakeregfile_128x64 at the top, 9 fakeram_256x128 in each
        engine (66 in all)
-     - FEC specification, Floorplan
+     - FEC specification, Units and Tile engine
    * - Standard cells, placed
      - 181,997 at the top and 38,683 in each engine, about 337,000 in all
      - fec-signoff-2, tile_engine-10
    * - Clocks
      - ``clk`` at 740.7 ps (1.35 GHz), ``ring_clk`` at 10 ns, asynchronous
-     - constraints
+     - ``constraints/fec_func.sdc``
    * - Supplies
      - ``VDD`` and ``VSS``, one domain, 0.7 V nominal
-     - power grid
+     - FEC specification, Power grid
    * - Power on the workload (TT)
      - 674 mW, of which the four engines take 81.29 mW each
      - fec-signoff-2, tile_engine-13
@@ -46,7 +46,7 @@ buffers (fec-38).
 Ports and pins
 --------------
 
-Every port is registered right at the edge of the block. Inputs go straight into a register,
+Every port is registered inside the block. Inputs go straight into a register,
 outputs come straight from one, and no path runs from an input pin to an output pin. The shot
 port has a two-entry skid buffer, so ``shot_ready`` comes from a register and does not depend
 on ``shot_valid``. ``dose_ready`` drives only the load enable of the dose port's own stage.
@@ -109,8 +109,8 @@ data to the pin, and the block keeps the rest of the cycle. An output delay of 3
 330 ps of the cycle to the chip beyond the pin. Every minimum delay is 0, so an input may
 change from the clock edge on, and an output does not change before it. The figures below are
 those of the mode constraints (``constraints/fec_func.sdc``, ``constraints/fec_shift.sdc``).
-The locked limits fix the shot, dose and ring figures, and the top's sign-off configuration
-those of the scan ports.
+The specification's limits fix the shot, dose and ring figures, and the top's sign-off
+configuration those of the scan ports.
 
 .. list-table::
    :header-rows: 1
@@ -262,9 +262,9 @@ A reset of one domain alone does the following.
 
 After a ring reset, counting the first ``ring_clk`` edge at which the pin is sampled high as
 edge 1, ring beats are taken from edge 5 on, and starts and kernel writes are answered RETRY
-until the first status copy has arrived (edge 8). After a core reset, ``shot_ready`` stays low until a frame has
-been started through the ring. Neither reset clears the kernel store, so software writes the
-kernel after power-up and before the first frame.
+until the first status copy has arrived (edge 8). After a core reset, ``shot_ready`` stays
+low until a frame has been started through the ring. Neither reset clears the kernel store,
+so software writes the kernel after power-up and before the first frame.
 
 Scan
 ----
@@ -337,9 +337,10 @@ multicycle exceptions.
   raises ``scan_en``, which has 9.6 ns to settle before the first shift edge, and strobes
   ``scan_out`` up to 4 ns ahead of that edge, so the captured value has at least 5.6 ns to
   reach the pin. The setup and hold halves of this exception are lines 84 and 85 of
-  ``constraints/fec.sdc`` (7 and 6 cycles), and they are the only multicycle paths that
-  sign-off's mission mode reads. The ring chain's ``scan_out[127]`` is timed on ``ring_clk``
-  at 4 ns and has no exception.
+  ``constraints/fec.sdc`` (7 and 6 cycles). Sign-off's mission mode reads them, and its
+  exception check lists them as the multicycle paths that need the project's proof or
+  assertion. The ring chain's ``scan_out[127]`` is timed on ``ring_clk`` at 4 ns and has no
+  exception.
 
 The repository proves neither exception formally. They rest on the protocol monitor of the
 gate-level scan testbench, which fails a run when ``scan_en`` changes less than 13 core
@@ -362,11 +363,12 @@ between the engine columns. The drop figures below assume every strap held at th
 supply, so the chip's grid should join each of them from M8.
 
 Below M7 the top has M5 and M6 straps and M1 and M2 rails under every row. Each engine's
-supply pins are its own 35 M6 straps a net, which the top joins from M7, and each SRAM brings
-its supply on M4 to the M5 straps above it.
+supply pins are 35 M6 straps a net, which the top joins from M7, and each SRAM brings its
+supply on M4 to the M5 straps above it.
 
-Static IR drop is within 3% a rail for the block, shared out as 2% for the top and 1% for
-each engine, since an engine's cells see the drop at the engine's pins plus its own.
+The specification allows 3% of static IR drop a rail for the block. It is shared out as 2% for
+the top and 1% for each engine, since an engine's cells see the drop at the engine's pins plus
+the engine's own.
 
 =====================  =====  ====================  ====================  ==================
 Level                  Share  VDD                   VSS                   Run
@@ -501,9 +503,9 @@ Sign-off state
    * - ``fec``, base
      - fec-signoff-2 on fec-38 (``6566779``)
      - SIGNOFF FAIL. 28 checks passed, among them slack (setup +24.0 ps at SS, hold +10.5 ps
-       at FF), clocks, routing, LVS, IR and equivalence. drc failed only on a stale pending
-       row, under which the deck found 0 violations. With the row removed, drc alone passed
-       on the same layout (fec_drc_2, a partial run)
+       at FF), clocks, routing, LVS, IR and equivalence. The DRC check failed only on a
+       stale pending row, under which the deck found 0 violations. With the row removed, the
+       DRC check alone passed on the same layout (fec_drc_2, a partial run)
    * - ``fec``, ECO
      - ``runs/fec-eco-*``
      - as its records give
