@@ -255,10 +255,14 @@ A reset of one domain alone does the following.
 * ``rst_n`` alone ends any frame in progress. The shot port closes, the dose port stops,
   status returns to idle and the row sums are cleared again before the next frame opens. The
   ring keeps answering. A start or kernel write that was crossing is dropped, and starts and
-  kernel writes are refused while the core is in reset. The kernel store keeps its contents.
+  kernel writes are refused while the core is in reset. The kernel store keeps its contents,
+  but a kernel write cut in half by the reset must be written again (FEC interface, Kernel
+  writes).
 * ``ring_rst_n`` alone empties the ring stop and returns every configuration register to its
   reset value. A start or kernel write in the crossing is dropped. A frame already running in
-  the core goes on with the configuration it took, and its dose factors still leave.
+  the core goes on with the configuration it took, and its dose factors still leave. Note that
+  the block passes no beat on while its ring domain is in reset, so beats for the other stops
+  on the ring are lost as well.
 
 After a ring reset, counting the first ``ring_clk`` edge at which the pin is sampled high as
 edge 1, ring beats are taken from edge 5 on, and starts and kernel writes are answered RETRY
