@@ -15,14 +15,13 @@ Cause
 fec-route-17 missed setup on one register of the north band's readout
 crossing by 23.1 ps in the flow and 41.8 ps at sign-off. Its wire to the
 readout at the east edge goes round, and the flow's repair on routed wires
-only resizes. laypnr's ``repair_routed_timing`` puts repeaters where such
-wires went round and routes late long nets again; with a margin of 25 ps,
-for the difference between the flow's extraction and sign-off's, its first
-round put in 10 repeaters and was kept, its second was undone for too little
-gain::
-
-    [INFO RCX-0910] Routed: setup slack -23.070, total -257.190, hold slack 11.346, pins at or over limits 8.
-    [INFO RCX-0911] Round 1 kept: setup slack 21.610, total 0.000, hold slack 11.346, pins at or over limits 0.
+only resizes. The router's routed repair puts repeaters where such wires went
+round and routes late long nets again; with a margin of 25 ps, for the
+difference between the flow's extraction and sign-off's, its first round put
+in 10 repeaters and was kept, its second was undone for too little gain. By
+the repair's own timing the routed top started at a setup slack of -23.07 ps
+(total -257.19 ps) with 8 pins at or over their limits, and the kept round
+ended at +21.61 ps (total 0) with none, hold staying at +11.35 ps.
 
 ========================================  ================  ================
 Figure (ps)                               fec-route-17      fec-route-18

@@ -4,8 +4,8 @@ Sizing: cells at synthesis and the lane count
 The plan estimated 70,000 cells for each engine and 38,000 for the top's own
 logic, and sign-off fits about 110,000 synthesized cells in one level on
 ASAP7. The sizing parameter ``LANES`` (FFT lanes per engine) is planned at 2
-and accepted from 1 to 2. Synthesis counts below are gatesyn's at the SS
-corner, before scan and placement.
+and accepted from 1 to 2. Synthesis counts below are at the SS corner,
+before scan and placement.
 
 ===========  ==============  ================  ===========  ===========  ==============
 Level        RTL commit      Run               Cells        Registers    Plan
@@ -27,4 +27,4 @@ We keep ``LANES = 2``. The engine at 34,670 cells is half of the planned
 plan. The engine RTL builds only two lanes (an assertion in ``tile_engine``
 stops a build with another value), and one lane would make each engine still
 smaller while doubling the tile passes to about 70,000 cycles an iteration,
-against the mission's 42,000.
+against the specification's 42,000.
