@@ -7,8 +7,8 @@ the floorplan to the GDS in ``build/flow/fec-g4``, on the placement flow of
 (``make finish LEVEL=fec B=build/flow/fec-g4 THREADS=8``, synthesis reused;
 the GDS with the engine's files held). Against fec-route-15 the global route
 repairs setup and hold without the design repair, the upper engines' scan
-pins stand at the outer ends of the south row, and the finish_route hook runs
-after the repair round.
+pins stand at the outer ends of the south row, and the router's finishing
+hook runs after the repair round.
 
 ======================================  ================  ================
 Figure (SS setup, FF hold, ps)          fec-route-15      fec-route-16
@@ -25,8 +25,8 @@ Hold buffers, all stages                18,446            16,627
 
 Without the design repair the global route's own timing repair closes setup
 (13 endpoints to none), and the repair round on the extracted wires keeps it.
-The detailed route ends at 100 violations that do not move, and finish_route
-leaves 0 markers of its own. All 100 lie between fixed objects::
+The detailed route ends at 100 violations that do not move, and the router's
+finishing step leaves 0 markers of its own. All 100 lie between fixed objects::
 
     Metal Spacing | net:VDD inst:u_engine_se | (522.7740, 67.7130) - (522.8090, 68.0010) on Layer M6
     Metal Spacing | inst:...g_macro[1].u_sram.u_macro inst:...g_macro[3].u_sram.u_macro | (121.0000, 39.1680) - (121.0140, 123.1680) on Layer M1
