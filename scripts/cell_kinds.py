@@ -651,8 +651,9 @@ def write_record(figures, engine, run, flow, engine_flow, signoff, logs_checked)
                  if physical["end cap"] == 2 * figures["rows"] else "")
     buffers = figures["buffer_class"]
     paragraph(
-        "Routing and repair covers the repair on the global routes, the repair rounds on the routed",
-        "database and the finish, none of which writes a DEF of its own. Besides the placed cells the",
+        "Routing and repair covers the global route and its repair, the detailed route, the repair on",
+        "the routed database and the finish, none of which writes a DEF of its own. Besides the placed",
+        "cells the",
         f"routed top holds {number(physical['tap'])} taps, {number(physical['end cap'])} end caps"
         + ("" if rows_note else ","), rows_note, f"{number(physical['fill'])} fill cells and {number(sum(figures['blocks'].values()))}",
         "blocks (the SRAMs and the four engines). The finish stage's cell report gives the same counts.",
@@ -679,8 +680,8 @@ def write_record(figures, engine, run, flow, engine_flow, signoff, logs_checked)
         f"The clock tree has {number(kinds['clock buffer'])} buffers and {number(kinds['clock gate copy'])}",
         "copies of the synthesized clock gates, one for each region and square of registers that a gate",
         f"feeds. Of the {number(kinds['tie cell'])} tie cells, {number(by_stage['synthesis'].get('tie cell', 0))}",
-        "come from synthesis and the rest from placement's electrical repair, which gives tied pins a",
-        f"tie cell nearby. The {number(kinds['rebuilt logic'])} rebuilt cells are logic that setup repair",
+        "come from synthesis and the rest from placement's repairs, which give tied pins a tie cell",
+        f"nearby. The {number(kinds['rebuilt logic'])} rebuilt cells are logic that setup repair",
         "made anew in place of synthesized cones.")
 
     # repair buffers
@@ -883,11 +884,13 @@ def main():
                 placed, level_figures = signoff_placed(Path(arguments.signoff) / level / "report.json")
                 if placed != counted:
                     raise ReadError(f"sign-off gives {placed} placed cells for {level}, the DEF {counted}")
-                if "logic_cells" not in level_figures:
-                    raise ReadError(f"{level}: no logic_cells figure in the sign-off report")
+                wanted = ("logic_cells", "all_levels_cells") if level == "fec" else ("logic_cells",)
+                missing = [key for key in wanted if key not in level_figures]
+                if missing:
+                    raise ReadError(f"{level}: no {', '.join(missing)} in the sign-off report")
                 synthesized[level] = int(level_figures["logic_cells"])
                 if level == "fec":
-                    levels = int(level_figures.get("all_levels_cells", 0))
+                    levels = int(level_figures["all_levels_cells"])
             signoff = (arguments.signoff, arguments.signoff_run or "sign-off", synthesized, levels)
 
         total = sum(figures["kinds"].values())
