@@ -743,7 +743,8 @@ def write_record(figures, engine, run, flow, engine_flow, signoff, logs_checked)
     out()
     paragraph(
         f"The {number(kinds['hold buffer'])} hold buffers are the second largest source. Each chain of",
-        "them is followed to the loads at its end, and its span is taken from the cell that drives it.")
+        "them is followed to the loads at its end, and its span is taken from the cell that drives it.",
+        "For an SRAM input the span runs to the macro's origin, so it overstates the wire.")
     rows = []
     for kind, count in hold["buffers"].most_common():
         lengths = hold["lengths"].get(kind, [])
