@@ -22,7 +22,7 @@ CHECK_PYTHON := python3 scripts/checks
 
 .PHONY: check-slvt check-slvt-bad check-utilization check-utilization-bad check-engine-array check-engine-array-bad \
         check-ir-sum check-ir-sum-bad check-port-skew check-port-skew-bad check-flat-timing check-flat-timing-bad \
-        checks checks-bad
+        check-routed check-routed-bad checks checks-bad
 
 # the check's verdict, with a listed miss let through
 define judged
@@ -122,6 +122,24 @@ check-flat-timing:
 
 check-flat-timing-bad:
 	$(call must_fail,flat_timing.py,flat_timing)
+
+# routed slack and router violations of a level's stage (5_3_eco or
+# 6_1_finish), and the same check on a wrong routed stage, which must fail at
+# every planted fault
+ROUTED_STAGE ?= 6_1_finish
+ROUTED_CASE := tests/cases/routed_bad
+check-routed:
+	@python3 scripts/check_slack.py $(LEVEL) $(LEVEL_SOURCE)/reports/$(ROUTED_STAGE).slack $(or $(PENDING),/dev/null)
+
+check-routed-bad:
+	@mkdir -p build/checks/bad
+	@python3 scripts/check_slack.py fec $(ROUTED_CASE)/6_1_finish.slack $(ROUTED_CASE)/pending > build/checks/bad/routed.log 2>&1; \
+	    status=$$?; cat build/checks/bad/routed.log; \
+	    if [ $$status -eq 0 ]; then echo "$@: the check passed a wrong input"; exit 1; fi; \
+	    missed=0; while read -r item; do \
+	        grep -q "^FAIL  $$item:" build/checks/bad/routed.log || { echo "$@: not caught: $$item"; missed=1; }; \
+	    done < $(ROUTED_CASE)/expected.txt; \
+	    [ $$missed -eq 0 ] && echo "$@: every planted fault failed the check"
 
 checks: check-slvt check-utilization check-engine-array check-ir-sum check-port-skew check-flat-timing
 checks-bad: check-slvt-bad check-utilization-bad check-engine-array-bad check-ir-sum-bad check-port-skew-bad \
