@@ -102,6 +102,13 @@ check-port-skew-bad:
 # corner in a session of its own
 FLAT_SRAM_LIBS = $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x128.lib
 FLAT_RUNS := func.slow func.fast shift.slow shift.fast
+
+# The export takes each level's latest checkpoint. FLAT_STAGE=6_1_finish holds
+# both levels to their routed database, so that a level whose later stages
+# failed is never timed from its placement instead. A routed stage must also
+# bring the extracted SPEF.
+FLAT_STAGE ?=
+
 check-flat-timing:
 	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
 	@for level in fec tile_engine; do \
@@ -110,6 +117,13 @@ check-flat-timing:
 	        $(call check_session,$(FLAT_DIR)/export.$$level.log,scripts/checks/flat_export.tcl) \
 	        || { grep -E '^(FAIL|Error|\[ERROR)' $(FLAT_DIR)/export.$$level.log | head -5; \
 	             echo "flat timing: FAIL, no netlist of $$level"; exit 1; }; \
+	    if [ -n "$(FLAT_STAGE)" ]; then \
+	        grep -qx 'stage $(FLAT_STAGE)' $(FLAT_DIR)/$$level.source \
+	        || { echo "flat timing: FAIL, $$level read from $$(sed -n 's/^stage //p' $(FLAT_DIR)/$$level.source), not $(FLAT_STAGE)"; exit 1; }; \
+	        case $(FLAT_STAGE) in 5_*|6_*) grep -q '^parasitics extracted' $(FLAT_DIR)/$$level.source \
+	            || { echo "flat timing: FAIL, $$level has no extracted parasitics at $(FLAT_STAGE)"; exit 1; };; esac; \
+	    fi; \
+	    sed "s/^/flat timing: $$level /" $(FLAT_DIR)/$$level.source; \
 	done
 	@for run in $(FLAT_RUNS); do \
 	    mode=$${run%.*}; corner=$${run#*.}; \
