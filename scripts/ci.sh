@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
-# Every check of a landing, in order. Each step runs even when an earlier one
-# failed; the script fails if any step failed.
+# Every check of a landing. Each step runs even when an earlier one failed,
+# and the script fails if any step failed.
 set -u
 threads=${THREADS:-8}
 failed=()
+started=$SECONDS
 
 step() {
   local name=$1
   shift
-  echo "=== $name"
+  echo "=== $name (at $((SECONDS - started)) s)"
   local start=$SECONDS
   if "$@"; then
     echo "=== $name: pass ($((SECONDS - start)) s)"
@@ -22,103 +23,183 @@ step() {
 step_fails() {
   local name=$1
   shift
-  echo "=== $name (must fail)"
+  echo "=== $name, must fail (at $((SECONDS - started)) s)"
+  local start=$SECONDS
   if "$@"; then
-    echo "=== $name: FAIL, the check passed a bad input"
+    echo "=== $name: FAIL, the check passed a bad input ($((SECONDS - start)) s)"
     failed+=("$name")
   else
-    echo "=== $name: pass, the check failed as it should"
+    echo "=== $name: pass, the check failed as it should ($((SECONDS - start)) s)"
   fi
 }
 
-# A step that runs beside the others, on threads of its own; its log is
-# printed and judged where finish_background is called.
-background=()
-step_background() {
+# A flow stage after a failed one would only build the failed stage again,
+# so it fails unrun.
+step_after() {
+  local needed=$1 name=$2
+  shift 2
+  if printf '%s\n' "${failed[@]}" | grep -qxF "$needed"; then
+    echo "=== $name: FAIL, not run since '$needed' failed"
+    failed+=("$name")
+  else
+    step "$name" "$@"
+  fi
+}
+
+# A lane runs a function's steps in order beside the foreground. Its log is
+# printed, and its failed steps are counted, where finish_lanes is called.
+lanes=()
+lane() {
   local name=$1
   shift
+  local file
+  file=build/ci/$(echo "$name" | tr -c 'A-Za-z0-9_\n' '_')
   mkdir -p build/ci
-  local log="build/ci/$(echo "$name" | tr -c 'A-Za-z0-9_\n' '_').log"
-  echo "=== $name (started beside the others)"
-  ( start=$SECONDS; "$@"; status=$?; echo "elapsed $((SECONDS - start)) s"; exit $status ) > "$log" 2>&1 &
-  background+=("$!|$name|$log")
+  rm -f "$file.failed"
+  echo "=== lane $name: started (at $((SECONDS - started)) s)"
+  (
+    failed=()
+    lane_start=$SECONDS
+    "$@"
+    echo "=== lane $name: ended ($((SECONDS - lane_start)) s)"
+    printf '%s\n' "${failed[@]}" > "$file.failed"
+  ) > "$file.log" 2>&1 &
+  lanes+=("$!|$name|$file")
 }
 
-finish_background() {
-  local entry pid name log
-  for entry in "${background[@]}"; do
-    IFS='|' read -r pid name log <<< "$entry"
-    if wait "$pid"; then
-      cat "$log"
-      echo "=== $name: pass ($(tail -1 "$log"))"
-    else
-      cat "$log"
-      echo "=== $name: FAIL ($(tail -1 "$log"))"
-      failed+=("$name")
+finish_lanes() {
+  local entry pid name file step_name
+  for entry in "${lanes[@]}"; do
+    IFS='|' read -r pid name file <<< "$entry"
+    wait "$pid"
+    cat "$file.log"
+    if [ ! -f "$file.failed" ]; then
+      echo "=== lane $name: FAIL, it stopped before its last step"
+      failed+=("lane $name")
+      continue
     fi
+    while read -r step_name; do
+      if [ -n "$step_name" ]; then
+        failed+=("$step_name")
+      fi
+    done < "$file.failed"
   done
-  background=()
+  lanes=()
 }
-
-# sign-off's function checks on the RTL, beside the flow
-function_threads=${FUNCTION_THREADS:-3}
-for level in tile_engine fec; do
-  step_background "signoff $level lock,design,bench,mutants" \
-    signoff run signoff/$level.toml --only lock,design,bench,mutants --out build/signoff/ci_$level -j "$function_threads"
-done
 
 # The engine is always built with its own thread count, since the stamps
 # hold it and the top rebuilds an engine built otherwise.
 engine_threads=${ENGINE_THREADS:-6}
+function_threads=${FUNCTION_THREADS:-3}
 
-# the engine at full size: placed, checked, then routed to its GDS and views
-step "flow tile_engine" make --no-print-directory flow LEVEL=tile_engine THREADS="$engine_threads"
-step "placed slack tile_engine" \
-  python3 scripts/check_slack.py tile_engine build/flow/tile_engine/reports/3_3_place.slack signoff/pending
-step "early signoff tile_engine" \
-  signoff run signoff/tile_engine.toml --early build/flow/tile_engine/3_3_place.def --out build/signoff/ci_early_tile_engine -j "$threads"
-step "tile_engine to GDS and views" make --no-print-directory gds abstract LEVEL=tile_engine THREADS="$engine_threads"
-step "signoff tile_engine routed: slack, electrical, clocks, routing" \
-  signoff run signoff/tile_engine.toml --only slack,electrical,clocks,routing --out build/signoff/ci_routed_tile_engine -j "$threads"
-step "equivalence tile_engine, routed" make --no-print-directory equiv LEVEL=tile_engine EQUIV_STAGE=6_1_finish THREADS="$engine_threads"
-step "scan shift tile_engine, routed" make --no-print-directory scan-sim LEVEL=tile_engine SCAN_STAGE=6_1_finish
-step "port register skew tile_engine" make --no-print-directory check-port-skew LEVEL=tile_engine
+# A make call in a lane takes the databases that it reads as built (-o), so
+# that it never checks the stage stamps while the foreground's make may be
+# writing them.
+engine_placed=(-o build/flow/tile_engine/3_3_place.odb)
+engine_routed=(-o build/flow/tile_engine/6_1_finish.odb)
+top_placed=(-o build/flow/fec/3_3_place.odb)
+top_routed=(-o build/flow/fec/6_1_finish.odb)
 
-# the top at full size through placement
-step "flow fec" make --no-print-directory flow LEVEL=fec THREADS="$threads"
-step "placed slack fec" python3 scripts/check_slack.py fec build/flow/fec/reports/3_3_place.slack signoff/pending
-step "early signoff fec" \
-  signoff run signoff/fec.toml --early build/flow/fec/3_3_place.def --out build/signoff/ci_early_fec -j "$threads"
-step "equivalence fec" make --no-print-directory equiv LEVEL=fec THREADS="$threads"
-step "scan shift fec" make --no-print-directory scan-sim LEVEL=fec
+# sign-off's function checks on the RTL, one lane a level
+function_checks() {
+  step "signoff $1 lock,design,bench,mutants,coverage" \
+    signoff run "signoff/$1.toml" --only lock,design,bench,mutants,coverage --out "build/signoff/ci_$1" -j "$function_threads"
+}
 
-# the project's layout and timing checks; a miss listed in signoff/pending reads OPEN
-step "SLVT share tile_engine" make --no-print-directory check-slvt LEVEL=tile_engine
-step "SLVT share fec" make --no-print-directory check-slvt LEVEL=fec
-step "engine utilization" make --no-print-directory check-utilization
-step "engine array and channels" make --no-print-directory check-engine-array
-step "IR drop estimate tile_engine" make --no-print-directory ir LEVEL=tile_engine THREADS="$engine_threads"
-step "IR drop estimate fec" make --no-print-directory ir LEVEL=fec THREADS="$threads"
-step "summed IR drop" make --no-print-directory check-ir-sum PENDING=signoff/pending
-step "flat timing" make --no-print-directory check-flat-timing PENDING=signoff/pending
+# The engine's checks on its own thread, beside the top's flow. Synthesis run
+# again inside the equivalence check takes the engine's thread count for
+# about a minute.
+engine_checks() {
+  step "early signoff tile_engine" \
+    signoff run signoff/tile_engine.toml --early build/flow/tile_engine/3_3_place.def --out build/signoff/ci_early_tile_engine -j 1
+  step "signoff tile_engine routed: slack, electrical, clocks, routing" \
+    signoff run signoff/tile_engine.toml --only slack,electrical,clocks,routing --out build/signoff/ci_routed_tile_engine -j 1
+  step "scan shift tile_engine, routed" make --no-print-directory scan-sim LEVEL=tile_engine SCAN_STAGE=6_1_finish
+  step "port register skew tile_engine" make --no-print-directory check-port-skew LEVEL=tile_engine CHECK_THREADS=1
+  step "SLVT share tile_engine" make --no-print-directory check-slvt LEVEL=tile_engine
+  step "engine utilization" make --no-print-directory check-utilization
+  step "equivalence tile_engine, routed" make --no-print-directory equiv LEVEL=tile_engine EQUIV_STAGE=6_1_finish \
+    THREADS="$engine_threads" EQUIV_THREADS=1 "${engine_routed[@]}"
+  step "equivalence check on a wrong routed engine netlist" make --no-print-directory equiv-bad LEVEL=tile_engine \
+    EQUIV_STAGE=6_1_finish THREADS="$engine_threads" EQUIV_THREADS=1 "${engine_routed[@]}"
+  step "scan shift with planted faults, tile_engine" make --no-print-directory scan-sim-bad LEVEL=tile_engine \
+    SCAN_DIR=build/scan_shift/tile_engine_placed
+  step "floorplan check on a wrong engine floorplan" make --no-print-directory check-floorplan-bad LEVEL=tile_engine \
+    "${engine_placed[@]}"
+  step "four-state reset check" bash tests/reset_x/run.sh
+  step_fails "four-state reset check with the resets skipped" bash tests/reset_x/run.sh +skip_reset
+}
 
-finish_background
+# the routed top's checks, on two threads
+top_routed_checks() {
+  step "scan shift fec, routed" make --no-print-directory scan-sim LEVEL=fec SCAN_STAGE=6_1_finish
+  step "flat timing, routed levels" make --no-print-directory check-flat-timing FLAT_STAGE=6_1_finish PENDING=signoff/pending
+  step "port register skew fec" make --no-print-directory check-port-skew LEVEL=fec
+  step "SLVT share fec" make --no-print-directory check-slvt LEVEL=fec
+  step "engine array and channels" make --no-print-directory check-engine-array
+  step "scan shift with planted faults, fec" make --no-print-directory scan-sim-bad LEVEL=fec SCAN_DIR=build/scan_shift/fec_placed
+}
 
-# four-state reset check: no handshake output unknown after reset
-step "four-state reset check" bash tests/reset_x/run.sh
+# The top's GDS and its placed-database checks, on one thread. The IR run
+# that must fail comes first, so that the good run's report is the one kept.
+top_layout_checks() {
+  step "fec to GDS" make --no-print-directory gds LEVEL=fec THREADS=1 "${top_routed[@]}" -o build/flow/tile_engine/final.gds
+  step_fails "top IR estimate without the engine's power" make --no-print-directory ir LEVEL=fec ENGINE_POWER=/nonexistent \
+    THREADS=1 "${top_placed[@]}"
+  step "IR drop estimate fec" make --no-print-directory ir LEVEL=fec THREADS=1 "${top_placed[@]}"
+  step "summed IR drop" make --no-print-directory check-ir-sum PENDING=signoff/pending
+  step "floorplan check on a wrong top floorplan" make --no-print-directory check-floorplan-bad LEVEL=fec "${top_placed[@]}"
+}
 
-# the project's own checks on bad inputs
-step "scan shift with planted faults, tile_engine" make --no-print-directory scan-sim-bad LEVEL=tile_engine
-step "scan shift with planted faults, fec" make --no-print-directory scan-sim-bad LEVEL=fec
+# Threads by phase on 15 cores: the engine's flow 6 and the function checks
+# 2 x 3 first; then the top's flow 8, the function checks 6 and the engine's
+# lane 1; once the top is routed, its equivalence 4 (8 for the minute of its
+# synthesis), its two lanes 3, the engine's lane 1 and the function checks 6
+# while they last.
+for level in tile_engine fec; do
+  lane "function checks $level" function_checks "$level"
+done
+
+# the project's checks on bad inputs
 step "layout and timing checks on wrong inputs" make --no-print-directory checks-bad
-step "floorplan check on a wrong engine floorplan" make --no-print-directory check-floorplan-bad LEVEL=tile_engine
-step "floorplan check on a wrong top floorplan" make --no-print-directory check-floorplan-bad LEVEL=fec
-step_fails "top IR estimate without the engine's power" make --no-print-directory ir LEVEL=fec ENGINE_POWER=/nonexistent THREADS="$threads"
-step "equivalence check on a wrong routed engine netlist" make --no-print-directory equiv-bad LEVEL=tile_engine EQUIV_STAGE=6_1_finish THREADS="$engine_threads"
-step_fails "four-state reset check with the resets skipped" bash tests/reset_x/run.sh +skip_reset
+step "routed slack check on a wrong routed stage" make --no-print-directory check-routed-bad
 step_fails "slack check on a pending list without the slack rows" \
   python3 scripts/check_slack.py fec tests/cases/pending_bad/3_3_place.slack tests/cases/pending_bad/pending
 
+# the engine at full size: placed, checked, then routed to its GDS and views
+step "place tile_engine" make --no-print-directory place LEVEL=tile_engine THREADS="$engine_threads"
+step "floorplan check tile_engine" make --no-print-directory check-floorplan LEVEL=tile_engine THREADS="$engine_threads"
+step "placed slack tile_engine" \
+  python3 scripts/check_slack.py tile_engine build/flow/tile_engine/reports/3_3_place.slack signoff/pending
+step_after "place tile_engine" "tile_engine to GDS and views" \
+  make --no-print-directory gds abstract LEVEL=tile_engine THREADS="$engine_threads"
+step "routed slack tile_engine" \
+  make --no-print-directory check-routed LEVEL=tile_engine ROUTED_STAGE=6_1_finish PENDING=signoff/pending
+step "IR drop estimate tile_engine" make --no-print-directory ir LEVEL=tile_engine THREADS="$engine_threads"
+lane "tile_engine checks" engine_checks
+
+# the top at full size through detailed routing and its repair
+step "place fec" make --no-print-directory place LEVEL=fec THREADS="$threads"
+step "floorplan check fec" make --no-print-directory check-floorplan LEVEL=fec THREADS="$threads"
+step "placed slack fec" python3 scripts/check_slack.py fec build/flow/fec/reports/3_3_place.slack signoff/pending
+step_after "place fec" "route fec" make --no-print-directory route LEVEL=fec THREADS="$threads"
+step "routed slack fec, repair stage" \
+  make --no-print-directory check-routed LEVEL=fec ROUTED_STAGE=5_3_eco PENDING=signoff/pending
+step_after "route fec" "finish fec" make --no-print-directory finish LEVEL=fec THREADS="$threads"
+step "routed slack fec, final" \
+  make --no-print-directory check-routed LEVEL=fec ROUTED_STAGE=6_1_finish PENDING=signoff/pending
+
+# the routed top's checks, with its GDS and equivalence beside them
+lane "fec routed checks" top_routed_checks
+lane "fec layout checks" top_layout_checks
+step_after "finish fec" "equivalence fec, routed" make --no-print-directory equiv LEVEL=fec EQUIV_STAGE=6_1_finish \
+  THREADS="$threads" "${top_routed[@]}"
+step "early signoff fec" \
+  signoff run signoff/fec.toml --early build/flow/fec/3_3_place.def --out build/signoff/ci_early_fec -j 4
+
+finish_lanes
+
+echo "CI: total $((SECONDS - started)) s"
 if [ ${#failed[@]} -gt 0 ]; then
   echo "CI: ${#failed[@]} step(s) failed:"
   printf '  %s\n' "${failed[@]}"
