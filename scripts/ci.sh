@@ -49,11 +49,15 @@ step_after() {
 # A lane runs a function's steps in order beside the foreground. Its log is
 # printed, and its failed steps are counted, where finish_lanes is called.
 lanes=()
+lane_file() {
+  echo "build/ci/$(echo "$1" | tr -c 'A-Za-z0-9_\n' '_')"
+}
+
 lane() {
   local name=$1
   shift
   local file
-  file=build/ci/$(echo "$name" | tr -c 'A-Za-z0-9_\n' '_')
+  file=$(lane_file "$name")
   mkdir -p build/ci
   rm -f "$file.failed"
   echo "=== lane $name: started (at $((SECONDS - started)) s)"
@@ -65,6 +69,15 @@ lane() {
     printf '%s\n' "${failed[@]}" > "$file.failed"
   ) > "$file.log" 2>&1 &
   lanes+=("$!|$name|$file")
+}
+
+# in a lane, waits for an earlier lane to end, so that the two share one thread
+await_lane() {
+  local file
+  file=$(lane_file "$1")
+  while [ ! -f "$file.failed" ]; do
+    sleep 5
+  done
 }
 
 finish_lanes() {
@@ -106,12 +119,21 @@ function_checks() {
     signoff run "signoff/$1.toml" --only lock,design,bench,mutants,coverage --out "build/signoff/ci_$1" -j "$function_threads"
 }
 
-# The engine's checks on its own thread, beside the top's flow. Synthesis run
-# again inside the equivalence check takes the engine's thread count for
-# about a minute.
-engine_checks() {
+# the engine's checks on its placed database, while the engine is routed
+engine_placed_checks() {
   step "early signoff tile_engine" \
     signoff run signoff/tile_engine.toml --early build/flow/tile_engine/3_3_place.def --out build/signoff/ci_early_tile_engine -j 1
+  step "scan shift with planted faults, tile_engine" make --no-print-directory scan-sim-bad LEVEL=tile_engine \
+    SCAN_DIR=build/scan_shift/tile_engine_placed
+  step "floorplan check on a wrong engine floorplan" make --no-print-directory check-floorplan-bad LEVEL=tile_engine \
+    "${engine_placed[@]}"
+}
+
+# The routed engine's checks, on the same thread beside the top's flow.
+# Synthesis run again inside the equivalence check takes the engine's thread
+# count for about a minute.
+engine_routed_checks() {
+  await_lane "tile_engine placed checks"
   step "signoff tile_engine routed: slack, electrical, clocks, routing" \
     signoff run signoff/tile_engine.toml --only slack,electrical,clocks,routing --out build/signoff/ci_routed_tile_engine -j 1
   step "scan shift tile_engine, routed" make --no-print-directory scan-sim LEVEL=tile_engine SCAN_STAGE=6_1_finish
@@ -122,12 +144,6 @@ engine_checks() {
     THREADS="$engine_threads" EQUIV_THREADS=1 "${engine_routed[@]}"
   step "equivalence check on a wrong routed engine netlist" make --no-print-directory equiv-bad LEVEL=tile_engine \
     EQUIV_STAGE=6_1_finish THREADS="$engine_threads" EQUIV_THREADS=1 "${engine_routed[@]}"
-  step "scan shift with planted faults, tile_engine" make --no-print-directory scan-sim-bad LEVEL=tile_engine \
-    SCAN_DIR=build/scan_shift/tile_engine_placed
-  step "floorplan check on a wrong engine floorplan" make --no-print-directory check-floorplan-bad LEVEL=tile_engine \
-    "${engine_placed[@]}"
-  step "four-state reset check" bash tests/reset_x/run.sh
-  step_fails "four-state reset check with the resets skipped" bash tests/reset_x/run.sh +skip_reset
 }
 
 # the routed top's checks, on two threads
@@ -140,8 +156,9 @@ top_routed_checks() {
   step "scan shift with planted faults, fec" make --no-print-directory scan-sim-bad LEVEL=fec SCAN_DIR=build/scan_shift/fec_placed
 }
 
-# The top's GDS and its placed-database checks, on one thread. The IR run
-# that must fail comes first, so that the good run's report is the one kept.
+# The top's GDS, its placed database's checks and the four-state reset
+# check, on one thread. The IR run that must fail comes first, so that the
+# good run's report is the one kept.
 top_layout_checks() {
   step "fec to GDS" make --no-print-directory gds LEVEL=fec THREADS=1 "${top_routed[@]}" -o build/flow/tile_engine/final.gds
   step_fails "top IR estimate without the engine's power" make --no-print-directory ir LEVEL=fec ENGINE_POWER=/nonexistent \
@@ -149,13 +166,15 @@ top_layout_checks() {
   step "IR drop estimate fec" make --no-print-directory ir LEVEL=fec THREADS=1 "${top_placed[@]}"
   step "summed IR drop" make --no-print-directory check-ir-sum PENDING=signoff/pending
   step "floorplan check on a wrong top floorplan" make --no-print-directory check-floorplan-bad LEVEL=fec "${top_placed[@]}"
+  step "four-state reset check" bash tests/reset_x/run.sh
+  step_fails "four-state reset check with the resets skipped" bash tests/reset_x/run.sh +skip_reset
 }
 
-# Threads by phase on 15 cores: the engine's flow 6 and the function checks
-# 2 x 3 first; then the top's flow 8, the function checks 6 and the engine's
-# lane 1; once the top is routed, its equivalence 4 (8 for the minute of its
-# synthesis), its two lanes 3, the engine's lane 1 and the function checks 6
-# while they last.
+# Threads by phase on 15 cores: the engine's flow 6, the function checks
+# 2 x 3 and the engine's lane 1 first; then the top's flow 8, the function
+# checks 6 and the engine's lane 1; once the top is routed, its equivalence 4
+# (8 for the minute of its synthesis), its two lanes 3, the engine's lane 1
+# and the function checks 6 while they last.
 for level in tile_engine fec; do
   lane "function checks $level" function_checks "$level"
 done
@@ -171,12 +190,13 @@ step "place tile_engine" make --no-print-directory place LEVEL=tile_engine THREA
 step "floorplan check tile_engine" make --no-print-directory check-floorplan LEVEL=tile_engine THREADS="$engine_threads"
 step "placed slack tile_engine" \
   python3 scripts/check_slack.py tile_engine build/flow/tile_engine/reports/3_3_place.slack signoff/pending
+lane "tile_engine placed checks" engine_placed_checks
 step_after "place tile_engine" "tile_engine to GDS and views" \
   make --no-print-directory gds abstract LEVEL=tile_engine THREADS="$engine_threads"
 step "routed slack tile_engine" \
   make --no-print-directory check-routed LEVEL=tile_engine ROUTED_STAGE=6_1_finish PENDING=signoff/pending
 step "IR drop estimate tile_engine" make --no-print-directory ir LEVEL=tile_engine THREADS="$engine_threads"
-lane "tile_engine checks" engine_checks
+lane "tile_engine routed checks" engine_routed_checks
 
 # the top at full size through detailed routing and its repair
 step "place fec" make --no-print-directory place LEVEL=fec THREADS="$threads"
