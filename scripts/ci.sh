@@ -73,10 +73,14 @@ lane() {
 
 # in a lane, waits for an earlier lane to end, so that the two share one thread
 await_lane() {
-  local file
-  file=$(lane_file "$1")
-  while [ ! -f "$file.failed" ]; do
-    sleep 5
+  local entry pid name file
+  for entry in "${lanes[@]}"; do
+    IFS='|' read -r pid name file <<< "$entry"
+    if [ "$name" = "$1" ]; then
+      while [ ! -f "$file.failed" ] && kill -0 "$pid" 2>/dev/null; do
+        sleep 5
+      done
+    fi
   done
 }
 
