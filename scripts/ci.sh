@@ -185,7 +185,6 @@ done
 
 # the project's checks on bad inputs
 step "layout and timing checks on wrong inputs" make --no-print-directory checks-bad
-step "routed slack check on a wrong routed stage" make --no-print-directory check-routed-bad
 step_fails "slack check on a pending list without the slack rows" \
   python3 scripts/check_slack.py fec tests/cases/pending_bad/3_3_place.slack tests/cases/pending_bad/pending
 

@@ -157,4 +157,4 @@ check-routed-bad:
 
 checks: check-slvt check-utilization check-engine-array check-ir-sum check-port-skew check-flat-timing
 checks-bad: check-slvt-bad check-utilization-bad check-engine-array-bad check-ir-sum-bad check-port-skew-bad \
-            check-flat-timing-bad
+            check-flat-timing-bad check-routed-bad
