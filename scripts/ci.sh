@@ -133,21 +133,22 @@ engine_placed_checks() {
     "${engine_placed[@]}"
 }
 
-# The routed engine's checks, on the same thread beside the top's flow.
-# Synthesis run again inside the equivalence check takes the engine's thread
-# count for about a minute.
+# The routed engine's checks beside the top's flow, once its placed checks
+# are done. Sign-off's four checks are the lane's longest step, so the lane
+# takes two threads. Synthesis run again inside the equivalence check takes
+# the engine's thread count for about a minute.
 engine_routed_checks() {
   await_lane "tile_engine placed checks"
   step "signoff tile_engine routed: slack, electrical, clocks, routing" \
-    signoff run signoff/tile_engine.toml --only slack,electrical,clocks,routing --out build/signoff/ci_routed_tile_engine -j 1
+    signoff run signoff/tile_engine.toml --only slack,electrical,clocks,routing --out build/signoff/ci_routed_tile_engine -j 2
   step "scan shift tile_engine, routed" make --no-print-directory scan-sim LEVEL=tile_engine SCAN_STAGE=6_1_finish
   step "port register skew tile_engine" make --no-print-directory check-port-skew LEVEL=tile_engine CHECK_THREADS=1
   step "SLVT share tile_engine" make --no-print-directory check-slvt LEVEL=tile_engine
   step "engine utilization" make --no-print-directory check-utilization
   step "equivalence tile_engine, routed" make --no-print-directory equiv LEVEL=tile_engine EQUIV_STAGE=6_1_finish \
-    THREADS="$engine_threads" EQUIV_THREADS=1 "${engine_routed[@]}"
+    THREADS="$engine_threads" EQUIV_THREADS=2 "${engine_routed[@]}"
   step "equivalence check on a wrong routed engine netlist" make --no-print-directory equiv-bad LEVEL=tile_engine \
-    EQUIV_STAGE=6_1_finish THREADS="$engine_threads" EQUIV_THREADS=1 "${engine_routed[@]}"
+    EQUIV_STAGE=6_1_finish THREADS="$engine_threads" EQUIV_THREADS=2 "${engine_routed[@]}"
 }
 
 # the routed top's checks, on two threads
@@ -176,9 +177,11 @@ top_layout_checks() {
 
 # Threads by phase on 15 cores: the engine's flow 6, the function checks
 # 2 x 3 and the engine's lane 1 first; then the top's flow 8, the function
-# checks 6 and the engine's lane 1; once the top is routed, its equivalence 4
-# (8 for the minute of its synthesis), its two lanes 3, the engine's lane 1
-# and the function checks 6 while they last.
+# checks 6 and the engine's lane 2; once the top is routed, its equivalence 4
+# (8 for the minute of its synthesis), its two lanes 3, the engine's lane 2
+# and the function checks 6 while they last. The top's flow keeps all of its
+# 8 threads busy only in parts of its stages, so the 16 of the middle phase
+# overlap little.
 for level in tile_engine fec; do
   lane "function checks $level" function_checks "$level"
 done
