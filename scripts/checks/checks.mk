@@ -22,7 +22,7 @@ CHECK_PYTHON := python3 scripts/checks
 
 .PHONY: check-slvt check-slvt-bad check-utilization check-utilization-bad check-engine-array check-engine-array-bad \
         check-ir-sum check-ir-sum-bad check-port-skew check-port-skew-bad check-flat-timing check-flat-timing-bad \
-        checks checks-bad
+        check-routed check-routed-bad checks checks-bad
 
 # the check's verdict, with a listed miss let through
 define judged
@@ -102,6 +102,13 @@ check-port-skew-bad:
 # corner in a session of its own
 FLAT_SRAM_LIBS = $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x128.lib
 FLAT_RUNS := func.slow func.fast shift.slow shift.fast
+
+# The export takes each level's latest checkpoint. FLAT_STAGE=6_1_finish holds
+# both levels to their routed database, so that a level whose later stages
+# failed is never timed from its placement instead. A routed stage must also
+# bring the extracted SPEF.
+FLAT_STAGE ?=
+
 check-flat-timing:
 	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
 	@for level in fec tile_engine; do \
@@ -110,6 +117,13 @@ check-flat-timing:
 	        $(call check_session,$(FLAT_DIR)/export.$$level.log,scripts/checks/flat_export.tcl) \
 	        || { grep -E '^(FAIL|Error|\[ERROR)' $(FLAT_DIR)/export.$$level.log | head -5; \
 	             echo "flat timing: FAIL, no netlist of $$level"; exit 1; }; \
+	    if [ -n "$(FLAT_STAGE)" ]; then \
+	        grep -qx 'stage $(FLAT_STAGE)' $(FLAT_DIR)/$$level.source \
+	        || { echo "flat timing: FAIL, $$level read from $$(sed -n 's/^stage //p' $(FLAT_DIR)/$$level.source), not $(FLAT_STAGE)"; exit 1; }; \
+	        case $(FLAT_STAGE) in 5_*|6_*) grep -q '^parasitics extracted' $(FLAT_DIR)/$$level.source \
+	            || { echo "flat timing: FAIL, $$level has no extracted parasitics at $(FLAT_STAGE)"; exit 1; };; esac; \
+	    fi; \
+	    sed "s/^/flat timing: $$level /" $(FLAT_DIR)/$$level.source; \
 	done
 	@for run in $(FLAT_RUNS); do \
 	    mode=$${run%.*}; corner=$${run#*.}; \
@@ -123,6 +137,24 @@ check-flat-timing:
 check-flat-timing-bad:
 	$(call must_fail,flat_timing.py,flat_timing)
 
+# routed slack and router violations of a level's stage (5_3_eco or
+# 6_1_finish), and the same check on a wrong routed stage, which must fail at
+# every planted fault
+ROUTED_STAGE ?= 6_1_finish
+ROUTED_CASE := tests/cases/routed_bad
+check-routed:
+	@python3 scripts/check_slack.py $(LEVEL) $(LEVEL_SOURCE)/reports/$(ROUTED_STAGE).slack $(or $(PENDING),/dev/null)
+
+check-routed-bad:
+	@mkdir -p build/checks/bad
+	@python3 scripts/check_slack.py fec $(ROUTED_CASE)/6_1_finish.slack $(ROUTED_CASE)/pending > build/checks/bad/routed.log 2>&1; \
+	    status=$$?; cat build/checks/bad/routed.log; \
+	    if [ $$status -eq 0 ]; then echo "$@: the check passed a wrong input"; exit 1; fi; \
+	    missed=0; while read -r item; do \
+	        grep -q "^FAIL  $$item:" build/checks/bad/routed.log || { echo "$@: not caught: $$item"; missed=1; }; \
+	    done < $(ROUTED_CASE)/expected.txt; \
+	    [ $$missed -eq 0 ] && echo "$@: every planted fault failed the check"
+
 checks: check-slvt check-utilization check-engine-array check-ir-sum check-port-skew check-flat-timing
 checks-bad: check-slvt-bad check-utilization-bad check-engine-array-bad check-ir-sum-bad check-port-skew-bad \
-            check-flat-timing-bad
+            check-flat-timing-bad check-routed-bad
