@@ -10,6 +10,12 @@ BORDER = 10
 KERNEL_SIDE = 33
 MAP_MAX = 4 * TILE
 EXPOSURE_SIDE = MAP_MAX + 2 * BORDER
+FULL_SCALE = (1 << 40) - 1
+
+# silicon revisions: the base wraps the pixel sum, the ECO saturates it and reports OVERFLOW
+BASE = "base"
+ECO = "eco"
+REVISIONS = (BASE, ECO)
 
 
 # shot records
@@ -51,16 +57,22 @@ class Config:
 
 # intake
 
-def intake(shots, config):
+def intake(shots, config, revision=BASE, trace=None):
     """Return (density, dose, dropped, taken) for a frame's shot words.
 
     taken is the number of records the port takes: up to and including the first with the
-    end bit; later records belong to the next frame."""
+    end bit; later records belong to the next frame. In the ECO revision a sum whose add
+    carries out of bit 39 becomes full scale; trace, if given, gets the index of the first
+    record whose add carries (None if none does) and the count of carrying adds."""
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision!r}")
     side = config.pixels
     sums = np.zeros((side, side), dtype=np.int64)
     last_row = 0
     dropped = 0
     taken = 0
+    first_carry = None
+    carries = 0
     for word in shots:
         taken += 1
         shot = unpack_shot(word)
@@ -71,9 +83,18 @@ def intake(shots, config):
         else:
             last_row = row
             area = shot["width"] * shot["height"] * shot["dose"]
-            sums[row, column] = (int(sums[row, column]) + area) & ((1 << 40) - 1)
+            total = int(sums[row, column]) + area
+            if total > FULL_SCALE:
+                carries += 1
+                if first_carry is None:
+                    first_carry = taken - 1
+                if revision == ECO:
+                    total = FULL_SCALE
+            sums[row, column] = total & FULL_SCALE
         if shot["end"]:
             break
+    if trace is not None:
+        trace.update(first_carry=first_carry, carries=carries, sums=sums)
     shift = config.density_shift
     if shift >= 40:
         density = np.zeros_like(sums)
@@ -241,9 +262,14 @@ def dose_pass(density, dose, exposure, config):
     return new, largest, min(clamped, 0xFFFF)
 
 
-def run_frame(shots, config, folded_kernel):
-    """Whole frame: returns a dict with doses, beats, status and per-iteration figures."""
-    density, dose, dropped, taken = intake(shots, config)
+def run_frame(shots, config, folded_kernel, revision=BASE):
+    """Whole frame: returns a dict with doses, beats, status and per-iteration figures.
+
+    status["overflow"] is STATUS bit 5 after the frame: 1 in the ECO revision where an add
+    carried, always 0 in the base. first_carry is the index of the first record whose add
+    carries, in either revision."""
+    carry = {}
+    density, dose, dropped, taken = intake(shots, config, revision, carry)
     kernel_full = unfold_kernel(folded_kernel)
     limit = max(config.iteration_limit & 0xFF, 1)
     iterations = 0
@@ -267,7 +293,9 @@ def run_frame(shots, config, folded_kernel):
             "converged": int(converged),
             "dropped": dropped,
             "clamped": clamped,
+            "overflow": int(revision == ECO and carry["first_carry"] is not None),
         },
+        "first_carry": carry["first_carry"],
         "history": history,
     }
 
