@@ -3,7 +3,9 @@ FEC interface
 
 This page is everything that can be seen at the ports and registers of ``fec``. A testbench
 written from this page and the arithmetic in the specification (sections Arithmetic and
-Frame sequence) can check the block without looking inside it.
+Frame sequence) can check the block without looking inside it. It covers both revisions of the
+block, which differ only in the pixel sum's overflow (specification, Revisions) and in STATUS
+bit 5, OVERFLOW, which the ECO revision adds.
 
 Clocks and resets
 -----------------
@@ -65,15 +67,15 @@ its reset pin is sampled high (edge 1):
 What a reset of one domain alone does:
 
 * ``rst_n`` alone ends any frame in progress: the shot port closes, the dose port stops, the
-  status returns to idle (busy 0, converged 0, counters 0) and the row sums are cleared again
-  before the next frame opens. The ring keeps answering; a start or kernel write that was
+  status returns to idle (busy 0, converged 0, counters 0, OVERFLOW 0) and the row sums are
+  cleared again before the next frame opens. The ring keeps answering; a start or kernel write that was
   pending in the crossing is dropped and never acts (but see Kernel writes for a pair cut in
   half). While the core is in reset, start and
   kernel writes are refused. The kernel store keeps its contents.
 * ``ring_rst_n`` alone empties the ring stop and resets every configuration register to its
   reset value. A start or kernel write in the crossing is dropped and never acts. A frame
   already running in the core goes on to its end with the configuration it captured, and its
-  dose factors still leave on the dose port.
+  dose factors still leave on the dose port. It leaves the core's OVERFLOW as it was.
 
 Shot port (west)
 ----------------
@@ -295,7 +297,7 @@ that are not listed read 0.
      - STATUS
      - R
      - 0
-     - bit 0 BUSY, bit 1 CONVERGED, bit 2 KERNEL_PENDING, bit 3 START_PENDING, bit 4 CORE_RESET, bit 5 reserved (reads 0)
+     - bit 0 BUSY, bit 1 CONVERGED, bit 2 KERNEL_PENDING, bit 3 START_PENDING, bit 4 CORE_RESET, bit 5 OVERFLOW in the ECO revision (reserved, reads 0, in the base revision)
    * - ``0x1011``
      - ITERATIONS
      - R
@@ -323,9 +325,11 @@ that are not listed read 0.
      - write n carries folded coefficient 2n in bits 15:0 and 2n + 1 in bits 31:16
 
 Configuration registers may be written at any time; a frame uses the values that were in the
-registers when its START write was answered DONE. ITERATIONS, LAST_CHANGE, DROPPED, CLAMPED and
-CONVERGED are copies of the core's status and may lag it by up to 9 ``ring_clk`` cycles while a
-frame runs (a copy every 6 cycles, and 3 to cross); once BUSY reads 0 after a frame they are final.
+registers when its START write was answered DONE. ITERATIONS, LAST_CHANGE, DROPPED, CLAMPED,
+CONVERGED and OVERFLOW are copies of the core's status and may lag it by up to 9 ``ring_clk``
+cycles while a frame runs (a copy every 6 cycles, and 3 to cross): a read taken at the ninth
+``ring_clk`` edge after the core's status changed, or later, shows the change. Once BUSY reads 0
+after a frame they are final.
 
 Start and busy
 ~~~~~~~~~~~~~~
@@ -336,6 +340,40 @@ is REFUSED, and RETRY is seen only just after a ring reset (below). From the ans
 and CONVERGED 0 until the frame has ended: the last dose factor has been taken at the dose port.
 If the core is reset while the start is still crossing, the start is dropped and BUSY returns to
 0. A START write with bit 0 clear is answered DONE and does nothing.
+
+Overflow
+~~~~~~~~
+
+In the ECO revision a pixel sum that passes full scale stays at ``2^40 - 1`` (specification,
+Arithmetic), and STATUS bit 5, OVERFLOW, tells that it happened. The core sets its overflow bit
+with the first add of a frame that carries out of the sum's 40 bits, and the bit then holds
+through the rest of the frame, the iterations and the readout, and after BUSY has fallen, until
+the core takes the next START (frame start) or the core is reset. A shot that only brings a sum to
+exactly full scale, or a shot of area 0 into a full-scale pixel, does not set it. The density of
+a full-scale pixel is that of any other sum, 0xFFFF for DENSITY_SHIFT up to 24, and the dose
+update and readout treat it like any other pixel.
+
+When the ring sees the bit, counting rising ``ring_clk`` edges after an event:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - OVERFLOW in STATUS reads taken
+   * - a shot whose add carries is taken at the shot port, at a ``clk`` edge at which intake is not stalled (``shot_ready`` stays high through the next 8 cycles while shots are offered)
+     - 0 at edges before the shot's own, 1 from the tenth edge on
+   * - frame start (the core takes a START; ``shot_ready`` rises after it)
+     - the previous frame's value from the START's answer up to the ninth edge after ``shot_ready`` rises, then 0 until the frame's first carrying shot
+   * - ``rst_n`` falls
+     - 0 from the ring cycle after STATUS first reads CORE_RESET 1, which is within 40 ns, and 0 after the reset until a frame's first carrying shot
+   * - ``ring_rst_n`` alone
+     - 0 at edges 5 to 7, the core's value from edge 8 (the first status copy)
+
+The bound for a carrying shot follows from the pipeline: its add lands 8 ``clk`` cycles after its
+transfer, which is less than one ring cycle, and the copy then lags by at most 9 ring cycles. Where
+intake stalls, the add follows the stall, and by the time the frame's first dose factor is offered
+every add of the frame has long reached the ring. The base revision reads 0 in bit 5 in every
+case, including a frame whose sums wrap.
 
 Kernel writes
 ~~~~~~~~~~~~~

@@ -13,7 +13,7 @@ The design is built in ASAP7 with a 1.35 GHz core clock and a 100 MHz register r
 registers are specified in the interface document (FEC interface); this document gives the
 function, the arithmetic bit for bit, the units and the sizes. The reference model
 (``model/fec_model.py``) implements the sections Arithmetic and Frame sequence and is the
-expected result for every test case.
+expected result for every test case, in either revision of the block (section Revisions).
 
 Frame sequence
 --------------
@@ -51,10 +51,17 @@ Intake
 ~~~~~~
 
 For a kept shot with width w, height h and dose d, the weighted area ``a = w x h x d`` is exact
-in 40 bits. The sum S(r, c) of its pixel becomes ``(S(r, c) + a) mod 2^40``. Sums start at 0 for
-every frame. The density of a pixel is ``min(S >> DENSITY_SHIFT, 65535)`` (a shift of 40 or more
-gives 0), and its dose starts at INITIAL_DOSE. Every pixel of the map is written at frame start,
-including rows and columns that received no shot.
+in 40 bits. The add ``S(r, c) + a`` of its pixel's sum carries when it reaches 2^40. In the base
+revision the sum wraps and becomes ``(S(r, c) + a) mod 2^40``. In the ECO revision a carrying add
+leaves the sum at full scale, ``2^40 - 1``, so later shots in that pixel add to full scale and
+carry again, and a shot of area 0 leaves a full-scale sum as it is, without a carry. The first
+carrying add of a frame sets OVERFLOW (section Revisions).
+
+Sums start at 0 for every frame. The density of a pixel is ``min(S >> DENSITY_SHIFT, 65535)``
+(a shift of 40 or more gives 0), and its dose starts at INITIAL_DOSE. A full-scale sum is
+converted like any other, so its density is 65535 for shifts up to 24 and ``2^(40 - n) - 1``
+for a shift n of 25 to 39. Every pixel of the map is written at frame start, including rows and
+columns that received no shot.
 
 Tile input
 ~~~~~~~~~~
@@ -190,7 +197,17 @@ columns), 88 words of 40 bits used in each. The regfile samples the read address
 its data is registered at t+1, the sum register loads at t+2 and the regfile writes it at t+3.
 A read therefore misses up to three writes in flight, so a shot whose pixel matches one of the
 three shots before it takes its old sum from the newest of those instead of the regfile; the
-bypass is three deep. A shot in the previous shot's pixel adds in the very next cycle.
+bypass is three deep. A shot in the previous shot's pixel adds in the very next cycle. A shot
+taken at the shot port at edge c passes the skid buffer's output register (c), the four area
+stages (c + 4) and the regfile's address register (c + 5), so its read edge is t = c + 6 and its
+sum loads at c + 8, as long as intake does not stall.
+
+In the ECO revision the add forms ``old sum + area`` over 40 bits with its carry out. Where it
+carries, the new sum is all ones instead of the wrapped value, and that saturated sum is what the
+sum register, the three sums in flight (the bypass) and the regfile write all carry. The overflow
+register is set at the edge at which a carrying add loads the sum register (t + 2), holds until
+the core reset or the next frame start clears it, and a clear wins over a set at the same edge.
+It goes to the ring through the status snapshot in the place of the reserved bit.
 
 The loop is first built plainly: compare against the three previous pixels, four-way select,
 40-bit add, register. It is then restructured with the same cycles at the ports: the compares
@@ -376,8 +393,12 @@ Crossings
   from the START write until the acknowledge, and the core copies it when it sees the request.
 * Kernel write: one at a time, also four-phase; index pair and values held in the ring domain
   until the acknowledge.
-* Status: the core holds a snapshot register, which a ring-side request copies every few ring
-  cycles (four-phase).
+* Status: the core holds a snapshot register, which a ring-side request copies every six ring
+  cycles (four-phase). The request rises at a ring edge, the core loads the snapshot about three
+  core cycles later, and the ring registers the copy three ring edges after the request. A
+  change of the core's status just after a snapshot load is therefore taken by the next load,
+  six ring cycles on, and every ring read taken at the ninth ring edge after the change, or later,
+  shows it.
 * Reset flags: each side synchronizes the other's reset state; a pending request is withdrawn
   when the core is seen in reset, and the core ignores requests while the ring is seen in reset.
 
@@ -491,3 +512,43 @@ full passes to sign-off: long placed paths at the top, and the exposure collecto
 entries, which became a packed array so that sign-off's RTL reader maps them into flops. From
 the freeze on, an RTL change needs a reason from a sign-off report, a review finding or a failing
 test, and its commit names that reason.
+
+Revisions
+---------
+
+The block ships in two revisions that share everything but the pixel sum's overflow. The base
+revision is the frozen RTL. The ECO revision serves the next stepping's four-pass writing, where
+a pixel can take enough dose to pass full scale, and is made as a change to the routed base
+layout rather than a new build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - ECO revision
+   * - Pixel sum on a carry out of bit 39
+     - wraps modulo 2^40
+     - stays at 2^40 - 1
+   * - STATUS bit 5
+     - reserved, reads 0
+     - OVERFLOW: set by a carrying add, cleared by the core reset and by frame start
+   * - Density of a full-scale sum
+     - as for any sum
+     - as for any sum (65535 for shifts up to 24)
+   * - Throughput, latency, ports and every other register
+     - as specified
+     - the same
+
+A single-pass writer never reaches full scale, so both revisions give the same results for its
+frames. The ECO adds about 60 cells in the accumulate loop's region and beside the status
+snapshot: the carry out, the saturating select, the overflow flop with its set and clear, and its
+one new flop goes on an existing clock leaf and scan chain. Its RTL, bench and case changes are
+kept as patches in ``eco/``, which the build applies to a copy of the frozen sources, and the
+reference model takes the revision as an option.
+
+The overflow register follows the pipeline above: a shot taken at edge c whose add carries sets
+it at edge c + 8 when intake does not stall. With the status copy's lag, every STATUS read taken
+at the ninth ``ring_clk`` edge after that edge shows it, and since 8 core cycles are shorter than
+one ring cycle, every read taken at the tenth ``ring_clk`` edge after the shot's transfer does
+(interface, Overflow).
