@@ -25,6 +25,7 @@ include flow/settings/platform.mk
 include flow/settings/$(LEVEL).mk
 include tools/tools.mk
 -include tools/equiv.mk
+-include eco/function.mk
 include tests/scan_shift/scan.mk
 include scripts/checks/checks.mk
 
