@@ -363,7 +363,7 @@ When the ring sees the bit, counting rising ``ring_clk`` edges after an event:
    * - a shot whose add carries is taken at the shot port, at a ``clk`` edge at which intake is not stalled (``shot_ready`` stays high through the next 8 cycles while shots are offered)
      - 0 at edges before the shot's own, 1 from the tenth edge on
    * - frame start (the core takes a START; ``shot_ready`` rises after it)
-     - the previous frame's value from the START's answer up to the ninth edge after ``shot_ready`` rises, then 0 until the frame's first carrying shot
+     - possibly still the previous frame's value from the START's answer up to the ninth edge after ``shot_ready`` rises, then 0 until the frame's first carrying shot
    * - ``rst_n`` falls
      - 0 from the ring cycle after STATUS first reads CORE_RESET 1, which is within 40 ns, and 0 after the reset until a frame's first carrying shot
    * - ``ring_rst_n`` alone
