@@ -541,9 +541,9 @@ layout rather than a new build.
      - the same
 
 A single-pass writer never reaches full scale, so both revisions give the same results for its
-frames. The ECO adds about 60 cells in the accumulate loop's region and beside the status
-snapshot: the carry out, the saturating select, the overflow flop with its set and clear, and its
-one new flop goes on an existing clock leaf and scan chain. Its RTL, bench and case changes are
+frames. The ECO is planned at about 60 cells in the accumulate loop's region and beside the
+status snapshot: the carry out, the saturating select and the overflow flop with its set and
+clear. The flop goes on an existing clock leaf and scan chain. Its RTL, bench and case changes are
 kept as patches in ``eco/``, which the build applies to a copy of the frozen sources, and the
 reference model takes the revision as an option.
 
