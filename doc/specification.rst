@@ -415,7 +415,7 @@ With each flop counted at the size of its scan twin, the engine's cells take 5,7
 and its nine SRAMs 12,640 um\ :sup:`2` (tile_engine-1). At 66% utilization the core needs
 27,814 um\ :sup:`2`, a square of 166.8 um. The SRAMs stand in two tiers of 84 um along the north
 and south edges with a 12 um strip between them, so the core is 180.09 um tall and, to keep the
-utilization, 154.49 um wide (die 156.65 x 182.25 um with a 1.08 um margin). The tiers take 70%
+utilization, 154.60 um wide (die 156.76 x 182.25 um with a 1.08 um margin, tile_engine-13). The tiers take 70%
 of the width at the far side from the port edge, in facing pairs (MY, channel, R0), which leaves
 channels of 12.2 um for the read registers and a 46 um zone at the port edge for the pipe and the
 port logic. All ports are on the west edge on M4. The engine routes on M2 to M6, and its supply
@@ -426,7 +426,7 @@ Top
 
 The top's width is the sum of its bands from west to east: the intake strip (20 um) and the
 regfile column, the west field of three macro columns with its 20 um channel and 45 um logic band
-(198.2 um in all), the engine array of 2 x 156.65 um with a 10 um channel (323.5 um), and the east
+(198.2 um in all), the engine array of 2 x 156.76 um with a 10 um channel (323.5 um), and the east
 field with the merge strip (185.9 um). The two columns of each field that stand back to back keep
 1.08 um apart, since their obstructions and supply pins on M1 to M4 would otherwise break the
 spacing rules. At the 1.4 : 1 aspect ratio that gives a core of 707.67 x 505.71 um and a die of
