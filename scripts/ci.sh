@@ -123,6 +123,15 @@ function_checks() {
     signoff run "signoff/$1.toml" --only lock,design,bench,mutants,coverage --out "build/signoff/ci_$1" -j "$function_threads"
 }
 
+# the ECO revision's bench on the patched RTL, and on the base RTL, where its
+# overflow run must fail
+eco_function_checks() {
+  step "eco bench" make --no-print-directory eco-bench ECO_THREADS=2
+  step "eco bench, four-state" make --no-print-directory eco-bench-four-state
+  step_fails "eco bench on the base RTL" make --no-print-directory eco-bench-four-state \
+    ECO_DIR=build/eco_base ECO_PATCHES=eco/bench.patch
+}
+
 # the engine's checks on its placed database, while the engine is routed
 engine_placed_checks() {
   step "early signoff tile_engine" \
@@ -185,6 +194,7 @@ top_layout_checks() {
 for level in tile_engine fec; do
   lane "function checks $level" function_checks "$level"
 done
+lane "eco function checks" eco_function_checks
 
 # the project's checks on bad inputs
 step "layout and timing checks on wrong inputs" make --no-print-directory checks-bad
