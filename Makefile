@@ -251,3 +251,5 @@ signoff-levels:
 
 clean-level:
 	rm -rf $(B)
+
+include flow/handoff.mk
