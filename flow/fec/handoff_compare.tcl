@@ -4,7 +4,8 @@ lassign $argv original handed_over result
 set tolerance 0.01
 
 # Every line must be a corner, a table header or rule, a group's slack or a
-# warning of the timer. Both sides must give the same warnings.
+# warning of the timer. A warning that only the original session gives is
+# listed; one that only the handed-over constraints give fails.
 proc read_slacks {file} {
     set slacks {}
     set warnings {}
@@ -50,9 +51,11 @@ proc read_slacks {file} {
 lassign [read_slacks $original] before warnings_before
 lassign [read_slacks $handed_over] after warnings_after
 set failed 0
-if {[lsort $warnings_before] ne [lsort $warnings_after]} {
-    puts "warnings differ: [join $warnings_before {; }] against [join $warnings_after {; }]"
-    set failed 1
+foreach line $warnings_after {
+    if {$line ni $warnings_before} {
+        puts "only with the handed-over constraints: $line"
+        set failed 1
+    }
 }
 set output [open $result w]
 puts $output [format "%-8s %-6s %12s %12s %8s" corner check original handed_over groups]
@@ -83,7 +86,7 @@ foreach corner {slow typical fast} {
     }
 }
 foreach line $warnings_before {
-    puts $output "both: $line"
+    puts $output "[expr {$line in $warnings_after ? {both} : {original only}}]: $line"
 }
 close $output
 if {$failed} {

@@ -55,7 +55,20 @@ foreach corner $corners {
     report_checks -scenes $corner -path_delay max -format slack_only >> $slacks
     report_checks -scenes $corner -path_delay min -format slack_only >> $slacks
 }
+# Written out again, the handed-over constraints must give the very file that
+# the resolve step wrote, so that every command of the original survived.
+proc body {file} {
+    set input [open $file]
+    set lines [lsearch -all -inline -not -regexp [split [read $input] \n] {^#}]
+    close $input
+    return $lines
+}
 if {$step eq "check"} {
+    write_sdc -no_timestamp -digits 4 $work/${mode}_rewritten.sdc
+    if {[body $work/${mode}_rewritten.sdc] ne [body $work/${mode}_written.sdc]} {
+        puts "handoff: fec_$mode.sdc written out again differs from the constraints it came from"
+        exit 1
+    }
     exit
 }
 
