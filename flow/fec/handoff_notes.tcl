@@ -47,7 +47,10 @@ puts $output "Port delays in the layout's constraints count from the mean clock 
 puts $output "the port registers. The SDC files fix that as a -reference_pin, chosen with"
 puts $output "all three corners loaded, so it is the register nearest the mean at every"
 puts $output "corner. Sign-off times one corner a session and picks the register for that"
-puts $output "corner alone, so its budgets can differ from these by the offsets below (ps)."
+puts $output "corner alone, so its budgets can differ a little from these. The tables give"
+puts $output "each reference register's arrival, midway between early and late, against"
+puts $output "the mean of each corner (ps). The early and late arrivals of two registers"
+puts $output "can differ by more, because their clock paths are derated apart."
 foreach mode {func shift} {
     puts $output ""
     puts $output "$mode mode"
