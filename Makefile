@@ -252,3 +252,5 @@ signoff-levels:
 
 clean-level:
 	rm -rf $(B)
+
+include flow/handoff.mk
