@@ -25,6 +25,7 @@ include flow/settings/platform.mk
 include flow/settings/$(LEVEL).mk
 include tools/tools.mk
 -include tools/equiv.mk
+-include eco/function.mk
 -include eco/eco.mk
 include tests/scan_shift/scan.mk
 include scripts/checks/checks.mk
@@ -252,3 +253,5 @@ signoff-levels:
 
 clean-level:
 	rm -rf $(B)
+
+include flow/handoff.mk
