@@ -10,7 +10,9 @@
 #   make ir LEVEL=fec                 static IR drop estimate of the placed level
 #   make early LEVEL=fec              sign-off's early checks on the placed level
 #   make ci-flow                      both levels as far as the flow goes
-#   make signoff                      both levels to GDS, then sign-off and the project's own checks
+#   make eco                          the overflow ECO revision from the routed top (eco/)
+#   make handoff REVISION=base        hand-off views of a revision under build/handoff/
+#   make signoff                      both levels and the ECO revision to GDS, sign-off, the project's own checks
 
 LEVEL ?= tile_engine
 THREADS ?= 8
@@ -208,6 +210,8 @@ own-checks:
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	bash tests/reset_x/run.sh || status=1; \
+	$(MAKE) --no-print-directory eco-scan-sim || status=1; \
+	$(MAKE) --no-print-directory eco-equiv EQUIV_MEMORY=30 EQUIV_WALL=1800 || status=1; \
 	exit $$status
 
 signoff:
@@ -221,9 +225,11 @@ signoff:
 	exit $$status
 
 # The schedule: the engine's GDS and views first; then the engine's sign-off
-# beside the top's build, and the top's sign-off once both are done (its power
-# and levels checks read the engine's report, and the two sign-offs together
-# would pass the machine's memory). Each step prints its start and end.
+# beside the top's build and the ECO revision's build, then the top's sign-off
+# and the ECO revision's. A top sign-off holds over 20 GB in its own process
+# and runs sessions of up to 15 GB, so no other sign-off runs beside it, and
+# its power and levels checks read the engine's report. Each step prints its
+# start and end.
 ENGINE_SIGNOFF_JOBS ?= 6
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -239,6 +245,11 @@ signoff-levels:
 	if $(MAKE) --no-print-directory gds LEVEL=fec B=build/flow/fec THREADS=$(THREADS); then top=1; \
 	else echo "signoff: the top did not reach its GDS"; status=1; top=0; fi; \
 	echo "signoff: top build end $$(date -u +%FT%TZ)"; \
+	eco=0; if [ $$top = 1 ]; then \
+	    if $(MAKE) --no-print-directory eco; then eco=1; \
+	    else echo "signoff: the ECO revision did not reach its GDS"; status=1; fi; \
+	    echo "signoff: ECO build end $$(date -u +%FT%TZ)"; \
+	fi; \
 	if [ -n "$$engine_pid" ]; then \
 	    wait $$engine_pid; cat build/logs/signoff_tile_engine.log; \
 	    [ "$$(cat build/logs/signoff_tile_engine.rc)" = 0 ] || status=1; \
@@ -248,6 +259,11 @@ signoff-levels:
 	    echo "signoff: top sign-off start $$(date -u +%FT%TZ)"; \
 	    signoff run signoff/fec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	    echo "signoff: top sign-off end $$(date -u +%FT%TZ)"; \
+	fi; \
+	if [ $$eco = 1 ]; then \
+	    echo "signoff: ECO sign-off start $$(date -u +%FT%TZ)"; \
+	    signoff run signoff/fec_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	    echo "signoff: ECO sign-off end $$(date -u +%FT%TZ)"; \
 	fi; \
 	exit $$status
 
