@@ -196,6 +196,9 @@ for level in tile_engine fec; do
 done
 lane "eco function checks" eco_function_checks
 
+# the ECO revision's sign-off configuration reads
+step "ECO sign-off configuration" signoff validate signoff/fec_eco.toml
+
 # the project's checks on bad inputs
 step "layout and timing checks on wrong inputs" make --no-print-directory checks-bad
 step_fails "slack check on a pending list without the slack rows" \
