@@ -33,6 +33,7 @@ folder with the trees of 47322c6 and 3bddd8d. fec-signoff-1 is the whole
 sign-off run on fec-36 and fec-signoff-2 that on fec-38 (rebuilt at 6566779), their slack and
 hold sign-off's (mission mode, SS and FF), fec-signoff-2's DRC count that of sign-off's routing
 check. tile_engine-13 is the engine rebuilt from an empty folder at 6566779 and signed off again.
+fec-eco-1 is the overflow ECO on fec-38's routed database, its slack and hold the flow's.
 
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
 Run             Commit   Level        Stage      WNS     TNS         Hold   Overflow  DRC  Area     Cells
@@ -105,4 +106,5 @@ fec-t7          3bddd8d  fec          routed     +35.7   0           +11.2  n/a 
 fec-38          3bddd8d  fec          routed     +35.7   0           +11.2  n/a       0    n/a      n/a
 fec-signoff-1   714613b  fec          sign-off   +14.0   0           +10.5  n/a       n/a  n/a      n/a
 fec-signoff-2   6566779  fec          sign-off   +24.0   0           +10.5  n/a       0    n/a      n/a
+fec-eco-1       659b9de  fec ECO      ECO        +30.4   0           +10.8  n/a       0    n/a      n/a
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
