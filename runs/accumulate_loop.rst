@@ -120,3 +120,24 @@ each drive 40 bits through two buffers (about 55 ps); a copy of each select
 register for each half of the word would take most of that back, if the
 margin shrinks after the tree. The tighter bound costs little: the fence
 held 1,441 cells at 540 ps and 1,483 at 500 ps.
+
+Routed, in both revisions
+-------------------------
+
+On the routed top the loop kept its margin through the clock tree and routing, and the
+overflow ECO (fec-eco-1) spent most of it. The figures are the flow's, on its own extraction at
+SS with the clock tree built:
+
+================================  ==========  ==================================================
+Layout                            Loop slack  Worst loop path
+================================  ==========  ==================================================
+fec-38, base revision             +88.7 ps    ``select_file[1]`` to ``write_data[49]``
+fec-eco-1, ECO revision           +30.4 ps    ``select_file[3]`` to ``write_data[46]``
+================================  ==========  ==================================================
+
+The ECO's path adds the carry out of bit 39, a strong buffer to the 47 saturation ORs and the
+OR itself, about 58 ps, against the plan's estimate of about 100 ps. The sign-off command does
+not time the loop on its own, and its figures for the design as a whole read about 12 ps worse
+than the flow's on fec-38 (+24.0 against +35.6 ps). The loop's worst path at sign-off, in either
+revision, has not been taken from a sign-off run yet.
+
