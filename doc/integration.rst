@@ -454,7 +454,8 @@ scale in a pixel sum. The ECO revision is for the next stepping's four-pass writ
      - a script on the base's routed database, with the RTL change as a patch in ``eco/``
    * - Cells
      - as above
-     - a few tens of top-level cells added and one flop
+     - 64 top-level cells added, the overflow flop among them, none moved, and 13 given a
+       faster threshold voltage in place (fec-eco-1)
    * - Chain 64
      - 462 flops
      - 463 flops
@@ -469,7 +470,9 @@ cycles while a frame runs, and it is final once BUSY reads 0. With one more flop
 kind, chain 64 holds an odd number of flops in the ECO revision, so its pattern comes out
 inverted where the base's does not. The saturation sits inside the accumulate loop, which
 keeps 242.6 ps of placed slack at SS in the base for it (fec-36, and the same in fec-38's
-placement report), against the 130 ps that the specification reserves.
+placement report), against the 130 ps that the specification reserves. Routed, the loop has
++88.7 ps at SS in the base and +30.4 ps in the ECO revision, by the flow's own extraction
+(fec-38 and fec-eco-1).
 
 The ECO keeps the footprint, the pins and the supply straps, so either revision fits the same
 place in the chip. Its views are written again from its own database. Its layout figures,

@@ -10,15 +10,16 @@ and status sit on a 100 MHz register ring. The top level `fec` holds 26 map and 
 
 ![routed top level](runs/fec-38.png)
 
-**Status: the engine is signed off; the top has passed every check of a whole sign-off run but
-one, which failed on a stale pending row.** `tile_engine` passes every sign-off check (SIGNOFF
-PASS, runs tile_engine-12 and tile_engine-13). The top `fec` is routed to GDS at full size with
-no router violation. Its whole sign-off run on the layout fec-38, which HEAD builds
-(fec-signoff-2), ran every check to its end: 28 passed, among them drc (0 violations), routing,
-clocks, slack, gatesim, mutants and ir. The one failure was the drc check's pending row `fec:drc`,
-left from the unfinished deck of fec-signoff-1, under which nothing failed; the row has come out
-since, drc alone then passed (fec_drc_2, a partial run), and no whole run has been made without it. The RTL is frozen at commit `fb66679` (see
-below). Open items stand in `signoff/pending`; run records are in `runs/`.
+**Status: both levels are signed off (tile_engine and fec SIGNOFF PASS from one `make signoff`,
+@@SIGNOFF3@@); the overflow ECO revision is built within its bounds but not yet proved or
+signed off.** The top `fec` and its four `tile_engine` copies are routed to GDS at full size with
+no router violation. `make signoff` from an empty build folder rebuilt both levels and signed
+them off in one run (fec-signoff-3 and tile_engine-14, @@COMMIT@@). The ECO revision of the
+next stepping (saturating pixel sums and a sticky OVERFLOW bit in STATUS) is made by `make eco`
+on the base's routed database: 64 cells added, none moved (bound 200), loop setup +30.4 ps at SS
+by the flow (fec-eco-1). Its equivalence proof and its own sign-off have not run yet. The RTL is
+frozen at commit `fb66679` (see below). Open items stand in `signoff/pending`; run records are
+in `runs/`.
 
 ## Targets and results
 
@@ -112,15 +113,48 @@ sign-off's gatesim check failed on it in fec-signoff-1. Synthesis gives the same
 
     make gds abstract LEVEL=tile_engine THREADS=6   # the engine to GDS and its views for the top
     make gds LEVEL=fec                              # the top to GDS
-    make signoff                                    # both levels, sign-off, then the project's own checks
+    make eco                                        # the ECO revision from the top's routed database
+    make handoff REVISION=base                      # hand-off views under build/handoff/base (or eco)
+    make signoff                                    # every level, sign-off, then the project's own checks
 
 Each stage saves a database under `build/flow/LEVEL` and is redone only when the content of its
 inputs changes. The engine is always built with six threads (`ENGINE_THREADS`) and the top with
-eight, so that a build repeats exactly. From an empty folder the engine reaches its GDS and views
-in about 3 minutes and the top its GDS in about 18 (tile_engine-13, fec-signoff-2). The engine's
-whole sign-off takes about 40 minutes; the top's took 3 hours 48 minutes with `-j 8`, its own
-process peaking at 36 GB (fec-signoff-2), and the top's levels check reads the engine's report in
-`build/signoff/tile_engine`, so the engine's run comes first.
+eight, so that a build repeats exactly: the top rebuilt from an empty folder gives the same final
+DEF as before (sha256 `9028ffc5...`, fec-38). `make eco` builds `build/flow/fec_eco` from the
+base's routed database and the RTL with `eco/rtl.patch` applied in `build/eco/src` (about 10
+minutes, fec-eco-1), and `make handoff` writes the GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF and standalone SDC of a revision (about 22 minutes and 5 GB a revision).
+
+### Sign-off schedule
+
+`make signoff` builds the engine, then runs the engine's sign-off (`-j 6`) beside the top's
+build and the ECO revision's build, then the top's sign-off and the ECO revision's (`-j 8` each),
+and then the project's own checks. Each step prints its start and end. Measured:
+
+| Step | fec-signoff-2 (machine to itself) | make signoff run of fec-signoff-3 (shared) |
+|---|---|---|
+| Engine to GDS and views | 3 min | @@T_ENGINE@@ |
+| Engine sign-off, `-j 6` (beside the top's build) | | @@T_ENGINE_SO@@ |
+| Top to GDS | 18 min | @@T_TOP@@ |
+| Top sign-off, `-j 8` | 3 h 48 min | @@T_TOP_SO@@ |
+| Own checks | | @@T_OWN@@ |
+| Whole | | @@T_WHOLE@@ |
+
+The fec-signoff-3 run shared the machine with other work (up to about 10 GB and 6 cores), and
+its ECO steps had not yet joined `make signoff`.
+
+The top's sign-off is bound by memory, not by cores. In fec-signoff-2 its own process held 20 to
+24 GB from the first half hour on, and 28 to 32 GB before that, and its large sessions (timing,
+power, IR drop and each of the routing check's 24 strips) took up to 15 GB each, so only one of
+them ran at a time. The strips need 1.5 to 3 minutes of work each, but from 23 minutes on they
+waited up to an hour each behind the timing (38 to 158 minutes), power (38 to 118) and IR drop
+(119 to 184) sessions, and the last ended at 228 minutes. The machine's 48 GB therefore hold one
+top sign-off at a time, and the ECO revision's sign-off must follow the base's. With the engine's
+sign-off, the top's build and the ECO's build side by side (about 31 minutes), the two top
+sign-offs one after the other (2 x 3 h 48 min) and the own checks after them (about 45 minutes
+with the ECO's equivalence at 30 GB), `make signoff` with the ECO revision comes to about
+8 h 50 min. That is about 1 h 50 min over the seven hours that a session allows, and no choice of
+`-j` shortens the memory-bound part. The release run will measure it.
 
 ## Test command
 
