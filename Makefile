@@ -207,7 +207,7 @@ own-checks:
 	    $(MAKE) --no-print-directory check-port-skew LEVEL=$$level || status=1; \
 	done; \
 	for target in check-utilization check-engine-array check-ir-sum check-flat-timing; do \
-	    $(MAKE) --no-print-directory $$target || status=1; \
+	    $(MAKE) --no-print-directory $$target FLAT_STAGE=6_1_finish || status=1; \
 	done; \
 	bash tests/reset_x/run.sh || status=1; \
 	$(MAKE) --no-print-directory eco-scan-sim || status=1; \
