@@ -27,6 +27,7 @@ include tools/tools.mk
 -include tools/equiv.mk
 include tests/scan_shift/scan.mk
 include scripts/checks/checks.mk
+-include tests/proofs/proofs.mk
 
 export LEVEL TOP FLOW_HOME TECH_LEF CELL_LEF MACRO_LEF SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_SLOW_LIBS \
        MACRO_TYPICAL_LIBS MACRO_FAST_LIBS SDC RC_TCL RC_RULES TRACKS_TCL DONT_USE PNR_HOOKS

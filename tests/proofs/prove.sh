@@ -1,9 +1,11 @@
 #!/bin/sh
-# Proves the lemmas in tests/proofs/lemmas.sv for the mutants' bits, and refutes each for a
-# bit that matters, so that a proof that cannot fail is noticed. Run from the repository root.
+# Proves the lemmas behind the mutants that no port shows (runs/mutants.rst), and refutes each
+# for a neighbouring wrong statement, so that a proof that cannot fail is noticed. A proof that
+# ends undecided, in an error or in a time-out counts as failed. Run from the repository root.
 log=build/proofs
 mkdir -p $log
 status=0
+proof_time=${PROOF_TIME:-900}
 
 check() {
   module=$1
@@ -16,11 +18,72 @@ check() {
   elif grep -q "SAT proof finished - model found: FAIL" $log/${module}_$bit.log; then found=refuted
   else found=error; fi
   if [ "$result" = "$expect" ] && [ "$found" = "$expect" ]; then verdict=PASS; else verdict=FAIL; status=1; fi
-  printf '%-4s %-14s bit %-2s %s (expected %s)\n' $verdict $module $bit $found $expect
+  printf '%-4s %-24s %-12s %s (expected %s)\n' $verdict $module "bit $bit" $found $expect
 }
 
 check rounding_sum 3 proved
 check rounding_sum 13 refuted
 check folded_pair 4 proved
 check folded_pair 3 refuted
+
+# Sequential lemmas. The RTL is read without its concurrent assertions, as the mutant check
+# reads it, and the kit's clock gate from its simulation model; the gated registers then
+# become registers with an enable.
+rtl=$log/rtl
+rm -rf $rtl
+mkdir -p $rtl
+for file in rtl/fec_pkg.sv rtl/common/*.sv rtl/top/*.sv rtl/engine/*.sv; do
+  sed '/assert property/d' $file > $rtl/$(basename $file)
+done
+cp sim/cells/ICGx1_ASAP7_75t_L.v tests/proofs/*.sv $rtl/
+
+# name, harness, parameter setting or -, mode, depth, expected, RTL files
+formal() {
+  name=$1
+  top=$2
+  setting=$3
+  mode=$4
+  depth=$5
+  expect=$6
+  shift 6
+  if [ "$setting" = - ]; then setting=""; else setting="-G $setting"; fi
+  rm -rf $log/$name
+  {
+    echo "[options]"
+    echo "mode $mode"
+    echo "depth $depth"
+    echo
+    echo "[engines]"
+    echo "smtbmc yices"
+    echo
+    echo "[script]"
+    echo "read_verilog -sv ICGx1_ASAP7_75t_L.v"
+    echo "read_slang fec_pkg.sv $* --top $top $setting"
+    echo "prep -top $top"
+    echo "flatten"
+    echo "formalff -declockgate"
+    echo "memory_map"
+    echo "opt_clean"
+    echo
+    echo "[files]"
+    echo "$rtl/ICGx1_ASAP7_75t_L.v"
+    echo "$rtl/fec_pkg.sv"
+    for file in "$@"; do echo "$rtl/$file"; done
+  } > $log/$name.sby
+  timeout $proof_time sby -f $log/$name.sby > $log/$name.log 2>&1
+  if grep -q "DONE (PASS" $log/$name.log; then found=proved
+  elif grep -q "DONE (FAIL" $log/$name.log; then found=refuted
+  else found=error; fi
+  if [ "$found" = "$expect" ]; then verdict=PASS; else verdict=FAIL; status=1; fi
+  printf '%-4s %-24s %-12s %s (expected %s)\n' $verdict $name "$mode $depth" $found $expect
+}
+
+# resets that reload during the reset
+formal readout_done readout_done_reload - prove 6 proved clock_gate.sv readout.sv reset_reload.sv
+formal readout_done_bad readout_done_reload SETTLE=2 bmc 8 refuted clock_gate.sv readout.sv reset_reload.sv
+formal readout_request readout_request_reload - prove 6 proved clock_gate.sv readout.sv reset_reload.sv
+formal readout_request_bad readout_request_reload SETTLE=2 bmc 8 refuted clock_gate.sv readout.sv reset_reload.sv
+formal port_valid port_valid_reload - prove 6 proved clock_gate.sv engine_output.sv engine_port.sv reset_reload.sv
+formal port_valid_bad port_valid_reload SETTLE=3 bmc 8 refuted clock_gate.sv engine_output.sv engine_port.sv reset_reload.sv
+
 exit $status
