@@ -37,7 +37,26 @@ for file in rtl/fec_pkg.sv rtl/common/*.sv rtl/top/*.sv rtl/engine/*.sv; do
 done
 cp sim/cells/ICGx1_ASAP7_75t_L.v tests/proofs/*.sv $rtl/
 
-# name, harness, parameter setting or -, mode, depth, expected, RTL files
+# mutated copies that a harness compares with the RTL; a substitution that matches nothing
+# stops the run
+mutate() {
+  source=$1
+  copy=$2
+  shift 2
+  sed "$@" $rtl/$source > $rtl/$copy
+  if cmp -s $rtl/$source $rtl/$copy; then
+    echo "FAIL $copy: the substitution changed nothing"
+    status=1
+  fi
+}
+
+mutate readout.sv readout_open.sv -e 's/^module readout (/module readout_open (/' \
+  -e 's/(running || start || !reset_n)/(1'"'"'b1)/'
+mutate readout.sv readout_late.sv -e 's/^module readout (/module readout_late (/' \
+  -e 's/(running || start || !reset_n)/(running || !reset_n)/'
+
+# name, harness, setting (a parameter, -G NAME=VALUE, or a define, -D NAME=VALUE) or -, mode,
+# depth, expected, RTL files
 formal() {
   name=$1
   top=$2
@@ -46,7 +65,7 @@ formal() {
   depth=$5
   expect=$6
   shift 6
-  if [ "$setting" = - ]; then setting=""; else setting="-G $setting"; fi
+  if [ "$setting" = - ]; then setting=""; fi
   rm -rf $log/$name
   {
     echo "[options]"
@@ -80,10 +99,14 @@ formal() {
 
 # resets that reload during the reset
 formal readout_done readout_done_reload - prove 6 proved clock_gate.sv readout.sv reset_reload.sv
-formal readout_done_bad readout_done_reload SETTLE=2 bmc 8 refuted clock_gate.sv readout.sv reset_reload.sv
+formal readout_done_bad readout_done_reload '-G SETTLE=2' bmc 8 refuted clock_gate.sv readout.sv reset_reload.sv
 formal readout_request readout_request_reload - prove 6 proved clock_gate.sv readout.sv reset_reload.sv
-formal readout_request_bad readout_request_reload SETTLE=2 bmc 8 refuted clock_gate.sv readout.sv reset_reload.sv
+formal readout_request_bad readout_request_reload '-G SETTLE=2' bmc 8 refuted clock_gate.sv readout.sv reset_reload.sv
 formal port_valid port_valid_reload - prove 6 proved clock_gate.sv engine_output.sv engine_port.sv reset_reload.sv
-formal port_valid_bad port_valid_reload SETTLE=3 bmc 8 refuted clock_gate.sv engine_output.sv engine_port.sv reset_reload.sv
+formal port_valid_bad port_valid_reload '-G SETTLE=3' bmc 8 refuted clock_gate.sv engine_output.sv engine_port.sv reset_reload.sv
+
+# clock gates held open
+formal readout_gate readout_gate_open '-D COPY=readout_open' prove 8 proved clock_gate.sv readout.sv readout_open.sv readout_late.sv readout_gate.sv
+formal readout_gate_bad readout_gate_open '-D COPY=readout_late' bmc 10 refuted clock_gate.sv readout.sv readout_open.sv readout_late.sv readout_gate.sv
 
 exit $status
