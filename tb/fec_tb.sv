@@ -2007,4 +2007,6 @@ module fec_tb;
     finish_run();
   end
 
+  `include "tb/frame_cycles.svh"
+
 endmodule
