@@ -80,6 +80,7 @@ formal() {
     echo "read_slang fec_pkg.sv $* --top $top $setting"
     echo "prep -top $top"
     echo "flatten"
+    echo "setundef -undriven -anyseq"
     echo "formalff -declockgate"
     echo "memory_map"
     echo "opt_clean"
@@ -104,6 +105,10 @@ formal readout_request readout_request_reload - prove 6 proved clock_gate.sv rea
 formal readout_request_bad readout_request_reload '-G SETTLE=2' bmc 8 refuted clock_gate.sv readout.sv reset_reload.sv
 formal port_valid port_valid_reload - prove 6 proved clock_gate.sv engine_output.sv engine_port.sv reset_reload.sv
 formal port_valid_bad port_valid_reload '-G SETTLE=3' bmc 8 refuted clock_gate.sv engine_output.sv engine_port.sv reset_reload.sv
+
+# a crossing's returning credit in the quiet flag
+formal credit_quiet credit_quiet - prove 10 proved clock_gate.sv engine_port.sv row_split.sv exposure_address.sv exposure_collector.sv exposure_bank.sv exposure_side.sv exposure.sv sram_256x256.sv credit_quiet.sv
+formal credit_quiet_bad credit_quiet '-G WAIT=6' bmc 32 refuted clock_gate.sv engine_port.sv row_split.sv exposure_address.sv exposure_collector.sv exposure_bank.sv exposure_side.sv exposure.sv sram_256x256.sv credit_quiet.sv
 
 # clock gates held open
 formal readout_gate readout_gate_open '-D COPY=readout_open' prove 8 proved clock_gate.sv readout.sv readout_open.sv readout_late.sv readout_gate.sv
