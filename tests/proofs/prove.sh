@@ -52,6 +52,12 @@ mutate() {
 
 mutate readout.sv readout_open.sv -e 's/^module readout (/module readout_open (/' \
   -e 's/(running || start || !reset_n)/(1'"'"'b1)/'
+mutate engine_read.sv engine_read_lower.sv -e 's/^module engine_read (/module engine_read_lower (/' \
+  -e '/^      PASS_ROWS: begin$/a\        lower_macro = {1'"'"'b1, time_q[4]};' \
+  -e '/^      PASS_COLUMNS: begin$/a\        lower_macro = {1'"'"'b1, time_q[4]};'
+mutate engine_read.sv engine_read_wrong.sv -e 's/^module engine_read (/module engine_read_wrong (/' \
+  -e '/^      PASS_ROWS: begin$/a\        lower_macro = {1'"'"'b1, !time_q[4]};' \
+  -e '/^      PASS_COLUMNS: begin$/a\        lower_macro = {1'"'"'b1, !time_q[4]};'
 mutate readout.sv readout_late.sv -e 's/^module readout (/module readout_late (/' \
   -e 's/(running || start || !reset_n)/(running || !reset_n)/'
 
@@ -105,6 +111,10 @@ formal readout_request readout_request_reload - prove 6 proved clock_gate.sv rea
 formal readout_request_bad readout_request_reload '-G SETTLE=2' bmc 8 refuted clock_gate.sv readout.sv reset_reload.sv
 formal port_valid port_valid_reload - prove 6 proved clock_gate.sv engine_output.sv engine_port.sv reset_reload.sv
 formal port_valid_bad port_valid_reload '-G SETTLE=3' bmc 8 refuted clock_gate.sv engine_output.sv engine_port.sv reset_reload.sv
+
+# the lower point's macro where the point is cleared
+formal read_lower read_lower_pair '-D COPY=engine_read_lower' prove 8 proved engine_read.sv engine_read_lower.sv engine_read_wrong.sv read_lower.sv
+formal read_lower_bad read_lower_pair '-D COPY=engine_read_wrong' bmc 12 refuted engine_read.sv engine_read_lower.sv engine_read_wrong.sv read_lower.sv
 
 # a crossing's returning credit in the quiet flag
 formal credit_quiet credit_quiet - prove 10 proved clock_gate.sv engine_port.sv row_split.sv exposure_address.sv exposure_collector.sv exposure_bank.sv exposure_side.sv exposure.sv sram_256x256.sv credit_quiet.sv
