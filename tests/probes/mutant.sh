@@ -1,7 +1,8 @@
 #!/bin/sh
 # Hand check of a mutant: builds the bench on a copy of the RTL with one mutation patch written
-# in, outside the repository, and runs the given bench runs from the start state of sign-off's
-# mutant runs (every flop at 1). With "none" for the patch the copy is the RTL itself.
+# in, outside the repository, and runs the given bench runs as sign-off's mutant runs do: every
+# flop starting at 1 and no RTL assertion, since the mutants are drawn on the RTL without its
+# assertions. With "none" for the patch the copy is the RTL itself.
 # Run from the repository root: tests/probes/mutant.sh tests/probes/mutants/NAME.patch RUN...
 set -e
 root=$(pwd)
@@ -25,7 +26,7 @@ make -s -f tests/bench.mk build/bench/random/Vfec_tb BENCH_THREADS=$threads
 # a run that ends without BENCH PASS counts as caught
 caught=0
 for run in "$@"; do
-  build/bench/random/Vfec_tb +verilator+seed+1 +verilator+rand+reset+$start +test=$run \
+  build/bench/random/Vfec_tb +verilator+seed+1 +verilator+rand+reset+$start +verilator+noassert +test=$run \
     +period_ns=0.7407 > $run.log 2>&1 || true
   result=$(grep "^BENCH" $run.log | tail -1)
   [ "$result" = "BENCH PASS" ] || caught=$((caught + 1))
