@@ -27,6 +27,8 @@ fec            c2_mut_fec_s2     8edd60f  21 of 30      16 of 20
 fec            c2_mut_fec_s2b    73f6f48  22 of 30      16 of 20
 fec            c3_mut            e31fc2a  27 of 30      18 of 20
 fec            c3_mut_s2         e31fc2a  24 of 30      16 of 20
+fec            mut_s2_base       1f65f7c  24 of 30      16 of 20
+fec            mut_check         db6b524  MUT_CHECK_ALL  MUT_CHECK_CONTROL
 =============  ================  =======  ============  ==============  ======================
 
 tile_engine-10 is the engine's whole sign-off run of that run record. The c2 runs are the
@@ -36,12 +38,208 @@ ran at 0c8b1cb, whose RTL and benches are those of 8edd60f. From fb66679 on the 
 queue entries are a packed array, so the command's prover can read the top. In c2_mut_fec3 it
 proved the kernel store's ``32 - read_frequency`` survivor equivalent and drew another mutant
 in its place. c3_mut and c3_mut_s2 (seed 2) ran ``signoff run signoff/fec.toml --only
-lock,design,bench,coverage,mutants -j 3`` on the RTL and benches of e31fc2a. c3_mut left the
+lock,design,bench,coverage,mutants -j 3`` on the RTL and benches of e31fc2a. mut_s2_base
+(``--only mutants --seed 2 -j 2``, 36 minutes) repeated the seed-2 draw on 1f65f7c, whose RTL
+differs from e31fc2a only in the assertions' reset flag, and left the same ten survivors with
+one set aside (``kernel_store.sv:156``, by the command's rule). mut_check (``--only mutants
+-j 2``) ran the default draw on the bench with the frame schedule check. c3_mut left the
 same five survivors as c2_mut_fec3. The first top draw left six survivors, and the ``quadrants`` and ``status`` runs
 were added for them. They catch an inverted dose-lane start, a CLAMPED copy outside the
 decision state and a lost reset on an exposure side's remote write pointer. The sequencer's
 registered intake clear stuck at 1, a survivor at f1aa2ea, is caught since the bench sends a
 START at every ring edge after a core reset (``core_reset`` in c2_mut_fec).
+
+Survivors of the current draws
+------------------------------
+
+The default draw is that of c3_mut and fec-signoff-2, the seed-2 draw that of mut_s2_base.
+Each survivor now has a test that fails on it, a proof that no port of ``fec`` can show it,
+or is listed as open. "Hand" means the mutation written into a copy of the RTL outside the
+repository (``tests/probes/mutant.sh`` with the patch of that name in
+``tests/probes/mutants``), run as sign-off runs a mutant: every flop starting at 1 and no RTL
+assertion. The RTL itself passes all eleven runs that way (hand run ``none``). Proofs are run
+by ``make proofs`` (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 30 34
+
+   * - Mutant
+     - Draw
+     - Answer
+     - Shown by
+   * - ``exposure_collector.sv:259``, ``head_valid`` left out of the south-east collector's
+       queue count
+     - default
+     - Test: the frame schedule check. Holding the engine one entry later changes the
+       schedule of every 4-tile frame.
+     - Hand ``collector_count_se``: ``workload`` and ``quadrants`` fail (quadrants frame
+       79,692 cycles for 79,904)
+   * - ``engine_output.sv:105``, ``out_pair[3]`` of the south-east engine inverted in cycles
+       without a beat
+     - default
+     - Open (below)
+     - The engine's bench catches it at its own ports.
+   * - ``exposure.sv:205``, the east side always taken as quiet at the drain
+     - default
+     - Test: the frame schedule check. The dose pass of a 4-tile frame starts 6 cycles early.
+     - Hand ``east_quiet``: ``workload`` and ``quadrants`` fail (79,892 cycles for 79,904)
+   * - ``sequencer.sv:169``, ``wait_count`` set to 2 when the last quadrant position has no
+       engine
+     - default
+     - Open (below)
+     - Hand ``drain_wait_one_tile``: all eleven runs pass with every frame's schedule unchanged
+   * - ``engine_control.sv:135``, ``loaded_q`` of the south-west engine never set
+     - default
+     - Open (below)
+     - The engine's bench catches it at its own ports.
+   * - ``readout.sv:98``, ``request_valid`` without reset
+     - seed 2
+     - Proof ``readout_request``: from the third reset cycle on the register equals its
+       unreset form. Its reader, the map's first readout stage, is reset in the same cycles.
+     - ``make proofs``; the same from the second cycle is refuted
+   * - ``exposure.sv:128``, ``credit_second`` of crossing 1 left out of ``cross_quiet``
+     - seed 2
+     - Proof ``credit_quiet``: in the cycle after that credit the west side is still busy, so
+       the idle flag, which needs both sides quiet in the same cycle, is unchanged.
+     - ``make proofs``; six cycles after is refuted at step 21. Hand ``credit_quiet``: all
+       runs pass.
+   * - ``exposure_collector.sv:151``, ``offset == 48`` stuck at 1 in the north-east
+       collector, so every beat ends its group
+     - seed 2
+     - Test: the frame schedule check. Single-pair groups quadruple the collector's
+       read-add-writes.
+     - Hand ``group_end_ne``: ``workload``, ``sizes``, ``status`` and ``quadrants`` fail
+       (status_edge 48,623 cycles for 39,123)
+   * - ``engine_read.sv:111``, the south-east engine's ``lower_macro`` in the row and column
+       passes taken as ``{1, time_q[4]}`` instead of 2 (the command names the inverse column
+       arm, but the mutated select in its netlist is that of these two passes)
+     - seed 2
+     - Proof ``read_lower``: the two differ only from slot time 16 on, where ``zero_lower``
+       already clears the lower point.
+     - ``make proofs``; ``{1, !time_q[4]}`` is refuted
+   * - ``engine_control.sv:152``, ``state_next != STATE_IDLE`` inverted in the south-west
+       engine's ``pixel_hold``
+     - seed 2
+     - Open (below)
+     - The engine's bench checks ``pixel_hold`` at every edge.
+   * - ``engine_port.sv:65``, ``out_valid_out`` of port 1 without reset
+     - seed 2
+     - Proof ``port_valid``: from the fourth reset cycle on it equals its unreset form (the
+       engine's output unit takes its reset one register later). Its reader, the collector's
+       first stage, is reset in the same cycles.
+     - ``make proofs``; from the third cycle is refuted
+   * - ``readout.sv:36``, ``done`` without reset
+     - seed 2
+     - Proof ``readout_done``: from the third reset cycle on it equals its unreset form. The
+       sequencer reads it through a stage that is reset in the same cycles.
+     - ``make proofs``; from the second cycle is refuted
+   * - ``readout.sv:53``, the readout's clock gate held open
+     - seed 2
+     - Proof ``readout_gate``: the readout with the gate open gives the RTL's outputs in every
+       cycle.
+     - ``make proofs``; the gate without ``start`` is refuted
+   * - ``exposure_collector.sv:344``, the south-west collector's local queue taking every
+       group (enables, count and write pointer), its remote path unchanged
+     - seed 2
+     - Open (below)
+     - Hand ``to_local_sw``: all eleven runs pass, schedule unchanged
+   * - ``exposure_collector.sv:346``, ``building || can_start`` stuck at 1 in the south-west
+       collector
+     - seed 2
+     - Open (below)
+     - probe-3: that collector never waits in any run
+   * - ``exposure_bank.sv:126``, east bank 3 writes a saturated sum as 0xEFFF (c2_mut_fec_s2)
+     - earlier seed 2
+     - Test: the ``border`` frame of the ``quadrants`` run
+     - Hand ``saturation_east_3`` on the current bench: ``quadrants`` fails on 8 beats of the
+       border frame
+
+The seed-2 draw also set aside ``kernel_store.sv:156`` (the merge gate's ``!rst_n``
+inverted) by the command's rule for registers that load more often than needed.
+
+Frame schedule check
+--------------------
+
+Four of the survivors above change only when things happen, never a dose. The engines of a
+quadrant position start together, a tile takes a fixed number of cycles and the banks' timing
+does not depend on the data, so the schedule of a frame depends only on its map size and its
+case. The bench therefore holds every frame's latency, in clk cycles from the end-of-frame
+record to the first dose beat, to the figure recorded on the RTL in
+``tests/cases/frame_cycles.txt`` (34 frames, from 10,007 cycles for a one-tile frame to 79,904
+for the two iterations of ``quadrants``). The figures are the same from zeros and from ones.
+A frame with no recorded figure is reported and not held, and a missing file fails every run.
+A change that is meant to move the schedule must record the file again with
+``tests/probes/frame_cycles.sh`` after ``make -f tests/bench.mk bench``, and its commit must
+say so.
+
+Proofs
+------
+
+``make proofs`` runs ``tests/proofs/prove.sh``. Besides the two lemmas for earlier survivors
+(``lemmas.sv``), each proof is a harness that instantiates the RTL as it is, with its
+concurrent assertions taken out as the mutant check does and the clock gate read from its
+simulation model, and proves it by induction. Where the harness compares the RTL with a
+changed copy, ``prove.sh`` writes the copy with ``sed`` and stops if the substitution matched
+nothing. Every proof is run a second time on a neighbouring wrong statement, which must be
+refuted, and an undecided proof, an error or a time-out (``PROOF_TIME``, 900 s each) fails the
+run. ``PROOF_ONLY=PATTERN`` runs a subset while a harness is written, and then the run fails.
+
+A harness states what it takes from the rest of the design:
+
+* ``reset_reload.sv``: a reset lasts at least 64 cycles and the first cycle is in reset. The
+  engine's output unit is wired as in ``tile_engine``, its reset one register behind ``rst_n``.
+* ``readout_gate.sv``: the map answers each request once, the sequencer starts the readout only
+  while it is not running, and the buffer's pointers start inside its seven words (the formal
+  model reads a word beyond them as a free value in each copy, where the netlists would read
+  the same).
+* ``credit_quiet.sv``: all resets fall and rise together, as the core's reset copies do, and
+  the exposure macros' read data is free.
+* ``read_lower.sv``: none beyond a common start state.
+
+Open survivors
+--------------
+
+These have neither a test nor a proof, and each stays a survivor:
+
+* ``engine_output.sv:105``. The collector takes the pair in every cycle. With the mutation the
+  difference reaches only registers that are not valid, but the reset opens the clock gates of
+  the queue, the local entries and the remote register, which then load those values and
+  drive them onto requests that are not valid. A two-copy proof of the collector
+  (``collector_pair.sv``, not kept) fails for that reason, so a proof has to reach into the
+  exposure sides' use of invalid requests.
+* ``sequencer.sv:169``. With one tile a side the drain enters 6 cycles after the tile's last
+  beat reaches the exposure unit, and the mutant checks idle 12 and 13 cycles after it, where
+  the RTL checks first at 14. The exposure is still busy then in every frame, so nothing
+  changes. A lemma that the exposure reads busy from the fifth to the thirteenth cycle after
+  any beat held to depth 16 from reset, but its induction failed on unreachable collector
+  states (a full local queue with a local group still being built), and the sequencer's side
+  needs invariants that tie the drain's count to the last beat. Neither is kept.
+* ``engine_control.sv:135`` and ``:152``, both in the south-west engine's ``pixel_hold``. The
+  tile reader sends exactly 968 beats a tile and only emits while it holds a word, so a
+  ``pixel_hold`` that falls after the tile's last beat stops nothing. A proof needs an
+  invariant that ties the reader's position to the engine's input count across the port.
+* ``exposure_collector.sv:344``. The south-west engine's second tile column reaches exposure
+  pair 53, so its groups at pairs 49 to 53 go east. The mutant also writes them into the west
+  queue, at the west offsets 0 and 1 of their row, which are exposure columns 0 to 9 (group 1
+  holds only pair 53). The dose pass reads exposure columns 10 and up, so only the banks'
+  busy cycles change, and the schedule check shows they change no frame.
+* ``exposure_collector.sv:346``. The south-west collector never waits: probe-3 counts 0 cycles
+  over all eleven runs, where the north-east and south-east ones wait 120 and 360 cycles in
+  each 4-tile frame. As the schedule depends only on the map size, and the bench runs all four
+  map sizes, no frame can make it wait. That argument rests on the schedule's independence of
+  the data, which is shown by the frame figures but not proved.
+* The engine's second draw was not repeated on the current engine bench (c2_mut_engine_s2 at
+  8edd60f left 24 of 30 and 17 of 20). Of its survivors ``engine_write.sv:181`` is caught
+  since. ``complex_multiplier.sv:35`` (no tile reaches the negative saturation),
+  ``tile_engine.sv:53`` (a coefficient write cut by a reset may land, which the interface
+  allows), ``engine_output.sv:48`` (``done_q`` without reset), ``kernel_store.sv:132`` and the
+  kernel multiplier's gate test enable were looked at but neither tested nor proved;
+  ``engine_write.sv:158``, ``engine_read.sv:140`` and ``tile_buffers.sv:136`` were not looked
+  at.
+* ``kernel_store.sv:185`` of the engine's default draw, the gate of ``data_q`` always open, has
+  the probe-1 figures below (same coefficient pair in all 535,963 cycles in which the column
+  pass takes one) and no proof.
 
 Engine survivors of tile_engine-10
 ----------------------------------
@@ -80,8 +278,7 @@ the new ones, and the real RTL passes both.
        ``tile_done`` and ``out_valid`` low.
      - Every engine run fails at its first reset.
 
-No port can show the other two, which are the only survivors of c2_mut_engine and
-c2_mut_engine2.
+The other two are the only survivors of c2_mut_engine and c2_mut_engine2.
 
 * ``complex_multiplier.sv:22``, bit 3 of ``real_real - imag_imag`` inverted in the rounding
   sum. Only bits 31 to 14 of the sum are kept, and adding 8192 carries nothing out of bits 12
@@ -94,40 +291,6 @@ c2_mut_engine2.
   probe-1 (below) keeps a copy of ``data_q`` that loads in every cycle. Over the eleven top
   runs the copy differs from ``data_q`` in 3,866,569 cycles, and it gives the same coefficient
   pair in all 535,963 cycles in which the column pass takes one.
-
-Top survivors of c2_mut_fec
----------------------------
-
-c2_mut_fec left six survivors, and c2_mut_fec2, on the bench with the faint frame, the same
-six. c2_mut_fec3 proved the first of them equivalent and left the other five. No port of
-``fec`` can show them.
-
-* ``kernel_store.sv:100``, bit 4 of ``6'd32 - 6'(read_frequency)`` stuck at 0. That branch
-  serves frequencies 17 to 31, where the difference is 1 to 15. ``tests/proofs/prove.sh``
-  proves it for all 32 frequencies and refutes it for bit 3.
-* ``exposure_collector.sv:259``, ``head_valid`` left out of the queue count. ``out_hold`` then
-  rises at four entries instead of three. The hold level leaves two of the 21 places free after
-  the 16 beats that may still follow a hold, so the one extra entry fits. In probe-2, with this
-  mutation in all four collectors, the deepest queue is 13 entries (10 in probe-1), and every
-  run passes.
-* ``engine_output.sv:105``, ``out_pair[3]`` inverted in cycles without a beat. The collector
-  registers the pair in every cycle but uses it only along with ``out_valid``. The engine's
-  bench sees it: by hand, every engine run fails on beat fields that change without
-  ``out_valid``.
-* ``exposure.sv:205``, the east side always taken as quiet, so the drain waits for the west
-  side alone. In probe-1 the west side reads idle at most 6 cycles before the east at the end
-  of a tile pass, and the dose pass reads an east word at least 286 cycles after the last
-  read-add-write to it was issued. A dose pass that starts 6 cycles early reads the same sums.
-* ``sequencer.sv:169``, ``wait_count`` set to 2 instead of 0 when the last quadrant position
-  has no engine, which happens only with one tile a side. The drain's first idle check then
-  comes 2 cycles sooner. In probe-1 it comes 14 cycles after the last engine beat with one tile
-  a side and 11 with two to four, so with the mutant (12) it still comes later than at the sizes
-  that pass with 11.
-* ``engine_control.sv:135``, ``loaded_q`` never set in the south-west engine. ``pixel_hold``
-  then falls after the tile's last pixel beat instead of staying high until ``tile_done``. The
-  tile reader sends exactly 968 beats a tile and nothing more until the next tile, which waits
-  for the engine's ``idle``. The engine's bench sees it: by hand, every engine run fails on
-  ``pixel_hold``.
 
 Second draws
 ------------
@@ -161,54 +324,8 @@ The first form of ``status_edge`` put dose + delta at 0, after a reading of the 
 20) still left the lane's survivor, which is how the one-bit constant was found. The rerun
 c3_mut_s2 catches both the lane's and the bank's survivor (``status`` and ``quadrants``) and
 gives 24 of 30 with one set aside (80%, under the bar of 85%) and 16 of 20. Its other
-survivors are ``readout.sv:98`` and ``:36``, ``exposure.sv:128``,
-``exposure_collector.sv:151``, ``engine_read.sv:111``, ``engine_control.sv:152``,
-``engine_port.sv:65``, ``readout.sv:53``, ``exposure_collector.sv:344`` and ``:346``. The engine's
-rerun (c2_mut_engine_s2b) was stopped before it ended, so the engine's second draw has not been
-repeated on the new engine bench.
-
-Of the other survivors, these have been looked at, by reasoning unless a figure is given:
-
-* ``complex_multiplier.sv:35``, the negative saturation of stage 2's twiddle product never
-  taken. No tile reaches it. In a scratch search with the model (not kept), 3,000 tile and
-  kernel pairs (random, sinusoidal and striped tiles under each kernel of the engine bench)
-  gave no stage-2 product under -32768. The row pass cannot reach it, since with inputs of 0
-  to 32767 its most negative stage-2 product is about -12,288. Passes 2 to 4 could, down to about -46,340, but only for inputs that no tile
-  was found to give.
-* ``tile_engine.sv:53``, the macro strobes cleared a cycle late. A coefficient write cut by a
-  reset may then land, which the interface allows (Kernel writes), so no test may require either
-  outcome.
-* ``engine_output.sv:48`` (``done_q`` without reset), ``readout.sv:36`` and ``:98`` (``done``
-  and ``request_valid`` without reset) and ``engine_port.sv:65`` (``out_valid_out`` without
-  reset): each register reloads in every cycle of the reset, or at the next start, from logic
-  that is reset, so it is clear long before the 64-cycle reset ends.
-* The kernel multiplier's gate with its test enable inverted, ``kernel_store.sv:132`` (the
-  macro enabled in every cycle) and ``:156`` (the merge register loaded in every cycle):
-  registers that load more often than needed, read only in the cycles in which they hold the
-  same value as before, as with the kernel data gate above.
-* ``exposure_collector.sv:151``, every beat of the north-east collector ending its group: the
-  sums stay the same, since the bank adds every place of a request and the first beat of a
-  group zeros the others, but the tile pass makes more read-add-writes. The bench does not hold
-  the iteration's cycle count to a limit.
-* ``engine_control.sv:152``, the south-west engine's ``pixel_hold`` with ``state_next !=
-  STATE_IDLE`` inverted: as with ``loaded_q`` above, the tile reader never sends a beat that
-  ``pixel_hold`` would stop, and the engine's bench checks ``pixel_hold`` at every edge.
-* ``exposure_collector.sv:346``, ``building || can_start`` stuck at 1 in the south-west
-  collector, which then starts a group without local queue space or a remote credit. No
-  port can show it, because the south-west collector never waits to start a group. Engines at
-  one quadrant position start in the same cycle, a tile takes a fixed number of cycles and
-  its beats leave at a fixed rate, so the requests that meet at each exposure side depend on
-  the map size alone, not on the data. The bench runs every map size. In probe-3 the
-  south-west collector waits 0 cycles over all eleven runs, while the north-east and
-  south-east collectors wait 120 and 360 cycles for queue space in each of the two 4-tile
-  frames (``workload`` and ``quadrants``), the same in both. By hand, with the mutation in
-  the south-west collector, all eleven runs pass.
-
-Not analysed: ``engine_write.sv:158``, ``engine_read.sv:111`` and ``:140``,
-``tile_buffers.sv:136``, ``exposure.sv:128``, ``readout.sv:53`` and ``exposure_collector.sv:344``. For the last, the
-same change written into the RTL for every use of ``to_local`` fails the ``quadrants`` run on
-the border frame by hand, but the draw's mutation, which reaches only some of its uses,
-passed.
+survivors are those of mut_s2_base above. The engine's rerun (c2_mut_engine_s2b) was stopped
+before it ended, so the engine's second draw has not been repeated on the new engine bench.
 
 Probe runs
 ----------
@@ -227,3 +344,20 @@ probe-1  ``probes.patch``                                every run passes, figur
 probe-2  ``probes.patch``, ``collector_count.patch``     every run passes, deepest queue 13
 probe-3  ``probes.patch``                                every run passes, deepest queue 10
 =======  ==============================================  ==================================
+
+Hand runs on the current RTL and bench (``tests/probes/mutant.sh``, 1f65f7c with the bench of
+332d3ce; the last two with the patches of db6b524):
+
+=====================  ===================================================================
+Patch                  Result
+=====================  ===================================================================
+none                   all eleven runs pass
+collector_count_se     ``workload`` and ``quadrants`` fail on the frame schedule
+east_quiet             ``workload`` and ``quadrants`` fail on the frame schedule
+group_end_ne           ``workload``, ``sizes``, ``status`` and ``quadrants`` fail on the
+                       frame schedule
+saturation_east_3      ``quadrants`` fails on 8 beats of the border frame
+drain_wait_one_tile    all eleven pass, every frame's schedule unchanged
+credit_quiet           all eleven pass
+to_local_sw            all eleven pass
+=====================  ===================================================================

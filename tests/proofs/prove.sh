@@ -72,6 +72,14 @@ formal() {
   expect=$6
   shift 6
   if [ "$setting" = - ]; then setting=""; fi
+
+  # PROOF_ONLY=PATTERN runs only the matching proofs while a harness is written; the others
+  # are reported as skipped and the run fails
+  if [ -n "$PROOF_ONLY" ] && ! echo "$name" | grep -q -- "$PROOF_ONLY"; then
+    printf '%-4s %-24s %-12s not run (PROOF_ONLY)\n' SKIP $name "$mode $depth"
+    status=1
+    return
+  fi
   rm -rf $log/$name
   {
     echo "[options]"
@@ -117,8 +125,8 @@ formal read_lower read_lower_pair '-D COPY=engine_read_lower' prove 8 proved eng
 formal read_lower_bad read_lower_pair '-D COPY=engine_read_wrong' bmc 12 refuted engine_read.sv engine_read_lower.sv engine_read_wrong.sv read_lower.sv
 
 # a crossing's returning credit in the quiet flag
-formal credit_quiet credit_quiet - prove 10 proved clock_gate.sv engine_port.sv row_split.sv exposure_address.sv exposure_collector.sv exposure_bank.sv exposure_side.sv exposure.sv sram_256x256.sv credit_quiet.sv
-formal credit_quiet_bad credit_quiet '-G WAIT=6' bmc 32 refuted clock_gate.sv engine_port.sv row_split.sv exposure_address.sv exposure_collector.sv exposure_bank.sv exposure_side.sv exposure.sv sram_256x256.sv credit_quiet.sv
+formal credit_quiet credit_quiet - prove 10 proved clock_gate.sv engine_port.sv row_split.sv exposure_address.sv exposure_collector.sv exposure_bank.sv exposure_side.sv exposure.sv sram_256x256.sv macro_stub.sv credit_quiet.sv
+formal credit_quiet_bad credit_quiet '-G WAIT=6' bmc 32 refuted clock_gate.sv engine_port.sv row_split.sv exposure_address.sv exposure_collector.sv exposure_bank.sv exposure_side.sv exposure.sv sram_256x256.sv macro_stub.sv credit_quiet.sv
 
 # clock gates held open
 formal readout_gate readout_gate_open '-D COPY=readout_open' prove 8 proved clock_gate.sv readout.sv readout_open.sv readout_late.sv readout_gate.sv
