@@ -28,7 +28,7 @@ fec            c2_mut_fec_s2b    73f6f48  22 of 30      16 of 20
 fec            c3_mut            e31fc2a  27 of 30      18 of 20
 fec            c3_mut_s2         e31fc2a  24 of 30      16 of 20
 fec            mut_s2_base       1f65f7c  24 of 30      16 of 20
-fec            mut_check         db6b524  MUT_CHECK_ALL  MUT_CHECK_CONTROL
+fec            mut_check         db6b524  29 of 30      18 of 20
 =============  ================  =======  ============  ==============  ======================
 
 tile_engine-10 is the engine's whole sign-off run of that run record. The c2 runs are the
@@ -42,7 +42,9 @@ lock,design,bench,coverage,mutants -j 3`` on the RTL and benches of e31fc2a. mut
 (``--only mutants --seed 2 -j 2``, 36 minutes) repeated the seed-2 draw on 1f65f7c, whose RTL
 differs from e31fc2a only in the assertions' reset flag, and left the same ten survivors with
 one set aside (``kernel_store.sv:156``, by the command's rule). mut_check (``--only mutants
--j 2``) ran the default draw on the bench with the frame schedule check. c3_mut left the
+-j 2``, 28 minutes) ran the default draw on the bench with the frame schedule check: the
+``workload`` run now catches ``exposure_collector.sv:259`` and ``exposure.sv:205``, and
+``engine_output.sv:105``, ``sequencer.sv:169`` and ``engine_control.sv:135`` survive. c3_mut left the
 same five survivors as c2_mut_fec3. The first top draw left six survivors, and the ``quadrants`` and ``status`` runs
 were added for them. They catch an inverted dose-lane start, a CLAMPED copy outside the
 decision state and a lost reset on an exposure side's remote write pointer. The sequencer's
@@ -74,7 +76,7 @@ by ``make proofs`` (below).
      - Test: the frame schedule check. Holding the engine one entry later changes the
        schedule of every 4-tile frame.
      - Hand ``collector_count_se``: ``workload`` and ``quadrants`` fail (quadrants frame
-       79,692 cycles for 79,904)
+       79,692 cycles for 79,904). mut_check: caught by ``workload``.
    * - ``engine_output.sv:105``, ``out_pair[3]`` of the south-east engine inverted in cycles
        without a beat
      - default
@@ -83,7 +85,8 @@ by ``make proofs`` (below).
    * - ``exposure.sv:205``, the east side always taken as quiet at the drain
      - default
      - Test: the frame schedule check. The dose pass of a 4-tile frame starts 6 cycles early.
-     - Hand ``east_quiet``: ``workload`` and ``quadrants`` fail (79,892 cycles for 79,904)
+     - Hand ``east_quiet``: ``workload`` and ``quadrants`` fail (79,892 cycles for 79,904).
+       mut_check: caught by ``workload``.
    * - ``sequencer.sv:169``, ``wait_count`` set to 2 when the last quadrant position has no
        engine
      - default
@@ -167,7 +170,8 @@ does not depend on the data, so the schedule of a frame depends only on its map 
 case. The bench therefore holds every frame's latency, in clk cycles from the end-of-frame
 record to the first dose beat, to the figure recorded on the RTL in
 ``tests/cases/frame_cycles.txt`` (34 frames, from 10,007 cycles for a one-tile frame to 79,904
-for the two iterations of ``quadrants``). The figures are the same from zeros and from ones.
+for the two iterations of ``quadrants``). The figures are the same from zeros, from ones and
+from a random start (seed 2).
 A frame with no recorded figure is reported and not held, and a missing file fails every run.
 A change that is meant to move the schedule must record the file again with
 ``tests/probes/frame_cycles.sh`` after ``make -f tests/bench.mk bench``, and its commit must
