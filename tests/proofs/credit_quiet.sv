@@ -1,10 +1,9 @@
-// exposure: a credit on its way back through a crossing stage never holds the exposure's
-// idle flag alone. In the cycle after credit_second of crossing CROSS, the other side is
-// still busy with the bank operation whose pop returned that credit, so its quiet flag is
-// low in the same cycle as the one that cross_quiet feeds, and idle needs both. The exposure macros are left out,
-// their read data free. All resets are the core's one reset, as in fec. CROSS names the
-// crossing, and WAIT the cycle after credit_second that must still be busy (1; 6 must be
-// refuted).
+// exposure: a credit on its way back through a crossing never decides the idle flag alone.
+// In the cycle after credit_second of crossing CROSS the other side is still busy with the
+// bank operation whose pop returned that credit. Its quiet flag is then low in the same
+// cycle as the one that cross_quiet feeds, and idle needs both. The exposure macros' read
+// data is free, and all resets are the core's one reset, as in fec. WAIT is the cycle after
+// credit_second that must still be busy (1; 6 must be refuted).
 module credit_quiet #(
   parameter int CROSS = 1,
   parameter int WAIT = 1

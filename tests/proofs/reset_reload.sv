@@ -1,8 +1,7 @@
 // Registers whose reset can go because they reload during reset from logic that is reset.
 // Each harness keeps a copy of the register as it would be without its reset, fed from the
 // real design's signals, and asserts that the copy equals the register from cycle SETTLE of a
-// reset on, and in every cycle after that. SETTLE is the first reset cycle from which
-// the two must agree; a value one too small must be refuted.
+// reset on and in every cycle after that. SETTLE one smaller must be refuted.
 
 // readout: done without reset reloads from running && finished
 module readout_done_reload #(
