@@ -29,6 +29,7 @@ fec            c3_mut            e31fc2a  27 of 30      18 of 20
 fec            c3_mut_s2         e31fc2a  24 of 30      16 of 20
 fec            mut_s2_base       1f65f7c  24 of 30      16 of 20
 fec            mut_check         db6b524  29 of 30      18 of 20
+fec            mut_check_s2      7c54952  25 of 30      16 of 20
 =============  ================  =======  ============  ==============  ======================
 
 tile_engine-10 is the engine's whole sign-off run of that run record. The c2 runs are the
@@ -44,7 +45,12 @@ differs from e31fc2a only in the assertions' reset flag, and left the same ten s
 one set aside (``kernel_store.sv:156``, by the command's rule). mut_check (``--only mutants
 -j 2``, 28 minutes) ran the default draw on the bench with the frame schedule check: the
 ``workload`` run now catches ``exposure_collector.sv:259`` and ``exposure.sv:205``, and
-``engine_output.sv:105``, ``sequencer.sv:169`` and ``engine_control.sv:135`` survive. c3_mut left the
+``engine_output.sv:105``, ``sequencer.sv:169`` and ``engine_control.sv:135`` survive. mut_check_s2
+(``--only mutants --seed 2 -j 2``, 32 minutes, RTL and bench as db6b524) repeated the seed-2
+draw: the ``sizes`` run now catches ``exposure_collector.sv:151``, and the draw gives 25 of 30
+with one set aside (83%, still under the bar of 85%) and 16 of 20. The command counts a
+survivor that a proof below shows invisible as a survivor all the same, so its figure for this
+draw moves only with the bench. c3_mut left the
 same five survivors as c2_mut_fec3. The first top draw left six survivors, and the ``quadrants`` and ``status`` runs
 were added for them. They catch an inverted dose-lane start, a CLAMPED copy outside the
 decision state and a lost reset on an exposure side's remote write pointer. The sequencer's
@@ -113,7 +119,7 @@ by ``make proofs`` (below).
      - Test: the frame schedule check. Single-pair groups quadruple the collector's
        read-add-writes.
      - Hand ``group_end_ne``: ``workload``, ``sizes``, ``status`` and ``quadrants`` fail
-       (status_edge 48,623 cycles for 39,123)
+       (status_edge 48,623 cycles for 39,123). mut_check_s2: caught by ``sizes``.
    * - ``engine_read.sv:111``, the south-east engine's ``lower_macro`` in the row and column
        passes taken as ``{1, time_q[4]}`` instead of 2 (the command names the inverse column
        arm, but the mutated select in its netlist is that of these two passes)
