@@ -170,18 +170,18 @@ inverted) by the command's rule for registers that load more often than needed.
 Frame schedule check
 --------------------
 
-Four of the survivors above change only when things happen, never a dose. The engines of a
+Several of the survivors above change only when things happen, never a dose. The engines of a
 quadrant position start together, a tile takes a fixed number of cycles and the banks' timing
 does not depend on the data, so the schedule of a frame depends only on its map size and its
 case. The bench therefore holds every frame's latency, in clk cycles from the end-of-frame
 record to the first dose beat, to the figure recorded on the RTL in
 ``tests/cases/frame_cycles.txt`` (34 frames, from 10,007 cycles for a one-tile frame to 79,904
 for the two iterations of ``quadrants``). The figures are the same from zeros, from ones and
-from a random start (seed 2).
-A frame with no recorded figure is reported and not held, and a missing file fails every run.
+from a random start (seed 2). A frame with no recorded figure is reported and not held, and a missing file fails every run.
 A change that is meant to move the schedule must record the file again with
 ``tests/probes/frame_cycles.sh`` after ``make -f tests/bench.mk bench``, and its commit must
-say so.
+say so. A bench run with no figure file fails at its start, as the first run of this check
+did before the file was recorded.
 
 Proofs
 ------
