@@ -30,6 +30,7 @@ fec            c3_mut_s2         e31fc2a  24 of 30      16 of 20
 fec            mut_s2_base       1f65f7c  24 of 30      16 of 20
 fec            mut_check         db6b524  29 of 30      18 of 20
 fec            mut_check_s2      7c54952  25 of 30      16 of 20
+tile_engine    mut_engine_s2     11e9265  25 of 30      17 of 20        24 of 30, 16 of 20
 =============  ================  =======  ============  ==============  ======================
 
 tile_engine-10 is the engine's whole sign-off run of that run record. The c2 runs are the
@@ -239,14 +240,27 @@ These have neither a test nor a proof, and each stays a survivor:
   each 4-tile frame. As the schedule depends only on the map size, and the bench runs all four
   map sizes, no frame can make it wait. That argument rests on the schedule's independence of
   the data, which is shown by the frame figures but not proved.
-* The engine's second draw was not repeated on the current engine bench (c2_mut_engine_s2 at
-  8edd60f left 24 of 30 and 17 of 20). Of its survivors ``engine_write.sv:181`` is caught
-  since. ``complex_multiplier.sv:35`` (no tile reaches the negative saturation),
-  ``tile_engine.sv:53`` (a coefficient write cut by a reset may land, which the interface
-  allows), ``engine_output.sv:48`` (``done_q`` without reset), ``kernel_store.sv:132`` and the
-  kernel multiplier's gate test enable were looked at but neither tested nor proved;
-  ``engine_write.sv:158``, ``engine_read.sv:140`` and ``tile_buffers.sv:136`` were not looked
-  at.
+* The engine's second draw, repeated as mut_engine_s2 (``signoff run signoff/tile_engine.toml
+  --only mutants --seed 2 -j 2``, 17 minutes, on 11e9265), gives 25 of 30 with one proved
+  equivalent and one set aside (83%, under the bar of 85%) and 17 of 20, and 24 of 30 and 16
+  of 20 by the top's bench alone. ``engine_write.sv:181`` of c2_mut_engine_s2 is caught. Its
+  eight survivors have neither a test nor a proof:
+
+  - ``complex_multiplier.sv:35``, the negative saturation of stage 2's product never taken. No
+    tile reaches it: in a scratch search with the model (not kept), 3,000 tile and kernel pairs
+    gave no stage-2 product under -32768, and the row pass cannot go below about -12,288.
+  - ``engine_write.sv:158``, ``write_request`` stuck at 1 in the count of rows written.
+  - ``engine_output.sv:48``, ``done_q`` without reset. It clears at the output unit's
+    ``start``, which comes before the unit is active in every tile.
+  - ``clock_gate.sv:9``, the kernel store gate's test enable inverted, so the gate is open in
+    mission mode and its registers load in every cycle.
+  - ``engine_read.sv:140``, the second read port always taken as busy in ``busy_macros``.
+  - ``kernel_store.sv:132``, ``stage_valid_q`` stuck at 1 in the macro enable, so the kernel
+    macro is read in every cycle.
+  - ``tile_buffers.sv:143``, ``read_done_q`` of buffer 0's macro 3 stuck at 1.
+  - ``tile_engine.sv:53``, the macro strobes cleared a cycle late after a reset. A coefficient
+    write cut by a reset may then land, which the interface allows (Kernel writes), so no test
+    may require either outcome.
 * ``kernel_store.sv:185`` of the engine's default draw, the gate of ``data_q`` always open, has
   the probe-1 figures below (same coefficient pair in all 535,963 cycles in which the column
   pass takes one) and no proof.
