@@ -250,8 +250,8 @@ These have neither a test nor a proof, and each stays a survivor:
     tile reaches it: in a scratch search with the model (not kept), 3,000 tile and kernel pairs
     gave no stage-2 product under -32768, and the row pass cannot go below about -12,288.
   - ``engine_write.sv:158``, ``write_request`` stuck at 1 in the count of rows written.
-  - ``engine_output.sv:48``, ``done_q`` without reset. It clears at the output unit's
-    ``start``, which comes before the unit is active in every tile.
+  - ``engine_output.sv:48``, ``done_q`` without reset. It also clears at the output unit's
+    ``start``; that this always comes before the unit is active is not proved.
   - ``clock_gate.sv:9``, the kernel store gate's test enable inverted, so the gate is open in
     mission mode and its registers load in every cycle.
   - ``engine_read.sv:140``, the second read port always taken as busy in ``busy_macros``.
