@@ -83,7 +83,7 @@ diff -ruN a/tb/fec_tb.sv b/tb/fec_tb.sv
      random_state = seed * 32'h9e37_79b9 + 32'h1234_5677;
      if (random_state == 0)
        random_state = 1;
-@@ -2001,10 +2008,13 @@
+@@ -2001,6 +2008,7 @@
        "drops": test_drops();
        "status": test_status();
        "quadrants": test_quadrants();
@@ -91,8 +91,9 @@ diff -ruN a/tb/fec_tb.sv b/tb/fec_tb.sv
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase
      ring_idle(4);
-     finish_run();
-   end
+@@ -2009,4 +2017,6 @@
+ 
+   `include "tb/frame_cycles.svh"
  
 +  `include "tb/fec_tb_overflow.svh"
 +
