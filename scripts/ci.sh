@@ -195,6 +195,7 @@ for level in tile_engine fec; do
   lane "function checks $level" function_checks "$level"
 done
 lane "eco function checks" eco_function_checks
+lane "mutant proofs" step "mutant proofs" make --no-print-directory proofs
 
 # the ECO revision's sign-off configuration reads
 step "ECO sign-off configuration" signoff validate signoff/fec_eco.toml
