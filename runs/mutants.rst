@@ -207,6 +207,13 @@ A harness states what it takes from the rest of the design:
 * ``credit_quiet.sv``: all resets fall and rise together, as the core's reset copies do, and
   the exposure macros' read data is free.
 * ``read_lower.sv``: none beyond a common start state.
+* ``kernel_data.sv``: the kernel macro's read data is free and the same for ``data_q`` and its
+  copy, the store's resets are wired as in ``tile_engine`` (``rst_n`` one register behind the
+  port's reset, ``macro_rst_n`` low while either is low) and ``scan_en`` is low. The macro
+  takes one access a cycle and writes come at least four cycles apart, as the store's own
+  assertions state. This holds because the engine's port list (specification, Tile engine
+  ports) allows at most one coefficient every four cycles and none while a tile runs, and the
+  store reads only in the column pass.
 
 Open survivors
 --------------
@@ -261,9 +268,6 @@ These have neither a test nor a proof, and each stays a survivor:
   - ``tile_engine.sv:53``, the macro strobes cleared a cycle late after a reset. A coefficient
     write cut by a reset may then land, which the interface allows (Kernel writes), so no test
     may require either outcome.
-* ``kernel_store.sv:185`` of the engine's default draw, the gate of ``data_q`` always open, has
-  the probe-1 figures below (same coefficient pair in all 535,963 cycles in which the column
-  pass takes one) and no proof.
 
 Engine survivors of tile_engine-10
 ----------------------------------
@@ -314,7 +318,14 @@ The other two are the only survivors of c2_mut_engine and c2_mut_engine2.
   read, and in that cycle ``data_q`` holds the read word with the gate or without it. Probe run
   probe-1 (below) keeps a copy of ``data_q`` that loads in every cycle. Over the eleven top
   runs the copy differs from ``data_q`` in 3,866,569 cycles, and it gives the same coefficient
-  pair in all 535,963 cycles in which the column pass takes one.
+  pair in all 535,963 cycles in which the column pass takes one. Proof ``kernel_data`` shows
+  it for every input: a copy of ``data_q`` that loads in every cycle, carried through the
+  store's pair select and merge, gives the RTL's coefficient pair in the fourth cycle after
+  every read and the RTL's merged word in every macro write, so the macro's contents are the
+  same too. The column pass takes a pair only in that fourth cycle (``engine_write``
+  multiplies it and collects the product three cycles later under ``kernel_valid_q``), and a
+  reset in between clears both lines. Run by ``make proofs`` and passed. The same claim three
+  cycles after the read is refuted.
 
 Second draws
 ------------

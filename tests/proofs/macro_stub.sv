@@ -9,3 +9,14 @@ module fakeram7_256x256 (
   output wire [255:0] rd_out
 );
 endmodule
+
+// the kernel store's and tile buffers' macro, likewise
+module fakeram_256x128 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0]   addr_in,
+  input  wire [127:0] wd_in,
+  output wire [127:0] rd_out
+);
+endmodule

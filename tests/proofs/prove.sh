@@ -132,4 +132,8 @@ formal credit_quiet_bad credit_quiet '-G WAIT=6' bmc 32 refuted clock_gate.sv en
 formal readout_gate readout_gate_open '-D COPY=readout_open' prove 8 proved clock_gate.sv readout.sv readout_open.sv readout_late.sv readout_gate.sv
 formal readout_gate_bad readout_gate_open '-D COPY=readout_late' bmc 10 refuted clock_gate.sv readout.sv readout_open.sv readout_late.sv readout_gate.sv
 
+# the kernel store's data register loading in every cycle
+formal kernel_data kernel_data_open - prove 10 proved clock_gate.sv kernel_store.sv sram_256x128.sv macro_stub.sv kernel_data.sv
+formal kernel_data_bad kernel_data_open '-G LEAD=3' bmc 12 refuted clock_gate.sv kernel_store.sv sram_256x128.sv macro_stub.sv kernel_data.sv
+
 exit $status
