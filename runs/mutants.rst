@@ -250,8 +250,9 @@ These have neither a test nor a proof, and each stays a survivor:
 * The engine's second draw, repeated as mut_engine_s2 (``signoff run signoff/tile_engine.toml
   --only mutants --seed 2 -j 2``, 17 minutes, on 11e9265), gives 25 of 30 with one proved
   equivalent and one set aside (83%, under the bar of 85%) and 17 of 20, and 24 of 30 and 16
-  of 20 by the top's bench alone. ``engine_write.sv:181`` of c2_mut_engine_s2 is caught. Its
-  eight survivors have neither a test nor a proof:
+  of 20 by the top's bench alone. ``engine_write.sv:181`` of c2_mut_engine_s2 is caught. Of
+  its eight survivors ``kernel_store.sv:132`` is now proved invisible (Second draws, below),
+  and these seven have neither a test nor a proof:
 
   - ``complex_multiplier.sv:35``, the negative saturation of stage 2's product never taken. No
     tile reaches it: in a scratch search with the model (not kept), 3,000 tile and kernel pairs
@@ -262,8 +263,6 @@ These have neither a test nor a proof, and each stays a survivor:
   - ``clock_gate.sv:9``, the kernel store gate's test enable inverted, so the gate is open in
     mission mode and its registers load in every cycle.
   - ``engine_read.sv:140``, the second read port always taken as busy in ``busy_macros``.
-  - ``kernel_store.sv:132``, ``stage_valid_q`` stuck at 1 in the macro enable, so the kernel
-    macro is read in every cycle.
   - ``tile_buffers.sv:143``, ``read_done_q`` of buffer 0's macro 3 stuck at 1.
   - ``tile_engine.sv:53``, the macro strobes cleared a cycle late after a reset. A coefficient
     write cut by a reset may then land, which the interface allows (Kernel writes), so no test
@@ -353,6 +352,14 @@ survivors now fail a bench, each checked by hand as above.
   a map pixel with density, and the generator checks that 0xEFFF in any one bank changes the
   beats. By hand, with the mutation in east bank 3, the ``quadrants`` run fails on 8 beats of
   the border frame, and passes with the old cases.
+
+``kernel_store.sv:132`` of mut_engine_s2, ``stage_valid_q`` stuck at 1 in the kernel macro's
+enable, reads the macro in every cycle, so ``data_q`` loads in every cycle that follows no
+write. Proof ``kernel_read`` is ``kernel_data`` (Engine survivors of tile_engine-10, above)
+with ``data_q`` loaded as the mutant loads it. The extra reads change no contents, and the
+pair in the fourth cycle after every read and the merged word of every write agree with the
+RTL. Run by ``make proofs`` and passed. The same claim three cycles after the read is
+refuted.
 
 The first form of ``status_edge`` put dose + delta at 0, after a reading of the mutant as
 ``raw_3 < 1``, and the top's rerun on it (c2_mut_fec_s2b, 22 of 30 with one set aside, 16 of

@@ -1,6 +1,7 @@
-// kernel_store: the gate of data_q held open. The harness keeps the register as the mutant
-// has it, loading the macro's output in every cycle, and carries it through the store's own
-// pair select and merge. Two things must agree with the RTL. The coefficient pair must agree
+// kernel_store: the gate of data_q held open, or with READ_ALWAYS the macro enabled in every
+// cycle, so that data_q loads in every cycle that follows no write. The harness keeps the
+// register as the mutant has it and carries it through the store's own pair select and
+// merge. Two things must agree with the RTL. The coefficient pair must agree
 // LEAD cycles after a read (4; 3 must be refuted), which is the only cycle in which the column
 // pass takes it: engine_write multiplies the pair of the fourth cycle after kernel_read and
 // collects the product three cycles later under kernel_valid_q, and a reset in between clears
@@ -8,7 +9,10 @@
 // contents, and with them its read data, are the same in both.
 //
 // What the harness takes from the rest of the engine:
-// * the macro's read data is free, the same for the register and its copy;
+// * the macro's read data is free, the same for the register and its copy. With READ_ALWAYS
+//   the mutant's macro also reads where the RTL's does not. Such a read changes no contents,
+//   and a word from it could reach a consumer only through a load that the RTL's data_q
+//   does not make, which the assertions would catch;
 // * the store's resets are wired as in tile_engine, rst_n one register behind the port's
 //   reset and macro_rst_n low while either is low;
 // * the macro takes one access a cycle and writes come at most every fourth cycle, as the
@@ -16,6 +20,7 @@
 //   cycles and none while a tile runs, and the store reads only in the column pass.
 // * scan_en is low (mission mode).
 module kernel_data_open #(
+  parameter bit READ_ALWAYS = 1'b0,
   parameter int LEAD = 4
 ) (
   input  logic        clk,
@@ -57,8 +62,21 @@ module kernel_data_open #(
   logic [127:0] merged_open;
   logic [127:0] write_data_open;
 
-  always_ff @(posedge clk)
-    data_open <= dut.macro_data;
+  if (READ_ALWAYS) begin : g_read_always
+    logic enable_open_q;
+    logic read_done_open_q;
+
+    always_ff @(posedge clk) begin
+      enable_open_q <= macro_reset_n;
+      read_done_open_q <= reset_n && enable_open_q && !dut.write_q;
+      if (read_done_open_q || !reset_n)
+        data_open <= dut.macro_data;
+    end
+  end
+  else begin : g_gate_open
+    always_ff @(posedge clk)
+      data_open <= dut.macro_data;
+  end
 
   assign pair_open = data_open[32*dut.read_select_q[2][1:0] +: 32];
 

@@ -135,5 +135,7 @@ formal readout_gate_bad readout_gate_open '-D COPY=readout_late' bmc 10 refuted 
 # the kernel store's data register loading in every cycle
 formal kernel_data kernel_data_open - prove 10 proved clock_gate.sv kernel_store.sv sram_256x128.sv macro_stub.sv kernel_data.sv
 formal kernel_data_bad kernel_data_open '-G LEAD=3' bmc 12 refuted clock_gate.sv kernel_store.sv sram_256x128.sv macro_stub.sv kernel_data.sv
+formal kernel_read kernel_data_open '-G READ_ALWAYS=1' prove 10 proved clock_gate.sv kernel_store.sv sram_256x128.sv macro_stub.sv kernel_data.sv
+formal kernel_read_bad kernel_data_open '-G READ_ALWAYS=1 -G LEAD=3' bmc 12 refuted clock_gate.sv kernel_store.sv sram_256x128.sv macro_stub.sv kernel_data.sv
 
 exit $status
