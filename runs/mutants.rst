@@ -214,6 +214,9 @@ A harness states what it takes from the rest of the design:
   assertions state. This holds because the engine's port list (specification, Tile engine
   ports) allows at most one coefficient every four cycles and none while a tile runs, and the
   store reads only in the column pass.
+* ``kernel_clock.sv``: the first cycle is in reset and the engine's units share its registered
+  reset, ``tile_start`` comes only while the engine is idle, as the port list requires, and
+  the pipe's output, the coefficients and the issue line are free.
 
 Open survivors
 --------------
@@ -251,8 +254,8 @@ These have neither a test nor a proof, and each stays a survivor:
   --only mutants --seed 2 -j 2``, 17 minutes, on 11e9265), gives 25 of 30 with one proved
   equivalent and one set aside (83%, under the bar of 85%) and 17 of 20, and 24 of 30 and 16
   of 20 by the top's bench alone. ``engine_write.sv:181`` of c2_mut_engine_s2 is caught. Of
-  its eight survivors ``kernel_store.sv:132`` is now proved invisible (Second draws, below),
-  and these seven have neither a test nor a proof:
+  its eight survivors ``kernel_store.sv:132`` and ``clock_gate.sv:9`` are now proved
+  invisible (Second draws, below), and these six have neither a test nor a proof:
 
   - ``complex_multiplier.sv:35``, the negative saturation of stage 2's product never taken. No
     tile reaches it: in a scratch search with the model (not kept), 3,000 tile and kernel pairs
@@ -260,8 +263,6 @@ These have neither a test nor a proof, and each stays a survivor:
   - ``engine_write.sv:158``, ``write_request`` stuck at 1 in the count of rows written.
   - ``engine_output.sv:48``, ``done_q`` without reset. It also clears at the output unit's
     ``start``; that this always comes before the unit is active is not proved.
-  - ``clock_gate.sv:9``, the kernel store gate's test enable inverted, so the gate is open in
-    mission mode and its registers load in every cycle.
   - ``engine_read.sv:140``, the second read port always taken as busy in ``busy_macros``.
   - ``tile_buffers.sv:143``, ``read_done_q`` of buffer 0's macro 3 stuck at 1.
   - ``tile_engine.sv:53``, the macro strobes cleared a cycle late after a reset. A coefficient
@@ -360,6 +361,16 @@ with ``data_q`` loaded as the mutant loads it. The extra reads change no content
 pair in the fourth cycle after every read and the merged word of every write agree with the
 RTL. Run by ``make proofs`` and passed. The same claim three cycles after the read is
 refuted.
+
+``clock_gate.sv:9`` of mut_engine_s2 inverts the test enable of ``u_kernel_gate``, the kernel
+multiplier's gate in ``tile_engine``, so the multiplier's three stages load in every cycle. The
+command names the net by another of its names, a tile buffer gate's test enable, but the
+mutated netlist inverts it at the kernel gate's cell alone. Proof ``kernel_clock`` runs the
+multiplier behind the gate and on the free clock side by side, with the real ``engine_control``
+and ``engine_write``. ``engine_write`` reads the product only in the column pass under its
+collected valid, and there the two agree: the gate is open in every cycle of that pass, and a
+valid comes three cycles after the pipe's output of the same pass. Run by ``make proofs`` and
+passed. The same claim under the valid of every pass is refuted in the row pass (step 44).
 
 The first form of ``status_edge`` put dose + delta at 0, after a reading of the mutant as
 ``raw_3 < 1``, and the top's rerun on it (c2_mut_fec_s2b, 22 of 30 with one set aside, 16 of

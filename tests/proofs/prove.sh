@@ -128,6 +128,10 @@ formal read_lower_bad read_lower_pair '-D COPY=engine_read_wrong' bmc 12 refuted
 formal credit_quiet credit_quiet - prove 10 proved clock_gate.sv engine_port.sv row_split.sv exposure_address.sv exposure_collector.sv exposure_bank.sv exposure_side.sv exposure.sv sram_256x256.sv macro_stub.sv credit_quiet.sv
 formal credit_quiet_bad credit_quiet '-G WAIT=6' bmc 32 refuted clock_gate.sv engine_port.sv row_split.sv exposure_address.sv exposure_collector.sv exposure_bank.sv exposure_side.sv exposure.sv sram_256x256.sv macro_stub.sv credit_quiet.sv
 
+# the kernel multiplier's clock gate held open
+formal kernel_clock kernel_clock_open - prove 8 proved clock_gate.sv engine_control.sv engine_write.sv multiplier_16x16.sv kernel_multiplier.sv kernel_clock.sv
+formal kernel_clock_bad kernel_clock_open '-G EVERY_PASS=1' bmc 50 refuted clock_gate.sv engine_control.sv engine_write.sv multiplier_16x16.sv kernel_multiplier.sv kernel_clock.sv
+
 # clock gates held open
 formal readout_gate readout_gate_open '-D COPY=readout_open' prove 8 proved clock_gate.sv readout.sv readout_open.sv readout_late.sv readout_gate.sv
 formal readout_gate_bad readout_gate_open '-D COPY=readout_late' bmc 10 refuted clock_gate.sv readout.sv readout_open.sv readout_late.sv readout_gate.sv
