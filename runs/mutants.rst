@@ -217,6 +217,9 @@ A harness states what it takes from the rest of the design:
 * ``kernel_clock.sv``: the first cycle is in reset and the engine's units share its registered
   reset, ``tile_start`` comes only while the engine is idle, as the port list requires, and
   the pipe's output, the coefficients and the issue line are free.
+* ``output_done.sv``: as ``kernel_clock.sv``, with the output unit wired as in ``tile_engine``
+  (started by ``drain_start``, active while draining, on the drain gate's clock). The end of a
+  pass, ``finished``, the written row count, the hold and the pass's writes are free.
 
 Open survivors
 --------------
@@ -254,15 +257,14 @@ These have neither a test nor a proof, and each stays a survivor:
   --only mutants --seed 2 -j 2``, 17 minutes, on 11e9265), gives 25 of 30 with one proved
   equivalent and one set aside (83%, under the bar of 85%) and 17 of 20, and 24 of 30 and 16
   of 20 by the top's bench alone. ``engine_write.sv:181`` of c2_mut_engine_s2 is caught. Of
-  its eight survivors ``kernel_store.sv:132`` and ``clock_gate.sv:9`` are now proved
-  invisible (Second draws, below), and these six have neither a test nor a proof:
+  its eight survivors ``kernel_store.sv:132``, ``clock_gate.sv:9`` and ``engine_output.sv:48``
+  are now proved invisible (Second draws, below), and these five have neither a test nor a
+  proof:
 
   - ``complex_multiplier.sv:35``, the negative saturation of stage 2's product never taken. No
     tile reaches it: in a scratch search with the model (not kept), 3,000 tile and kernel pairs
     gave no stage-2 product under -32768, and the row pass cannot go below about -12,288.
   - ``engine_write.sv:158``, ``write_request`` stuck at 1 in the count of rows written.
-  - ``engine_output.sv:48``, ``done_q`` without reset. It also clears at the output unit's
-    ``start``; that this always comes before the unit is active is not proved.
   - ``engine_read.sv:140``, the second read port always taken as busy in ``busy_macros``.
   - ``tile_buffers.sv:143``, ``read_done_q`` of buffer 0's macro 3 stuck at 1.
   - ``tile_engine.sv:53``, the macro strobes cleared a cycle late after a reset. A coefficient
@@ -371,6 +373,15 @@ and ``engine_write``. ``engine_write`` reads the product only in the column pass
 collected valid, and there the two agree: the gate is open in every cycle of that pass, and a
 valid comes three cycles after the pipe's output of the same pass. Run by ``make proofs`` and
 passed. The same claim under the valid of every pass is refuted in the row pass (step 44).
+
+``engine_output.sv:48`` of mut_engine_s2 drops ``done_q``'s reset, so the flag clears only at
+the output unit's start. Proof ``output_done`` keeps ``done_q`` as the mutant has it beside the
+real ``engine_control`` and output unit, and shows that its drain request equals the RTL's in
+every cycle from the first reset on, and with it every register of the unit. The unit issues
+only while the engine drains, the drain is entered only in the cycle after ``drain_start``,
+whose edge clears both flags, and a reset leaves the engine idle. Run by ``make proofs`` and
+passed. The claim that the two flags agree in every cycle is refuted at step 2, and the
+harness without the start's clear fails its induction (a hand run, not kept).
 
 The first form of ``status_edge`` put dose + delta at 0, after a reading of the mutant as
 ``raw_3 < 1``, and the top's rerun on it (c2_mut_fec_s2b, 22 of 30 with one set aside, 16 of

@@ -132,6 +132,10 @@ formal credit_quiet_bad credit_quiet '-G WAIT=6' bmc 32 refuted clock_gate.sv en
 formal kernel_clock kernel_clock_open - prove 8 proved clock_gate.sv engine_control.sv engine_write.sv multiplier_16x16.sv kernel_multiplier.sv kernel_clock.sv
 formal kernel_clock_bad kernel_clock_open '-G EVERY_PASS=1' bmc 50 refuted clock_gate.sv engine_control.sv engine_write.sv multiplier_16x16.sv kernel_multiplier.sv kernel_clock.sv
 
+# the output unit's done flag without its reset
+formal output_done output_done_reset - prove 6 proved clock_gate.sv engine_control.sv engine_output.sv output_done.sv
+formal output_done_bad output_done_reset '-G ALWAYS=1' bmc 8 refuted clock_gate.sv engine_control.sv engine_output.sv output_done.sv
+
 # clock gates held open
 formal readout_gate readout_gate_open '-D COPY=readout_open' prove 8 proved clock_gate.sv readout.sv readout_open.sv readout_late.sv readout_gate.sv
 formal readout_gate_bad readout_gate_open '-D COPY=readout_late' bmc 10 refuted clock_gate.sv readout.sv readout_open.sv readout_late.sv readout_gate.sv
