@@ -217,9 +217,18 @@ A harness states what it takes from the rest of the design:
 * ``kernel_clock.sv``: the first cycle is in reset and the engine's units share its registered
   reset, ``tile_start`` comes only while the engine is idle, as the port list requires, and
   the pipe's output, the coefficients and the issue line are free.
-* ``output_done.sv``: as ``kernel_clock.sv``, with the output unit wired as in ``tile_engine``
-  (started by ``drain_start``, active while draining, on the drain gate's clock). The end of a
-  pass, ``finished``, the written row count, the hold and the pass's writes are free.
+* ``output_done.sv``: the first cycle is in reset, the engine's units share its registered
+  reset and ``tile_start`` comes only while the engine is idle. The output unit is wired as in
+  ``tile_engine`` (started by ``drain_start``, active while draining, on the drain gate's
+  clock). The end of a pass, ``finished``, the written row count, the hold and the pass's
+  writes are free.
+* ``buffer_data.sv``: the first cycle is in reset, a reset of the engine's units lasts at least
+  six cycles (the port's is at least 64) and the resets are wired as in ``tile_engine``. A pass
+  runs at least four cycles, where the read and write sides take at least 1,408. The buffers'
+  contents are free, no two requests meet on a macro and a pixel write never meets a pass
+  write into buffer A, as the buffers' own assertions state, and ``tile_start`` comes only
+  while the engine is idle. The pass's and the pixel writes, the row counts, the end of a pass
+  and the hold are free.
 
 Open survivors
 --------------
@@ -257,16 +266,15 @@ These have neither a test nor a proof, and each stays a survivor:
   --only mutants --seed 2 -j 2``, 17 minutes, on 11e9265), gives 25 of 30 with one proved
   equivalent and one set aside (83%, under the bar of 85%) and 17 of 20, and 24 of 30 and 16
   of 20 by the top's bench alone. ``engine_write.sv:181`` of c2_mut_engine_s2 is caught. Of
-  its eight survivors ``kernel_store.sv:132``, ``clock_gate.sv:9`` and ``engine_output.sv:48``
-  are now proved invisible (Second draws, below), and these five have neither a test nor a
-  proof:
+  its eight survivors ``kernel_store.sv:132``, ``clock_gate.sv:9``, ``engine_output.sv:48``
+  and ``tile_buffers.sv:143`` are now proved invisible (Second draws, below), and these four
+  have neither a test nor a proof:
 
   - ``complex_multiplier.sv:35``, the negative saturation of stage 2's product never taken. No
     tile reaches it: in a scratch search with the model (not kept), 3,000 tile and kernel pairs
     gave no stage-2 product under -32768, and the row pass cannot go below about -12,288.
   - ``engine_write.sv:158``, ``write_request`` stuck at 1 in the count of rows written.
   - ``engine_read.sv:140``, the second read port always taken as busy in ``busy_macros``.
-  - ``tile_buffers.sv:143``, ``read_done_q`` of buffer 0's macro 3 stuck at 1.
   - ``tile_engine.sv:53``, the macro strobes cleared a cycle late after a reset. A coefficient
     write cut by a reset may then land, which the interface allows (Kernel writes), so no test
     may require either outcome.
@@ -382,6 +390,17 @@ only while the engine drains, the drain is entered only in the cycle after ``dra
 whose edge clears both flags, and a reset leaves the engine idle. Run by ``make proofs`` and
 passed. The claim that the two flags agree in every cycle is refuted at step 2, and the
 harness without the start's clear fails its induction (a hand run, not kept).
+
+``tile_buffers.sv:143`` of mut_engine_s2 holds ``read_done_q`` of buffer A's macro 3 at 1, so
+that macro's data register loads the macro's output in every cycle, where the model returns X
+after a cycle without a read. Proof ``buffer_data`` keeps the register as the mutant has it
+beside the real buffers, read side, output unit and ``engine_control``, and shows that it
+equals the RTL's in every cycle in which a unit takes it. The read side selects the macro only
+in the column IFFT (vectors 48 to 63), three ticks after reading it, and the output unit takes
+it for odd rows three cycles after its read, where both registers hold the read word. The
+harness proves as invariants that the read side selects the macro only after such a read and
+that the output unit's beat line is empty outside the drain. Run by ``make proofs`` and
+passed. The output unit taking the register a cycle sooner is refuted (step 54).
 
 The first form of ``status_edge`` put dose + delta at 0, after a reading of the mutant as
 ``raw_3 < 1``, and the top's rerun on it (c2_mut_fec_s2b, 22 of 30 with one set aside, 16 of

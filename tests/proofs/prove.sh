@@ -136,6 +136,10 @@ formal kernel_clock_bad kernel_clock_open '-G EVERY_PASS=1' bmc 50 refuted clock
 formal output_done output_done_reset - prove 6 proved clock_gate.sv engine_control.sv engine_output.sv output_done.sv
 formal output_done_bad output_done_reset '-G ALWAYS=1' bmc 8 refuted clock_gate.sv engine_control.sv engine_output.sv output_done.sv
 
+# buffer A's macro 3 data register loading in every cycle
+formal buffer_data buffer_data_open - prove 8 proved clock_gate.sv engine_control.sv engine_read.sv engine_output.sv tile_buffers.sv sram_256x128.sv macro_stub.sv buffer_data.sv
+formal buffer_data_bad buffer_data_open '-G EARLY=1' bmc 56 refuted clock_gate.sv engine_control.sv engine_read.sv engine_output.sv tile_buffers.sv sram_256x128.sv macro_stub.sv buffer_data.sv
+
 # clock gates held open
 formal readout_gate readout_gate_open '-D COPY=readout_open' prove 8 proved clock_gate.sv readout.sv readout_open.sv readout_late.sv readout_gate.sv
 formal readout_gate_bad readout_gate_open '-D COPY=readout_late' bmc 10 refuted clock_gate.sv readout.sv readout_open.sv readout_late.sv readout_gate.sv
