@@ -229,6 +229,12 @@ A harness states what it takes from the rest of the design:
   write into buffer A, as the buffers' own assertions state, and ``tile_start`` comes only
   while the engine is idle. The pass's and the pixel writes, the row counts, the end of a pass
   and the hold are free.
+* ``rows_count.sv``: the first cycle is in reset, the engine's units share its registered reset
+  and ``tile_start`` comes only while the engine is idle. When a pass starts, the valid line
+  holds no transform but the one whose write ends the previous pass, and the read side issues
+  nothing in that cycle. This holds because the read side stops after its last transform, which
+  is the last one the write side collects. The read data, the pipe's output and the loaded row
+  count are free.
 
 Open survivors
 --------------
@@ -266,14 +272,14 @@ These have neither a test nor a proof, and each stays a survivor:
   --only mutants --seed 2 -j 2``, 17 minutes, on 11e9265), gives 25 of 30 with one proved
   equivalent and one set aside (83%, under the bar of 85%) and 17 of 20, and 24 of 30 and 16
   of 20 by the top's bench alone. ``engine_write.sv:181`` of c2_mut_engine_s2 is caught. Of
-  its eight survivors ``kernel_store.sv:132``, ``clock_gate.sv:9``, ``engine_output.sv:48``
-  and ``tile_buffers.sv:143`` are now proved invisible (Second draws, below), and these four
+  its eight survivors ``kernel_store.sv:132``, ``clock_gate.sv:9``, ``engine_output.sv:48``,
+  ``tile_buffers.sv:143`` and ``engine_write.sv:158`` are now proved invisible (Second draws,
+  below). The command still counts them as survivors, so the draw's figures stand. These three
   have neither a test nor a proof:
 
   - ``complex_multiplier.sv:35``, the negative saturation of stage 2's product never taken. No
     tile reaches it: in a scratch search with the model (not kept), 3,000 tile and kernel pairs
     gave no stage-2 product under -32768, and the row pass cannot go below about -12,288.
-  - ``engine_write.sv:158``, ``write_request`` stuck at 1 in the count of rows written.
   - ``engine_read.sv:140``, the second read port always taken as busy in ``busy_macros``.
   - ``tile_engine.sv:53``, the macro strobes cleared a cycle late after a reset. A coefficient
     write cut by a reset may then land, which the interface allows (Kernel writes), so no test
@@ -401,6 +407,17 @@ it for odd rows three cycles after its read, where both registers hold the read 
 harness proves as invariants that the read side selects the macro only after such a read and
 that the output unit's beat line is empty outside the drain. Run by ``make proofs`` and
 passed. The output unit taking the register a cycle sooner is refuted (step 54).
+
+``engine_write.sv:158`` of mut_engine_s2 leaves ``write_request`` out of the count of rows
+written, so the count steps at slot time 31 of the row IFFT whether or not a transform is
+collected. Proof ``rows_count`` keeps the count as the mutant has it beside the real
+``engine_control``, read side and write side, and shows that it equals the RTL's in every
+cycle from the first reset on. In the row IFFT the read side issues its 2,048 transforms in
+consecutive cycles from the pass's start, so the write side collects them 44 cycles later in
+consecutive cycles, and slot time 31 always comes with a transform. The harness proves the read
+side's position, the valid line and the write side's position in that pass as functions of the
+cycles since its start. Run by ``make proofs`` and passed. A count that steps at slot time 31
+of every pass is refuted in the row FFT (step 77).
 
 The first form of ``status_edge`` put dose + delta at 0, after a reading of the mutant as
 ``raw_3 < 1``, and the top's rerun on it (c2_mut_fec_s2b, 22 of 30 with one set aside, 16 of

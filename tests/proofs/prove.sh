@@ -140,6 +140,10 @@ formal output_done_bad output_done_reset '-G ALWAYS=1' bmc 8 refuted clock_gate.
 formal buffer_data buffer_data_open - prove 8 proved clock_gate.sv engine_control.sv engine_read.sv engine_output.sv tile_buffers.sv sram_256x128.sv macro_stub.sv buffer_data.sv
 formal buffer_data_bad buffer_data_open '-G EARLY=1' bmc 56 refuted clock_gate.sv engine_control.sv engine_read.sv engine_output.sv tile_buffers.sv sram_256x128.sv macro_stub.sv buffer_data.sv
 
+# the row count stepping at slot time 31 without a write
+formal rows_count rows_count_open - prove 4 proved clock_gate.sv engine_control.sv engine_read.sv engine_write.sv rows_count.sv
+formal rows_count_bad rows_count_open '-G EVERY_PASS=1' bmc 80 refuted clock_gate.sv engine_control.sv engine_read.sv engine_write.sv rows_count.sv
+
 # clock gates held open
 formal readout_gate readout_gate_open '-D COPY=readout_open' prove 8 proved clock_gate.sv readout.sv readout_open.sv readout_late.sv readout_gate.sv
 formal readout_gate_bad readout_gate_open '-D COPY=readout_late' bmc 10 refuted clock_gate.sv readout.sv readout_open.sv readout_late.sv readout_gate.sv
