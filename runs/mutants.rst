@@ -207,6 +207,34 @@ A harness states what it takes from the rest of the design:
 * ``credit_quiet.sv``: all resets fall and rise together, as the core's reset copies do, and
   the exposure macros' read data is free.
 * ``read_lower.sv``: none beyond a common start state.
+* ``kernel_data.sv``: the kernel macro's read data is free and the same for ``data_q`` and its
+  copy, the store's resets are wired as in ``tile_engine`` (``rst_n`` one register behind the
+  port's reset, ``macro_rst_n`` low while either is low) and ``scan_en`` is low. The macro
+  takes one access a cycle and writes come at least four cycles apart, as the store's own
+  assertions state. This holds because the engine's port list (specification, Tile engine
+  ports) allows at most one coefficient every four cycles and none while a tile runs, and the
+  store reads only in the column pass.
+* ``kernel_clock.sv``: the first cycle is in reset and the engine's units share its registered
+  reset, ``tile_start`` comes only while the engine is idle, as the port list requires, and
+  the pipe's output, the coefficients and the issue line are free.
+* ``output_done.sv``: the first cycle is in reset, the engine's units share its registered
+  reset and ``tile_start`` comes only while the engine is idle. The output unit is wired as in
+  ``tile_engine`` (started by ``drain_start``, active while draining, on the drain gate's
+  clock). The end of a pass, ``finished``, the written row count, the hold and the pass's
+  writes are free.
+* ``buffer_data.sv``: the first cycle is in reset, a reset of the engine's units lasts at least
+  six cycles (the port's is at least 64) and the resets are wired as in ``tile_engine``. A pass
+  runs at least four cycles, where the read and write sides take at least 1,408. The buffers'
+  contents are free, no two requests meet on a macro and a pixel write never meets a pass
+  write into buffer A, as the buffers' own assertions state, and ``tile_start`` comes only
+  while the engine is idle. The pass's and the pixel writes, the row counts, the end of a pass
+  and the hold are free.
+* ``rows_count.sv``: the first cycle is in reset, the engine's units share its registered reset
+  and ``tile_start`` comes only while the engine is idle. When a pass starts, the valid line
+  holds no transform but the one whose write ends the previous pass, and the read side issues
+  nothing in that cycle. This holds because the read side stops after its last transform, which
+  is the last one the write side collects. The read data, the pipe's output and the loaded row
+  count are free.
 
 Open survivors
 --------------
@@ -243,27 +271,19 @@ These have neither a test nor a proof, and each stays a survivor:
 * The engine's second draw, repeated as mut_engine_s2 (``signoff run signoff/tile_engine.toml
   --only mutants --seed 2 -j 2``, 17 minutes, on 11e9265), gives 25 of 30 with one proved
   equivalent and one set aside (83%, under the bar of 85%) and 17 of 20, and 24 of 30 and 16
-  of 20 by the top's bench alone. ``engine_write.sv:181`` of c2_mut_engine_s2 is caught. Its
-  eight survivors have neither a test nor a proof:
+  of 20 by the top's bench alone. ``engine_write.sv:181`` of c2_mut_engine_s2 is caught. Of
+  its eight survivors ``kernel_store.sv:132``, ``clock_gate.sv:9``, ``engine_output.sv:48``,
+  ``tile_buffers.sv:143`` and ``engine_write.sv:158`` are now proved invisible (Second draws,
+  below). The command still counts them as survivors, so the draw's figures stand. These three
+  have neither a test nor a proof:
 
   - ``complex_multiplier.sv:35``, the negative saturation of stage 2's product never taken. No
     tile reaches it: in a scratch search with the model (not kept), 3,000 tile and kernel pairs
     gave no stage-2 product under -32768, and the row pass cannot go below about -12,288.
-  - ``engine_write.sv:158``, ``write_request`` stuck at 1 in the count of rows written.
-  - ``engine_output.sv:48``, ``done_q`` without reset. It also clears at the output unit's
-    ``start``; that this always comes before the unit is active is not proved.
-  - ``clock_gate.sv:9``, the kernel store gate's test enable inverted, so the gate is open in
-    mission mode and its registers load in every cycle.
   - ``engine_read.sv:140``, the second read port always taken as busy in ``busy_macros``.
-  - ``kernel_store.sv:132``, ``stage_valid_q`` stuck at 1 in the macro enable, so the kernel
-    macro is read in every cycle.
-  - ``tile_buffers.sv:143``, ``read_done_q`` of buffer 0's macro 3 stuck at 1.
   - ``tile_engine.sv:53``, the macro strobes cleared a cycle late after a reset. A coefficient
     write cut by a reset may then land, which the interface allows (Kernel writes), so no test
     may require either outcome.
-* ``kernel_store.sv:185`` of the engine's default draw, the gate of ``data_q`` always open, has
-  the probe-1 figures below (same coefficient pair in all 535,963 cycles in which the column
-  pass takes one) and no proof.
 
 Engine survivors of tile_engine-10
 ----------------------------------
@@ -314,7 +334,14 @@ The other two are the only survivors of c2_mut_engine and c2_mut_engine2.
   read, and in that cycle ``data_q`` holds the read word with the gate or without it. Probe run
   probe-1 (below) keeps a copy of ``data_q`` that loads in every cycle. Over the eleven top
   runs the copy differs from ``data_q`` in 3,866,569 cycles, and it gives the same coefficient
-  pair in all 535,963 cycles in which the column pass takes one.
+  pair in all 535,963 cycles in which the column pass takes one. Proof ``kernel_data`` shows
+  it for every input: a copy of ``data_q`` that loads in every cycle, carried through the
+  store's pair select and merge, gives the RTL's coefficient pair in the fourth cycle after
+  every read and the RTL's merged word in every macro write, so the macro's contents are the
+  same too. The column pass takes a pair only in that fourth cycle (``engine_write``
+  multiplies it and collects the product three cycles later under ``kernel_valid_q``), and a
+  reset in between clears both lines. Run by ``make proofs`` and passed. The same claim three
+  cycles after the read is refuted.
 
 Second draws
 ------------
@@ -342,6 +369,55 @@ survivors now fail a bench, each checked by hand as above.
   a map pixel with density, and the generator checks that 0xEFFF in any one bank changes the
   beats. By hand, with the mutation in east bank 3, the ``quadrants`` run fails on 8 beats of
   the border frame, and passes with the old cases.
+
+``kernel_store.sv:132`` of mut_engine_s2, ``stage_valid_q`` stuck at 1 in the kernel macro's
+enable, reads the macro in every cycle, so ``data_q`` loads in every cycle that follows no
+write. Proof ``kernel_read`` is ``kernel_data`` (Engine survivors of tile_engine-10, above)
+with ``data_q`` loaded as the mutant loads it. The extra reads change no contents, and the
+pair in the fourth cycle after every read and the merged word of every write agree with the
+RTL. Run by ``make proofs`` and passed. The same claim three cycles after the read is
+refuted.
+
+``clock_gate.sv:9`` of mut_engine_s2 inverts the test enable of ``u_kernel_gate``, the kernel
+multiplier's gate in ``tile_engine``, so the multiplier's three stages load in every cycle. The
+command names the net by another of its names, a tile buffer gate's test enable, but the
+mutated netlist inverts it at the kernel gate's cell alone. Proof ``kernel_clock`` runs the
+multiplier behind the gate and on the free clock side by side, with the real ``engine_control``
+and ``engine_write``. ``engine_write`` reads the product only in the column pass under its
+collected valid, and there the two agree: the gate is open in every cycle of that pass, and a
+valid comes three cycles after the pipe's output of the same pass. Run by ``make proofs`` and
+passed. The same claim under the valid of every pass is refuted in the row pass (step 44).
+
+``engine_output.sv:48`` of mut_engine_s2 drops ``done_q``'s reset, so the flag clears only at
+the output unit's start. Proof ``output_done`` keeps ``done_q`` as the mutant has it beside the
+real ``engine_control`` and output unit, and shows that its drain request equals the RTL's in
+every cycle from the first reset on, and with it every register of the unit. The unit issues
+only while the engine drains, the drain is entered only in the cycle after ``drain_start``,
+whose edge clears both flags, and a reset leaves the engine idle. Run by ``make proofs`` and
+passed. The claim that the two flags agree in every cycle is refuted at step 2, and the
+harness without the start's clear fails its induction (a hand run, not kept).
+
+``tile_buffers.sv:143`` of mut_engine_s2 holds ``read_done_q`` of buffer A's macro 3 at 1, so
+that macro's data register loads the macro's output in every cycle, where the model returns X
+after a cycle without a read. Proof ``buffer_data`` keeps the register as the mutant has it
+beside the real buffers, read side, output unit and ``engine_control``, and shows that it
+equals the RTL's in every cycle in which a unit takes it. The read side selects the macro only
+in the column IFFT (vectors 48 to 63), three ticks after reading it, and the output unit takes
+it for odd rows three cycles after its read, where both registers hold the read word. The
+harness proves as invariants that the read side selects the macro only after such a read and
+that the output unit's beat line is empty outside the drain. Run by ``make proofs`` and
+passed. The output unit taking the register a cycle sooner is refuted (step 54).
+
+``engine_write.sv:158`` of mut_engine_s2 leaves ``write_request`` out of the count of rows
+written, so the count steps at slot time 31 of the row IFFT whether or not a transform is
+collected. Proof ``rows_count`` keeps the count as the mutant has it beside the real
+``engine_control``, read side and write side, and shows that it equals the RTL's in every
+cycle from the first reset on. In the row IFFT the read side issues its 2,048 transforms in
+consecutive cycles from the pass's start, so the write side collects them 44 cycles later in
+consecutive cycles, and slot time 31 always comes with a transform. The harness proves the read
+side's position, the valid line and the write side's position in that pass as functions of the
+cycles since its start. Run by ``make proofs`` and passed. A count that steps at slot time 31
+of every pass is refuted in the row FFT (step 77).
 
 The first form of ``status_edge`` put dose + delta at 0, after a reading of the mutant as
 ``raw_3 < 1``, and the top's rerun on it (c2_mut_fec_s2b, 22 of 30 with one set aside, 16 of

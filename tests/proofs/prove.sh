@@ -128,8 +128,30 @@ formal read_lower_bad read_lower_pair '-D COPY=engine_read_wrong' bmc 12 refuted
 formal credit_quiet credit_quiet - prove 10 proved clock_gate.sv engine_port.sv row_split.sv exposure_address.sv exposure_collector.sv exposure_bank.sv exposure_side.sv exposure.sv sram_256x256.sv macro_stub.sv credit_quiet.sv
 formal credit_quiet_bad credit_quiet '-G WAIT=6' bmc 32 refuted clock_gate.sv engine_port.sv row_split.sv exposure_address.sv exposure_collector.sv exposure_bank.sv exposure_side.sv exposure.sv sram_256x256.sv macro_stub.sv credit_quiet.sv
 
+# the kernel multiplier's clock gate held open
+formal kernel_clock kernel_clock_open - prove 8 proved clock_gate.sv engine_control.sv engine_write.sv multiplier_16x16.sv kernel_multiplier.sv kernel_clock.sv
+formal kernel_clock_bad kernel_clock_open '-G EVERY_PASS=1' bmc 50 refuted clock_gate.sv engine_control.sv engine_write.sv multiplier_16x16.sv kernel_multiplier.sv kernel_clock.sv
+
+# the output unit's done flag without its reset
+formal output_done output_done_reset - prove 6 proved clock_gate.sv engine_control.sv engine_output.sv output_done.sv
+formal output_done_bad output_done_reset '-G ALWAYS=1' bmc 8 refuted clock_gate.sv engine_control.sv engine_output.sv output_done.sv
+
+# buffer A's macro 3 data register loading in every cycle
+formal buffer_data buffer_data_open - prove 8 proved clock_gate.sv engine_control.sv engine_read.sv engine_output.sv tile_buffers.sv sram_256x128.sv macro_stub.sv buffer_data.sv
+formal buffer_data_bad buffer_data_open '-G EARLY=1' bmc 56 refuted clock_gate.sv engine_control.sv engine_read.sv engine_output.sv tile_buffers.sv sram_256x128.sv macro_stub.sv buffer_data.sv
+
+# the row count stepping at slot time 31 without a write
+formal rows_count rows_count_open - prove 4 proved clock_gate.sv engine_control.sv engine_read.sv engine_write.sv rows_count.sv
+formal rows_count_bad rows_count_open '-G EVERY_PASS=1' bmc 80 refuted clock_gate.sv engine_control.sv engine_read.sv engine_write.sv rows_count.sv
+
 # clock gates held open
 formal readout_gate readout_gate_open '-D COPY=readout_open' prove 8 proved clock_gate.sv readout.sv readout_open.sv readout_late.sv readout_gate.sv
 formal readout_gate_bad readout_gate_open '-D COPY=readout_late' bmc 10 refuted clock_gate.sv readout.sv readout_open.sv readout_late.sv readout_gate.sv
+
+# the kernel store's data register loading in every cycle
+formal kernel_data kernel_data_open - prove 10 proved clock_gate.sv kernel_store.sv sram_256x128.sv macro_stub.sv kernel_data.sv
+formal kernel_data_bad kernel_data_open '-G LEAD=3' bmc 12 refuted clock_gate.sv kernel_store.sv sram_256x128.sv macro_stub.sv kernel_data.sv
+formal kernel_read kernel_data_open '-G READ_ALWAYS=1' prove 10 proved clock_gate.sv kernel_store.sv sram_256x128.sv macro_stub.sv kernel_data.sv
+formal kernel_read_bad kernel_data_open '-G READ_ALWAYS=1 -G LEAD=3' bmc 12 refuted clock_gate.sv kernel_store.sv sram_256x128.sv macro_stub.sv kernel_data.sv
 
 exit $status
