@@ -505,20 +505,19 @@ Sign-off state
      - Run
      - Verdict
    * - ``tile_engine``
-     - tile_engine-12 (``614b08e``), tile_engine-13 (``6566779``, from an empty build folder)
+     - tile_engine-14 (``1f65f7c``, ``make signoff`` from an empty build folder), and before it
+       tile_engine-12 and tile_engine-13
      - SIGNOFF PASS, 28 checks. Setup +14.9 ps at SS, hold +7.0 ps at FF
    * - ``fec``, base
-     - fec-signoff-2 on fec-38 (``6566779``)
-     - SIGNOFF FAIL. 28 checks passed, among them slack (setup +24.0 ps at SS, hold +10.5 ps
-       at FF), clocks, routing, LVS, IR and equivalence. The DRC check failed only on a
-       stale pending row, under which the deck found 0 violations. With the row removed, the
-       DRC check alone passed on the same layout (fec_drc_2, a partial run)
+     - fec-signoff-3 on fec-38 (``1f65f7c``, the same ``make signoff``)
+     - SIGNOFF PASS, 29 checks, among them slack (setup +24.0 ps at SS, hold +10.5 ps at FF),
+       clocks, routing, DRC, LVS, IR and equivalence, and every project check
    * - ``fec``, ECO
-     - ``runs/fec-eco-*``
-     - as its records give
+     - fec-eco-1
+     - not signed off yet, and not yet proved equivalent to the patched RTL; built within its
+       bounds with 0 router violations
 
-The top is not signed off until a whole run gives SIGNOFF PASS. Note also what sign-off does
-not cover on ASAP7. The DRC deck ran on 749 of the top's 3,744 windows and does not judge
+Note what sign-off does not cover on ASAP7. The DRC deck ran on 749 of the top's 3,744 windows and does not judge
 585,205 markers in 16 rules that stock blocks also break (fec-signoff-2). The kit has no LVS
 deck, so LVS traces metal and vias to the cells' pins without extracting devices, and it has
 no antenna rules. The open items of the project stand in ``signoff/pending``.

@@ -11,10 +11,11 @@ and status sit on a 100 MHz register ring. The top level `fec` holds 26 map and 
 ![routed top level](runs/fec-38.png)
 
 **Status: both levels are signed off (tile_engine and fec SIGNOFF PASS from one `make signoff`,
-@@SIGNOFF3@@); the overflow ECO revision is built within its bounds but not yet proved or
+fec-signoff-3 and tile_engine-14); the overflow ECO revision is built within its bounds but not yet proved or
 signed off.** The top `fec` and its four `tile_engine` copies are routed to GDS at full size with
 no router violation. `make signoff` from an empty build folder rebuilt both levels and signed
-them off in one run (fec-signoff-3 and tile_engine-14, @@COMMIT@@). The ECO revision of the
+them off in one run, with every own check passing (fec-signoff-3 and tile_engine-14, `1f65f7c`,
+4 h 21 min). The ECO revision of the
 next stepping (saturating pixel sums and a sticky OVERFLOW bit in STATUS) is made by `make eco`
 on the base's routed database: 64 cells added, none moved (bound 200), loop setup +30.4 ps at SS
 by the flow (fec-eco-1). Its equivalence proof and its own sign-off have not run yet. The RTL is
@@ -25,16 +26,21 @@ in `runs/`.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile_engine-12, 614b08e; tile_engine-13, 6566779 |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed; drc failed only on its stale pending row fec:drc (deck: 0 violations), removed since | fec-signoff-2 on fec-38, 6566779 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | tile_engine-14 (`make signoff`), 1f65f7c; tile_engine-12, tile_engine-13 |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (3 h 46 min at -j 8) | fec-signoff-3 (`make signoff`) on fec-38, 1f65f7c |
+| `make signoff` from an empty build folder | SIGNOFF PASS at every level, own checks pass | both levels SIGNOFF PASS, every own check passes, 4 h 21 min; the ECO revision had not yet joined it | fec-signoff-3, tile_engine-14, 1f65f7c |
+| ECO revision: cells added + moved | <= 200 | 64 added, 0 moved (13 resized in place, 0 removed) | fec-eco-1, 659b9de |
+| ECO revision: sign-off | SIGNOFF PASS | not run yet; `signoff validate` and the design check pass | fec-eco-1 |
+| ECO revision: equivalence to the patched RTL | proved | not proved: no answer at the 3 GB it had (memory budget); not yet run at 30 GB | fec-eco-1 |
+| Accumulate loop, routed setup at SS (flow's extraction) | reported for both revisions | base +88.7 ps, ECO +30.4 ps | fec-38, fec-eco-1 |
 | Core clock, engine setup at SS (sign-off) | 740.7 ps, slack >= 0 | +14.9 ps | tile_engine-10 |
 | Engine hold at FF (sign-off) | >= 0 | +7.0 ps | tile_engine-10 |
 | Core clock, top setup at SS, placed | WNS >= about -37 ps | +8.3 ps, TNS 0 | fec-36, 70288a6 |
 | Top setup and hold, routed (flow's extraction) | >= 0 | setup +35.7 ps at SS, hold +11.2 ps at FF | fec-38 |
-| Top setup and hold at sign-off | >= 0 | 42 of 42 items pass; setup +24.0 ps at SS, hold +10.5 ps at FF on fec-38 (fec-36: +14.0, +10.5) | fec-signoff-2; fec-signoff-1 on fec-36 |
+| Top setup and hold at sign-off | >= 0 | 42 of 42 items pass; setup +24.0 ps at SS, hold +10.5 ps at FF on fec-38 (fec-36: +14.0, +10.5) | fec-signoff-3, fec-signoff-2; fec-signoff-1 on fec-36 |
 | Router violations | 0 | engine 0, top 0 | tile_engine-10, fec-38 |
-| Sign-off routing check, top | 0 violations | 0 violations, 0 opens, 0 shorts (6 of 6 items) | fec-signoff-2 |
-| Sign-off DRC deck, top | 0 violations | 0 violations in the 749 windows drawn, 258 rules | fec-signoff-2 |
+| Sign-off routing check, top | 0 violations | 0 violations, 0 opens, 0 shorts (6 of 6 items) | fec-signoff-3, fec-signoff-2 |
+| Sign-off DRC deck, top | 0 violations | 0 violations in the 749 windows drawn | fec-signoff-3, fec-signoff-2 |
 | Clock slew at TT | <= 60 ps | engine 33.1 ps, top 30.5 ps | tile_engine-13, fec-signoff-2 |
 | Port register skew (sign-off clocks check) | <= 37.0 ps | engine 23.5 ps; top 25.2 ps at SS, 20.8 at TT, 20.6 at FF on fec-38 (fec-36: 76.4 ps at SS) | tile_engine-13, fec-signoff-2 |
 | Iteration cycles, full map | <= 44,100 | 39,838 | bench, 687e4b0 |
@@ -43,15 +49,17 @@ in `runs/`.
 | SLVT share | <= 25% of cells | engine 13.9%, top 16.8%, block 15.5% | tile_engine-10, fec-36 |
 | Engine utilization | 66% | 66.0% at the floorplan, 67.5% routed | tile_engine-10 |
 | Channels between engines | <= 10 um | 9.96 and 9.99 um | fec-36 |
-| Static IR drop | engine 1%, top 2%, sum 3% | engine 0.26% / 0.25%, top 1.50% / 1.63% (VDD / VSS, sign-off), sum 1.76% / 1.88% | tile_engine-11, fec-signoff-2 |
-| Scan chains | <= 500 flops, intake chain <= 499 | 128 top chains shift intact at gate level, longest 462, intake chain 462; engine 459; capture after shift matches at both levels | fec-36, tile_engine-10, scan-7 |
+| Static IR drop | engine 1%, top 2%, sum 3% | engine 0.26% / 0.25%, top 1.50% / 1.63% (VDD / VSS, sign-off), sum 1.76% / 1.88% | tile_engine-14, fec-signoff-3 |
+| Scan chains | <= 500 flops, intake chain <= 499 | routed: 128 top chains shift intact at gate level, longest 462, intake chain 462 (463 in the ECO revision); engine 459; capture after shift matches at both levels | fec-signoff-3 own checks, fec-eco-1, scan-7 |
 | Cells at synthesis, engine | <= 1.5 x 140,000 | 34,661 | tile_engine-10 |
-| Cells at synthesis, top own logic | <= 1.5 x 76,000 | 87,612 at fec-3; 91,625 now | fec-3, fec-36 |
+| Cells at synthesis, top own logic | <= 1.5 x 76,000 | 87,612 at fec-3; 91,591 standard cells now (91,316 without buffers and ties, as sign-off's size check counts) | fec-3, fec-signoff-3 |
 | Coverage, all benches | >= 90% lines and branches | top 99.5% / 99.0%, engine 99.8% / 98.3% | fec-signoff-2, tile_engine-13 |
-| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | fec-signoff-2 (c3_mut, e31fc2a) |
+| Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 with the frame latency check (seed 2: 25 of 30, 16 of 20); 27 of 30 in the whole run, on the bench before it | mut_check, db6b524; mut_check_s2; fec-signoff-3 |
 | Mutants, engine | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | tile_engine-11, 714613b |
-| Equivalence, final netlist to RTL | proved | engine routed netlist proved; top routed netlist passes sign-off's equiv and rtl | tile_engine-13, fec-signoff-2 |
-| Power on the workload (TT) | reported | engine 81.3 mW; top 674 mW, four engines included | tile_engine-13, fec-signoff-2 |
+| Equivalence, final netlist to RTL | proved | engine routed netlist proved; top routed netlist passes sign-off's equiv and rtl; the project's check of the routed top: @@EQUIV@@ | tile_engine-13, fec-signoff-3, CI |
+| Power on the workload (TT) | reported | engine 81.3 mW; top 674 mW, four engines included | tile_engine-14, fec-signoff-3 |
+| Cells and SRAM macros as placed, block | about 318,000 cells, 66 macros | 336,729 cells (4 x 38,683 engine + 181,997 top; standard cells without taps, end caps or fill) and 66 SRAMs (26 + 4 at the top, 9 in each engine) | tile_engine-13 and fec-signoff-2 on fec-38 (runs/cell_kinds.rst) |
+| Die area, goal at RTL freeze | engine <= 28,570 um2, top <= 363,140 um2 | 28,569.9 and 363,136 um2 | tile_engine-14, fec-signoff-3 |
 
 The sizing parameter `LANES` is 2 (runs/sizing.rst). SRAM timing rests on the kit's
 typical-only views, so every slack through a macro is an estimate, and the SRAMs' power is the
@@ -62,28 +70,37 @@ figure that the specification gives them.
 Closed:
 
 - Both levels are built at full size from a clean checkout to GDS, with their own clock trees
-  and scan chains, and the router leaves no violation at either level.
-- The engine passes the whole sign-off (tile_engine-12, and again from an empty build folder
-  in tile_engine-13), and the top uses its final views.
-- The top's whole sign-off run on fec-38 ran every check to its end in 3 hours 48 minutes at
-  -j 8 (fec-signoff-2): every check passed but drc, whose deck found 0 violations and which failed
-  only on its stale pending row. Routing (0 violations, opens or shorts), clocks (port skew
-  25.2 ps at SS against 37.0 ps), slack (setup +24.0 ps at SS, hold +10.5 ps at FF), gatesim (22
-  of 22), mutants (27 of 30, 18 of 20), IR, LVS, equivalence and levels pass.
-- The top's placed setup meets the specification's margin (+8.3 ps against about -37 ps,
-  fec-36).
-- The bench, coverage, mutants, scan shift and capture at gate level and the project's own
-  checks run in CI; each own check is seen to fail on a bad input there.
+  and scan chains, and the router leaves no violation at either level. A rebuild gives the same
+  layouts.
+- The base revision is signed off: one `make signoff` from an empty build folder gave SIGNOFF
+  PASS at tile_engine and fec and every own check passed (fec-signoff-3, tile_engine-14).
+- The ECO revision is built by a script on the base's routed database within its bounds: 64
+  cells added and none moved (at most 200), the overflow flop on an existing clock leaf of the
+  loop and on the intake's chain (462 to 463 flops), no clock buffer, 0 router violations, setup
+  +30.4 ps at SS and hold +10.8 ps at FF by the flow (fec-eco-1). Its bench passes on the patched
+  RTL and fails on the base RTL, as it must. Hand-off views of both revisions build (handoff-1),
+  and `doc/integration.rst` gives the chip team ports, budgets, clocks, resets, scan, supplies,
+  views and the revisions.
+- CI takes both levels through detailed routing to GDS, with the function checks, coverage, the
+  mutant proofs and the ECO's bench beside the flow.
 - The two multicycle exceptions inside the core clock (scan_en, core scan_out) are backed by the
   scan testbench's protocol monitor, which fails a run that breaks their reasons (scan-6, scan-7).
 
-Open (each in `signoff/pending` with its figure):
+Open (each in `signoff/pending` with its figure, or in its record):
 
-- The top has no SIGNOFF PASS yet: the pending row that failed fec-signoff-2's drc check has come
-  out, and drc alone then passed on the same layout (fec_drc_2, a partial run of 47 minutes at
-  -j 14), but no whole run has been made since (about four hours at -j 8 on this machine).
-- The placed setup of the top depends on the placer's draw: one of four seeds missed by 164 ps
-  (fec-34), on long single hops of the configuration and status network.
+- The ECO revision is not proved equivalent to the patched RTL and not signed off: its
+  equivalence check needs about 30 GB, and its whole sign-off takes as long as the base's
+  (fec_eco_equiv, fec_eco_signoff_whole).
+- `make signoff` with the ECO revision does not fit one session (Building, below).
+- Mutant survivors without a test or a proof: six at the top and three in the engine (mutants
+  record). The seed-2 draws stay under the bar for all modules (top 25 of 30, engine 25 of 30).
+- The top's placed setup depends on the placer's draw. Of four seeds of the flow alone, three
+  met (+2.0, +7.0 and +4.6 ps at SS) and one missed by 164.3 ps (fec-34), on a single long hop of
+  the configuration and status network, the readout's copy of the map size, 393 um from the ring
+  crossing to the east edge. The draws were made on the flow of `0c8b1cb` and have not been
+  repeated on the present one.
+- The top's cells double from synthesis to routing, mostly repeaters on long nets and hold
+  buffers on scan links between clock leaves (runs/cell_kinds.rst); an area job after release.
 
 ## RTL freeze
 
@@ -97,16 +114,17 @@ sign-off's gatesim check failed on it in fec-signoff-1. Synthesis gives the same
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes for the chip team, design review |
 | `rtl/` | SystemVerilog: `fec_pkg`, `common/` wrappers, `top/` units, `engine/` tile engine |
 | `model/` | bit-exact Python reference model |
 | `tb/`, `tests/` | top-level testbench, case generator and cases, engine and unit benches, scan shift bench, mutant proofs and probes |
 | `sim/` | simulation models of the SRAM macros and the two kit cells used in RTL |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, macros, pins, power grid, placement, clock tree, routing, repair and finish, one script a stage |
+| `flow/` | floorplan, macros, pins, power grid, placement, clock tree, routing, repair and finish, one script a stage; the ECO's stages (`flow/eco/`) and the hand-off views (`flow/handoff.mk`) |
+| `eco/` | the overflow ECO: the RTL, bench and case changes as patches, and its make rules |
 | `scripts/` | floorplan and scan check, the project's own layout and timing checks, CI |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | sign-off configurations, the specification's limits, pending items, the sign-off record |
+| `signoff/` | sign-off configurations (`fec_eco.toml` for the ECO revision), the specification's limits, pending items, the sign-off record |
 | `runs/` | run table and run records; `signoff.csv` holds the recorded figures, written by `signoff run --record` (engine in tile_engine-9, top in fec-signoff-2) |
 
 ## Building
@@ -133,12 +151,12 @@ and then the project's own checks. Each step prints its start and end. Measured:
 
 | Step | fec-signoff-2 (machine to itself) | make signoff run of fec-signoff-3 (shared) |
 |---|---|---|
-| Engine to GDS and views | 3 min | @@T_ENGINE@@ |
-| Engine sign-off, `-j 6` (beside the top's build) | | @@T_ENGINE_SO@@ |
-| Top to GDS | 18 min | @@T_TOP@@ |
-| Top sign-off, `-j 8` | 3 h 48 min | @@T_TOP_SO@@ |
-| Own checks | | @@T_OWN@@ |
-| Whole | | @@T_WHOLE@@ |
+| Engine to GDS and views | 3 min | 2 min 27 s |
+| Engine sign-off, `-j 6` (beside the top's build) | | 27 min 25 s |
+| Top to GDS | 18 min | 21 min 0 s |
+| Top sign-off, `-j 8` | 3 h 48 min | 3 h 46 min 22 s |
+| Own checks | | 4 min 38 s |
+| Whole | | 4 h 20 min 53 s |
 
 The fec-signoff-3 run shared the machine with other work (up to about 10 GB and 6 cores), and
 its ECO steps had not yet joined `make signoff`.
@@ -150,23 +168,28 @@ them ran at a time. The strips need 1.5 to 3 minutes of work each, but from 23 m
 waited up to an hour each behind the timing (38 to 158 minutes), power (38 to 118) and IR drop
 (119 to 184) sessions, and the last ended at 228 minutes. The machine's 48 GB therefore hold one
 top sign-off at a time, and the ECO revision's sign-off must follow the base's. With the engine's
-sign-off, the top's build and the ECO's build side by side (about 31 minutes), the two top
-sign-offs one after the other (2 x 3 h 48 min) and the own checks after them (about 45 minutes
-with the ECO's equivalence at 30 GB), `make signoff` with the ECO revision comes to about
-8 h 50 min. That is about 1 h 50 min over the seven hours that a session allows, and no choice of
-`-j` shortens the memory-bound part. The release run will measure it.
+sign-off beside the top's build and the ECO's build (about 34 minutes with the engine's
+build), the two top sign-offs one after the other (2 x 3 h 47 min) and the own checks after
+them (about 40 minutes, most of it the ECO's equivalence check at 30 GB), `make signoff` with
+the ECO revision comes to about 8 h 50 min. That is about 1 h 50 min over the seven hours that a
+session allows, and no choice of `-j` shortens the memory-bound part. No run of `make signoff`
+with the ECO revision has been made yet.
 
 ## Test command
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks at both levels, the engine
-through routing to its GDS and views with sign-off's slack, electrical, clocks and routing checks,
-the top's flow to placement, sign-off's early checks on each placed level, the equivalence check
-of the last netlists, the scan shift simulation, the floorplan check and the project's own layout
-and timing checks, each of the project's checks also on a bad input that it must fail. CI calls it
-from `.ci/run`.
+It runs, side by side where the machine allows: the sign-off command's lock, design, bench,
+mutant and coverage checks at both levels; the ECO revision's bench on the patched RTL (and on
+the base RTL, where it must fail); the mutant proofs; both levels through placement, the clock
+tree, detailed routing, the routed repair and the finish stage to GDS, failing on a router
+violation or on negative routed slack (setup at SS, hold at FF) that `signoff/pending` does not
+list; sign-off's early checks on each placed level and its slack, electrical, clocks and routing
+checks on the routed engine; the equivalence check of both routed netlists against the RTL; the
+scan shift simulation and the flat timing check on the routed levels; the floorplan check and the
+project's own layout and timing checks, each also on a bad input that it must fail. Each step
+prints its start and elapsed time, and the run its total (@@CI_TIME@@). CI calls it from `.ci/run`.
 
 The tools the project needs: the `signoff` command (the project's sign-off), the synthesis,
-layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, Yosys,
-Verilator, KLayout and Python 3 with NumPy.
+layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, Yosys with sby
+and Yices, Verilator, KLayout and Python 3 with NumPy.
