@@ -56,7 +56,7 @@ in `runs/`.
 | Coverage, all benches | >= 90% lines and branches | top 99.5% / 99.0%, engine 99.8% / 98.3% | fec-signoff-2, tile_engine-13 |
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 with the frame latency check (seed 2: 25 of 30, 16 of 20); 27 of 30 in the whole run, on the bench before it | mut_check, db6b524; mut_check_s2; fec-signoff-3 |
 | Mutants, engine | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | tile_engine-11, 714613b |
-| Equivalence, final netlist to RTL | proved | engine routed netlist proved; top routed netlist passes sign-off's equiv and rtl; the project's check of the routed top: @@EQUIV@@ | tile_engine-13, fec-signoff-3, CI |
+| Equivalence, final netlist to RTL | proved | engine routed netlist proved; top routed netlist passes sign-off's equiv and rtl; the project's check of the routed top gives no answer (listed miss fec_routed_equiv; the placed top was proved in earlier CI) | tile_engine-13, fec-signoff-3, CI |
 | Power on the workload (TT) | reported | engine 81.3 mW; top 674 mW, four engines included | tile_engine-14, fec-signoff-3 |
 | Cells and SRAM macros as placed, block | about 318,000 cells, 66 macros | 336,729 cells (4 x 38,683 engine + 181,997 top; standard cells without taps, end caps or fill) and 66 SRAMs (26 + 4 at the top, 9 in each engine) | tile_engine-13 and fec-signoff-2 on fec-38 (runs/cell_kinds.rst) |
 | Die area, goal at RTL freeze | engine <= 28,570 um2, top <= 363,140 um2 | 28,569.9 and 363,136 um2 | tile_engine-14, fec-signoff-3 |
@@ -82,7 +82,8 @@ Closed:
   and `doc/integration.rst` gives the chip team ports, budgets, clocks, resets, scan, supplies,
   views and the revisions.
 - CI takes both levels through detailed routing to GDS, with the function checks, coverage, the
-  mutant proofs and the ECO's bench beside the flow.
+  mutant proofs and the ECO's bench beside the flow; its rehearsal passed every step but the
+  routed top's equivalence, a listed miss (2,702 s).
 - The two multicycle exceptions inside the core clock (scan_en, core scan_out) are backed by the
   scan testbench's protocol monitor, which fails a run that breaks their reasons (scan-6, scan-7).
 
@@ -92,6 +93,10 @@ Open (each in `signoff/pending` with its figure, or in its record):
   equivalence check needs about 30 GB, and its whole sign-off takes as long as the base's
   (fec_eco_equiv, fec_eco_signoff_whole).
 - `make signoff` with the ECO revision does not fit one session (Building, below).
+- The project's equivalence check gives no answer on the routed top netlist (it found no
+  relation between the registers without a named reset state; CI rehearsal on `f89def6`), so CI
+  lists it as `fec_routed_equiv`. The routed engine is proved, the placed top was proved in
+  earlier CI runs, and sign-off's own equiv and rtl checks pass on the routed top.
 - Mutant survivors without a test or a proof: six at the top and three in the engine (mutants
   record). The seed-2 draws stay under the bar for all modules (top 25 of 30, engine 25 of 30).
 - The top's placed setup depends on the placer's draw. Of four seeds of the flow alone, three
@@ -188,7 +193,7 @@ list; sign-off's early checks on each placed level and its slack, electrical, cl
 checks on the routed engine; the equivalence check of both routed netlists against the RTL; the
 scan shift simulation and the flat timing check on the routed levels; the floorplan check and the
 project's own layout and timing checks, each also on a bad input that it must fail. Each step
-prints its start and elapsed time, and the run its total (@@CI_TIME@@). CI calls it from `.ci/run`.
+prints its start and elapsed time, and the run its total. The rehearsal on `f89def6` from a fresh clone with an empty HOME took 2,702 s (45 min), over the 30 minutes aimed at: the routed top's equivalence check alone took 1,219 s after the function checks (22 min), and it ended with no answer, which the pending list holds as `fec_routed_equiv`; every other step passed. CI calls it from `.ci/run`.
 
 The tools the project needs: the `signoff` command (the project's sign-off), the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, Yosys with sby
