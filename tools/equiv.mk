@@ -18,12 +18,21 @@ EQUIV_HELD_tile_engine := scan_en
 EQUIV_CLOCKS_fec := clk ring_clk
 EQUIV_HELD_fec := scan_en scan_in
 
+# resets, active low, named so that both designs are compared from the state
+# that the reset gives: at the top the search found no relation between the
+# routed netlist's registers and the RTL's from any power-up state
+EQUIV_RESET_tile_engine :=
+EQUIV_RESET_fec := rst_n ring_rst_n
+
+# held for the core reset's minimum of 64 cycles (Interface, Clocks and resets)
+EQUIV_RESET_CYCLES := 64
+
 # The tool refuses a path through a symbolic link, and build/ is one.
 EQUIV_LIBS = $(foreach lib,$(SLOW_LIBS) $(MACRO_SLOW_LIBS),$(or $(realpath $(lib)),$(error missing library $(lib))))
 
 # job file for the folder $(1)
 equiv_job = EQUIV_TOP='$(TOP)' EQUIV_LIBS='$(EQUIV_LIBS)' EQUIV_CLOCKS='$(EQUIV_CLOCKS_$(LEVEL))' \
-	EQUIV_HELD='$(EQUIV_HELD_$(LEVEL))' EQUIV_WALL='$(EQUIV_WALL)' EQUIV_MEMORY='$(EQUIV_MEMORY)' \
+	EQUIV_HELD='$(EQUIV_HELD_$(LEVEL))' EQUIV_RESET='$(EQUIV_RESET_$(LEVEL))' EQUIV_RESET_CYCLES='$(EQUIV_RESET_CYCLES)' EQUIV_WALL='$(EQUIV_WALL)' EQUIV_MEMORY='$(EQUIV_MEMORY)' \
 	EQUIV_THREADS='$(EQUIV_THREADS)' tools/equiv/job.sh $(1)
 
 # Runs the job in folder $(1) and prints the verdict. The status is the tool's

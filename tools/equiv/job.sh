@@ -31,6 +31,16 @@ for port in $EQUIV_HELD; do
     fi
 done
 
+# resets, each held low; none for a level without one
+reset=""
+for port in $EQUIV_RESET; do
+    if ! grep -q "^ *input $port;" "$reference"; then
+        echo "job.sh: reset $port is no input of the reference" >&2
+        exit 1
+    fi
+    reset="$reset${reset:+, }$port: 0"
+done
+
 # An x of the RTL (a read past the end of an array, say) may take any value
 # in the netlist, so where the reference holds one it is a don't-care.
 golden_x=free
@@ -58,3 +68,7 @@ sed -e "s|@TOP@|$EQUIV_TOP|" \
     -e "s|@MEMORY@|$EQUIV_MEMORY|" \
     -e "s|@THREADS@|$EQUIV_THREADS|" \
     "$template" > "$folder/job.yaml"
+if [ -n "$reset" ]; then
+    echo "reset: {$reset}" >> "$folder/job.yaml"
+    echo "reset_cycles: $EQUIV_RESET_CYCLES" >> "$folder/job.yaml"
+fi
