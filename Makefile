@@ -30,6 +30,7 @@ include tools/tools.mk
 -include eco/function.mk
 -include eco/eco.mk
 include tests/scan_shift/scan.mk
+include tests/reset_x/reset_x.mk
 include scripts/checks/checks.mk
 -include tests/proofs/proofs.mk
 

@@ -12,7 +12,7 @@ ECO_RTL := $(addprefix build/eco/src/,$(ECO_RTL_FILES))
 # Where the ECO's sub-makes build, so that each finds its own files under B
 ECO_MAKE = env -u MAKEFLAGS $(MAKE) --no-print-directory LEVEL=fec B=$(ECO_BUILD) RTL='$(ECO_RTL)'
 
-.PHONY: eco eco-base eco_1_synth eco-layout eco-equiv eco-equiv-bad eco-scan-sim
+.PHONY: eco eco-base eco_1_synth eco-layout eco-equiv eco-equiv-bad eco-scan-sim eco-reset-x-gate
 
 # the base's routed top, by its own rules and thread count
 eco-base:
@@ -81,4 +81,9 @@ eco-equiv-bad: eco
 # scan shift and capture through every chain of the ECO's final netlist
 eco-scan-sim: eco
 	@env -u MAKEFLAGS $(MAKE) --no-print-directory scan-sim LEVEL=fec B=$(ECO_BUILD) SCAN_STAGE=6_1_finish \
+	    SCAN_DIR=build/scan_shift/fec_eco
+
+# the four-state reset check on the ECO's final netlist, after its scan shift run
+eco-reset-x-gate: eco
+	@env -u MAKEFLAGS $(MAKE) --no-print-directory reset-x-gate LEVEL=fec B=$(ECO_BUILD) SCAN_STAGE=6_1_finish \
 	    SCAN_DIR=build/scan_shift/fec_eco

@@ -13,7 +13,7 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_THREADS ?= 2
 ECO_FOUR_STATE ?= tools/sim_four_state.sh
 
-.PHONY: eco-src eco-bench eco-bench-four-state
+.PHONY: eco-src eco-bench eco-bench-four-state eco-reset-x
 
 # The copy is built in a stage and then synchronized by content, so that a file that did not
 # change keeps its time stamp and the bench is rebuilt only when one of its sources changed.
@@ -50,3 +50,7 @@ eco-bench-four-state: eco-src
 	  else echo "$$run failed"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# the four-state reset check on the patched RTL, where OVERFLOW must read known and clear
+eco-reset-x: eco-src
+	SIM_FOUR_STATE=$(abspath $(ECO_FOUR_STATE)) bash $(ECO_SRC)/tests/reset_x/run.sh

@@ -47,6 +47,7 @@ module reset_x_tb;
   bit checking = 1'b0;
   bit skip_reset = 1'b0;
   int shots_sent = 0;
+  int status_answers = 0;
 
   task automatic fail(string message);
     errors++;
@@ -84,7 +85,19 @@ module reset_x_tb;
         fail("ring_out_valid unknown");
       else if (ring_out_valid && $isunknown(ring_out_data[49:32]))
         fail("ring_out_data header unknown on a valid beat");
+      else if (ring_out_valid && ring_out_data[49:48] == 2'b01 && ring_out_data[47:32] == 16'h1010)
+        status_answer(ring_out_data[31:0]);
     end
+
+  // STATUS answers: every bit known, and OVERFLOW (bit 5, reserved in the base
+  // revision) clear, since no sum has reached full scale since the reset
+  task automatic status_answer(logic [31:0] status);
+    status_answers++;
+    if ($isunknown(status))
+      fail($sformatf("STATUS answer %0d unknown: %b", status_answers, status));
+    else if (status[5] !== 1'b0)
+      fail($sformatf("STATUS answer %0d has OVERFLOW set after reset", status_answers));
+  endtask
 
   task automatic ring_beat(bit write, logic [15:0] address, logic [31:0] data);
     @(negedge ring_clk);
@@ -139,6 +152,8 @@ module reset_x_tb;
 
     if (shots_sent == 0)
       fail("shot_ready never rose after the START");
+    if (status_answers != 2)
+      fail($sformatf("%0d STATUS answers where 2 were read", status_answers));
     if (errors == 0)
       $display("RESET_X PASS: control outputs known after reset, %0d shots taken", shots_sent);
     else
