@@ -9,6 +9,10 @@ set loop_group accumulate_loop
 set overflow_flop $::env(ECO_FLOP)
 set eco_prefix eco_
 
+# New nets take a prefix of their own, because a netlist may not give a net
+# and a cell one name.
+set eco_net_prefix eco_net_
+
 # setup margin of the patch's own resizing on estimated wires
 set eco_patch_setup_margin 10
 

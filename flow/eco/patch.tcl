@@ -170,7 +170,7 @@ for {set bit 0} {$bit < 40} {incr bit} {
         set driver [driver_of $root]
         set driver_inst [$driver getInst]
         set suffix [expr {[dict size $roots] > 1 ? "${bit}_$index" : $bit}]
-        set raw [new_net ${eco_prefix}sum_raw_$suffix]
+        set raw [new_net ${eco_net_prefix}sum_raw_$suffix]
         changed $root
         $driver disconnect
         $driver connect $raw
@@ -230,24 +230,24 @@ set point39 [location $root39]
 set either [new_cell OR2x2_ASAP7_75t_SL ${eco_prefix}carry_either $point39 "a39 or b39, inverted" 0]
 attach $either A $not_a39
 attach $either B $not_b39
-set either_net [new_net ${eco_prefix}carry_either]
+set either_net [new_net ${eco_net_prefix}carry_either]
 attach $either Y $either_net
 set both [new_cell AND2x2_ASAP7_75t_SL ${eco_prefix}carry_both $point39 "a39 and b39, inverted" 0]
 attach $both A $not_a39
 attach $both B $not_b39
-set both_net [new_net ${eco_prefix}carry_both]
+set both_net [new_net ${eco_net_prefix}carry_both]
 attach $both Y $both_net
 set carry_gate [new_cell AOI21x1_ASAP7_75t_SL ${eco_prefix}carry_out $point39 "carry out of bit 39" 0]
 attach $carry_gate A1 $not_c39
 attach $carry_gate A2 $either_net
 attach $carry_gate B $both_net
-set carry_out [new_net ${eco_prefix}carry_out]
+set carry_out [new_net ${eco_net_prefix}carry_out]
 attach $carry_gate Y $carry_out
 
 # one strong buffer beside the carry gate drives every OR
 set buffer [new_cell BUFx12f_ASAP7_75t_SL ${eco_prefix}carry $point39 "carry to the saturation ORs" 0]
 attach $buffer A $carry_out
-set carry [new_net ${eco_prefix}carry]
+set carry [new_net ${eco_net_prefix}carry]
 attach $buffer Y $carry
 foreach load $carry_loads {
     attach [$load getInst] B $carry
@@ -296,19 +296,19 @@ foreach {name net} [list reset_n $reset_n add_valid $add_valid_net ~frame_start 
 set clear_n [new_cell NAND2x1_ASAP7_75t_SL ${eco_prefix}overflow_clear_n $flag_point "overflow clear, inverted" 1]
 attach $clear_n A $reset_n
 attach $clear_n B $not_frame_start
-set kept_n [new_net ${eco_prefix}overflow_keep_n]
+set kept_n [new_net ${eco_net_prefix}overflow_keep_n]
 attach $clear_n Y $kept_n
 set keep [new_cell INVx1_ASAP7_75t_R ${eco_prefix}overflow_keep $flag_point "overflow hold, reset_n and not frame_start" 1]
 attach $keep A $kept_n
-set kept [new_net ${eco_prefix}overflow_keep]
+set kept [new_net ${eco_net_prefix}overflow_keep]
 attach $keep Y $kept
 
 set flop [new_cell SDFHx1_ASAP7_75t_L $overflow_flop $flag_point "the sticky overflow register" 1]
-set overflow_n [new_net ${eco_prefix}overflow_n]
+set overflow_n [new_net ${eco_net_prefix}overflow_n]
 attach $flop QN $overflow_n
 set flag [new_cell INVx1_ASAP7_75t_R ${eco_prefix}overflow $flag_point "overflow flag" 1]
 attach $flag A $overflow_n
-set overflow [new_net ${eco_prefix}overflow]
+set overflow [new_net ${eco_net_prefix}overflow]
 attach $flag Y $overflow
 
 set next [new_cell AO32x1_ASAP7_75t_L ${eco_prefix}overflow_next $flag_point "overflow next state" 1]
@@ -317,7 +317,7 @@ attach $next A2 $carry
 attach $next A3 $add_valid_net
 attach $next B1 $kept
 attach $next B2 $overflow
-set next_state [new_net ${eco_prefix}overflow_next]
+set next_state [new_net ${eco_net_prefix}overflow_next]
 attach $next Y $next_state
 attach $flop D $next_state
 
@@ -349,12 +349,12 @@ puts "snapshot: hold gate [$hold_gate getName], ~status_take on [$not_take getNa
 set snapshot_point [location $snapshot]
 set take [new_cell NOR2x1_ASAP7_75t_R ${eco_prefix}snapshot_take $snapshot_point "overflow and status_take" 0]
 set load [new_cell OR2x2_ASAP7_75t_R ${eco_prefix}snapshot_load $snapshot_point "snapshot_reserved next state" 0]
-set taken [new_net ${eco_prefix}snapshot_take]
+set taken [new_net ${eco_net_prefix}snapshot_take]
 attach $take B $not_take
 attach $take Y $taken
 attach $load A $snapshot_d
 attach $load B $taken
-set loaded [new_net ${eco_prefix}snapshot_d]
+set loaded [new_net ${eco_net_prefix}snapshot_d]
 attach $load Y $loaded
 attach $snapshot D $loaded
 
@@ -380,7 +380,7 @@ for {set index 0} {$index < $count} {incr index} {
     set repeater [new_cell BUFx4f_ASAP7_75t_L ${eco_prefix}overflow_repeater_[expr {$index + 1}] $point \
         "overflow to the status snapshot" 0]
     attach $repeater A $net
-    set net [new_net ${eco_prefix}overflow_far_[expr {$index + 1}]]
+    set net [new_net ${eco_net_prefix}overflow_far_[expr {$index + 1}]]
     attach $repeater Y $net
 }
 attach $take A $net
