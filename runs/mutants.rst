@@ -239,7 +239,8 @@ A harness states what it takes from the rest of the design:
 Open survivors
 --------------
 
-These have neither a test nor a proof, and each stays a survivor:
+``engine_control.sv:135`` and ``:152`` are now proved invisible (Pixel hold, below). These
+have neither a test nor a proof, and each stays a survivor:
 
 * ``engine_output.sv:105``. The collector takes the pair in every cycle. With the mutation the
   difference reaches only registers that are not valid, but the reset opens the clock gates of
@@ -254,10 +255,6 @@ These have neither a test nor a proof, and each stays a survivor:
   any beat held to depth 16 from reset, but its induction failed on unreachable collector
   states (a full local queue with a local group still being built), and the sequencer's side
   needs invariants that tie the drain's count to the last beat. Neither is kept.
-* ``engine_control.sv:135`` and ``:152``, both in the south-west engine's ``pixel_hold``. The
-  tile reader sends exactly 968 beats a tile and only emits while it holds a word, so a
-  ``pixel_hold`` that falls after the tile's last beat stops nothing. A proof needs an
-  invariant that ties the reader's position to the engine's input count across the port.
 * ``exposure_collector.sv:344``. The south-west engine's second tile column reaches exposure
   pair 53, so its groups at pairs 49 to 53 go east. The mutant also writes them into the west
   queue, at the west offsets 0 and 1 of their row, which are exposure columns 0 to 9 (group 1
@@ -461,3 +458,47 @@ drain_wait_one_tile    all eleven pass, every frame's schedule unchanged
 credit_quiet           all eleven pass
 to_local_sw            all eleven pass
 =====================  ===================================================================
+
+Pixel hold
+----------
+
+``engine_control.sv:135`` (``tile_begin`` stuck at 1 in ``loaded_q``'s clear, so the flag is
+never set) and ``:152`` (``state_next != STATE_IDLE`` inverted in ``pixel_hold``) both sit in
+the south-west engine. Proof ``pixel_hold`` (``tests/proofs/pixel_hold.sv``, run from
+``tests/proofs/prove_top.sh``) keeps the mutant's ``pixel_hold``, its port stage copy and its
+``loading`` beside the real tile reader, engine port stage and engine front (input registers,
+registered reset, ``engine_control``, input gate and ``engine_input``). It asserts that the
+reader sees the RTL's hold in every cycle in which it holds a beat, and that no beat reaches
+the engine where the mutant's ``loading`` differs, so every other register follows the RTL.
+The induction rests on invariants that tie the reader's row and word to the beats it has sent
+and holds, and those to the engine's beat count across the two register stages. The reader's
+first beat leaves five cycles after its ``tile_begin``, the first cycle in which the
+``:152`` mutant's hold is low again at the reader, so there is no cycle to spare.
+
+The harness takes from the rest of the design: the first cycle is in reset and all resets are
+the core's one reset, which the engine's units take one register later; a tile begins only
+while the reader and the engine are idle with no start on its way (the sequencer waits for
+every running engine's ``tile_done``); the row pass ends only after the tile's last beat (the
+read side issues row vector v only once ``rows_loaded`` exceeds v). These are argued, not
+proved. The map's words, the other passes' ends, ``finished`` and the buffers' busy flags are
+free.
+
+The neighbouring wrong statements (the hold compared one cycle earlier for ``:152``, the two
+``loading`` flags compared in every cycle for ``:135``) need a whole tile of 968 beats before
+they fail. A bounded check of that depth did not end within 900 s, so these two are refuted on
+a copy of the reader and the input unit with two-row tiles (``tile_reader_short.sv``,
+``engine_input_short.sv``, written by ``prove_top.sh``).
+
+==========================  ==========  ==================================================
+Run (``prove_top.sh``)      Result      Note
+==========================  ==========  ==================================================
+pixel_hold_loaded           proved      induction at depth 8, about 10 s
+pixel_hold_loaded_bad       refuted     step 55, ``loading`` differs after the last beat
+pixel_hold_state            proved      induction at depth 8, about 9 s
+pixel_hold_state_bad        refuted     step 64, the stale hold meets the first fetch
+==========================  ==========  ==================================================
+
+These four ran from ``prove_top.sh`` alone, after the set-up that ``prove.sh`` does (49 s in
+all). The whole ``make proofs`` with them was not run, and the mutant check was not redrawn,
+so the command's figures above still count both as survivors. An attempt with the PDR engine
+and no written invariants did not end within 900 s.

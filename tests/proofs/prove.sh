@@ -154,4 +154,7 @@ formal kernel_data_bad kernel_data_open '-G LEAD=3' bmc 12 refuted clock_gate.sv
 formal kernel_read kernel_data_open '-G READ_ALWAYS=1' prove 10 proved clock_gate.sv kernel_store.sv sram_256x128.sv macro_stub.sv kernel_data.sv
 formal kernel_read_bad kernel_data_open '-G READ_ALWAYS=1 -G LEAD=3' bmc 12 refuted clock_gate.sv kernel_store.sv sram_256x128.sv macro_stub.sv kernel_data.sv
 
+# the top level's survivors
+. tests/proofs/prove_top.sh
+
 exit $status
