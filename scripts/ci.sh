@@ -128,6 +128,7 @@ function_checks() {
 eco_function_checks() {
   step "eco bench" make --no-print-directory eco-bench ECO_THREADS=2
   step "eco bench, four-state" make --no-print-directory eco-bench-four-state
+  step "eco four-state reset check" make --no-print-directory eco-reset-x
   step_fails "eco bench on the base RTL" make --no-print-directory eco-bench-four-state \
     ECO_DIR=build/eco_base ECO_PATCHES=eco/bench.patch
 }
@@ -163,6 +164,9 @@ engine_routed_checks() {
 # the routed top's checks, on two threads
 top_routed_checks() {
   step "scan shift fec, routed" make --no-print-directory scan-sim LEVEL=fec SCAN_STAGE=6_1_finish
+  step "four-state reset check, routed fec netlist" make --no-print-directory reset-x-gate LEVEL=fec SCAN_STAGE=6_1_finish
+  step "four-state reset check on the routed netlist with the resets skipped, must fail" \
+    make --no-print-directory reset-x-gate-bad LEVEL=fec SCAN_STAGE=6_1_finish
   step "flat timing, routed levels" make --no-print-directory check-flat-timing FLAT_STAGE=6_1_finish PENDING=signoff/pending
   step "port register skew fec" make --no-print-directory check-port-skew LEVEL=fec
   step "SLVT share fec" make --no-print-directory check-slvt LEVEL=fec

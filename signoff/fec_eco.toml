@@ -23,12 +23,6 @@ keep = ["clock_tree", "placement", "pins", "ports", "outline"]
 except = [
     # the sticky overflow register, a new sink on the clock leaf of the loop's registers
     "u_intake.u_loop.overflow$_DFFE_PP_",
-    # the patch's own cells: saturation ORs, carry out, overflow logic and
-    # repeaters, snapshot gates, and fill in the gaps they leave
-    "eco_*",
-    # the saturated sum's path, swapped in place to a lower threshold voltage
-    "_126572_", "_126573_", "_126585_", "_151841_", "_151849_", "_151979_", "_151982_",
-    "_151989_", "_151993_", "_152043_", "rebuffer5444", "rebuffer58223", "load_slew239598",
     # the base's fill where the new cells stand (236 of 4.37 million)
     "FILLER_*",
 ]
