@@ -10,6 +10,7 @@ commit the files with it. Every file starts with one comment line and holds hex 
     expected.hex   2048 beats a tile in exposure order, {point 2k + 1, point 2k}
 """
 
+import math
 import os
 import random
 import sys
@@ -33,7 +34,13 @@ def kernels(rng):
     extreme = [-32768] * (SIDE * SIDE)
     noise = [rng.randint(-32768, 32767) for _ in range(SIDE * SIDE)]
     faint = model.gaussian_kernel(1.0, 0.9)
-    return [gauss, extreme, noise, negative, faint]
+    # Column 1 only, at frequencies u = 2 mod 8 with the sign alternating every 8, so that a
+    # single row of input reaches the column IFFT as (A, -A) pairs eight apart.
+    column = [0] * (SIDE * SIDE)
+    for u in range(2, 64, 8):
+        fold = min(u, 64 - u)
+        column[fold * SIDE + 1] = 32767 if u % 16 == 2 else -32767
+    return [gauss, extreme, noise, negative, faint, column]
 
 
 def tiles(rng, noise):
@@ -57,6 +64,14 @@ def tiles(rng, noise):
     faint_dose = np.full(shape, 4096, dtype=np.int64)
     # fainter still: x is at most 3, so the row pass holds only -1 and 0 and its magnitude OR is 0
     dim_density = np.array([[rng.randint(0, 100) for _ in range(TILE)] for _ in range(TILE)])
+    # One row of a cosine at frequency 1 and phase 225 degrees. With the column kernel its
+    # spectrum enters the column IFFT near the -45 degree diagonal, where stage 2's rotation
+    # by 45 degrees takes real and imaginary products below -32768 (checked in main).
+    wave_density = zero.copy()
+    wave_density[0] = 0xFFFF
+    wave_dose = zero.copy()
+    wave_dose[0] = [min(0xFFFF, int(math.floor(32767.5 + 32767.5 * math.cos(2 * math.pi * j / 64 + 1.25 * math.pi) + 0.5)))
+                    for j in range(TILE)]
     # (kernel, density, dose)
     return [
         (0, random_density, random_dose),
@@ -70,6 +85,7 @@ def tiles(rng, noise):
         (4, sparse_density, sparse_dose),
         (0, faint_density, faint_dose),
         (2, dim_density, faint_dose),
+        (5, wave_density, wave_dose),
     ]
 
 
@@ -102,6 +118,42 @@ def kernel_saturations(x, kernel_full):
     return int(np.count_nonzero((products > 32767) | (products < -32768))), trace
 
 
+def stage_products(re, im, inverse, last_stage):
+    """Unsaturated products of transform stage last_stage for every row of re/im, as in fft64."""
+    re = re.copy()
+    im = im.copy()
+    for stage in range(last_stage + 1):
+        half = 32 >> stage
+        products = []
+        for group in range(0, model.POINTS, 2 * half):
+            for i in range(half):
+                top = group + i
+                bottom = top + half
+                d_re = (re[:, top] - re[:, bottom]) >> 1
+                d_im = (im[:, top] - im[:, bottom]) >> 1
+                w_re, w_im = model.TWIDDLES[i << stage]
+                if inverse:
+                    w_im = -w_im
+                p_re = (d_re * w_re - d_im * w_im + 8192) >> 14
+                p_im = (d_re * w_im + d_im * w_re + 8192) >> 14
+                products += [p_re, p_im]
+                re[:, top] = (re[:, top] + re[:, bottom]) >> 1
+                im[:, top] = (im[:, top] + im[:, bottom]) >> 1
+                re[:, bottom] = model.sat16(p_re)
+                im[:, bottom] = model.sat16(p_im)
+    return products
+
+
+def stage2_negative(trace):
+    """Count stage 2 products under -32768 in the column IFFT, real and imaginary parts apart."""
+    y_re, y_im = trace["kernel"]
+    shift = trace["shift2"]
+    products = stage_products((y_re << shift).T, (y_im << shift).T, True, 2)
+    real = sum(int(np.count_nonzero(p < -32768)) for p in products[0::2])
+    imaginary = sum(int(np.count_nonzero(p < -32768)) for p in products[1::2])
+    return real, imaginary
+
+
 def write(name, words, width):
     with open(os.path.join(OUT, name), "w") as handle:
         handle.write(HEADER)
@@ -127,7 +179,11 @@ def main():
         expected += output_beats(placed)
         print(f"tile {number}: kernel {kernel}, shifts {trace['shift1']} {trace['shift2']} {trace['shift3']}, "
               f"exponent {exponent}, kernel saturations {saturated}, "
-              f"outputs at 0 {int(np.count_nonzero(output == 0))}, at 65535 {int(np.count_nonzero(output == 0xFFFF))}")
+              f"outputs at 0 {int(np.count_nonzero(output == 0))}, at 65535 {int(np.count_nonzero(output == 0xFFFF))}, "
+              f"stage 2 inverse products under -32768 {stage2_negative(trace)}")
+    # the last tile must take both parts of stage 2's negative saturation in the column IFFT
+    if min(stage2_negative(trace)) == 0:
+        sys.exit("tile 11 no longer reaches the negative saturation of stage 2")
     write("kernels.hex", [value for kernel in folded for value in kernel], 16)
     write("plan.hex", [kernel for kernel, _, _ in plan], 8)
     write("pixels.hex", pixels, 64)

@@ -5,8 +5,8 @@ module tile_engine_tb;
 
   import fec_pkg::*;
 
-  localparam int TILES = 11;
-  localparam int KERNELS = 5;
+  localparam int TILES = 12;
+  localparam int KERNELS = 6;
   localparam int COEFFICIENTS = 1089;
   localparam int BEATS_IN = 968;
   localparam int BEATS_OUT = 2048;
