@@ -112,6 +112,13 @@ formal() {
   printf '%-4s %-24s %-12s %s (expected %s)\n' $verdict $name "$mode $depth" $found $expect
 }
 
+# tile_engine survivors of the second draw. The input unit's own assertion sits on its gated
+# clock, which the formal flow cannot take, so its copy goes without it; busy_port asserts
+# the same.
+mutate engine_input.sv engine_input_plain.sv -e '/assert (!(pending_q \&\& word_ready))/,/else \$error/d'
+formal busy_port busy_port_open - prove 4 proved clock_gate.sv engine_control.sv engine_input_plain.sv engine_read.sv engine_write.sv multiplier_16x16.sv busy_port.sv
+formal busy_port_bad busy_port_open '-G REQUEST_FREE=1' bmc 40 refuted clock_gate.sv engine_control.sv engine_input_plain.sv engine_read.sv engine_write.sv multiplier_16x16.sv busy_port.sv
+
 # resets that reload during the reset
 formal readout_done readout_done_reload - prove 6 proved clock_gate.sv readout.sv reset_reload.sv
 formal readout_done_bad readout_done_reload '-G SETTLE=2' bmc 8 refuted clock_gate.sv readout.sv reset_reload.sv
