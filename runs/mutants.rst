@@ -274,16 +274,72 @@ These have neither a test nor a proof, and each stays a survivor:
   of 20 by the top's bench alone. ``engine_write.sv:181`` of c2_mut_engine_s2 is caught. Of
   its eight survivors ``kernel_store.sv:132``, ``clock_gate.sv:9``, ``engine_output.sv:48``,
   ``tile_buffers.sv:143`` and ``engine_write.sv:158`` are now proved invisible (Second draws,
-  below). The command still counts them as survivors, so the draw's figures stand. These three
-  have neither a test nor a proof:
+  below). The command still counts them as survivors, so the draw's figures stand. Its other
+  three:
 
-  - ``complex_multiplier.sv:35``, the negative saturation of stage 2's product never taken. No
-    tile reaches it: in a scratch search with the model (not kept), 3,000 tile and kernel pairs
-    gave no stage-2 product under -32768, and the row pass cannot go below about -12,288.
-  - ``engine_read.sv:140``, the second read port always taken as busy in ``busy_macros``.
-  - ``tile_engine.sv:53``, the macro strobes cleared a cycle late after a reset. A coefficient
-    write cut by a reset may then land, which the interface allows (Kernel writes), so no test
-    may require either outcome.
+  - ``complex_multiplier.sv:35``, the negative saturation of stage 2's product never taken.
+    Now caught, see Engine survivors of the second draw below.
+  - ``engine_read.sv:140``, the second read port's buffer left out of ``busy_macros``. Now
+    proved invisible, see below.
+  - ``tile_engine.sv:53``, the macro strobes cleared a cycle late after a reset. Still open,
+    see below.
+
+Engine survivors of the second draw
+-----------------------------------
+
+mut_engine_s2_base (``signoff run signoff/tile_engine.toml --only mutants --seed 2 -j 2``,
+18 minutes, on c6615e1, before the changes below) repeated the draw: 25 of 30 with one proved
+equivalent and one set aside (83.3%, under the bar of 85%) and 17 of 20, with the same eight
+survivors. Its report names the three open ones exactly:
+
+* ``complex_multiplier.sv:35``: ``$signed(wide) < -18'sd32768`` stuck at 0 in the imaginary
+  part of ``u_pipe.g_stage[2]``. In the draw's netlist such a product leaves as 0x7FFF.
+* ``engine_read.sv:140``: ``!read_buffer[1]`` stuck at 1, so a port 1 read of buffer B marks
+  the same macro of buffer A busy.
+* ``tile_engine.sv:53``: ``rst_n`` stuck at 1 in ``rst_n & reset_n``.
+
+``complex_multiplier.sv:35`` now fails the engine's bench. Engine tile 11 is one row of a
+cosine at frequency 1 and phase 225 degrees (density 0xFFFF, dose 32,767.5 + 32,767.5 cos,
+all other rows density 0) with kernel 5, which is non-zero only in column 1 at u = 2 mod 8 with
+the sign alternating every 8 (+32,767 at u = 2, 18, 34, 50 and -32,767 at 10, 26, 42, 58).
+A single row makes every column of the column FFT's output constant in u, and the kernel then
+gives the column IFFT pairs (A, -A) eight apart near the -45 degree diagonal, which stage 2's
+45 degree rotation takes to about -46,000. The model gives two real and one imaginary product
+under -32,768 in that pass, and ``make_vectors.py`` stops if the tile no longer reaches both
+parts. The sign-off's mutated netlist of mut_engine_s2_base, rebuilt with the new bench and
+run as the check runs it (mutant 1): ``basic`` and ``stalls`` fail on 160 beats of tile 11,
+``reset`` and ``kernel_reset`` pass (they do not run tile 11). With no mutant every run passes,
+and the engine bench (``make -C tests/engine all``, 5 runs and 6 random-start runs) passes on
+the RTL. A search of 3,000 random tiles with the model had found no such product, because a
+random tile's spectrum has no coherent phase across u.
+
+``engine_read.sv:140``: proof ``busy_port`` (``tests/proofs/busy_port.sv``). Only the input
+unit reads ``busy_macros``, and only while it holds a word. The harness runs the real control,
+input, read side and write side and asserts that the load request that the mutant's
+``busy_macros`` gives equals the RTL's in every cycle from the first reset on. Its invariants
+show that the input holds a word only in the row FFT, where both read ports read buffer A: the
+read side issues row r only after ``rows_loaded`` passes r, the write side's collected count
+plus the valid line equals the read side's issued count, so the row FFT ends only after the
+tile's last word is written, and the input's clock stops with the pass. It takes the first
+cycle in reset, ``tile_start`` only while idle, pixels only with it or while loading (as
+``engine_control`` asserts), and an empty valid line with no issue when a tile begins (as for
+``rows_count``). The input's own assertion is left out of its copy because it sits on a gated
+clock, and the harness asserts the same. Proved by induction at depth 4 (PROOF_ONLY run, 7 s).
+The neighbouring claim with ``read_request[1]`` dropped as well is refuted at step 21.
+
+``tile_engine.sv:53`` stays open. The mutant's macros carry out the accesses requested in the
+first cycle of a reset, which the RTL's macros drop. For the kernel store that is the
+coefficient presented on ``kernel_valid`` five cycles before ``rst_n`` is first low: its
+read-modify-write reaches its write step in that cycle, so it lands in the mutant and not in
+the RTL (derived from the store's pipeline, not simulated). A two-copy harness that runs the
+tile buffers and the kernel store as the mutant wires them against the RTL's wiring on a reset
+that falls one cycle later was written, but its induction failed at depth 4 and it is not
+kept. The buffers' extra accesses are overwritten by the next tile before it reads them, which
+the engine bench's reset runs exercise from random starts but which is not proved. The engine
+port list does not state whether a coefficient cut by a reset lands; only the top's Kernel
+writes section leaves a pair cut by a core reset open.
+
+The draw has not been repeated since these changes, so its figures stand as above.
 
 Engine survivors of tile_engine-10
 ----------------------------------
