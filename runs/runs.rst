@@ -33,7 +33,8 @@ folder with the trees of 47322c6 and 3bddd8d. fec-signoff-1 is the whole
 sign-off run on fec-36 and fec-signoff-2 that on fec-38 (rebuilt at 6566779), their slack and
 hold sign-off's (mission mode, SS and FF), fec-signoff-2's DRC count that of sign-off's routing
 check. tile_engine-13 is the engine rebuilt from an empty folder at 6566779 and signed off again.
-fec-eco-1 is the overflow ECO on fec-38's routed database, its slack and hold the flow's.
+fec-eco-1 is the overflow ECO on fec-38's routed database, its slack and hold the flow's. fec-eco-2 is
+the same ECO with its new nets renamed, and its first whole sign-off run, killed at 48 GB.
 fec-signoff-3 and tile_engine-14 are one ``make signoff`` from an empty build folder at 1f65f7c,
 both SIGNOFF PASS, and handoff-1 the hand-off views of both revisions.
 
@@ -111,4 +112,5 @@ fec-signoff-2   6566779  fec          sign-off   +24.0   0           +10.5  n/a 
 tile_engine-14  1f65f7c  tile_engine  sign-off   +14.9   0           +7.0   n/a       0    n/a      n/a
 fec-signoff-3   1f65f7c  fec          sign-off   +24.0   0           +10.5  n/a       0    n/a      n/a
 fec-eco-1       659b9de  fec ECO      ECO        +30.4   0           +10.8  n/a       0    n/a      n/a
+fec-eco-2       365f381  fec ECO      ECO        +30.4   0           +10.8  n/a       0    n/a      n/a
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======

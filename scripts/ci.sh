@@ -252,13 +252,14 @@ listed_miss() {
 }
 
 # The routed top's equivalence ran out of the 16 GB that serve the placed top
-# and the engine, so it takes 30 GB and 30 minutes, once the function checks
-# have given their memory back.
+# and the engine, so it takes 30 GB once the function checks have given their
+# memory back. It has given no answer in 1,200 s or 1,500 s (fec-eco-2), so
+# CI stops it at 1,200 s.
 await_lane "function checks fec"
 await_lane "function checks tile_engine"
 step_after "finish fec" "equivalence fec, routed" listed_miss fec_routed_equiv \
   make --no-print-directory equiv LEVEL=fec EQUIV_STAGE=6_1_finish \
-  THREADS="$threads" EQUIV_MEMORY=30 EQUIV_WALL=1800 "${top_routed[@]}"
+  THREADS="$threads" EQUIV_MEMORY=30 EQUIV_WALL=1200 "${top_routed[@]}"
 
 finish_lanes
 

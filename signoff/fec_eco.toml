@@ -23,10 +23,8 @@ keep = ["clock_tree", "placement", "pins", "ports", "outline"]
 except = [
     # the sticky overflow register, a new sink on the clock leaf of the loop's registers
     "u_intake.u_loop.overflow$_DFFE_PP_",
-    # the base's fill where the new cells stand (236 of 4.37 million)
-    "FILLER_*",
 ]
-reason = "overflow ECO (requirements, ECO after netlist freeze): the saturating sum, the sticky overflow register and its path to the status snapshot are new cells, 13 cells of the sum's path took a lower threshold voltage in place, and fill gave way under the new cells"
+reason = "overflow ECO (requirements, ECO after netlist freeze): the saturating sum, the sticky overflow register and its path to the status snapshot are new cells, 13 cells of the sum's path took a lower threshold voltage in place, and fill gave way under the new cells; only the register changes what is kept (a new sink on the clock tree)"
 
 # the specification's bound on the ECO, with the other changes beside it
 [[goal]]

@@ -12,13 +12,14 @@ and status sit on a 100 MHz register ring. The top level `fec` holds 26 map and 
 
 **Status: both levels are signed off (tile_engine and fec SIGNOFF PASS from one `make signoff`,
 fec-signoff-3 and tile_engine-14); the overflow ECO revision is built within its bounds but not yet proved or
-signed off.** The top `fec` and its four `tile_engine` copies are routed to GDS at full size with
+signed off (its first whole sign-off run was killed at 48 GB, fec-eco-2).** The top `fec` and its four `tile_engine` copies are routed to GDS at full size with
 no router violation. `make signoff` from an empty build folder rebuilt both levels and signed
 them off in one run, with every own check passing (fec-signoff-3 and tile_engine-14, `1f65f7c`,
 4 h 21 min). The ECO revision of the
 next stepping (saturating pixel sums and a sticky OVERFLOW bit in STATUS) is made by `make eco`
 on the base's routed database: 64 cells added, none moved (bound 200), loop setup +30.4 ps at SS
-by the flow (fec-eco-1). Its equivalence proof and its own sign-off have not run yet. The RTL is
+by the flow (fec-eco-1, rebuilt unchanged but for net names in fec-eco-2). Its equivalence check
+gives no answer and its whole sign-off has not finished (fec-eco-2). The RTL is
 frozen at commit `fb66679` (see below). Open items stand in `signoff/pending`; run records are
 in `runs/`.
 
@@ -30,8 +31,8 @@ in `runs/`.
 | Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (3 h 46 min at -j 8) | fec-signoff-3 (`make signoff`) on fec-38, 1f65f7c |
 | `make signoff` from an empty build folder | SIGNOFF PASS at every level, own checks pass | both levels SIGNOFF PASS, every own check passes, 4 h 21 min; the ECO revision had not yet joined it | fec-signoff-3, tile_engine-14, 1f65f7c |
 | ECO revision: cells added + moved | <= 200 | 64 added, 0 moved (13 resized in place, 0 removed) | fec-eco-1, 659b9de |
-| ECO revision: sign-off | SIGNOFF PASS | not run yet; `signoff validate` and the design check pass | fec-eco-1 |
-| ECO revision: equivalence to the patched RTL | proved | not proved: no answer at the 3 GB it had (memory budget); not yet run at 30 GB | fec-eco-1 |
+| ECO revision: sign-off | SIGNOFF PASS | not reached: the whole run was killed by the out-of-memory handler after 33 min (the sign-off's own process at 48 GB in the drc check); lock, size, structure, bench, design, equiv, coverage, crossings, placement and rtl had passed | fec-eco-2, 365f381 |
+| ECO revision: equivalence to the patched RTL | proved | not proved by the project's check (no answer, fec-eco-2); sign-off's own equiv check passes on the ECO netlist (6 of 6) | fec-eco-2 |
 | Accumulate loop, routed setup at SS (flow's extraction) | reported for both revisions | base +88.7 ps, ECO +30.4 ps | fec-38, fec-eco-1 |
 | Core clock, engine setup at SS (sign-off) | 740.7 ps, slack >= 0 | +14.9 ps | tile_engine-10 |
 | Engine hold at FF (sign-off) | >= 0 | +7.0 ps | tile_engine-10 |
@@ -55,7 +56,7 @@ in `runs/`.
 | Cells at synthesis, top own logic | <= 1.5 x 76,000 | 87,612 at fec-3; 91,591 standard cells now (91,316 without buffers and ties, as sign-off's size check counts) | fec-3, fec-signoff-3 |
 | Coverage, all benches | >= 90% lines and branches | top 99.5% / 99.0%, engine 99.8% / 98.3% | fec-signoff-2, tile_engine-13 |
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 with the frame latency check (seed 2: 25 of 30, 16 of 20); 27 of 30 in the whole run, on the bench before it | mut_check, db6b524; mut_check_s2; fec-signoff-3 |
-| Mutants, engine | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | tile_engine-11, 714613b |
+| Mutants, engine | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (seed 2: 25 of 30, 17 of 20 in mut_engine_s2_base, before the tile 11 case and the busy_port proof) | tile_engine-11, 714613b; mut_engine_s2_base, c6615e1 |
 | Equivalence, final netlist to RTL | proved | engine routed netlist proved; top routed netlist passes sign-off's equiv and rtl; the project's check of the routed top gives no answer (listed miss fec_routed_equiv; the placed top was proved in earlier CI) | tile_engine-13, fec-signoff-3, CI |
 | Power on the workload (TT) | reported | engine 81.3 mW; top 674 mW, four engines included | tile_engine-14, fec-signoff-3 |
 | Cells and SRAM macros as placed, block | about 318,000 cells, 66 macros | 336,729 cells (4 x 38,683 engine + 181,997 top; standard cells without taps, end caps or fill) and 66 SRAMs (26 + 4 at the top, 9 in each engine) | tile_engine-13 and fec-signoff-2 on fec-38 (runs/cell_kinds.rst) |
@@ -84,21 +85,30 @@ Closed:
 - CI takes both levels through detailed routing to GDS, with the function checks, coverage, the
   mutant proofs and the ECO's bench beside the flow; its rehearsal passed every step but the
   routed top's equivalence, a listed miss (2,702 s).
+- The four-state reset check passes on the RTL of both revisions and on both routed netlists at
+  gate level, with every STATUS answer known and OVERFLOW clear after reset; it fails as it must
+  without the resets and on a patched RTL whose OVERFLOW is left without its reset (fec-eco-2).
 - The two multicycle exceptions inside the core clock (scan_en, core scan_out) are backed by the
   scan testbench's protocol monitor, which fails a run that breaks their reasons (scan-6, scan-7).
 
 Open (each in `signoff/pending` with its figure, or in its record):
 
-- The ECO revision is not proved equivalent to the patched RTL and not signed off: its
-  equivalence check needs about 30 GB, and its whole sign-off takes as long as the base's
-  (fec_eco_equiv, fec_eco_signoff_whole).
+- The ECO revision is not proved equivalent to the patched RTL and not signed off
+  (fec_eco_equiv, fec_eco_signoff_whole). Its first whole sign-off run was killed by the
+  out-of-memory handler after 33 minutes, its own process at 48 GB in the drc check where the
+  base's peaks at 36 GB; the checks finished before it passed but frozen, whose except list is
+  corrected (fec-eco-2). The equivalence check gives no answer on it, as on the base.
 - `make signoff` with the ECO revision does not fit one session (Building, below).
-- The project's equivalence check gives no answer on the routed top netlist (it found no
-  relation between the registers without a named reset state; CI rehearsal on `f89def6`), so CI
-  lists it as `fec_routed_equiv`. The routed engine is proved, the placed top was proved in
+- The project's equivalence check gives no answer on the routed top netlist, also with both
+  resets named (1,200 s at 16 GB, 26,076 compare points undecided in the step from the
+  synthesized to the routed netlist, fec-eco-2), so CI lists it as `fec_routed_equiv`. The routed engine is proved, the placed top was proved in
   earlier CI runs, and sign-off's own equiv and rtl checks pass on the routed top.
-- Mutant survivors without a test or a proof: six at the top and three in the engine (mutants
-  record). The seed-2 draws stay under the bar for all modules (top 25 of 30, engine 25 of 30).
+- Mutant survivors without a test or a proof: four at the top (`engine_output.sv:105`,
+  `sequencer.sv:169`, `exposure_collector.sv:344` and `:346`) and one in the engine
+  (`tile_engine.sv:53`). `engine_control.sv:135` and `:152` and `engine_read.sv:140` are now
+  proved invisible, and `complex_multiplier.sv:35` fails the engine bench's tile 11 (mutants
+  record). The seed-2 draws stay under the bar (top 25 of 30, engine 25 of 30) and have not been
+  redrawn since.
 - The top's placed setup depends on the placer's draw. Of four seeds of the flow alone, three
   met (+2.0, +7.0 and +4.6 ps at SS) and one missed by 164.3 ps (fec-34), on a single long hop of
   the configuration and status network, the readout's copy of the map size, 393 um from the ring
@@ -178,7 +188,10 @@ build), the two top sign-offs one after the other (2 x 3 h 47 min) and the own c
 them (about 40 minutes, most of it the ECO's equivalence check at 30 GB), `make signoff` with
 the ECO revision comes to about 8 h 50 min. That is about 1 h 50 min over the seven hours that a
 session allows, and no choice of `-j` shortens the memory-bound part. No run of `make signoff`
-with the ECO revision has been made yet.
+with the ECO revision has been made yet. The first whole sign-off run of the ECO revision alone was
+killed by the out-of-memory handler after 33 minutes, with the sign-off's own process at 48 GB
+(fec-eco-2), so on this machine the ECO's sign-off does not run to its end at all as things
+stand.
 
 ## Test command
 
@@ -191,7 +204,7 @@ tree, detailed routing, the routed repair and the finish stage to GDS, failing o
 violation or on negative routed slack (setup at SS, hold at FF) that `signoff/pending` does not
 list; sign-off's early checks on each placed level and its slack, electrical, clocks and routing
 checks on the routed engine; the equivalence check of both routed netlists against the RTL; the
-scan shift simulation and the flat timing check on the routed levels; the floorplan check and the
+scan shift simulation, the four-state reset check and the flat timing check on the routed levels; the floorplan check and the
 project's own layout and timing checks, each also on a bad input that it must fail. Each step
 prints its start and elapsed time, and the run its total. The rehearsal on `f89def6` from a fresh clone with an empty HOME took 2,702 s (45 min), over the 30 minutes aimed at: the routed top's equivalence check alone took 1,219 s after the function checks (22 min), and it ended with no answer, which the pending list holds as `fec_routed_equiv`; every other step passed. CI calls it from `.ci/run`.
 
