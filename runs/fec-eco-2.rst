@@ -21,6 +21,8 @@ the ring crossing and are too few to show at this scale.
 Sign-off run
 ------------
 
+The top's levels check reads the engine's sign-off report, so the engine's sign-off ran whole
+first on the same build folder: SIGNOFF PASS in 20 min 50 s at ``-j 8``.
 ``signoff run signoff/fec_eco.toml -j 8`` on the rebuilt ECO started at 10:59:48 and was killed
 by the kernel's out-of-memory handler after 33 minutes. The sign-off's own process had grown to
 48 GB while the drc check cut its GDS windows (502 of them written). Nothing else of size ran
