@@ -31,6 +31,7 @@ fec            mut_s2_base       1f65f7c  24 of 30      16 of 20
 fec            mut_check         db6b524  29 of 30      18 of 20
 fec            mut_check_s2      7c54952  25 of 30      16 of 20
 tile_engine    mut_engine_s2     11e9265  25 of 30      17 of 20        24 of 30, 16 of 20
+tile_engine    mut_engine_s2_s8  a09032a  26 of 30      17 of 20        24 of 30, 16 of 20
 =============  ================  =======  ============  ==============  ======================
 
 tile_engine-10 is the engine's whole sign-off run of that run record. The c2 runs are the
@@ -336,7 +337,13 @@ the engine bench's reset runs exercise from random starts but which is not prove
 port list does not state whether a coefficient cut by a reset lands; only the top's Kernel
 writes section leaves a pair cut by a core reset open.
 
-The draw has not been repeated since these changes, so its figures stand as above.
+mut_engine_s2_s8 (``signoff run signoff/tile_engine.toml --only mutants --seed 2 -j 2``, 23
+minutes, on a09032a) repeated the draw after these changes: 26 of 30 caught with one proved
+equivalent and one set aside (86.7%, at least 85) and 17 of 20 (85%, at least 70), so the draw
+now meets both bars. By the top's bench alone, which binds at a release, it gives 24 of 30 (80%)
+and 16 of 20. Its seven survivors are ``engine_write.sv:158``, ``engine_output.sv:48``,
+``clock_gate.sv:9``, ``engine_read.sv:140``, ``kernel_store.sv:132`` and ``tile_buffers.sv:143``,
+each proved invisible in this record, and ``tile_engine.sv:53``, still open.
 
 Engine survivors of tile_engine-10
 ----------------------------------
