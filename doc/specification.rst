@@ -370,6 +370,13 @@ All engine ports are registered on both sides, and each side takes half of the p
      - 1, 16, 16
      - the engine's scan chains, stitched by the flow
 
+The kernel store keeps its contents through a reset of the engine, except for a write that the
+reset cuts. The engine takes a coefficient at an edge at which ``kernel_valid`` is 1 and
+``rst_n`` is high. If ``rst_n`` is low at any of the five edges after that one, the coefficient
+is lost and the store keeps the old value in its place. If it is high at all five, the
+coefficient is written. A source that resets the engine therefore sends again every coefficient
+of the five cycles before the reset.
+
 Clocks and resets
 -----------------
 
