@@ -69,7 +69,10 @@ module tile_engine_tb;
     .out_hold     (out_hold)
   );
 
-  // clock
+  // The stimulus changes the inputs at the clock's falling edge. When they changed at the
+  // rising edge, rst_n reached the flops that read it at that edge in simulation, but the
+  // logic in front of the macro strobes only at the next one, so the first cycle of a reset
+  // went unseen.
   initial begin
     period_ns = 0.7407;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -217,34 +220,50 @@ module tile_engine_tb;
       kernel_valid <= 1'b1;
       kernel_index <= 11'(index);
       kernel_value <= kernels[kernel*COEFFICIENTS + index];
-      @(posedge clk);
+      @(negedge clk);
       kernel_valid <= 1'b0;
       kernel_index <= 11'($urandom);
       kernel_value <= 16'($urandom);
-      repeat (stalls ? $urandom_range(3, 6) : 3) @(posedge clk);
+      repeat (stalls ? $urandom_range(3, 6) : 3) @(negedge clk);
     end
   endtask
 
-  // A coefficient of another kernel, cut by a reset the given number of cycles after its
-  // write, and then the loaded one again in the first cycle after the reset: whether the
-  // cut write landed or not, the store must hold the loaded kernel, and nothing else in it
-  // may change.
-  task automatic kernel_cut(input int offset, input int length);
-    int index;
-
-    index = $urandom_range(0, COEFFICIENTS - 1);
+  task automatic write_coefficient(input int index, input logic [15:0] value);
     kernel_valid <= 1'b1;
     kernel_index <= 11'(index);
-    kernel_value <= ~kernels[index];
-    @(posedge clk);
+    kernel_value <= value;
+    @(negedge clk);
     kernel_valid <= 1'b0;
-    repeat (offset) @(posedge clk);
-    apply_reset(length);
+    kernel_index <= 11'($urandom);
+    kernel_value <= 16'($urandom);
+    repeat (3) @(negedge clk);
+  endtask
+
+  // A coefficient with its sign bit flipped, cut by a reset that the engine first sees the
+  // given number of edges after the one that takes it. Within five edges it must be lost, so
+  // the store still holds the loaded kernel; later it must have landed, and the loaded value
+  // is written again. Another coefficient, flipped before the cut, is put back in the first
+  // cycle after the reset, so that write must land too.
+  task automatic kernel_cut(input int gap, input int length);
+    int index;
+    int other;
+
+    index = $urandom_range(0, COEFFICIENTS - 1);
+    other = (index + $urandom_range(1, COEFFICIENTS - 1)) % COEFFICIENTS;
+    write_coefficient(other, kernels[other] ^ 16'h8000);
+    repeat (4) @(negedge clk);
     kernel_valid <= 1'b1;
-    kernel_value <= kernels[index];
-    @(posedge clk);
+    kernel_index <= 11'(index);
+    kernel_value <= kernels[index] ^ 16'h8000;
+    @(negedge clk);
     kernel_valid <= 1'b0;
-    repeat (8) @(posedge clk);
+    repeat (gap - 1) @(negedge clk);
+    apply_reset(length);
+    write_coefficient(other, kernels[other]);
+    if (gap > 5) begin
+      write_coefficient(index, kernels[index]);
+    end
+    repeat (8) @(negedge clk);
   endtask
 
   // one tile: start, pixels with optional gaps, wait for the last beat
@@ -252,7 +271,7 @@ module tile_engine_tb;
     int finished;
 
     while (!idle) begin
-      @(posedge clk);
+      @(negedge clk);
     end
     tile_number = number;
     out_count = 0;
@@ -267,19 +286,19 @@ module tile_engine_tb;
         pixel_valid <= 1'b0;
         repeat (1 + $urandom_range(0, 40)) begin
           pixel_data <= {$urandom, $urandom};
-          @(posedge clk);
+          @(negedge clk);
           tile_start <= 1'b0;
         end
       end
       pixel_valid <= 1'b1;
       pixel_data <= pixels[number*BEATS_IN + beat];
-      @(posedge clk);
+      @(negedge clk);
       tile_start <= 1'b0;
     end
     pixel_valid <= 1'b0;
     pixel_data <= {$urandom, $urandom};
     while (tiles_finished == finished) begin
-      @(posedge clk);
+      @(negedge clk);
     end
     $display("tile %0d: kernel %0d, %0d cycles from tile_start to tile_done", number, plan[number], tile_cycles);
   endtask
@@ -288,10 +307,10 @@ module tile_engine_tb;
   initial begin
     out_hold = 1'b0;
     forever begin
-      @(posedge clk);
+      @(negedge clk);
       if (stalls && !out_hold && $urandom_range(0, 29) == 0) begin
         out_hold <= 1'b1;
-        repeat ($urandom_range(1, 60)) @(posedge clk);
+        repeat ($urandom_range(1, 60)) @(negedge clk);
         out_hold <= 1'b0;
       end
     end
@@ -302,7 +321,7 @@ module tile_engine_tb;
     tile_start <= 1'b0;
     pixel_valid <= 1'b0;
     kernel_valid <= 1'b0;
-    repeat (length) @(posedge clk);
+    repeat (length) @(negedge clk);
     rst_n <= 1'b1;
   endtask
 
@@ -348,15 +367,15 @@ module tile_engine_tb;
         fork
           run_tile(1 + cut % 2);
           begin
-            repeat (300 + cut * 2000 + $urandom_range(0, 1200)) @(posedge clk);
+            repeat (300 + cut * 2000 + $urandom_range(0, 1200)) @(negedge clk);
           end
         join_any
         disable fork;
         apply_reset($urandom_range(1, 4));
         run_tile(cut % 2 == 0 ? 2 : 1);
       end
-      for (int offset = 0; offset < 16; offset++) begin
-        kernel_cut(offset % 8, 1 + offset / 8);
+      for (int cut = 0; cut < 16; cut++) begin
+        kernel_cut(1 + cut % 8, 1 + cut / 8);
       end
       for (int number = 0; number < 3; number++) begin
         run_tile(number);
@@ -370,7 +389,7 @@ module tile_engine_tb;
         fork
           run_tile(1 + cut % 2);
           begin
-            repeat (200 + cut * 2000 + $urandom_range(0, 800)) @(posedge clk);
+            repeat (200 + cut * 2000 + $urandom_range(0, 800)) @(negedge clk);
           end
         join_any
         disable fork;
@@ -399,7 +418,7 @@ module tile_engine_tb;
       end
     end
 
-    repeat (20) @(posedge clk);
+    repeat (20) @(negedge clk);
     if (errors == 0) begin
       $display("BENCH PASS");
     end
