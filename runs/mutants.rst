@@ -8,30 +8,31 @@ top's bench runs with the mutant in the north-west engine only, beside the engin
 (``tests/engine``). Only the top's bench counts at a release, so the engine's figure by that
 bench alone is given too.
 
-=============  ================  =======  ============  ==============  ======================
-Level          Run               Commit   All caught    Control caught  Top bench alone
-=============  ================  =======  ============  ==============  ======================
-fec            first draw        8e5935f  24 of 30      16 or more
-fec            second draw       222f6ea  26 of 30      17 of 20
-tile_engine    first draw        ec1b557  26 of 30      19 of 20
-fec            third draw        f1aa2ea  25 of 30      passed
-tile_engine    tile_engine-10    cd731d5  26 of 30      19 of 20
-fec            c2_mut_fec        dd74fd9  26 of 30      18 of 20
-tile_engine    c2_mut_engine     b2652cd  28 of 30      20 of 20        26 of 30, 16 of 20
-tile_engine    c2_mut_engine2    8edd60f  28 of 30      20 of 20        27 of 30, 16 of 20
-fec            c2_mut_fec2       8edd60f  26 of 30      18 of 20
-tile_engine    c2_mut_engine3    71258bc  28 of 30      20 of 20        27 of 30, 16 of 20
-fec            c2_mut_fec3       73f6f48  27 of 30      18 of 20
-tile_engine    c2_mut_engine_s2  8edd60f  24 of 30      17 of 20        24 of 30, 16 of 20
-fec            c2_mut_fec_s2     8edd60f  21 of 30      16 of 20
-fec            c2_mut_fec_s2b    73f6f48  22 of 30      16 of 20
-fec            c3_mut            e31fc2a  27 of 30      18 of 20
-fec            c3_mut_s2         e31fc2a  24 of 30      16 of 20
-fec            mut_s2_base       1f65f7c  24 of 30      16 of 20
-fec            mut_check         db6b524  29 of 30      18 of 20
-fec            mut_check_s2      7c54952  25 of 30      16 of 20
-tile_engine    mut_engine_s2     11e9265  25 of 30      17 of 20        24 of 30, 16 of 20
-=============  ================  =======  ============  ==============  ======================
+=============  =================  =======  ============  ==============  ======================
+Level          Run                Commit   All caught    Control caught  Top bench alone
+=============  =================  =======  ============  ==============  ======================
+fec            first draw         8e5935f  24 of 30      16 or more
+fec            second draw        222f6ea  26 of 30      17 of 20
+tile_engine    first draw         ec1b557  26 of 30      19 of 20
+fec            third draw         f1aa2ea  25 of 30      passed
+tile_engine    tile_engine-10     cd731d5  26 of 30      19 of 20
+fec            c2_mut_fec         dd74fd9  26 of 30      18 of 20
+tile_engine    c2_mut_engine      b2652cd  28 of 30      20 of 20        26 of 30, 16 of 20
+tile_engine    c2_mut_engine2     8edd60f  28 of 30      20 of 20        27 of 30, 16 of 20
+fec            c2_mut_fec2        8edd60f  26 of 30      18 of 20
+tile_engine    c2_mut_engine3     71258bc  28 of 30      20 of 20        27 of 30, 16 of 20
+fec            c2_mut_fec3        73f6f48  27 of 30      18 of 20
+tile_engine    c2_mut_engine_s2   8edd60f  24 of 30      17 of 20        24 of 30, 16 of 20
+fec            c2_mut_fec_s2      8edd60f  21 of 30      16 of 20
+fec            c2_mut_fec_s2b     73f6f48  22 of 30      16 of 20
+fec            c3_mut             e31fc2a  27 of 30      18 of 20
+fec            c3_mut_s2          e31fc2a  24 of 30      16 of 20
+fec            mut_s2_base        1f65f7c  24 of 30      16 of 20
+fec            mut_check          db6b524  29 of 30      18 of 20
+fec            mut_check_s2       7c54952  25 of 30      16 of 20
+tile_engine    mut_engine_s2      11e9265  25 of 30      17 of 20        24 of 30, 16 of 20
+tile_engine    mut_engine_s2_new  2ef4a2a  26 of 30      18 of 20        24 of 30, 16 of 20
+=============  =================  =======  ============  ==============  ======================
 
 tile_engine-10 is the engine's whole sign-off run of that run record. The c2 runs are the
 output folders of ``--only mutants`` runs, and those ending in s2 or s2b drew with ``--seed 2``
@@ -278,8 +279,8 @@ have neither a test nor a proof, and each stays a survivor:
     Now caught, see Engine survivors of the second draw below.
   - ``engine_read.sv:140``, the second read port's buffer left out of ``busy_macros``. Now
     proved invisible, see below.
-  - ``tile_engine.sv:53``, the macro strobes cleared a cycle late after a reset. Still open,
-    see below.
+  - ``tile_engine.sv:53``, the macro strobes cleared a cycle late after a reset. Now caught,
+    see Engine survivors of the second draw below.
 
 Engine survivors of the second draw
 -----------------------------------
@@ -324,19 +325,41 @@ cycle in reset, ``tile_start`` only while idle, pixels only with it or while loa
 clock, and the harness asserts the same. Proved by induction at depth 4 (PROOF_ONLY run, 7 s).
 The neighbouring claim with ``read_request[1]`` dropped as well is refuted at step 21.
 
-``tile_engine.sv:53`` stays open. The mutant's macros carry out the accesses requested in the
-first cycle of a reset, which the RTL's macros drop. For the kernel store that is the
-coefficient presented on ``kernel_valid`` five cycles before ``rst_n`` is first low: its
+``tile_engine.sv:53`` now fails the engine's bench. The mutant's macros carry out the
+accesses requested in the first cycle of a reset, which the RTL's macros drop. For the kernel
+store that is a coefficient taken five edges before the first edge that sees ``rst_n`` low: its
 read-modify-write reaches its write step in that cycle, so it lands in the mutant and not in
-the RTL (derived from the store's pipeline, not simulated). A two-copy harness that runs the
-tile buffers and the kernel store as the mutant wires them against the RTL's wiring on a reset
-that falls one cycle later was written, but its induction failed at depth 4 and it is not
-kept. The buffers' extra accesses are overwritten by the next tile before it reads them, which
-the engine bench's reset runs exercise from random starts but which is not proved. The engine
-port list does not state whether a coefficient cut by a reset lands; only the top's Kernel
-writes section leaves a pair cut by a core reset open.
+the RTL. The bench could not show it for two reasons. Its ``kernel_reset`` run wrote every cut
+coefficient again after the reset, so either outcome passed. And with the inputs changed at
+the rising edge, ``rst_n`` reached the engine's flops at that edge in simulation but the
+logic in front of the macro strobes only at the next, so the simulated RTL landed that
+coefficient too. A probe (a copy of the bench in the build folder, not kept) that cut one
+sign-flipped coefficient at each gap of 1 to 8 edges, with resets of one and two cycles, and
+then ran tile 0 showed it. With the old stimulus the RTL and the mutant both failed at gap 5
+and passed elsewhere. With the inputs changed at the falling edge the RTL passed every gap and
+the mutant failed at gap 5 alone.
 
-The draw has not been repeated since these changes, so its figures stand as above.
+The engine port list (specification, Tile engine ports) now states the outcome: a coefficient
+is lost if ``rst_n`` is low at any of the five edges after the one that took it, and written
+if it is high at all five. It had left a write cut by a reset open, and only the top's Kernel
+writes section allowed a pair cut in half. The bench drives every input at the falling edge,
+and each ``kernel_reset`` cut flips a coefficient's sign bit: at gaps of 1 to 5 edges the tiles
+that follow must show the loaded kernel, at 6 to 8 the coefficient must have landed and is
+written back, and another flipped coefficient is put back in the first cycle after the reset.
+On the RTL ``make -C tests/engine all`` (5 runs and 6 random-start runs) passes, with the
+basic run's ``FIGURE cycles`` at 7,786 as with the old bench. A copy of the RTL with ``rst_n``
+stuck at 1 in ``rst_n & reset_n``, in the build folder, fails ``kernel_reset,4`` (3,191 errors)
+and the three random-start ``kernel_reset`` runs, and passes the other seven. The tile buffers'
+extra accesses in the same cycle are not proved invisible, and the test does not need them.
+
+mut_engine_s2_new (``signoff run signoff/tile_engine.toml --only mutants --seed 2 -j 2``, 22
+minutes, on 2ef4a2a) repeated the draw with this bench: 26 of 30 with one proved equivalent
+and one set aside (86.7%, over the bar of 85%) and 18 of 20, and 24 of 30 and 16 of 20 by
+the top's bench alone. ``tile_engine.sv:53`` is caught by the engine bench's ``kernel_reset,4``
+run and ``complex_multiplier.sv:35`` by its ``basic`` run. The six survivors are
+``engine_write.sv:158``, ``engine_output.sv:48``, ``clock_gate.sv:9``, ``engine_read.sv:140``,
+``kernel_store.sv:132`` and ``tile_buffers.sv:143``, all proved invisible above, and no mutant
+that an earlier draw caught survives.
 
 Engine survivors of tile_engine-10
 ----------------------------------
