@@ -56,7 +56,7 @@ in `runs/`.
 | Cells at synthesis, top own logic | <= 1.5 x 76,000 | 87,612 at fec-3; 91,591 standard cells now (91,316 without buffers and ties, as sign-off's size check counts) | fec-3, fec-signoff-3 |
 | Coverage, all benches | >= 90% lines and branches | top 99.5% / 99.0%, engine 99.8% / 98.3% | fec-signoff-2, tile_engine-13 |
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 with the frame latency check (seed 2: 25 of 30, 16 of 20); 27 of 30 in the whole run, on the bench before it | mut_check, db6b524; mut_check_s2; fec-signoff-3 |
-| Mutants, engine | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (seed 2: 25 of 30, 17 of 20 in mut_engine_s2_base, before the tile 11 case and the busy_port proof) | tile_engine-11, 714613b; mut_engine_s2_base, c6615e1 |
+| Mutants, engine | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (seed 2: 26 of 30, 18 of 20) | tile_engine-11, 714613b; mut_engine_s2_new, 2ef4a2a |
 | Equivalence, final netlist to RTL | proved | engine routed netlist proved; top routed netlist passes sign-off's equiv and rtl; the project's check of the routed top gives no answer (listed miss fec_routed_equiv; the placed top was proved in earlier CI) | tile_engine-13, fec-signoff-3, CI |
 | Power on the workload (TT) | reported | engine 81.3 mW; top 674 mW, four engines included | tile_engine-14, fec-signoff-3 |
 | Cells and SRAM macros as placed, block | about 318,000 cells, 66 macros | 336,729 cells (4 x 38,683 engine + 181,997 top; standard cells without taps, end caps or fill) and 66 SRAMs (26 + 4 at the top, 9 in each engine) | tile_engine-13 and fec-signoff-2 on fec-38 (runs/cell_kinds.rst) |
@@ -104,11 +104,11 @@ Open (each in `signoff/pending` with its figure, or in its record):
   synthesized to the routed netlist, fec-eco-2), so CI lists it as `fec_routed_equiv`. The routed engine is proved, the placed top was proved in
   earlier CI runs, and sign-off's own equiv and rtl checks pass on the routed top.
 - Mutant survivors without a test or a proof: four at the top (`engine_output.sv:105`,
-  `sequencer.sv:169`, `exposure_collector.sv:344` and `:346`) and one in the engine
-  (`tile_engine.sv:53`). `engine_control.sv:135` and `:152` and `engine_read.sv:140` are now
-  proved invisible, and `complex_multiplier.sv:35` fails the engine bench's tile 11 (mutants
-  record). The seed-2 draws stay under the bar (top 25 of 30, engine 25 of 30) and have not been
-  redrawn since.
+  `sequencer.sv:169`, `exposure_collector.sv:344` and `:346`). `engine_control.sv:135` and
+  `:152` and `engine_read.sv:140` are now proved invisible, `complex_multiplier.sv:35` fails the
+  engine bench's tile 11 and `tile_engine.sv:53` its `kernel_reset` run (mutants record). The
+  top's seed-2 draw stays under the bar (25 of 30) and has not been redrawn since. The engine's
+  passes it (26 of 30, mut_engine_s2_new).
 - The top's placed setup depends on the placer's draw. Of four seeds of the flow alone, three
   met (+2.0, +7.0 and +4.6 ps at SS) and one missed by 164.3 ps (fec-34), on a single long hop of
   the configuration and status network, the readout's copy of the map size, 393 um from the ring
