@@ -2,7 +2,8 @@
 """Fail on negative slack or router violations of a level that signoff/pending does not list.
 
 Placed (3_3_place): setup only, key LEVEL_place_setup, since the flow repairs
-hold from the clock tree on. Routed (5_3_eco, 6_1_finish): setup and hold at
+hold from the clock tree on. Routed (5_3_eco, 6_1_finish, and eco_5_finish of
+the overflow ECO, whose level is fec_eco): setup and hold at
 every corner of the stage's path report, keys LEVEL_routed_setup and
 LEVEL_routed_hold, and the router's last violation report, key LEVEL_router_drc."""
 
@@ -11,10 +12,10 @@ import re
 import sys
 
 PLACED = ("3_3_place",)
-ROUTED = ("5_3_eco", "6_1_finish")
+ROUTED = ("5_3_eco", "6_1_finish", "eco_5_finish")
 
 # the router's reports, first to last; a later one counts where it is newer
-ROUTER_REPORTS = ("5_2_drt.drc", "5_3_eco.drc")
+ROUTER_REPORTS = ("5_2_drt.drc", "5_3_eco.drc", "eco_3_route.drc", "eco_4_repair.drc")
 
 
 class CheckError(Exception):
@@ -192,7 +193,7 @@ def main():
     elif stage in ROUTED:
         passed = routed(level, summary_path, pending, pending_path)
     else:
-        raise CheckError(f"no slack rule for stage {stage}; give 3_3_place, 5_3_eco or 6_1_finish")
+        raise CheckError(f"no slack rule for stage {stage}; give 3_3_place, 5_3_eco, 6_1_finish or eco_5_finish")
     return 0 if passed else 1
 
 

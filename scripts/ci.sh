@@ -161,7 +161,7 @@ engine_routed_checks() {
     EQUIV_STAGE=6_1_finish THREADS="$engine_threads" EQUIV_THREADS=2 "${engine_routed[@]}"
 }
 
-# the routed top's checks, on two threads
+# the routed top's checks, on two threads, then the ECO revision
 top_routed_checks() {
   step "scan shift fec, routed" make --no-print-directory scan-sim LEVEL=fec SCAN_STAGE=6_1_finish
   step "four-state reset check, routed fec netlist" make --no-print-directory reset-x-gate LEVEL=fec SCAN_STAGE=6_1_finish
@@ -172,6 +172,14 @@ top_routed_checks() {
   step "SLVT share fec" make --no-print-directory check-slvt LEVEL=fec
   step "engine array and channels" make --no-print-directory check-engine-array
   step "scan shift with planted faults, fec" make --no-print-directory scan-sim-bad LEVEL=fec SCAN_DIR=build/scan_shift/fec_placed
+
+  # The overflow ECO on the routed top comes last in this lane, because its
+  # make reads the top's stage stamps, which no other make may be writing.
+  step "ECO revision on the routed top" make --no-print-directory eco
+  step "routed slack and router violations, ECO revision" \
+    python3 scripts/check_slack.py fec_eco build/flow/fec_eco/reports/eco_5_finish.slack signoff/pending
+  step "scan shift, ECO revision" make --no-print-directory eco-scan-sim
+  step "four-state reset check, ECO netlist" make --no-print-directory eco-reset-x-gate
 }
 
 # The top's GDS, its placed database's checks and the four-state reset
@@ -191,10 +199,10 @@ top_layout_checks() {
 # Threads by phase on 15 cores: the engine's flow 6, the function checks
 # 2 x 3 and the engine's lane 1 first; then the top's flow 8, the function
 # checks 6 and the engine's lane 2; once the top is routed, its equivalence 4
-# (8 for the minute of its synthesis), its two lanes 3, the engine's lane 2
-# and the function checks 6 while they last. The top's flow keeps all of its
-# 8 threads busy only in parts of its stages, so the 16 of the middle phase
-# overlap little.
+# (8 for the minute of its synthesis), its two lanes 3 (6 while the ECO
+# revision is built), the engine's lane 2 and the function checks 6 while
+# they last. The top's flow keeps all of its 8 threads busy only in parts of
+# its stages, so the 16 of the middle phase overlap little.
 for level in tile_engine fec; do
   lane "function checks $level" function_checks "$level"
 done
