@@ -4,7 +4,7 @@
 # after elaboration, as the mutant check reads the RTL without its assertions.
 
 # name, harness module, settings (-G NAME=VALUE ...) or -, mode, depth, expected, harness
-# file, RTL files
+# files (one word, several joined by commas), RTL files; the harness files keep their checks
 formal_top() {
   name=$1
   top=$2
@@ -12,8 +12,10 @@ formal_top() {
   mode=$4
   depth=$5
   expect=$6
-  harness=$7
+  harness=$(echo $7 | tr , ' ')
   shift 7
+  kept=""
+  for file in $harness; do kept="$kept a:src=$file:* %d"; done
   if [ "$setting" = - ]; then setting=""; fi
 
   if [ -n "$PROOF_ONLY" ] && ! echo "$name" | grep -q -- "$PROOF_ONLY"; then
@@ -34,7 +36,7 @@ formal_top() {
     echo "read_verilog -sv ICGx1_ASAP7_75t_L.v"
     echo "read_slang fec_pkg.sv $* $harness --top $top $setting"
     echo "prep -top $top"
-    echo "chformal -remove a:src=* a:src=$harness:* %d"
+    echo "chformal -remove a:src=*$kept"
     echo "flatten"
     echo "setundef -undriven -anyseq"
     echo "formalff -declockgate"
@@ -63,3 +65,15 @@ formal_top pixel_hold_loaded pixel_hold_mutant '-G MUTANT=135' prove 8 proved pi
 formal_top pixel_hold_loaded_bad pixel_hold_mutant '-G MUTANT=135 -G EVERY_CYCLE=1 -G TILE_ROWS=2' bmc 80 refuted pixel_hold.sv clock_gate.sv tile_reader_short.sv engine_port.sv engine_control.sv engine_input_short.sv multiplier_16x16.sv
 formal_top pixel_hold_state pixel_hold_mutant '-G MUTANT=152' prove 8 proved pixel_hold.sv clock_gate.sv tile_reader.sv engine_port.sv engine_control.sv engine_input.sv multiplier_16x16.sv
 formal_top pixel_hold_state_bad pixel_hold_mutant '-G MUTANT=152 -G EARLY=1 -G TILE_ROWS=2' bmc 80 refuted pixel_hold.sv clock_gate.sv tile_reader_short.sv engine_port.sv engine_control.sv engine_input_short.sv multiplier_16x16.sv
+
+# The south-east engine's out_pair in cycles without a beat, in three parts: the collector's
+# valid outputs agree, a side uses no request that is not valid, and a remote request always
+# finds room, which the side's part assumes.
+formal_top collector_pair collector_pair - prove 3 proved collector_pair.sv,collector_order.sv clock_gate.sv row_split.sv exposure_address.sv exposure_collector.sv
+formal_top collector_pair_bad collector_pair '-G NEIGHBOUR=1' bmc 12 refuted collector_pair.sv,collector_order.sv clock_gate.sv row_split.sv exposure_address.sv exposure_collector.sv
+formal_top side_pair_west side_pair '-G SIDE=0' prove 3 proved side_pair.sv clock_gate.sv exposure_address.sv bank_stub.sv exposure_side.sv
+formal_top side_pair_east side_pair '-G SIDE=1' prove 3 proved side_pair.sv clock_gate.sv exposure_address.sv bank_stub.sv exposure_side.sv
+formal_top side_pair_bad side_pair '-G SIDE=0 -G NEIGHBOUR=1' bmc 12 refuted side_pair.sv clock_gate.sv exposure_address.sv bank_stub.sv exposure_side.sv
+exposure_files="clock_gate.sv row_split.sv exposure_address.sv exposure_collector.sv exposure_bank.sv exposure_side.sv exposure.sv sram_256x256.sv macro_stub.sv"
+formal_top remote_room remote_room - prove 3 proved remote_room.sv,collector_order.sv $exposure_files
+formal_top remote_room_bad remote_room '-G CREDITS=3' bmc 4 refuted remote_room.sv,collector_order.sv $exposure_files
