@@ -77,3 +77,7 @@ formal_top side_pair_bad side_pair '-G SIDE=0 -G NEIGHBOUR=1' bmc 12 refuted sid
 exposure_files="clock_gate.sv row_split.sv exposure_address.sv exposure_collector.sv exposure_bank.sv exposure_side.sv exposure.sv sram_256x256.sv macro_stub.sv"
 formal_top remote_room remote_room - prove 3 proved remote_room.sv,collector_order.sv $exposure_files
 formal_top remote_room_bad remote_room '-G CREDITS=3' bmc 4 refuted remote_room.sv,collector_order.sv $exposure_files
+
+# the exposure unit stays busy after a north-west beat, for the drain of sequencer.sv:169
+formal_top drain_busy drain_busy - prove 14 proved drain_busy.sv,collector_order.sv $exposure_files
+formal_top drain_busy_bad drain_busy '-G FIRST=4' bmc 16 refuted drain_busy.sv,collector_order.sv $exposure_files
