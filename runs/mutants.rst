@@ -87,8 +87,11 @@ by ``make proofs`` (below).
    * - ``engine_output.sv:105``, ``out_pair[3]`` of the south-east engine inverted in cycles
        without a beat
      - default
-     - Open (below)
-     - The engine's bench catches it at its own ports.
+     - Proofs ``collector_pair``, ``side_pair`` and ``remote_room`` (South-east pair, below):
+       any pair in a cycle without a beat leaves every valid request of the collector as it
+       is, and a side reads no request that is not valid.
+     - ``make proofs``; the request claimed equal in every cycle is refuted at step 8, a side
+       that takes an arriving remote request as free at step 3
    * - ``exposure.sv:205``, the east side always taken as quiet at the drain
      - default
      - Test: the frame schedule check. The dose pass of a 4-tile frame starts 6 cycles early.
@@ -97,7 +100,7 @@ by ``make proofs`` (below).
    * - ``sequencer.sv:169``, ``wait_count`` set to 2 when the last quadrant position has no
        engine
      - default
-     - Open (below)
+     - Open (below). Its exposure half is proved (``drain_busy``), the sequencer's half is not.
      - Hand ``drain_wait_one_tile``: all eleven runs pass with every frame's schedule unchanged
    * - ``engine_control.sv:135``, ``loaded_q`` of the south-west engine never set
      - default
@@ -239,22 +242,24 @@ A harness states what it takes from the rest of the design:
 Open survivors
 --------------
 
-``engine_control.sv:135`` and ``:152`` are now proved invisible (Pixel hold, below). These
-have neither a test nor a proof, and each stays a survivor:
+``engine_control.sv:135`` and ``:152`` are now proved invisible (Pixel hold, below), and so
+is ``engine_output.sv:105`` (South-east pair, below). These have neither a test nor a proof,
+and each stays a survivor:
 
-* ``engine_output.sv:105``. The collector takes the pair in every cycle. With the mutation the
-  difference reaches only registers that are not valid, but the reset opens the clock gates of
-  the queue, the local entries and the remote register, which then load those values and
-  drive them onto requests that are not valid. A two-copy proof of the collector
-  (``collector_pair.sv``, not kept) fails for that reason, so a proof has to reach into the
-  exposure sides' use of invalid requests.
 * ``sequencer.sv:169``. With one tile a side the drain enters 6 cycles after the tile's last
   beat reaches the exposure unit, and the mutant checks idle 12 and 13 cycles after it, where
-  the RTL checks first at 14. The exposure is still busy then in every frame, so nothing
-  changes. A lemma that the exposure reads busy from the fifth to the thirteenth cycle after
-  any beat held to depth 16 from reset, but its induction failed on unreachable collector
-  states (a full local queue with a local group still being built), and the sequencer's side
-  needs invariants that tie the drain's count to the last beat. Neither is kept.
+  the RTL checks first at 14. No bench case can show it. The tile pass of a one-tile frame has
+  one engine, the north-west one at tile column 0, the engine's timing does not depend on the
+  data, and a core reset restarts the sequencer too, so no frame shape, back-pressure or reset
+  timing brings idle earlier. Proof ``drain_busy`` (South-east pair, below) now shows the
+  exposure half: idle reads 0 from the fifth to the thirteenth cycle after any north-west
+  beat, for any frame and tile column, with every other engine's beats free. The earlier
+  lemma failed its induction on groups that change side half-way; the beat order of
+  ``collector_order`` rules these out. The sequencer's half is still open: a harness of both
+  sequencers beside the north-west engine's control, output unit and port stage, with
+  ``drain_busy`` taken as the exposure's behaviour, was written but failed its induction on
+  engine states that no reset reaches (beats in flight outside a drain). It needs invariants
+  that tie the output unit's pipeline to the engine's state, and is not kept.
 * ``exposure_collector.sv:344``. The south-west engine's second tile column reaches exposure
   pair 53, so its groups at pairs 49 to 53 go east. The mutant also writes them into the west
   queue, at the west offsets 0 and 1 of their row, which are exposure columns 0 to 9 (group 1
@@ -558,3 +563,72 @@ These four ran from ``prove_top.sh`` alone, after the set-up that ``prove.sh`` d
 all). The whole ``make proofs`` with them was not run, and the mutant check was not redrawn,
 so the command's figures above still count both as survivors. An attempt with the PDR engine
 and no written invariants did not end within 900 s.
+
+South-east pair
+---------------
+
+``engine_output.sv:105`` inverts bit 3 of the south-east engine's ``out_pair`` in every cycle
+without a beat. The south-east collector computes its column, side, group and place from the
+pair in every cycle, so the difference reaches registers that hold no valid beat, and a reset
+opens the gates of the queue entries, the local entries and the remote register, which load
+those values onto requests that are not valid. A two-copy harness of the whole exposure unit
+did not end within 600 s, so the proof is cut in three parts, each a two-copy or single-copy
+induction that ``make proofs`` runs (``tests/proofs/prove_top.sh``):
+
+* ``collector_pair``: two south-east collectors with the same beats, grants and credits, the
+  second one taking any pair at all in cycles without a beat. out_hold, busy and both valid
+  lines agree in every cycle, and each request agrees while it is valid. The invariants say
+  that the copies differ only in registers whose beat or request is not valid, and that every
+  group is built whole in one place, the local queue's tail entry or the remote register.
+* ``side_pair`` (west and east): two exposure sides whose requests differ wherever their valid
+  line is low. Grants, credits, lane exposures, busy, clearing and every bank input agree in
+  every cycle. A granted source still holds its request in the cycle after the grant, and a
+  remote queue's entries between its pointers are the ones written by valid arrivals.
+* ``remote_room``: the whole exposure unit, one copy. Each crossing's credit loop holds two
+  tokens, so a remote group arrives only while the side's queue has room, which ``side_pair``
+  assumes.
+
+The crossing between the collector and the west side is two register stages with their valid
+bits, reset with the collector, so it hands on a request exactly while it is valid. Together
+the three parts show that no output of the exposure unit, and so no port of ``fec``, sees the
+pair of a cycle without a beat.
+
+All three rest on the engines' beat order, which ``collector_order.sv`` states and uses. The
+output unit counts its pairs 0 to 31 along each row from a reset or a drain start, and a drain
+starts only after the previous tile's last beat, so an engine's valid beats carry the pairs 0,
+1, ..., 31, 0, ... from every reset on. The sequencer begins a tile at a collector only after
+that engine's last beat, the engine sends nothing before its tile began, and a beat reaches
+the collector six cycles after the out_hold that let it go. These four statements are assumed,
+argued from ``engine_output``, ``engine_control`` and the sequencer, not proved. From them the
+module proves the pair, side and group end of every beat in flight from the number of valid
+beats behind it, so that no group changes side half-way. Without the order a group begun on
+one side and finished on the other would send a request with places that the reset loaded,
+and the mutant would show. The harnesses further take the first cycle in reset, one core reset
+for all units, scan_en low, the same start state for both copies with the queue pointers and
+bank selects in range (the formal model reads beyond an array as a free value in each copy),
+and banks that answer alike when their inputs agree (``bank_stub.sv``, a bank with free
+outputs, in the two-copy harnesses).
+
+``drain_busy`` is the exposure half of ``sequencer.sv:169`` (Open survivors, above): the whole
+unit, one copy, with the north-west engine's beats in order and every other input free. It
+proves that idle reads 0 from the fifth to the thirteenth cycle after a north-west beat.
+
+=====================  ==========  ==========================================================
+Run                    Result      Note
+=====================  ==========  ==========================================================
+collector_pair         proved      induction at depth 3, 114 s
+collector_pair_bad     refuted     step 8, the local request in every cycle, valid or not
+side_pair_west         proved      induction at depth 3, 11 s
+side_pair_east         proved      induction at depth 3, 10 s
+side_pair_bad          refuted     step 3, a remote request taken as free where it arrives
+remote_room            proved      induction at depth 3, 204 s
+remote_room_bad        refuted     step 2, three tokens in a loop
+drain_busy             proved      induction at depth 14, 183 s
+drain_busy_bad         refuted     step 12, busy from the fourth cycle after the beat
+=====================  ==========  ==========================================================
+
+These ran from ``prove.sh`` with ``PROOF_ONLY`` (the first seven on 2e572cb, 5 min 58 s with
+the set-up, the last two on a54a8e5 (3 min 13 s)), so each run printed FAIL for the proofs it
+skipped. The whole ``make proofs`` was not run, and the mutant check was not redrawn, so the
+command's figures above still count both mutants as survivors. No hand mutant run was made:
+the proofs cover every pair in a cycle without a beat, the mutant's among them.
