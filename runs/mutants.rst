@@ -200,6 +200,8 @@ changed copy, ``prove.sh`` writes the copy with ``sed`` and stops if the substit
 nothing. Every proof is run a second time on a neighbouring wrong statement, which must be
 refuted, and an undecided proof, an error or a time-out (``PROOF_TIME``, 900 s each) fails the
 run. ``PROOF_ONLY=PATTERN`` runs a subset while a harness is written, and then the run fails.
+The whole ``make proofs`` on 60ca84d, with the south-east pair and ``drain_busy`` proofs, ran
+43 proofs and refutations, each as expected, in 14 min 9 s.
 
 A harness states what it takes from the rest of the design:
 
