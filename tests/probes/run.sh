@@ -49,3 +49,8 @@ grep -h "^PROBE drain" $logs | awk '{
   for (n = 1; n <= 4; n++) if (!(n in check) || $(5 + n) < check[n]) check[n] = $(5 + n) }
   END { printf "drain: west idle ahead of the east by at most %d cycles\n", early
         for (n = 1; n <= 4; n++) if (check[n] < 1000000) printf "drain: n = %d tiles a side, first idle check %d cycles after the last beat\n", n, check[n] }'
+
+# with queue_margin.patch: queue depth at each group start, by collector over every run
+grep -h "^PROBE queue_margin" $logs | awk '{ for (k = 0; k < 4; k++) { l[$3, k] += $(5 + k); c[$3, k] += $(10 + k) }; names[$3] = 1 }
+  END { for (name in names) printf "%s: groups start with %d %d %d %d in the local queue, remote ones with %d %d %d %d credits\n",
+        name, l[name, 0], l[name, 1], l[name, 2], l[name, 3], c[name, 0], c[name, 1], c[name, 2], c[name, 3] }' | sort
