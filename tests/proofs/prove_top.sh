@@ -169,3 +169,8 @@ mutate exposure_collector.sv exposure_collector_local.sv \
   -e 's/if (finish \&\& to_local) begin/if (finish \&\& (to_local || (QUADRANT_ROW == 1 \&\& QUADRANT_COLUMN == 0))) begin/'
 cone_top schedule_cone_local_sw proved sequencer exposure_collector_local.sv 'w:u_exposure.idle' 'w:u_exposure.out_hold*' 'w:u_exposure.g_collector*.u_collector.pop'
 cone_top schedule_cone_local_sw_bad refuted size exposure_collector_local.sv 'w:u_exposure.idle' 'w:u_exposure.out_hold*' 'w:u_exposure.g_collector*.u_collector.pop'
+
+# what an exposure side keeps from earlier tile passes: the remote FIFOs' pointers and stale
+# entries change no grant, credit or busy flag
+formal_top history_side history_side - prove 2 proved history_side.sv clock_gate.sv exposure_address.sv exposure_bank.sv sram_256x256.sv macro_stub.sv exposure_side.sv
+formal_top history_side_bad history_side '-G WORD=1' bmc 12 refuted history_side.sv clock_gate.sv exposure_address.sv exposure_bank.sv sram_256x256.sv macro_stub.sv exposure_side.sv
