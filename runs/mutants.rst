@@ -152,13 +152,20 @@ by ``make proofs`` (below).
    * - ``exposure_collector.sv:344``, the south-west collector's local queue taking every
        group (enables, count and write pointer), its remote path unchanged
      - seed 2
-     - Open (below)
-     - Hand ``to_local_sw``: all eleven runs pass, schedule unchanged
+     - Proof (Schedule cones): the mutant's schedule does not depend on the data, so the four
+       map sizes of the hand run are all its schedules. Its extra groups land in exposure
+       columns 0 to 9, which no dose pass reads (argued from the RTL).
+     - ``make proofs`` (``schedule_cone_local_sw``, the neighbour refuted). Hand
+       ``to_local_sw``: all eleven runs pass, schedule unchanged. probe-5: its local queue
+       never holds 3 groups at a group start
    * - ``exposure_collector.sv:346``, ``building || can_start`` stuck at 1 in the south-west
        collector
      - seed 2
-     - Open (below)
-     - probe-3: that collector never waits in any run
+     - Proof (Schedule cones): within a tile pass the collector's start of a group depends on
+       the map size and the units' state at the pass's start, never on the data, and in no
+       tile pass of the four sizes does it wait.
+     - ``make proofs`` (``start_cone_sw``, ``tile_phase``, ``pointer_range``, each neighbour
+       refuted). probe-4: at most 2 groups queued at a group start, never 0 credits
    * - ``exposure_bank.sv:126``, east bank 3 writes a saturated sum as 0xEFFF (c2_mut_fec_s2)
      - earlier seed 2
      - Test: the ``border`` frame of the ``quadrants`` run
@@ -174,8 +181,9 @@ Frame schedule check
 Several of the survivors above change only when things happen, never a dose. The engines of a
 quadrant position start together, a tile takes a fixed number of cycles and the banks' timing
 does not depend on the data, so the schedule of a frame depends only on its map size and its
-case. The bench therefore holds every frame's latency, in clk cycles from the end-of-frame
-record to the first dose beat, to the figure recorded on the RTL in
+case (Schedule cones, below, proves the data's part of this for the tile pass). The bench
+therefore holds every frame's latency, in clk cycles from the end-of-frame record to the first
+dose beat, to the figure recorded on the RTL in
 ``tests/cases/frame_cycles.txt`` (34 frames, from 10,007 cycles for a one-tile frame to 79,904
 for the two iterations of ``quadrants``). The figures are the same from zeros, from ones and
 from a random start (seed 2). A frame with no recorded figure is reported and not held, and a missing file fails every run.
@@ -235,11 +243,21 @@ A harness states what it takes from the rest of the design:
   nothing in that cycle. This holds because the read side stops after its last transform, which
   is the last one the write side collects. The read data, the pipe's output and the loaded row
   count are free.
+* the schedule cones (``cone_top`` in ``prove_top.sh``): every macro's read data is free, the
+  map size is taken at frame start and stays through the frame (interface, Registers), and the
+  two collector array reads and row_split's table read are 0 beyond their last entry, which
+  ``pointer_range`` shows they never reach.
+* ``tile_phase.sv``: none beyond a free start state shared by the two copies.
+* ``pointer_range.sv``: the first cycle is in reset.
+* ``history_side.sv``: no reset in the run, both copies quiet at its start (as the exposure is
+  when it reads idle), and a remote request only with room in its FIFO, as the side's own
+  assertion ``remote_fits`` states.
 
 Open survivors
 --------------
 
-``engine_control.sv:135`` and ``:152`` are now proved invisible (Pixel hold, below). These
+``engine_control.sv:135`` and ``:152`` are now proved invisible (Pixel hold, below), and
+``exposure_collector.sv:344`` and ``:346`` are answered by proofs (Schedule cones, below). These
 have neither a test nor a proof, and each stays a survivor:
 
 * ``engine_output.sv:105``. The collector takes the pair in every cycle. With the mutation the
@@ -255,16 +273,6 @@ have neither a test nor a proof, and each stays a survivor:
   any beat held to depth 16 from reset, but its induction failed on unreachable collector
   states (a full local queue with a local group still being built), and the sequencer's side
   needs invariants that tie the drain's count to the last beat. Neither is kept.
-* ``exposure_collector.sv:344``. The south-west engine's second tile column reaches exposure
-  pair 53, so its groups at pairs 49 to 53 go east. The mutant also writes them into the west
-  queue, at the west offsets 0 and 1 of their row, which are exposure columns 0 to 9 (group 1
-  holds only pair 53). The dose pass reads exposure columns 10 and up, so only the banks'
-  busy cycles change, and the schedule check shows they change no frame.
-* ``exposure_collector.sv:346``. The south-west collector never waits: probe-3 counts 0 cycles
-  over all eleven runs, where the north-east and south-east ones wait 120 and 360 cycles in
-  each 4-tile frame. As the schedule depends only on the map size, and the bench runs all four
-  map sizes, no frame can make it wait. That argument rests on the schedule's independence of
-  the data, which is shown by the frame figures but not proved.
 * The engine's second draw, repeated as mut_engine_s2 (``signoff run signoff/tile_engine.toml
   --only mutants --seed 2 -j 2``, 17 minutes, on 11e9265), gives 25 of 30 with one proved
   equivalent and one set aside (83%, under the bar of 85%) and 17 of 20, and 24 of 30 and 16
@@ -488,7 +496,13 @@ patches it is given and runs the eleven bench runs from a random start (``bench-
 1). The probes only count, except ``collector_count.patch``, which is the collector mutation
 above. probe-1 and probe-2 were made on the RTL and bench of dd74fd9, and probe-3, whose
 ``probes.patch`` also counts the cycles in which a collector's next group waits for queue
-space or a credit, on those of e31fc2a.
+space or a credit, on those of e31fc2a. probe-4 and probe-5 (``PROBE_WORK=... THREADS=2
+tests/probes/run.sh`` with the patches listed, 7 minutes each, on a09032a with the patch of
+058fbf0) count at every group start the groups already in the local queue and, for a remote
+group, the credits left. The eleven runs give the south-west collector 1,580, 17,041, 2,443 and
+0 starts with 0 to 3 groups queued and 768 remote starts each with 1 and 2 credits (probe-4),
+and with the ``:344`` mutation 56, 16,297, 4,711 and 0 (probe-5). The north-east and south-east
+collectors start 240 and 720 groups onto a full queue, the waits that probe-3 counted.
 
 =======  ==============================================  ==================================
 Run      Patches                                         Result
@@ -496,6 +510,10 @@ Run      Patches                                         Result
 probe-1  ``probes.patch``                                every run passes, figures above
 probe-2  ``probes.patch``, ``collector_count.patch``     every run passes, deepest queue 13
 probe-3  ``probes.patch``                                every run passes, deepest queue 10
+probe-4  ``probes.patch``, ``queue_margin.patch``        every run passes, south-west queue
+                                                         at most 2 at a group start
+probe-5  ``probes.patch``, ``queue_margin.patch``,       every run passes, south-west queue
+         ``mutants/to_local_sw.patch``                   at most 2 at a group start
 =======  ==============================================  ==================================
 
 Hand runs on the current RTL and bench (``tests/probes/mutant.sh``, 1f65f7c with the bench of
@@ -513,6 +531,7 @@ saturation_east_3      ``quadrants`` fails on 8 beats of the border frame
 drain_wait_one_tile    all eleven pass, every frame's schedule unchanged
 credit_quiet           all eleven pass
 to_local_sw            all eleven pass
+start_sw               all eleven pass (a09032a, 5 min 20 s with the build)
 =====================  ===================================================================
 
 Pixel hold
@@ -558,3 +577,88 @@ These four ran from ``prove_top.sh`` alone, after the set-up that ``prove.sh`` d
 all). The whole ``make proofs`` with them was not run, and the mutant check was not redrawn,
 so the command's figures above still count both as survivors. An attempt with the PDR engine
 and no written invariants did not end within 900 s.
+
+Schedule cones
+--------------
+
+``exposure_collector.sv:346`` (``building || can_start`` stuck at 1 in the south-west
+collector) changes nothing as long as that collector never has to wait to start a group, and
+``:344`` (its local queue taking every group) changes only the west banks' busy cycles and
+exposure columns 0 to 9. The earlier answer rested on the tile pass's schedule being the same in
+every frame of a map size, which the bench's frames showed but nothing proved. Three proofs in
+``tests/proofs/prove_top.sh`` now prove the data's part of that claim, and a fourth covers
+part of what the units keep between passes.
+
+* ``start_cone_sw`` reads the whole top at bit level, with the macros' read data free, the map
+  size cut at the ring crossing and the sequencer's other inputs (frame start, intake written,
+  dose written, largest change, clamped count, threshold, iteration limit, readout done, clear
+  done) cut at its ports. It traces the fan-in of the south-west collector's ``pop`` through
+  every register and requires it to reach no port but ``clk``, ``rst_n``, ``scan_en`` and the
+  cut nets, and no macro output. Proved. Its neighbour ``start_cone_sw_bad`` cuts only the map
+  size, which is the old claim, and is refuted: the fan-in then reaches ``shot_data``,
+  ``shot_valid``, ``dose_ready``, the ring ports and the macros' read data, through the
+  intake's end, the readout and the dose pass's convergence.
+* ``tile_phase``: from ITERATION to the end of DRAIN the sequencer reads none of those cut
+  inputs. Two copies in the same free state, with the map size, the engines' flags, the
+  exposure's idle flag and the reset in common and every other input on their own, are in the
+  same state one cycle later. Proved for every state. With DECIDE taken in, it is refuted.
+* ``pointer_range``: every collector's FIFO pointers stay below 20 and its local queue's read
+  selects below 3. The two array reads in the cone therefore never go beyond their last entry,
+  where the elaboration leaves the value undefined and the cone takes it as 0. Proved by
+  induction. A read pointer that stays below 19 is refuted.
+
+So within a tile pass the south-west collector's starts are a function of the map size, the
+resets, ``scan_en`` and the units' state when the pass begins. No shot record, ring beat, kernel
+coefficient, ``dose_ready`` pattern or memory content enters. ``scan_en`` is 0 in mission mode
+(interface, Scan). When the sequencer enters ITERATION the engines, tile readers, collectors,
+crossings and exposure sides are idle, and what they keep from earlier passes is the FIFOs'
+and queues' pointers and the contents of entries that are not valid. For the exposure sides
+this is proved: ``history_side`` starts two copies of a side quiet with free pointers and
+contents and gives them the same requests but for their data and words. They grant, return
+credits and read busy in the same cycles (proved by induction; the claim that their banks also
+take the same words is refuted, as it must be). The same claim for a collector, whose beat FIFO
+and local queue are matched entry by entry from each read pointer, was written as a harness but
+its induction did not end within 900 s, with the SMT engine or with PDR, so it is not kept.
+For the collectors, and for the engines and tile readers, it stays argued from the RTL: a
+queue's timing depends on its count, not on where its entries sit, and the engines' and readers'
+counters restart at each tile's, pass's or drain's start (the input unit's row count returns to
+0 after a tile's 44 rows). Given that, every tile pass of a map size runs one schedule, and the
+bench runs all four sizes. probe-4 counts the south-west collector's groups already in its
+local queue at every group start over the eleven runs: 1,580 starts with 0, 17,041 with 1,
+2,443 with 2 and none with 3, and its 1,536 remote groups find 1 or 2 credits, never 0. It never waits, so its ``pop`` equals the mutant's in every cycle, and no port of
+``fec`` can show ``:346``.
+
+For ``:344``, ``schedule_cone_local_sw`` runs the same cone on a copy with the mutation in the
+south-west collector, with the exposure's idle flag, every collector's ``pop`` and the
+engines' holds as roots. Proved, and refuted with only the map size cut. The hand run
+``to_local_sw`` therefore shows the mutant's schedule for every frame of each size: every
+frame keeps its recorded figure, so the dose pass starts in the same cycle, and probe-5 finds
+the mutant's local queue never holding 3 groups at a group start, so no group is lost to the
+queue's two-bit count. The extra groups are those of the south-west engine's second tile column
+that go east, pairs 49 to 52 (east group 0) and pair 53 alone (east group 1, places 1 to 3
+zero). With their own bank, word and half they land in west groups 0 and 1 of the same
+exposure row, that is columns 0 to 9, and add 0 to columns 10 to 15. A west lane reads map
+pixel c from exposure column c + 10 (group w + 1 from place 1 on, and place 0 of group
+w + 2), and the clear empties every word before the next iteration, so these columns never
+reach a dose. This last step is argued from the RTL and not proved.
+
+=============================  ==========  ==============================================
+Run (``prove_top.sh``)         Result      Note
+=============================  ==========  ==============================================
+start_cone_sw                  proved      16,695 bit-level objects in the cone
+start_cone_sw_bad              refuted     ports and macro bits listed above
+tile_phase                     proved      one step from a free state
+tile_phase_bad                 refuted     DECIDE taken in
+pointer_range                  proved      induction at depth 4
+pointer_range_bad              refuted     the read pointer reaches 19
+schedule_cone_local_sw         proved      16,693 bit-level objects in the cone
+schedule_cone_local_sw_bad     refuted     the same ports as start_cone_sw_bad
+history_side                   proved      induction at depth 2, about 1 s
+history_side_bad               refuted     the two banks take different words
+=============================  ==========  ==============================================
+
+The whole ``make proofs`` ran with these ten, all 44 lines PASS, in 10 minutes (9 min 59 s,
+on the proofs of this section's commit). The schedule cones take about 50 s each and the rest
+of the ten a few seconds. ``make -f tests/bench.mk bench`` on the RTL passes all eleven runs
+(5 min 50 s with the build, one thread). The mutant check was not redrawn, so the command's
+figures for the seed-2 draw above still count both as survivors.
