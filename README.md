@@ -34,6 +34,7 @@ in `runs/`.
 | ECO revision: sign-off | SIGNOFF PASS | not reached: the whole run was killed by the out-of-memory handler after 33 min (the sign-off's own process at 48 GB in the drc check); lock, size, structure, bench, design, equiv, coverage, crossings, placement and rtl had passed | fec-eco-2, 365f381 |
 | ECO revision: equivalence to the patched RTL | proved | not proved by the project's check (no answer, fec-eco-2); sign-off's own equiv check passes on the ECO netlist (6 of 6) | fec-eco-2 |
 | Accumulate loop, routed setup at SS (flow's extraction) | reported for both revisions | base +88.7 ps, ECO +30.4 ps | fec-38, fec-eco-1 |
+| Accumulate loop, setup at SS at sign-off | reported for both revisions | base +96.5 ps, ECO +42.8 ps (worst of the design +24.0 and +23.0 ps) | fec-signoff-3; fec-eco-3 (runs/accumulate_loop.rst) |
 | Core clock, engine setup at SS (sign-off) | 740.7 ps, slack >= 0 | +14.9 ps | tile_engine-10 |
 | Engine hold at FF (sign-off) | >= 0 | +7.0 ps | tile_engine-10 |
 | Core clock, top setup at SS, placed | WNS >= about -37 ps | +8.3 ps, TNS 0 | fec-36, 70288a6 |
@@ -103,12 +104,13 @@ Open (each in `signoff/pending` with its figure, or in its record):
   resets named (1,200 s at 16 GB, 26,076 compare points undecided in the step from the
   synthesized to the routed netlist, fec-eco-2), so CI lists it as `fec_routed_equiv`. The routed engine is proved, the placed top was proved in
   earlier CI runs, and sign-off's own equiv and rtl checks pass on the routed top.
-- Mutant survivors without a test or a proof: four at the top (`engine_output.sv:105`,
-  `sequencer.sv:169`, `exposure_collector.sv:344` and `:346`). `engine_control.sv:135` and
-  `:152` and `engine_read.sv:140` are now proved invisible, `complex_multiplier.sv:35` fails the
-  engine bench's tile 11 and `tile_engine.sv:53` its `kernel_reset` run (mutants record). The
-  top's seed-2 draw stays under the bar (25 of 30) and has not been redrawn since. The engine's
-  passes it (26 of 30, mut_engine_s2_new).
+- One mutant survivor has neither a test nor a full proof: `sequencer.sv:169` at the top, whose
+  exposure half is proved (`drain_busy`) and whose sequencer half is not. `engine_output.sv:105`
+  (South-east pair) and `exposure_collector.sv:344` and `:346` (Schedule cones) are answered by
+  proofs that rest on harness assumptions argued from the RTL, listed in the mutants record;
+  `tile_engine.sv:53` now fails the engine bench's `kernel_reset` run. The engine's seed-2
+  draw meets its bars (26 of 30, 18 of 20, mut_engine_s2_new); the top's seed-2 draw (25 of 30)
+  has not been redrawn since, and the sign-off command counts a proved survivor as a survivor.
 - The top's placed setup depends on the placer's draw. Of four seeds of the flow alone, three
   met (+2.0, +7.0 and +4.6 ps at SS) and one missed by 164.3 ps (fec-34), on a single long hop of
   the configuration and status network, the readout's copy of the map size, 393 um from the ring
@@ -202,7 +204,8 @@ mutant and coverage checks at both levels; the ECO revision's bench on the patch
 the base RTL, where it must fail); the mutant proofs; both levels through placement, the clock
 tree, detailed routing, the routed repair and the finish stage to GDS, failing on a router
 violation or on negative routed slack (setup at SS, hold at FF) that `signoff/pending` does not
-list; sign-off's early checks on each placed level and its slack, electrical, clocks and routing
+list; the ECO revision built by `make eco` on the routed top, with its routed slack, router
+violations, scan shift and gate-level four-state reset check; sign-off's early checks on each placed level and its slack, electrical, clocks and routing
 checks on the routed engine; the equivalence check of both routed netlists against the RTL; the
 scan shift simulation, the four-state reset check and the flat timing check on the routed levels; the floorplan check and the
 project's own layout and timing checks, each also on a bad input that it must fail. Each step
