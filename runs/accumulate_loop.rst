@@ -136,8 +136,23 @@ fec-eco-1, ECO revision           +30.4 ps    ``select_file[3]`` to ``write_data
 ================================  ==========  ==================================================
 
 The ECO's path adds the carry out of bit 39, a strong buffer to the 47 saturation ORs and the
-OR itself, about 58 ps, against the plan's estimate of about 100 ps. The sign-off command does
-not time the loop on its own, and its figures for the design as a whole read about 12 ps worse
-than the flow's on fec-38 (+24.0 against +35.6 ps). The loop's worst path at sign-off, in either
-revision, has not been taken from a sign-off run yet.
+OR itself, about 58 ps, against the plan's estimate of about 100 ps.
 
+At sign-off
+-----------
+
+The sign-off command's timing check writes the setup slack of every timing end into its
+session's table (``timing/func/SS/sta.tsv`` in the run's folder), from its own extraction at SS
+in the functional mode. The loop's worst end is the least slack of the ends in
+``u_intake.u_loop``:
+
+================================  ==========  ==================================================
+Run                               Loop slack  Worst loop path
+================================  ==========  ==================================================
+fec-signoff-3, base (fec-38)      +96.5 ps    ``select_file[1]`` to ``write_data[49]``
+fec-eco-3, ECO revision           +42.8 ps    ``select_file[1]`` to ``write_data[16]``
+================================  ==========  ==================================================
+
+Sign-off reads the loop some 8 to 12 ps better than the flow in both revisions (+88.7 and
++30.4 ps). The ECO spends 53.7 ps of it, and the loop stays 19.8 ps above the worst path of the
+design as a whole at sign-off (+23.0 ps at SS in fec-eco-3, +24.0 ps in fec-signoff-3).

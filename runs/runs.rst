@@ -36,7 +36,9 @@ check. tile_engine-13 is the engine rebuilt from an empty folder at 6566779 and 
 fec-eco-1 is the overflow ECO on fec-38's routed database, its slack and hold the flow's. fec-eco-2 is
 the same ECO with its new nets renamed, and its first whole sign-off run, killed at 48 GB.
 fec-signoff-3 and tile_engine-14 are one ``make signoff`` from an empty build folder at 1f65f7c,
-both SIGNOFF PASS, and handoff-1 the hand-off views of both revisions.
+both SIGNOFF PASS, and handoff-1 the hand-off views of both revisions. fec-eco-3 is the ECO
+revision's first whole sign-off run to its end: 30 checks passed, and record failed for want of
+a recorded row.
 
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
 Run             Commit   Level        Stage      WNS     TNS         Hold   Overflow  DRC  Area     Cells
@@ -113,4 +115,5 @@ tile_engine-14  1f65f7c  tile_engine  sign-off   +14.9   0           +7.0   n/a 
 fec-signoff-3   1f65f7c  fec          sign-off   +24.0   0           +10.5  n/a       0    n/a      n/a
 fec-eco-1       659b9de  fec ECO      ECO        +30.4   0           +10.8  n/a       0    n/a      n/a
 fec-eco-2       365f381  fec ECO      ECO        +30.4   0           +10.8  n/a       0    n/a      n/a
+fec-eco-3       a09032a  fec ECO      sign-off   +23.0   0           +10.1  n/a       0    n/a      n/a
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======

@@ -11,15 +11,16 @@ and status sit on a 100 MHz register ring. The top level `fec` holds 26 map and 
 ![routed top level](runs/fec-38.png)
 
 **Status: both levels are signed off (tile_engine and fec SIGNOFF PASS from one `make signoff`,
-fec-signoff-3 and tile_engine-14); the overflow ECO revision is built within its bounds but not yet proved or
-signed off (its first whole sign-off run was killed at 48 GB, fec-eco-2).** The top `fec` and its four `tile_engine` copies are routed to GDS at full size with
+fec-signoff-3 and tile_engine-14); the overflow ECO revision is built within its bounds and passes 30 of its 31 sign-off checks,
+but has no SIGNOFF PASS: record failed for want of a recorded row (fec-eco-3).** The top `fec` and its four `tile_engine` copies are routed to GDS at full size with
 no router violation. `make signoff` from an empty build folder rebuilt both levels and signed
 them off in one run, with every own check passing (fec-signoff-3 and tile_engine-14, `1f65f7c`,
 4 h 21 min). The ECO revision of the
 next stepping (saturating pixel sums and a sticky OVERFLOW bit in STATUS) is made by `make eco`
 on the base's routed database: 64 cells added, none moved (bound 200), loop setup +30.4 ps at SS
 by the flow (fec-eco-1, rebuilt unchanged but for net names in fec-eco-2). Its equivalence check
-gives no answer and its whole sign-off has not finished (fec-eco-2). The RTL is
+gives no answer, and its whole sign-off run (3 h 41 min) passed every check but record, which
+has no recorded figures of the revision yet (fec-eco-3). The RTL is
 frozen at commit `fb66679` (see below). Open items stand in `signoff/pending`; run records are
 in `runs/`.
 
@@ -31,7 +32,7 @@ in `runs/`.
 | Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (3 h 46 min at -j 8) | fec-signoff-3 (`make signoff`) on fec-38, 1f65f7c |
 | `make signoff` from an empty build folder | SIGNOFF PASS at every level, own checks pass | both levels SIGNOFF PASS, every own check passes, 4 h 21 min; the ECO revision had not yet joined it | fec-signoff-3, tile_engine-14, 1f65f7c |
 | ECO revision: cells added + moved | <= 200 | 64 added, 0 moved (13 resized in place, 0 removed) | fec-eco-1, 659b9de |
-| ECO revision: sign-off | SIGNOFF PASS | not reached: the whole run was killed by the out-of-memory handler after 33 min (the sign-off's own process at 48 GB in the drc check); lock, size, structure, bench, design, equiv, coverage, crossings, placement and rtl had passed | fec-eco-2, 365f381 |
+| ECO revision: sign-off | SIGNOFF PASS | not reached: SIGNOFF FAIL with 30 checks passed (frozen: 64 added, 0 moved, 13 resized; mutants 29 of 30) and record failed, since `runs/signoff.csv` has no row for fec_eco (3 h 41 min at -j 8, with a swap file as a cushion) | fec-eco-3, a09032a |
 | ECO revision: equivalence to the patched RTL | proved | not proved by the project's check (no answer, fec-eco-2); sign-off's own equiv check passes on the ECO netlist (6 of 6) | fec-eco-2 |
 | Accumulate loop, routed setup at SS (flow's extraction) | reported for both revisions | base +88.7 ps, ECO +30.4 ps | fec-38, fec-eco-1 |
 | Accumulate loop, setup at SS at sign-off | reported for both revisions | base +96.5 ps, ECO +42.8 ps (worst of the design +24.0 and +23.0 ps) | fec-signoff-3; fec-eco-3 (runs/accumulate_loop.rst) |
@@ -95,10 +96,11 @@ Closed:
 Open (each in `signoff/pending` with its figure, or in its record):
 
 - The ECO revision is not proved equivalent to the patched RTL and not signed off
-  (fec_eco_equiv, fec_eco_signoff_whole). Its first whole sign-off run was killed by the
-  out-of-memory handler after 33 minutes, its own process at 48 GB in the drc check where the
-  base's peaks at 36 GB; the checks finished before it passed but frozen, whose except list is
-  corrected (fec-eco-2). The equivalence check gives no answer on it, as on the base.
+  (fec_eco_equiv, fec_eco:record). Its whole sign-off run passed 30 of 31 checks; record failed
+  because no run has recorded the revision's figures yet, and a whole run with `--record`
+  comes next (fec-eco-3). That run's own process peaked at 39 to 41 GB, with a 32 GB swap file
+  on the machine of which it used 1.0 GB; the first run, without swap, was killed at 48 GB
+  (fec-eco-2). The equivalence check gives no answer on it, as on the base.
 - `make signoff` with the ECO revision does not fit one session (Building, below).
 - The project's equivalence check gives no answer on the routed top netlist, also with both
   resets named (1,200 s at 16 GB, 26,076 compare points undecided in the step from the
@@ -190,10 +192,12 @@ build), the two top sign-offs one after the other (2 x 3 h 47 min) and the own c
 them (about 40 minutes, most of it the ECO's equivalence check at 30 GB), `make signoff` with
 the ECO revision comes to about 8 h 50 min. That is about 1 h 50 min over the seven hours that a
 session allows, and no choice of `-j` shortens the memory-bound part. No run of `make signoff`
-with the ECO revision has been made yet. The first whole sign-off run of the ECO revision alone was
-killed by the out-of-memory handler after 33 minutes, with the sign-off's own process at 48 GB
-(fec-eco-2), so on this machine the ECO's sign-off does not run to its end at all as things
-stand.
+with the ECO revision has been made yet. The ECO revision's sign-off alone took 3 h 41 min at
+`-j 8` (fec-eco-3), its own process peaking at 39 to 41 GB and the machine at 44.7 GB. It ran
+with a 32 GB swap file, of which it used 1.0 GB; the first such run, without one, was killed at
+48 GB (fec-eco-2). With the measured 3 h 46 min and 3 h 41 min for the two sign-offs, `make
+signoff` with the ECO revision comes to about 8 h 40 min, about 1 h 40 min over the seven
+hours.
 
 ## Test command
 
