@@ -213,7 +213,7 @@ violations, scan shift and gate-level four-state reset check; sign-off's early c
 checks on the routed engine; the equivalence check of both routed netlists against the RTL; the
 scan shift simulation, the four-state reset check and the flat timing check on the routed levels; the floorplan check and the
 project's own layout and timing checks, each also on a bad input that it must fail. Each step
-prints its start and elapsed time, and the run its total. The rehearsal on `f89def6` from a fresh clone with an empty HOME took 2,702 s (45 min), over the 30 minutes aimed at: the routed top's equivalence check alone took 1,219 s after the function checks (22 min), and it ended with no answer, which the pending list holds as `fec_routed_equiv`; every other step passed. The rehearsal on `3b614f5` (fresh clone, empty HOME), with the four-state reset checks on the routed top and the patched RTL added, took 2,722 s: every step passed, the routed top's equivalence stopping at its 1,200 s budget as the listed miss. CI calls it from `.ci/run`.
+prints its start and elapsed time, and the run its total. The rehearsal on `f89def6` from a fresh clone with an empty HOME took 2,702 s (45 min), over the 30 minutes aimed at: the routed top's equivalence check alone took 1,219 s after the function checks (22 min), and it ended with no answer, which the pending list holds as `fec_routed_equiv`; every other step passed. The rehearsal on `3b614f5` (fresh clone, empty HOME), with the four-state reset checks on the routed top and the patched RTL added, took 2,722 s: every step passed, the routed top's equivalence stopping at its 1,200 s budget as the listed miss. The rehearsal on `6e88bd1`, with the ECO revision built and checked beside the routed top's equivalence (its make took 629 s and gave the same final DEF as the build it is recorded from), took 2,697 s with every step passed and the same listed miss. CI calls it from `.ci/run`.
 
 The tools the project needs: the `signoff` command (the project's sign-off), the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, Yosys with sby
