@@ -78,7 +78,7 @@ What is open
 ------------
 
 The record row: a run with ``--record`` writes the figures of the checks that it runs, and a
-whole run then compares them. Neither fits what is left of this session after CI, so
+whole run then compares them. Neither has been run since, so
 fec_eco has no SIGNOFF PASS yet (signoff/pending, ``fec_eco:record``). The next whole run,
 ``signoff run signoff/fec_eco.toml -j 8 --record``, with ``runs/signoff.csv`` committed after it,
 is the step to the pass.
