@@ -82,6 +82,18 @@ formal_top remote_room_bad remote_room '-G CREDITS=3' bmc 4 refuted remote_room.
 formal_top drain_busy drain_busy - prove 14 proved drain_busy.sv,collector_order.sv $exposure_files
 formal_top drain_busy_bad drain_busy '-G FIRST=4' bmc 16 refuted drain_busy.sv,collector_order.sv $exposure_files
 
+# the sequencer's half: both sequencers with the north-west engine's start, last beat and
+# tile-done path, the exposure busy as drain_busy shows it; the refutation's output unit sends
+# one row a tile
+mutate sequencer.sv sequencer_drain.sv -e 's/^module sequencer (/module sequencer_drain (/' \
+  -e "/^        TILE_LAUNCH: begin\$/,/^        end\$/s/wait_count <= 4'd0;/wait_count <= 4'd2;/"
+mutate engine_output.sv engine_output_row.sv -e "s/done_q <= row_q == 6'd63;/done_q <= row_q == 6'd0;/" \
+  -e "s/beat_row == 6'd63 \&\& beat_pair/beat_row == 6'd0 \&\& beat_pair/"
+window_files="clock_gate.sv sequencer.sv sequencer_drain.sv tile_reader.sv engine_port.sv engine_control.sv"
+formal_top drain_window drain_window - prove 4 proved drain_window.sv $window_files engine_output.sv
+formal_top drain_window_bad drain_window '-G LAST=12 -G LAST_ROW=0' bmc 72 refuted drain_window.sv $window_files engine_output_row.sv
+formal_top drain_window_late drain_window '-G ENTRY=7 -G LAST_ROW=0' bmc 72 refuted drain_window.sv $window_files engine_output_row.sv
+
 # Schedule cones. The whole top is read at bit level with every macro's read data free, and the
 # transitive fan-in of the roots is traced through every register. The claim is that it reaches
 # no input port but the clocks, rst_n, scan_en and the cut nets, and no free macro output, so
