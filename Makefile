@@ -212,8 +212,10 @@ own-checks:
 	    $(MAKE) --no-print-directory $$target FLAT_STAGE=6_1_finish || status=1; \
 	done; \
 	bash tests/reset_x/run.sh || status=1; \
+	$(MAKE) --no-print-directory equiv LEVEL=tile_engine EQUIV_STAGE=6_1_finish THREADS=$(ENGINE_THREADS) || status=1; \
+	$(MAKE) --no-print-directory equiv LEVEL=fec EQUIV_STAGE=6_1_finish EQUIV_VIA=3_3_place || status=1; \
 	$(MAKE) --no-print-directory eco-scan-sim || status=1; \
-	$(MAKE) --no-print-directory eco-equiv EQUIV_MEMORY=30 EQUIV_WALL=1800 || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	exit $$status
 
 signoff:

@@ -180,6 +180,7 @@ top_routed_checks() {
     python3 scripts/check_slack.py fec_eco build/flow/fec_eco/reports/eco_5_finish.slack signoff/pending
   step "scan shift, ECO revision" make --no-print-directory eco-scan-sim
   step "four-state reset check, ECO netlist" make --no-print-directory eco-reset-x-gate
+  step "equivalence, ECO netlist against the patched RTL" make --no-print-directory eco-equiv EQUIV_THREADS=2
 }
 
 # The top's GDS, its placed database's checks and the four-state reset
@@ -247,27 +248,11 @@ lane "fec layout checks" top_layout_checks
 step "early signoff fec" \
   signoff run signoff/fec.toml --early build/flow/fec/3_3_place.def --out build/signoff/ci_early_fec -j 4
 
-# a check whose miss signoff/pending lists under the key reads OPEN
-listed_miss() {
-  local key=$1
-  shift
-  "$@" && return 0
-  if grep -q "^$key[[:space:]]" signoff/pending; then
-    echo "OPEN  $key: the miss is listed in signoff/pending"
-    return 0
-  fi
-  return 1
-}
-
-# The routed top's equivalence ran out of the 16 GB that serve the placed top
-# and the engine, so it takes 30 GB once the function checks have given their
-# memory back. It has given no answer in 1,200 s or 1,500 s (fec-eco-2), so
-# CI stops it at 1,200 s.
-await_lane "function checks fec"
-await_lane "function checks tile_engine"
-step_after "finish fec" "equivalence fec, routed" listed_miss fec_routed_equiv \
-  make --no-print-directory equiv LEVEL=fec EQUIV_STAGE=6_1_finish \
-  THREADS="$threads" EQUIV_MEMORY=30 EQUIV_WALL=1200 "${top_routed[@]}"
+# The routed top's equivalence, in steps through the placed netlist
+# (tools/README.rst, Equivalence).
+step_after "finish fec" "equivalence fec, routed" \
+  make --no-print-directory equiv LEVEL=fec EQUIV_STAGE=6_1_finish EQUIV_VIA=3_3_place \
+  THREADS="$threads" "${top_routed[@]}" "${top_placed[@]}"
 
 finish_lanes
 
