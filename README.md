@@ -33,7 +33,7 @@ in `runs/`.
 | `make signoff` from an empty build folder | SIGNOFF PASS at every level, own checks pass | both levels SIGNOFF PASS, every own check passes, 4 h 21 min; the ECO revision had not yet joined it | fec-signoff-3, tile_engine-14, 1f65f7c |
 | ECO revision: cells added + moved | <= 200 | 64 added, 0 moved (13 resized in place, 0 removed) | fec-eco-1, 659b9de |
 | ECO revision: sign-off | SIGNOFF PASS | not reached: SIGNOFF FAIL with 30 checks passed (frozen: 64 added, 0 moved, 13 resized; mutants 29 of 30) and record failed, since `runs/signoff.csv` has no row for fec_eco (3 h 41 min at -j 8, with a swap file as a cushion) | fec-eco-3, a09032a |
-| ECO revision: equivalence to the patched RTL | proved | not proved by the project's check (no answer, fec-eco-2); sign-off's own equiv check passes on the ECO netlist (6 of 6) | fec-eco-2 |
+| ECO revision: equivalence to the patched RTL | proved | proved in steps: the patched RTL against its synthesized netlist (27 s), that netlist against the ECO's final netlist (612 s); sign-off's own equiv check passes on the ECO netlist (6 of 6) | equiv-steps, 56ad17c; fec-eco-3 |
 | Accumulate loop, routed setup at SS (flow's extraction) | reported for both revisions | base +88.7 ps, ECO +30.4 ps | fec-38, fec-eco-1 |
 | Accumulate loop, setup at SS at sign-off | reported for both revisions | base +96.5 ps, ECO +42.8 ps (worst of the design +24.0 and +23.0 ps) | fec-signoff-3; fec-eco-3 (runs/accumulate_loop.rst) |
 | Core clock, engine setup at SS (sign-off) | 740.7 ps, slack >= 0 | +14.9 ps | tile_engine-10 |
@@ -59,7 +59,7 @@ in `runs/`.
 | Coverage, all benches | >= 90% lines and branches | top 99.5% / 99.0%, engine 99.8% / 98.3% | fec-signoff-2, tile_engine-13 |
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 with the frame latency check (seed 2: 25 of 30, 16 of 20); 27 of 30 in the whole run, on the bench before it | mut_check, db6b524; mut_check_s2; fec-signoff-3 |
 | Mutants, engine | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (seed 2: 26 of 30, 18 of 20) | tile_engine-11, 714613b; mut_engine_s2_new, 2ef4a2a |
-| Equivalence, final netlist to RTL | proved | engine routed netlist proved; top routed netlist passes sign-off's equiv and rtl; the project's check of the routed top gives no answer (listed miss fec_routed_equiv; the placed top was proved in earlier CI) | tile_engine-13, fec-signoff-3, CI |
+| Equivalence, final netlist to RTL | proved | proved in steps at both levels: the RTL against the synthesized netlist, then that netlist against the routed one (the top's through its placed netlist), 41 s for the engine and 2 min 3 s for the top; sign-off's own equiv and rtl checks pass as well | equiv-steps, 56ad17c; tile_engine-14, fec-signoff-3 |
 | Power on the workload (TT) | reported | engine 81.3 mW; top 674 mW, four engines included | tile_engine-14, fec-signoff-3 |
 | Cells and SRAM macros as placed, block | about 318,000 cells, 66 macros | 336,729 cells (4 x 38,683 engine + 181,997 top; standard cells without taps, end caps or fill) and 66 SRAMs (26 + 4 at the top, 9 in each engine) | tile_engine-13 and fec-signoff-2 on fec-38 (runs/cell_kinds.rst) |
 | Die area, goal at RTL freeze | engine <= 28,570 um2, top <= 363,140 um2 | 28,569.9 and 363,136 um2 | tile_engine-14, fec-signoff-3 |
@@ -102,10 +102,6 @@ Open (each in `signoff/pending` with its figure, or in its record):
   on the machine of which it used 1.0 GB; the first run, without swap, was killed at 48 GB
   (fec-eco-2). The equivalence check gives no answer on it, as on the base.
 - `make signoff` with the ECO revision does not fit one session (Building, below).
-- The project's equivalence check gives no answer on the routed top netlist, also with both
-  resets named (1,200 s at 16 GB, 26,076 compare points undecided in the step from the
-  synthesized to the routed netlist, fec-eco-2), so CI lists it as `fec_routed_equiv`. The routed engine is proved, the placed top was proved in
-  earlier CI runs, and sign-off's own equiv and rtl checks pass on the routed top.
 - One mutant survivor has neither a test nor a full proof: `sequencer.sv:169` at the top, whose
   exposure half is proved (`drain_busy`) and whose sequencer half is not. `engine_output.sv:105`
   (South-east pair) and `exposure_collector.sv:344` and `:346` (Schedule cones) are answered by
@@ -210,7 +206,7 @@ tree, detailed routing, the routed repair and the finish stage to GDS, failing o
 violation or on negative routed slack (setup at SS, hold at FF) that `signoff/pending` does not
 list; the ECO revision built by `make eco` on the routed top, with its routed slack, router
 violations, scan shift and gate-level four-state reset check; sign-off's early checks on each placed level and its slack, electrical, clocks and routing
-checks on the routed engine; the equivalence check of both routed netlists against the RTL; the
+checks on the routed engine; the equivalence check of both routed netlists and of the ECO's netlist against their RTL, in steps; the
 scan shift simulation, the four-state reset check and the flat timing check on the routed levels; the floorplan check and the
 project's own layout and timing checks, each also on a bad input that it must fail. Each step
 prints its start and elapsed time, and the run its total. The rehearsal on `f89def6` from a fresh clone with an empty HOME took 2,702 s (45 min), over the 30 minutes aimed at: the routed top's equivalence check alone took 1,219 s after the function checks (22 min), and it ended with no answer, which the pending list holds as `fec_routed_equiv`; every other step passed. The rehearsal on `3b614f5` (fresh clone, empty HOME), with the four-state reset checks on the routed top and the patched RTL added, took 2,722 s: every step passed, the routed top's equivalence stopping at its 1,200 s budget as the listed miss. The rehearsal on `6e88bd1`, with the ECO revision built and checked beside the routed top's equivalence (its make took 629 s and gave the same final DEF as the build it is recorded from), took 2,697 s with every step passed and the same listed miss. CI calls it from `.ci/run`.
