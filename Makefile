@@ -46,8 +46,8 @@ export BUILD_DIR := $(B)
 # the hashes of its inputs and settings, and is rewritten only when they differ.
 define stamp
 	@mkdir -p $(dir $@) $(B)/logs
-	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { echo '$(strip $(2))'; sha256sum $(1); } > $$new && \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 SETTINGS := flow/settings/platform.mk flow/settings/$(LEVEL).mk flow/settings/$(LEVEL).tcl $(wildcard flow/settings/$(LEVEL)_*.tcl) tools/tools.mk

@@ -161,8 +161,10 @@ engine_routed_checks() {
     EQUIV_STAGE=6_1_finish THREADS="$engine_threads" EQUIV_THREADS=2 "${engine_routed[@]}"
 }
 
-# the routed top's checks, on two threads, then the ECO revision
+# the routed top's checks, on two threads, after the ECO revision's build,
+# then the ECO revision's gate-level checks
 top_routed_checks() {
+  await_lane "ECO revision"
   step "scan shift fec, routed" make --no-print-directory scan-sim LEVEL=fec SCAN_STAGE=6_1_finish
   step "four-state reset check, routed fec netlist" make --no-print-directory reset-x-gate LEVEL=fec SCAN_STAGE=6_1_finish
   step "four-state reset check on the routed netlist with the resets skipped, must fail" \
@@ -172,15 +174,24 @@ top_routed_checks() {
   step "SLVT share fec" make --no-print-directory check-slvt LEVEL=fec
   step "engine array and channels" make --no-print-directory check-engine-array
   step "scan shift with planted faults, fec" make --no-print-directory scan-sim-bad LEVEL=fec SCAN_DIR=build/scan_shift/fec_placed
+  step "scan shift, ECO revision" make --no-print-directory eco-scan-sim -o eco
+  step "four-state reset check, ECO netlist" make --no-print-directory eco-reset-x-gate -o eco
+}
 
-  # The overflow ECO on the routed top comes last in this lane, because its
-  # make reads the top's stage stamps, which no other make may be writing.
+# The overflow ECO on the routed top, in a lane of its own once the top is
+# finished. Its make reads the top's stage stamps, so the routed top's checks,
+# whose makes read them too, wait for it; its equivalence check then runs in
+# a lane beside them, and its gate-level checks at the end of theirs. Both
+# take the ECO as built (-o eco), so that no two makes read its stamps at once.
+eco_build() {
   step "ECO revision on the routed top" make --no-print-directory eco
   step "routed slack and router violations, ECO revision" \
     python3 scripts/check_slack.py fec_eco build/flow/fec_eco/reports/eco_5_finish.slack signoff/pending
-  step "scan shift, ECO revision" make --no-print-directory eco-scan-sim
-  step "four-state reset check, ECO netlist" make --no-print-directory eco-reset-x-gate
-  step "equivalence, ECO netlist against the patched RTL" make --no-print-directory eco-equiv EQUIV_THREADS=2
+}
+
+eco_equivalence() {
+  await_lane "ECO revision"
+  step "equivalence, ECO netlist against the patched RTL" make --no-print-directory eco-equiv -o eco EQUIV_THREADS=4
 }
 
 # The top's GDS, its placed database's checks and the four-state reset
@@ -243,8 +254,10 @@ step "routed slack fec, final" \
   make --no-print-directory check-routed LEVEL=fec ROUTED_STAGE=6_1_finish PENDING=signoff/pending
 
 # the routed top's checks, with its GDS and equivalence beside them
+lane "ECO revision" eco_build
 lane "fec routed checks" top_routed_checks
 lane "fec layout checks" top_layout_checks
+lane "ECO equivalence" eco_equivalence
 step "early signoff fec" \
   signoff run signoff/fec.toml --early build/flow/fec/3_3_place.def --out build/signoff/ci_early_fec -j 4
 
