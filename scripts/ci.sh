@@ -210,11 +210,12 @@ top_layout_checks() {
 
 # Threads by phase on 15 cores: the engine's flow 6, the function checks
 # 2 x 3 and the engine's lane 1 first; then the top's flow 8, the function
-# checks 6 and the engine's lane 2; once the top is routed, its equivalence 4
-# (8 for the minute of its synthesis), its two lanes 3 (6 while the ECO
-# revision is built), the engine's lane 2 and the function checks 6 while
-# they last. The top's flow keeps all of its 8 threads busy only in parts of
-# its stages, so the 16 of the middle phase overlap little.
+# checks 6 and the engine's lane 2; once the top is finished, its
+# equivalence 4 (8 for the minute of its synthesis), the ECO revision's build
+# 4, then the routed top's two lanes 3 and the ECO's equivalence 4, the
+# engine's lane 2 and the function checks 6 while they last. The top's flow
+# keeps all of its 8 threads busy only in parts of its stages, so the 16 of
+# the middle phase overlap little.
 for level in tile_engine fec; do
   lane "function checks $level" function_checks "$level"
 done
