@@ -161,10 +161,9 @@ engine_routed_checks() {
     EQUIV_STAGE=6_1_finish THREADS="$engine_threads" EQUIV_THREADS=2 "${engine_routed[@]}"
 }
 
-# the routed top's checks, on two threads, after the ECO revision's build,
-# then the ECO revision's gate-level checks
+# the routed top's checks, on two threads, then the ECO revision's
+# gate-level checks once it is built
 top_routed_checks() {
-  await_lane "ECO revision"
   step "scan shift fec, routed" make --no-print-directory scan-sim LEVEL=fec SCAN_STAGE=6_1_finish
   step "four-state reset check, routed fec netlist" make --no-print-directory reset-x-gate LEVEL=fec SCAN_STAGE=6_1_finish
   step "four-state reset check on the routed netlist with the resets skipped, must fail" \
@@ -174,15 +173,17 @@ top_routed_checks() {
   step "SLVT share fec" make --no-print-directory check-slvt LEVEL=fec
   step "engine array and channels" make --no-print-directory check-engine-array
   step "scan shift with planted faults, fec" make --no-print-directory scan-sim-bad LEVEL=fec SCAN_DIR=build/scan_shift/fec_placed
+  await_lane "ECO revision"
   step "scan shift, ECO revision" make --no-print-directory eco-scan-sim -o eco
   step "four-state reset check, ECO netlist" make --no-print-directory eco-reset-x-gate -o eco
 }
 
 # The overflow ECO on the routed top, in a lane of its own once the top is
-# finished. Its make reads the top's stage stamps, so the routed top's checks,
-# whose makes read them too, wait for it; its equivalence check then runs in
-# a lane beside them, and its gate-level checks at the end of theirs. Both
-# take the ECO as built (-o eco), so that no two makes read its stamps at once.
+# finished. Its make checks the top's stage stamps beside the routed top's
+# checks, which check them too; all are up to date by then, and the stamp
+# rule writes through a temporary file of its own. Its equivalence check and
+# its gate-level checks take the ECO as built (-o eco), so that no two makes
+# check its own stamps at once.
 eco_build() {
   step "ECO revision on the routed top" make --no-print-directory eco
   step "routed slack and router violations, ECO revision" \
