@@ -38,7 +38,9 @@ the same ECO with its new nets renamed, and its first whole sign-off run, killed
 fec-signoff-3 and tile_engine-14 are one ``make signoff`` from an empty build folder at 1f65f7c,
 both SIGNOFF PASS, and handoff-1 the hand-off views of both revisions. fec-eco-3 is the ECO
 revision's first whole sign-off run to its end: 30 checks passed, and record failed for want of
-a recorded row.
+a recorded row. fec-eco-4 is the same run with ``--record``: 30 checks passed and the figures
+were recorded, and record failed on the pending row that still named them. equiv-steps records
+the equivalence check made in steps, which proves the routed top and the ECO netlist.
 
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
 Run             Commit   Level        Stage      WNS     TNS         Hold   Overflow  DRC  Area     Cells
@@ -116,4 +118,5 @@ fec-signoff-3   1f65f7c  fec          sign-off   +24.0   0           +10.5  n/a 
 fec-eco-1       659b9de  fec ECO      ECO        +30.4   0           +10.8  n/a       0    n/a      n/a
 fec-eco-2       365f381  fec ECO      ECO        +30.4   0           +10.8  n/a       0    n/a      n/a
 fec-eco-3       a09032a  fec ECO      sign-off   +23.0   0           +10.1  n/a       0    n/a      n/a
+fec-eco-4       455e470  fec ECO      sign-off   +23.0   0           +10.1  n/a       0    n/a      n/a
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
