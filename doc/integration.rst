@@ -513,9 +513,11 @@ Sign-off state
      - SIGNOFF PASS, 29 checks, among them slack (setup +24.0 ps at SS, hold +10.5 ps at FF),
        clocks, routing, DRC, LVS, IR and equivalence, and every project check
    * - ``fec``, ECO
-     - fec-eco-1
-     - not signed off yet, and not yet proved equivalent to the patched RTL; built within its
-       bounds with 0 router violations
+     - fec-eco-4, its whole run with ``--record`` on the layout of fec-eco-1; equiv-steps
+     - not signed off yet: 30 of 31 checks passed (setup +23.0 ps at SS, hold +10.1 ps at FF,
+       64 cells added, none moved), and record failed on a stale row of the project's pending
+       list after the run had recorded the figures. Proved equal to the patched RTL by the
+       project's equivalence check in steps. Built within its bounds with 0 router violations
 
 Note what sign-off does not cover on ASAP7. The DRC deck ran on 749 of the top's 3,744 windows and does not judge
 585,205 markers in 16 rules that stock blocks also break (fec-signoff-2). The kit has no LVS

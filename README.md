@@ -11,16 +11,20 @@ and status sit on a 100 MHz register ring. The top level `fec` holds 26 map and 
 ![routed top level](runs/fec-38.png)
 
 **Status: both levels are signed off (tile_engine and fec SIGNOFF PASS from one `make signoff`,
-fec-signoff-3 and tile_engine-14); the overflow ECO revision is built within its bounds and passes 30 of its 31 sign-off checks,
-but has no SIGNOFF PASS: record failed for want of a recorded row (fec-eco-3).** The top `fec` and its four `tile_engine` copies are routed to GDS at full size with
+fec-signoff-3 and tile_engine-14); the overflow ECO revision is built within its bounds, proved
+equal to its patched RTL, and passes 30 of its 31 sign-off checks, but has no SIGNOFF PASS yet
+(fec-eco-4). Release 1.0 is not made.** The top `fec` and its four `tile_engine` copies are routed to GDS at full size with
 no router violation. `make signoff` from an empty build folder rebuilt both levels and signed
 them off in one run, with every own check passing (fec-signoff-3 and tile_engine-14, `1f65f7c`,
 4 h 21 min). The ECO revision of the
 next stepping (saturating pixel sums and a sticky OVERFLOW bit in STATUS) is made by `make eco`
 on the base's routed database: 64 cells added, none moved (bound 200), loop setup +30.4 ps at SS
-by the flow (fec-eco-1, rebuilt unchanged but for net names in fec-eco-2). Its equivalence check
-gives no answer, and its whole sign-off run (3 h 41 min) passed every check but record, which
-has no recorded figures of the revision yet (fec-eco-3). The RTL is
+by the flow (fec-eco-1, rebuilt unchanged but for net names in fec-eco-2). The equivalence
+check, now made in steps, proves it equal to the patched RTL and the routed top equal to the
+RTL (equiv-steps). Its whole sign-off run with `--record` (3 h 45 min) passed every check but
+record and wrote the revision's figures to `runs/signoff.csv`; record failed because the
+pending list still held the row that named those missing figures (fec-eco-4). One more whole
+run on the committed file is the step to its SIGNOFF PASS. The RTL is
 frozen at commit `fb66679` (see below). Open items stand in `signoff/pending`; run records are
 in `runs/`.
 
@@ -32,10 +36,10 @@ in `runs/`.
 | Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (3 h 46 min at -j 8) | fec-signoff-3 (`make signoff`) on fec-38, 1f65f7c |
 | `make signoff` from an empty build folder | SIGNOFF PASS at every level, own checks pass | both levels SIGNOFF PASS, every own check passes, 4 h 21 min; the ECO revision had not yet joined it | fec-signoff-3, tile_engine-14, 1f65f7c |
 | ECO revision: cells added + moved | <= 200 | 64 added, 0 moved (13 resized in place, 0 removed) | fec-eco-1, 659b9de |
-| ECO revision: sign-off | SIGNOFF PASS | not reached: SIGNOFF FAIL with 30 checks passed (frozen: 64 added, 0 moved, 13 resized; mutants 29 of 30) and record failed, since `runs/signoff.csv` has no row for fec_eco (3 h 41 min at -j 8, with a swap file as a cushion) | fec-eco-3, a09032a |
+| ECO revision: sign-off | SIGNOFF PASS | not reached: SIGNOFF FAIL with 30 checks passed (frozen: 64 added, 0 moved, 13 resized; mutants 29 of 30) and record failed on the stale pending row `fec_eco:record`, after the run had recorded the revision's figures (3 h 45 min at -j 8, with a swap file as a cushion) | fec-eco-4, 455e470; fec-eco-3, a09032a |
 | ECO revision: equivalence to the patched RTL | proved | proved in steps: the patched RTL against its synthesized netlist (27 s), that netlist against the ECO's final netlist (612 s); sign-off's own equiv check passes on the ECO netlist (6 of 6) | equiv-steps, 56ad17c; fec-eco-3 |
 | Accumulate loop, routed setup at SS (flow's extraction) | reported for both revisions | base +88.7 ps, ECO +30.4 ps | fec-38, fec-eco-1 |
-| Accumulate loop, setup at SS at sign-off | reported for both revisions | base +96.5 ps, ECO +42.8 ps (worst of the design +24.0 and +23.0 ps) | fec-signoff-3; fec-eco-3 (runs/accumulate_loop.rst) |
+| Accumulate loop, setup at SS at sign-off | reported for both revisions | base +96.5 ps, ECO +42.8 ps (worst of the design +24.0 and +23.0 ps) | fec-signoff-3; fec-eco-3 and fec-eco-4 (runs/accumulate_loop.rst) |
 | Core clock, engine setup at SS (sign-off) | 740.7 ps, slack >= 0 | +14.9 ps | tile_engine-10 |
 | Engine hold at FF (sign-off) | >= 0 | +7.0 ps | tile_engine-10 |
 | Core clock, top setup at SS, placed | WNS >= about -37 ps | +8.3 ps, TNS 0 | fec-36, 70288a6 |
@@ -85,8 +89,13 @@ Closed:
   and `doc/integration.rst` gives the chip team ports, budgets, clocks, resets, scan, supplies,
   views and the revisions.
 - CI takes both levels through detailed routing to GDS, with the function checks, coverage, the
-  mutant proofs and the ECO's bench beside the flow; its rehearsal passed every step but the
-  routed top's equivalence, a listed miss (2,702 s).
+  mutant proofs and the ECO's bench beside the flow, and builds and checks the ECO revision.
+- The equivalence check proves both routed levels and the ECO's final netlist equal to their
+  RTL, in steps: the RTL against the synthesized netlist, then that netlist against the routed
+  one (equiv-steps), in CI and in `make signoff`.
+- Every mutant survivor of the current draws has a bench test that kills it or a proof, run by
+  `make proofs`, that no port shows it; `sequencer.sv:169` is the last one proved
+  (`drain_window` beside `drain_busy`, runs/mutants.rst).
 - The four-state reset check passes on the RTL of both revisions and on both routed netlists at
   gate level, with every STATUS answer known and OVERFLOW clear after reset; it fails as it must
   without the resets and on a patched RTL whose OVERFLOW is left without its reset (fec-eco-2).
@@ -95,20 +104,20 @@ Closed:
 
 Open (each in `signoff/pending` with its figure, or in its record):
 
-- The ECO revision is not proved equivalent to the patched RTL and not signed off
-  (fec_eco_equiv, fec_eco:record). Its whole sign-off run passed 30 of 31 checks; record failed
-  because no run has recorded the revision's figures yet, and a whole run with `--record`
-  comes next (fec-eco-3). That run's own process peaked at 39 to 41 GB, with a 32 GB swap file
-  on the machine of which it used 1.0 GB; the first run, without swap, was killed at 48 GB
-  (fec-eco-2). The equivalence check gives no answer on it, as on the base.
-- `make signoff` with the ECO revision does not fit one session (Building, below).
-- One mutant survivor has neither a test nor a full proof: `sequencer.sv:169` at the top, whose
-  exposure half is proved (`drain_busy`) and whose sequencer half is not. `engine_output.sv:105`
-  (South-east pair) and `exposure_collector.sv:344` and `:346` (Schedule cones) are answered by
-  proofs that rest on harness assumptions argued from the RTL, listed in the mutants record;
-  `tile_engine.sv:53` now fails the engine bench's `kernel_reset` run. The engine's seed-2
-  draw meets its bars (26 of 30, 18 of 20, mut_engine_s2_new); the top's seed-2 draw (25 of 30)
-  has not been redrawn since, and the sign-off command counts a proved survivor as a survivor.
+- The ECO revision has no SIGNOFF PASS yet (`fec_eco_signoff_whole`). Its whole run with
+  `--record` passed 30 of 31 checks and recorded the figures; record failed on the pending row
+  `fec_eco:record`, which still named the missing figures and under which nothing failed any
+  more (fec-eco-4). The row is gone; one whole run (about 3 h 45 min) is the step to the pass.
+  That run's own process peaked at 41.5 GB, with a 32 GB swap file on the machine of which it
+  used 1.3 GB; the first such run, without swap, was killed at 48 GB (fec-eco-2).
+- `make signoff` with the ECO revision does not fit one session: about 8 h 20 min from the
+  measured parts, over the seven hours (Building, below; `make_signoff_session`). So release
+  1.0, one `make signoff` from a clean checkout with SIGNOFF PASS at every level, is not made.
+- Several mutant proofs rest on harness assumptions argued from the RTL but not proved (beat
+  order, pointers kept between passes, exposure columns 0 to 9 unread, the map size held through
+  a frame, hand-copied wiring of the top's hand-off registers), listed in the mutants record.
+  The sign-off command counts a proved survivor as a survivor, so the top's seed-2 draw stays at
+  25 of 30 (mut_check_s2), under its bar of 26, though each of its survivors is proved.
 - The top's placed setup depends on the placer's draw. Of four seeds of the flow alone, three
   met (+2.0, +7.0 and +4.6 ps at SS) and one missed by 164.3 ps (fec-34), on a single long hop of
   the configuration and status network, the readout's copy of the map size, 393 um from the ring
@@ -183,17 +192,16 @@ them ran at a time. The strips need 1.5 to 3 minutes of work each, but from 23 m
 waited up to an hour each behind the timing (38 to 158 minutes), power (38 to 118) and IR drop
 (119 to 184) sessions, and the last ended at 228 minutes. The machine's 48 GB therefore hold one
 top sign-off at a time, and the ECO revision's sign-off must follow the base's. With the engine's
-sign-off beside the top's build and the ECO's build (about 34 minutes with the engine's
-build), the two top sign-offs one after the other (2 x 3 h 47 min) and the own checks after
-them (about 40 minutes, most of it the ECO's equivalence check at 30 GB), `make signoff` with
-the ECO revision comes to about 8 h 50 min. That is about 1 h 50 min over the seven hours that a
-session allows, and no choice of `-j` shortens the memory-bound part. No run of `make signoff`
-with the ECO revision has been made yet. The ECO revision's sign-off alone took 3 h 41 min at
-`-j 8` (fec-eco-3), its own process peaking at 39 to 41 GB and the machine at 44.7 GB. It ran
-with a 32 GB swap file, of which it used 1.0 GB; the first such run, without one, was killed at
-48 GB (fec-eco-2). With the measured 3 h 46 min and 3 h 41 min for the two sign-offs, `make
-signoff` with the ECO revision comes to about 8 h 40 min, about 1 h 40 min over the seven
-hours.
+sign-off beside the top's build and the ECO's build (about 34 minutes with the engine's build),
+the two top sign-offs one after the other (3 h 46 min in fec-signoff-3 and 3 h 45 min in
+fec-eco-4) and the own checks after them (about 20 minutes: 4 min 38 s in fec-signoff-3, and
+the equivalence checks of both routed levels and of the ECO netlist, 41 s, 2 min 3 s and
+10 min 54 s on two threads in equiv-steps), `make signoff` with the ECO revision comes to about
+8 h 20 min. That is about 1 h 20 min over the seven hours that a session allows, and no choice
+of `-j` shortens the memory-bound part. No run of `make signoff` with the ECO revision has been
+made. The ECO revision's sign-off alone peaked at 41.5 GB in its own process (fec-eco-4) and
+ran with a 32 GB swap file, of which it used 1.3 GB; the first such run, without one, was
+killed at 48 GB (fec-eco-2).
 
 ## Test command
 
