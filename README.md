@@ -217,7 +217,14 @@ violations, scan shift and gate-level four-state reset check; sign-off's early c
 checks on the routed engine; the equivalence check of both routed netlists and of the ECO's netlist against their RTL, in steps; the
 scan shift simulation, the four-state reset check and the flat timing check on the routed levels; the floorplan check and the
 project's own layout and timing checks, each also on a bad input that it must fail. Each step
-prints its start and elapsed time, and the run its total. The rehearsal on `f89def6` from a fresh clone with an empty HOME took 2,702 s (45 min), over the 30 minutes aimed at: the routed top's equivalence check alone took 1,219 s after the function checks (22 min), and it ended with no answer, which the pending list holds as `fec_routed_equiv`; every other step passed. The rehearsal on `3b614f5` (fresh clone, empty HOME), with the four-state reset checks on the routed top and the patched RTL added, took 2,722 s: every step passed, the routed top's equivalence stopping at its 1,200 s budget as the listed miss. The rehearsal on `6e88bd1`, with the ECO revision built and checked beside the routed top's equivalence (its make took 629 s and gave the same final DEF as the build it is recorded from), took 2,697 s with every step passed and the same listed miss. CI calls it from `.ci/run`.
+prints its start and elapsed time, and the run its total. The rehearsal on `181e7e9` from a
+fresh clone with an empty HOME took 2,291 s (38 min) with every step passed, the equivalence of
+the routed top included (117 s). That is over the 30 minutes aimed at: the top's flow to its
+finished layout takes about 1,180 s, and after it the ECO revision's build (606 s) and its
+equivalence check (498 s) follow one after the other, while the mutant proofs (1,587 s) and
+the sign-off command's function checks (1,324 s at the top) run beside the flow. Earlier
+rehearsals took 2,697 to 2,722 s, most of the difference being the routed top's equivalence,
+which then ran 1,200 s with no answer. CI calls it from `.ci/run`.
 
 The tools the project needs: the `signoff` command (the project's sign-off), the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, Yosys with sby
