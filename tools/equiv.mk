@@ -9,6 +9,8 @@ EQUIV_MEMORY ?= 16
 # the layout stage whose netlist is proved: 3_3_place, or 6_1_finish once the
 # level is routed
 EQUIV_STAGE ?= 3_3_place
+# the synthesized netlist of the RTL, golden of the layout step
+EQUIV_SYNTH ?= $(B)/1_synth.v
 
 # clocks and held inputs by level
 # At the top the engines' scan_in pins come straight from the scan_in ports,
@@ -106,8 +108,8 @@ equiv_stages = $(MAKE) --no-print-directory $(EQUIV_SYNTH_DIR)/1_synth.v LEVEL=$
 	    B=$(EQUIV_SYNTH_DIR) SYNTH_SCRIPT='tools/equiv/synth_stages.tcl $(SYNTH_SCRIPT)' || exit 1; \
 	test -f $(EQUIV_SYNTH_DIR)/stages/hints.lec \
 	|| { echo "equiv $(LEVEL): no hints in $(EQUIV_SYNTH_DIR)/stages"; exit 1; }; \
-	cmp -s $(EQUIV_SYNTH_DIR)/1_synth.v $(B)/1_synth.v \
-	|| { echo "equiv $(LEVEL): synthesis run again differs from $(B)/1_synth.v, so its hints do not fit"; exit 1; }; \
+	cmp -s $(EQUIV_SYNTH_DIR)/1_synth.v $(EQUIV_SYNTH) \
+	|| { echo "equiv $(LEVEL): synthesis run again differs from $(EQUIV_SYNTH), so its hints do not fit"; exit 1; }; \
 	cp -rl $(EQUIV_SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
 
 .PHONY: equiv equiv-bad equiv-all equiv-inputs
@@ -120,7 +122,7 @@ equiv-inputs: $(B)/$(EQUIV_STAGE).odb $(if $(EQUIV_VIA),$(B)/$(EQUIV_VIA).odb)
 	@$(if $(EQUIV_VIA),$(call equiv_netlist,$(EQUIV_DIR)/inputs/via.v,,$(EQUIV_VIA)))
 	@$(equiv_reference)
 	@$(equiv_stages)
-	@python3 tools/equiv/drop_port.py $(EQUIV_SCAN_PORT) $(B)/1_synth.v $(EQUIV_DIR)/inputs/synth.v
+	@python3 tools/equiv/drop_port.py $(EQUIV_SCAN_PORT) $(EQUIV_SYNTH) $(EQUIV_DIR)/inputs/synth.v
 
 equiv: equiv-inputs
 	@$(call equiv_step_inputs,$(EQUIV_RTL_DIR),ref.v ref.v.boxes ref.findings stages synth.v)
