@@ -48,7 +48,7 @@ diff -ruN a/tb/fec_tb.sv b/tb/fec_tb.sv
      kernel_words[0] = 32'hdead_0001;
      kernel_words[KERNEL_WRITES-1] = 32'hdead_0002;
      $readmemh(path, kernel_words);
-@@ -590,7 +592,7 @@
+@@ -593,7 +595,7 @@
        DENSITY_SHIFT: return 32'h0000_003f;
        INITIAL_DOSE, TARGET, GAIN, THRESHOLD, LAST_CHANGE, DROPPED, CLAMPED: return 32'h0000_ffff;
        ITERATION_LIMIT, ITERATIONS: return 32'h0000_00ff;
@@ -57,7 +57,7 @@ diff -ruN a/tb/fec_tb.sv b/tb/fec_tb.sv
        default: return 32'h0000_0000;
      endcase
    endfunction
-@@ -601,6 +603,7 @@
+@@ -604,6 +606,7 @@
      logic [15:0] address;
      bit write;
      realtime since_core_release;
@@ -65,7 +65,7 @@ diff -ruN a/tb/fec_tb.sv b/tb/fec_tb.sv
      address = request[47:32];
      write = request[49];
      if (write) begin
-@@ -1192,6 +1195,9 @@
+@@ -1196,6 +1199,9 @@
      if (status[CONVERGED_BIT] !== case_status[2][0])
        fail($sformatf("%s: CONVERGED %0d, expected %0d", case_name, status[CONVERGED_BIT],
                       case_status[2][0]));
@@ -75,7 +75,7 @@ diff -ruN a/tb/fec_tb.sv b/tb/fec_tb.sv
      read_expect(ITERATIONS, case_status[0], {case_name, " ITERATIONS"});
      read_expect(LAST_CHANGE, case_status[1], {case_name, " LAST_CHANGE"});
      read_expect(DROPPED, case_status[3], {case_name, " DROPPED"});
-@@ -1965,6 +1971,7 @@
+@@ -2124,6 +2130,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", period_ns));
@@ -83,7 +83,7 @@ diff -ruN a/tb/fec_tb.sv b/tb/fec_tb.sv
      random_state = seed * 32'h9e37_79b9 + 32'h1234_5677;
      if (random_state == 0)
        random_state = 1;
-@@ -2001,6 +2008,7 @@
+@@ -2161,6 +2168,7 @@
        "drops": test_drops();
        "status": test_status();
        "quadrants": test_quadrants();
@@ -91,7 +91,7 @@ diff -ruN a/tb/fec_tb.sv b/tb/fec_tb.sv
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase
      ring_idle(4);
-@@ -2009,4 +2017,6 @@
+@@ -2169,4 +2177,6 @@
  
    `include "tb/frame_cycles.svh"
  
@@ -362,17 +362,16 @@ diff -ruN a/tb/fec_tb_overflow.svh b/tb/fec_tb_overflow.svh
 diff -ruN a/tests/bench.mk b/tests/bench.mk
 --- a/tests/bench.mk
 +++ b/tests/bench.mk
-@@ -10,7 +10,8 @@
- # mirrors a netlist run, which has none
+@@ -11,7 +11,7 @@
  RANDOM_PLUSARGS ?=
  
--BENCH_RUNS := workload accumulate sizes ring backpressure core_reset ring_reset both_resets drops status quadrants
-+BENCH_RUNS := workload accumulate sizes ring backpressure core_reset ring_reset both_resets drops status quadrants \
-+  overflow
+ BENCH_RUNS := workload accumulate sizes ring backpressure core_reset ring_reset ring_reset_status both_resets \
+-  drops status quadrants
++  drops status quadrants overflow
  
  BENCH_SOURCES := rtl/fec_pkg.sv \
    $(wildcard rtl/common/*.sv) \
-@@ -28,13 +29,13 @@
+@@ -29,13 +29,13 @@
  .PHONY: bench bench-random bench-four-state reset-x proofs cases clean-bench
  
  # two-state, every flop starting at 0

@@ -320,6 +320,9 @@ module fec_tb;
   realtime busy_closed_time = 0;
   realtime frame_end_time = 0;
 
+  // set while a run reads STATUS at every ring edge and judges it itself
+  bit status_polled = 1'b0;
+
   // shot source
   int shot_gap_percent = 0;
   bit shot_poison = 1'b1;
@@ -628,7 +631,8 @@ module fec_tb;
       fail($sformatf("read of %04h gives %08h, with bits set outside its fields", address, data));
 
     if (address == STATUS) begin
-      if (busy_window && tick >= busy_from_tick && ring_edges > RING_FIRST_EDGE + STATUS_LAG
+      if (busy_window && !status_polled && tick >= busy_from_tick
+          && ring_edges > RING_FIRST_EDGE + STATUS_LAG
           && (data[BUSY_BIT] !== 1'b1 || data[CONVERGED_BIT] !== 1'b0))
         fail($sformatf("STATUS reads %02h while a frame runs (BUSY 1, CONVERGED 0 expected)", data));
       since_core_release = sample_time - core_reset_rise_time;
@@ -1782,6 +1786,161 @@ module fec_tb;
     run_frame("ring_reset");
   endtask
 
+  // STATUS at every ring edge from edge 8 after a ring reset until BUSY reads 0, or until
+  // stop_cycles into the iterations. While BUSY reads 1 CONVERGED must read 0, and BUSY must not
+  // fall before the last dose factor is taken.
+  localparam int STATUS_FIRST_EDGE = 8;
+  localparam int BUSY_FALL_EDGES = 11;
+  localparam int ITERATION_RESET_CYCLES = 2000;
+
+  task automatic poll_status(string what, int stop_cycles = -1);
+    int ids [$];
+    realtime sample_times [$];
+    int done_before;
+    int previous_tick;
+    int reads;
+    int busy_edges;
+    int early_reads;
+    int bad_reads;
+    int bad_edge;
+    realtime bad_time;
+    logic [31:0] bad_status;
+    bit stop;
+    longint deadline;
+
+    done_before = frames_done;
+    deadline = cycle + 200000;
+    previous_tick = release_tick + STATUS_FIRST_EDGE - 2;
+    reads = 0;
+    busy_edges = 0;
+    early_reads = 0;
+    bad_reads = 0;
+    stop = 1'b0;
+    status_polled = 1'b1;
+    while (!stop || ids.size() > 0) begin
+      if (stop_cycles >= 0 && frame_state == WORK && cycle >= end_shot_cycle + stop_cycles)
+        stop = 1'b1;
+      // pushed at a ring edge with the queue empty, a read is taken at the next edge
+      if (!stop) begin
+        ids.push_back(ring_push(1'b0, STATUS, 32'h0));
+        sample_times.push_back($realtime + 10ns);
+      end
+      @(posedge ring_clk);
+
+      while (ids.size() > 0 && answer_seen.exists(ids[0])) begin
+        int id;
+        int ring_edge;
+        int after_end;
+        bit ended;
+        realtime sample_time;
+        logic [31:0] status;
+        id = ids.pop_front();
+        sample_time = sample_times.pop_front();
+        ring_edge = drive_tick[id] - release_tick + 1;
+        if (drive_tick[id] != previous_tick + 1)
+          fail($sformatf("%s: STATUS read taken at ring edge %0d after the ring reset, expected edge %0d",
+                         what, ring_edge, previous_tick - release_tick + 2));
+        previous_tick = drive_tick[id];
+        if (answer_lost.exists(id)) begin
+          fail($sformatf("%s: STATUS read at ring edge %0d after the ring reset lost", what, ring_edge));
+          continue;
+        end
+        status = answer_data[id];
+        reads++;
+        ended = frames_done > done_before && sample_time >= frame_end_time;
+        after_end = ended ? int'($ceil((sample_time - frame_end_time) / 10ns)) : 0;
+
+        if ($isunknown(status[CONVERGED_BIT:BUSY_BIT])) begin
+          fail($sformatf("%s: STATUS reads %02h at ring edge %0d after the ring reset", what, status,
+                         ring_edge));
+          stop = 1'b1;
+        end
+        else if (status[BUSY_BIT]) begin
+          if (status[CONVERGED_BIT]) begin
+            if (bad_reads == 0) begin
+              bad_status = status;
+              bad_edge = ring_edge;
+              bad_time = sample_time;
+            end
+            bad_reads++;
+          end
+          if (ended)
+            busy_edges = after_end;
+          if (after_end > BUSY_FALL_EDGES) begin
+            fail($sformatf("%s: BUSY still reads 1 at ring edge %0d after the last dose factor was taken",
+                           what, after_end));
+            stop = 1'b1;
+          end
+        end
+        else begin
+          if (!ended) begin
+            if (early_reads == 0)
+              fail($sformatf("%s: STATUS reads 0x%0h at ring edge %0d after the ring reset, BUSY 0 before the last dose factor was taken",
+                             what, status, ring_edge));
+            early_reads++;
+          end
+          else if (status[CONVERGED_BIT] !== case_status[2][0]) begin
+            fail($sformatf("%s: STATUS reads 0x%0h once BUSY has fallen, CONVERGED %0d expected",
+                           what, status, case_status[2][0]));
+          end
+          stop = 1'b1;
+        end
+      end
+
+      if (cycle > deadline) begin
+        fail($sformatf("%s: BUSY still reads 1 %0d cycles after the ring reset", what, 200000));
+        finish_run();
+      end
+    end
+    status_polled = 1'b0;
+
+    if (bad_reads > 0) begin
+      wait_frame_done(200000);
+      fail($sformatf("%s: STATUS reads 0x%0h while BUSY is 1 (CONVERGED must read 0 until the frame has ended), first at ring edge %0d after the ring reset, %0d ring edges before the last dose factor was taken, %0d such reads",
+                     what, bad_status, bad_edge, int'($ceil((frame_end_time - bad_time) / 10ns)),
+                     bad_reads));
+    end
+    if (stop_cycles >= 0)
+      $display("%s: STATUS read at %0d ring edges from edge %0d, up to %0d cycles into the iterations",
+               what, reads, STATUS_FIRST_EDGE, stop_cycles);
+    else
+      $display("%s: STATUS read at %0d ring edges from edge %0d, BUSY 1 up to ring edge %0d after the last dose factor",
+               what, reads, STATUS_FIRST_EDGE, busy_edges);
+  endtask
+
+  // ring reset alone after the frame's first 100 shots, 2,000 cycles into its iterations, or both
+  task automatic ring_reset_in_frame(string name, bit in_intake, bit in_iterations);
+    prepare_frame(name);
+    configure();
+    start_frame();
+    wait_frame_open(2000);
+    if (in_intake) begin
+      while (shot_next < 100)
+        @(posedge clk);
+      ring_reset_pulse();
+      poll_status({name, ", ring reset in intake"}, in_iterations ? ITERATION_RESET_CYCLES : -1);
+    end
+    if (in_iterations) begin
+      while (frame_state == INTAKE || cycle < end_shot_cycle + ITERATION_RESET_CYCLES)
+        @(posedge clk);
+      if (beat_next != 0)
+        fail("dose beats before the iterations could have ended");
+      ring_reset_pulse();
+      poll_status({name, ", ring reset in the iterations"});
+    end
+    wait_frame_done(100000);
+    check_final_status();
+  endtask
+
+  // the frame that does not converge takes both ring resets, to keep the run short
+  task automatic test_ring_reset_status();
+    power_up();
+    kernel_load("gauss");
+    ring_reset_in_frame("ring_status_converged", 1'b1, 1'b0);
+    ring_reset_in_frame("ring_status_converged", 1'b0, 1'b1);
+    ring_reset_in_frame("ring_status_limit", 1'b1, 1'b1);
+  endtask
+
   // both resets from whatever state the flops start in, then in the readout
   task automatic test_both_resets();
     logic [31:0] value;
@@ -1997,6 +2156,7 @@ module fec_tb;
       "backpressure": test_backpressure();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
+      "ring_reset_status": test_ring_reset_status();
       "both_resets": test_both_resets();
       "drops": test_drops();
       "status": test_status();

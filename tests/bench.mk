@@ -10,7 +10,8 @@ SEED ?= 1
 # mirrors a netlist run, which has none
 RANDOM_PLUSARGS ?=
 
-BENCH_RUNS := workload accumulate sizes ring backpressure core_reset ring_reset both_resets drops status quadrants
+BENCH_RUNS := workload accumulate sizes ring backpressure core_reset ring_reset ring_reset_status both_resets \
+  drops status quadrants
 
 BENCH_SOURCES := rtl/fec_pkg.sv \
   $(wildcard rtl/common/*.sv) \

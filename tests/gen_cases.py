@@ -422,6 +422,24 @@ def small_runs():
     write_frame("both_resets", small_frame(801), config, "gauss", [clamps])
 
 
+# ring reset in a running frame: 30 shots a row over every row of one tile, so that intake
+# waits for each row's flush, with a first dose pass that converges and one that runs to the limit
+
+def ring_status():
+    shots = end(sparse_frame(random.Random(1701), 44, 44, 30, (1, 80), (1, 80), (1, 65535)))
+    for name, threshold, converged, iterations in (("ring_status_converged", 0xFFFF, 1, 1),
+                                                   ("ring_status_limit", 0, 0, 2)):
+        config = model.Config(map_size=0, density_shift=13, initial_dose=20000, target=8000,
+                              gain=2048, threshold=threshold, iteration_limit=2)
+
+        def outcome(result, converged=converged, iterations=iterations):
+            status = result["status"]
+            assert status["converged"] == converged and status["iterations"] == iterations, status
+            assert result["taken"] == len(shots)
+
+        write_frame(name, shots, config, "gauss", [outcome])
+
+
 # drops: each reason in mid-frame and on the record with the end bit
 
 def drops():
@@ -708,6 +726,7 @@ def main():
     sizes()
     faint()
     small_runs()
+    ring_status()
     drops()
     status_runs()
     quadrants()
