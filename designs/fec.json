@@ -94,6 +94,7 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=ring_reset",
+      "+test=ring_reset_status",
       "+test=both_resets",
       "+test=drops",
       "+test=status",
