@@ -15,6 +15,7 @@
 #   make signoff                      both levels and the ECO revision to GDS, sign-off, the project's own checks
 
 LEVEL ?= tile_engine
+FINISH_FROM := 5_3_eco
 THREADS ?= 8
 # The engine is built with a thread count of its own, so that the top always
 # reads the same engine, the one that its own sign-off run judged.
@@ -37,6 +38,7 @@ include scripts/checks/checks.mk
 export LEVEL TOP FLOW_HOME TECH_LEF CELL_LEF MACRO_LEF SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_SLOW_LIBS \
        MACRO_TYPICAL_LIBS MACRO_FAST_LIBS SDC RC_TCL RC_RULES TRACKS_TCL DONT_USE PNR_HOOKS
 export BUILD_DIR := $(B)
+export FINISH_FROM
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route finish gds abstract flow ci ci-flow own-checks check-floorplan check-floorplan-bad picture \
@@ -62,6 +64,42 @@ $(ENGINE_VIEWS) $(MACRO_GDS): FORCE
 	@env -u MAKEFLAGS $(MAKE) --no-print-directory abstract gds LEVEL=tile_engine B=$(ENGINE_DIR) THREADS=$(ENGINE_THREADS) \
 	    $(if $(ENGINE_RTL),RTL='$(ENGINE_RTL)')
 endif
+
+# The base top is laid out from the RTL as frozen for its netlist. RTL changes
+# made since then (FREEZE_PATCH, a diff from the frozen RTL to rtl/) reach its
+# routed database by a stage of their own, so the base's synthesis reads a copy
+# of rtl/ with that diff taken out again. Other builds of the top (the ECO
+# revision, equivalence, the RTL netlist for sign-off) read the RTL they are given.
+ifneq ($(FREEZE_PATCH),)
+ifeq ($(B),build/flow/fec)
+LAYOUT_RTL := $(addprefix $(FREEZE_DIR)/,$(RTL))
+$(B)/stamps/1_synth $(B)/1_synth.v: RTL := $(LAYOUT_RTL)
+$(B)/stamps/1_synth: freeze-rtl
+endif
+endif
+
+# The RTL's own netlist, synthesized as the base's, for sign-off's RTL and
+# equivalence checks and for this project's equivalence check of the base
+ifneq ($(FREEZE_PATCH),)
+RTL_SYNTH_DIR := build/flow/$(LEVEL)_rtl
+.PHONY: rtl-synth
+rtl-synth:
+	@env -u MAKEFLAGS $(MAKE) --no-print-directory LEVEL=$(LEVEL) B=$(RTL_SYNTH_DIR) THREADS=$(THREADS) $(RTL_SYNTH_DIR)/1_synth.v
+ifeq ($(B),build/flow/$(LEVEL))
+EQUIV_SYNTH := $(RTL_SYNTH_DIR)/1_synth.v
+equiv-inputs equiv-bad: rtl-synth
+gds: rtl-synth
+endif
+endif
+
+FREEZE_SOURCES := $(RTL)
+.PHONY: freeze-rtl
+freeze-rtl:
+	@rm -rf $(FREEZE_DIR).stage && mkdir -p $(FREEZE_DIR).stage $(FREEZE_DIR)
+	@cp --parents $(FREEZE_SOURCES) $(FREEZE_DIR).stage/
+	@patch -R -d $(FREEZE_DIR).stage -p1 --batch --no-backup-if-mismatch --reject-file=- < $(FREEZE_PATCH) > /dev/null \
+	    || { echo "freeze-rtl: $(FREEZE_PATCH) does not take out of rtl/"; exit 1; }
+	@rsync -rc --delete $(FREEZE_DIR).stage/ $(FREEZE_DIR)/ && rm -rf $(FREEZE_DIR).stage
 
 $(B)/stamps/1_synth: $(SYNTH_VIEWS) FORCE
 	$(call stamp,$(RTL) $(SDC) $(SYNTHESIS_SDC) $(MARGIN_SDC) $(SYNTH_SCRIPT) $(SETTINGS) $(SYNTH_VIEWS),$(STAMP_WORDS) $(RTL))
@@ -96,7 +134,10 @@ $(eval $(call layout_stage,4_1_cts,$(B)/3_3_place.odb,flow/cts.tcl,flow/backend.
 $(eval $(call layout_stage,5_1_grt,$(B)/4_1_cts.odb,flow/route_global.tcl,flow/backend.tcl))
 $(eval $(call layout_stage,5_2_drt,$(B)/5_1_grt.odb,flow/route_detail.tcl,flow/backend.tcl))
 $(eval $(call layout_stage,5_3_eco,$(B)/5_2_drt.odb,flow/eco.tcl,flow/backend.tcl))
-$(eval $(call layout_stage,6_1_finish,$(B)/5_3_eco.odb,flow/finish.tcl,flow/backend.tcl))
+ifneq ($(FREEZE_PATCH),)
+$(eval $(call layout_stage,5_4_status_fix,$(B)/5_3_eco.odb,flow/$(LEVEL)/status_fix.tcl,flow/backend.tcl $(FREEZE_PATCH)))
+endif
+$(eval $(call layout_stage,6_1_finish,$(B)/$(FINISH_FROM).odb,flow/finish.tcl,flow/backend.tcl))
 
 # the finish stage writes these beside its checkpoint
 $(B)/final.def $(B)/final.v $(B)/final.spef: $(B)/6_1_finish.odb ;
@@ -213,7 +254,7 @@ own-checks:
 	done; \
 	bash tests/reset_x/run.sh || status=1; \
 	$(MAKE) --no-print-directory equiv LEVEL=tile_engine EQUIV_STAGE=6_1_finish THREADS=$(ENGINE_THREADS) || status=1; \
-	$(MAKE) --no-print-directory equiv LEVEL=fec EQUIV_STAGE=6_1_finish EQUIV_VIA=3_3_place || status=1; \
+	$(MAKE) --no-print-directory equiv LEVEL=fec EQUIV_STAGE=6_1_finish || status=1; \
 	$(MAKE) --no-print-directory eco-scan-sim || status=1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	exit $$status

@@ -4,7 +4,7 @@
 source flow/common.tcl
 source flow/backend.tcl
 source flow/settings/$level.tcl
-load_routed_checkpoint 5_3_eco {slow typical fast}
+load_routed_checkpoint $::env(FINISH_FROM) {slow typical fast}
 
 filler_placement $fill_cells
 global_connect

@@ -263,11 +263,12 @@ lane "ECO equivalence" eco_equivalence
 step "early signoff fec" \
   signoff run signoff/fec.toml --early build/flow/fec/3_3_place.def --out build/signoff/ci_early_fec -j 4
 
-# The routed top's equivalence, in steps through the placed netlist
+# The routed top's equivalence, in steps: the RTL against its own netlist, then
+# that netlist against the routed one, which holds the STATUS fix as a patch
 # (tools/README.rst, Equivalence).
 step_after "finish fec" "equivalence fec, routed" \
-  make --no-print-directory equiv LEVEL=fec EQUIV_STAGE=6_1_finish EQUIV_VIA=3_3_place \
-  THREADS="$threads" "${top_routed[@]}" "${top_placed[@]}"
+  make --no-print-directory equiv LEVEL=fec EQUIV_STAGE=6_1_finish \
+  THREADS="$threads" "${top_routed[@]}"
 
 finish_lanes
 

@@ -9,10 +9,20 @@ patience = 3
 layout = "build/flow/fec"
 engine = "build/flow/tile_engine"
 
+# The base is laid out from the netlist of the RTL as frozen, and the STATUS
+# fix made since is a patch on its routed database, so the RTL's own netlist
+# is synthesized apart (make rtl-synth).
 [files]
-synth = "$layout/1_synth.v"
+synth = "build/flow/fec_rtl/1_synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
+
+# The STATUS fix (CONVERGED reads 0 while BUSY reads 1 after a ring reset)
+# adds cells at the ring stop's exit register and moves nothing.
+[frozen]
+start = "$layout/5_3_eco.def"
+keep = ["clock_tree", "placement", "pins", "ports", "outline"]
+reason = "STATUS fix after netlist freeze: eight cells mask bit 1 of a STATUS read with the core's busy copy at the ring stop's exit register; every cell of the routed base keeps its place and the clock tree is untouched"
 
 [[macro]]
 name = "fakeram7_256x256"

@@ -5,6 +5,12 @@ RTL := rtl/fec_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/
        $(sort $(wildcard rtl/top/*.sv)) rtl/fec.sv
 BLACKBOXES := tile_engine
 
+# the STATUS fix made after the netlist froze, and the stage that takes it
+# into the routed base
+FREEZE_PATCH := flow/fec/status_fix.patch
+FREEZE_DIR := build/freeze
+FINISH_FROM := 5_4_status_fix
+
 ENGINE_DIR := build/flow/tile_engine
 ENGINE_VIEWS := $(ENGINE_DIR)/tile_engine.lef $(ENGINE_DIR)/tile_engine_slow.lib $(ENGINE_DIR)/tile_engine_typical.lib \
                 $(ENGINE_DIR)/tile_engine_fast.lib

@@ -3,7 +3,8 @@
 // or write result code) goes to the stop's exit register on the same edge that any write
 // takes effect. BUSY holds from a START answered DONE until the captured core status
 // carries that frame's tag with the core's busy flag low. Until the first status copy after
-// a ring reset, both crossings count as pending, so starts and kernel writes get RETRY.
+// a ring reset, or the core seen in reset, both crossings count as pending, so starts and
+// kernel writes get RETRY.
 module ring_regs (
   input  logic        ring_clk,
   input  logic        ring_reset_n,
@@ -85,7 +86,8 @@ module ring_regs (
 
   // busy and converged as software sees them
   assign busy = frame_open || ring_status_busy;
-  assign converged = ring_status_converged && ring_status_known && !frame_open;
+  // a ring reset clears frame_open while the core's frame runs on
+  assign converged = ring_status_converged && ring_status_known && !busy;
   assign blocked = busy || ring_core_in_reset;
   assign start_pending = ring_start_pending || !ring_status_known;
   assign kernel_pending = ring_kernel_pending || !ring_status_known;
