@@ -196,8 +196,14 @@ Both clocks are timed with 5% on-chip variation on cells and wires, and the kit'
 engine columns, and each engine carries its own tree, to which the top's tree is balanced.
 ``ring_clk`` serves the ring stop, the ring registers and the ring side of the crossing.
 
-The two clocks are asynchronous, and the chip needs no phase or frequency relation between
-them. What crosses is listed below (FEC specification, Crossings). Each crossing is bounded at
+The two clocks are asynchronous, and the chip needs no phase relation between them. Their
+frequencies matter to the figures that the FEC interface gives in ``ring_clk`` cycles (the
+status lag, KERNEL_PENDING's 5 cycles, the OVERFLOW bound) and to the reset lengths, which rest
+on 8 core cycles being shorter than one ring cycle and on the rated ratio. These figures hold
+for ``clk`` from 1.215 to 1.35 GHz and ``ring_clk`` from 90 to 110 MHz, so each clock may run
+up to 10% below its rating (``clk``) or 10% off it (``ring_clk``). The testbench's runs of the
+status copies, the crossings and the resets pass at both ends of that range (bench-ratio). What
+crosses is listed below (FEC specification, Crossings). Each crossing is bounded at
 one core period (740.7 ps) without clock latency, and hold is not checked across them.
 Sign-off's crossing check found 227 crossings, each of a listed kind (fec-signoff-2).
 
@@ -259,14 +265,19 @@ A reset of one domain alone does the following.
   but a kernel write cut in half by the reset must be written again (FEC interface, Kernel
   writes).
 * ``ring_rst_n`` alone empties the ring stop and returns every configuration register to its
-  reset value. A start or kernel write in the crossing is dropped. A frame already running in
-  the core goes on with the configuration it took, and its dose factors still leave. Note that
-  the block passes no beat on while its ring domain is in reset, so beats for the other stops
-  on the ring are lost as well.
+  reset value. A start or kernel write whose answer has left the block still acts, and one
+  whose answer the reset hid never acts (FEC interface, Where requests meet). A frame already
+  running in the core goes on with the configuration it took, and its dose factors still
+  leave. Note that the block passes no beat on while its ring domain is in reset, so beats
+  for the other stops on the ring are lost as well.
 
 After a ring reset, counting the first ``ring_clk`` edge at which the pin is sampled high as
-edge 1, ring beats are taken from edge 5 on, and starts and kernel writes are answered RETRY
-until the first status copy has arrived (edge 8). After a core reset, ``shot_ready`` stays
+edge 1, ring beats are taken from edge 5 on. Until the first status copy has arrived (edge 8),
+STATUS reads 0 but for both pending bits at 1, and starts and kernel writes are answered RETRY,
+unless the ring sees the core in reset before then (the core's reset overlaps ring edge 3 or
+later). STATUS then shows the core's reset state at once, and starts and kernel writes are
+refused while CORE_RESET reads 1 and answered DONE after it (FEC interface, Clocks and
+resets). After a core reset, ``shot_ready`` stays
 low until a frame has been started through the ring. Neither reset clears the kernel store,
 so software writes the kernel after power-up and before the first frame.
 
@@ -352,9 +363,11 @@ cycles ahead of a ``clk`` or ``ring_clk`` edge, or when a core chain's ``scan_ou
 less than 7 core cycles after a ``clk`` edge. The testbench's own protocol lets ``scan_en``
 fall 1 ns after the last shift edge, settles 10 ns, gives two ``clk`` pulses at 740.7 ps,
 raises ``scan_en`` 1 ns later and shifts 10 ns after that. With that protocol the shift and the
-capture passed on the placed top (scan-7) and the routed engine (scan-8), and the monitor was
-seen to fail on a settle of 9.0 ns and on a strobe 5.0 ns after the capture edge at both
-levels. The routed top has not been run through this testbench.
+capture passed on the placed top (scan-7), the routed engine (scan-8) and both routed levels in
+``make signoff``'s own checks (fec-signoff-3: the top's 128 chains with 52,192 captures
+compared) and the ECO revision's routed top with its changed chain (fec-eco-1, 52,154
+captures compared). The monitor was seen to fail on a settle of 9.0 ns and on a strobe 5.0 ns after
+the capture edge on the placed top and the routed engine.
 
 Power
 -----

@@ -29,6 +29,9 @@ Clocks and resets
      - in
      - Ring reset, active low, asynchronous to both clocks.
 
+The figures on this page that count ``ring_clk`` cycles or mix the two clocks hold over the
+clock ranges that the FEC integration notes give (Clocks).
+
 Each reset is synchronized in its own domain. A falling reset pin forces that domain's
 handshake outputs low at once, without waiting for a clock edge: ``rst_n`` forces
 ``shot_ready`` and ``dose_valid`` low, and ``ring_rst_n`` forces ``ring_out_valid`` low. The
@@ -56,9 +59,20 @@ First accesses after a reset. Count the rising edges of a clock from the first e
 its reset pin is sampled high (edge 1):
 
 * Ring: a ring beat on ``ring_in_*`` is taken at edge 5 of ``ring_clk`` and every later edge.
-  Beats offered at edges 1 to 4 are lost, and ``ring_out_valid`` stays low through edge 5. Until
-  the first status copy has arrived (edge 8), START and kernel writes are answered RETRY and
-  START_PENDING and KERNEL_PENDING read 1.
+  Beats offered at edges 1 to 4 are lost, and ``ring_out_valid`` stays low through edge 5.
+* Status: until the first status copy has arrived (edge 8), BUSY, CONVERGED and OVERFLOW read 0
+  and ITERATIONS, LAST_CHANGE, DROPPED and CLAMPED read 0, whatever the core does. START_PENDING
+  and KERNEL_PENDING read 1 to show that the status is not yet known, and START and kernel
+  writes are answered RETRY.
+* Status with the core in reset: the exception to the above is a ring that sees the core in
+  reset before edge 8. The core's in-reset flag is set by the third ``clk`` edge after ``rst_n``
+  falls and cleared by the fifth after it rises, and the ring samples it through two flops. If
+  the flag is 1 at ring edge k, with k from 3 to 5 (the core's reset overlaps ring edge 3 or
+  later), CORE_RESET reads 1 from edge k + 1 and STATUS shows the core's reset state and the
+  crossings' own pending bits from edge k + 2 (edge 5 at the earliest). START and kernel writes
+  then follow Start and busy and Kernel writes: they are REFUSED while CORE_RESET reads 1, and
+  answered DONE once it reads 0. A flag that changes within the setup and hold window of a ring
+  edge is seen at that edge or the next.
 * Shots: ``shot_ready`` stays low after ``rst_n`` until a frame has been started through the
   ring (see Frame sequence). No shot is ever taken while ``rst_n`` is low.
 * Dose factors: ``dose_valid`` is low from the fall of ``rst_n`` until the readout of a frame
@@ -70,10 +84,12 @@ What a reset of one domain alone does:
   status returns to idle (busy 0, converged 0, counters 0, OVERFLOW 0) and the row sums are
   cleared again before the next frame opens. The ring keeps answering; a start or kernel write that was
   pending in the crossing is dropped and never acts (but see Kernel writes for a pair cut in
-  half). While the core is in reset, start and
-  kernel writes are refused. The kernel store keeps its contents.
+  half). STATUS reads CORE_RESET 1 within 40 ns of the fall of ``rst_n``, and 0 from 40 ns
+  after it rises. While CORE_RESET reads 1, start and kernel writes are refused. The kernel
+  store keeps its contents.
 * ``ring_rst_n`` alone empties the ring stop and resets every configuration register to its
-  reset value. A start or kernel write in the crossing is dropped and never acts. A frame
+  reset value. It does not withdraw a START or kernel write whose answer has left the block
+  (Where requests meet). A frame
   already running in the core goes on to its end with the configuration it captured, and its
   dose factors still leave on the dose port. It leaves the core's OVERFLOW as it was.
 
@@ -140,8 +156,9 @@ DROPPED counter counts it. The end bit of every taken record ends the frame, whe
 record was dropped or not.
 
 ``shot_ready`` rises only after the core has taken a start and its configuration (frame
-start), and falls after the record with the end bit is taken. It stays low until that frame's
-dose factors have all left and a new start has been taken. With a source that offers a shot
+start). It is low from the edge that takes the record with the end bit, so no record is taken
+before the next frame start, which the core takes only once that frame's dose factors have all
+left. With a source that offers a shot
 every cycle, ``shot_ready`` is high for at least 99% of the cycles of a frame's intake, as
 long as every map row that holds shots holds at least 92 of them (specification, Intake).
 
@@ -220,7 +237,8 @@ t + 1 (``ring_out_valid`` and ``ring_out_data`` change at that edge), so the nex
 it at edge t + 2. A request beat (response 0) whose address lies in the window ``0x1000`` to
 ``0x1FFF`` leaves as its answer: the same write bit and address, response 1, and in data either
 the register read or, for a write, a result code. Every other beat, and every answer, leaves
-unchanged. One beat can arrive at every edge.
+unchanged. One beat can arrive at every edge. A read returns the registers as they stand after
+the edge that took the request, so it shows every write taken at an earlier edge.
 
 .. list-table:: Write result codes (answer data)
    :header-rows: 1
@@ -328,16 +346,21 @@ Configuration registers may be written at any time; a frame uses the values that
 registers when its START write was answered DONE. ITERATIONS, LAST_CHANGE, DROPPED, CLAMPED,
 CONVERGED and OVERFLOW are copies of the core's status and may lag it by up to 9 ``ring_clk``
 cycles while a frame runs (a copy every 6 cycles, and 3 to cross): a read taken at the ninth
-``ring_clk`` edge after the core's status changed, or later, shows the change. Once BUSY reads 0
-after a frame they are final.
+``ring_clk`` edge after the core's status changed, or later, shows the change. DROPPED shows a
+dropped record by the rule that the Overflow table gives for a carrying shot. Once BUSY reads 0
+after a frame they are final, except before the first status copy after a ring reset (Clocks
+and resets).
 
 Start and busy
 ~~~~~~~~~~~~~~
 
 A START write is answered REFUSED while BUSY is 1 or CORE_RESET is 1, RETRY while START_PENDING
 is 1, and DONE otherwise. Because BUSY is already 1 from the answer to a START, a second START
-is REFUSED, and RETRY is seen only just after a ring reset (below). From the answer to a START that is answered DONE, STATUS reads BUSY 1
-and CONVERGED 0 until the frame has ended: the last dose factor has been taken at the dose port.
+is REFUSED, and RETRY is seen only just after a ring reset (below). From the answer to a START
+that is answered DONE, STATUS reads BUSY 1 and CONVERGED 0 until the frame has ended: the last
+dose factor has been taken at the dose port. This holds through a ring reset, except at edges 5
+to 7 after it, before the first status copy (Clocks and resets). BUSY reads 0 from the eleventh
+``ring_clk`` edge after the last dose factor has been taken.
 If the core is reset while the start is still crossing, the start is dropped and BUSY returns to
 0. A START write with bit 0 clear is answered DONE and does nothing.
 
@@ -365,9 +388,9 @@ When the ring sees the bit, counting rising ``ring_clk`` edges after an event:
    * - frame start (the core takes a START; ``shot_ready`` rises after it)
      - possibly still the previous frame's value from the START's answer up to the ninth edge after ``shot_ready`` rises, then 0 until the frame's first carrying shot
    * - ``rst_n`` falls
-     - 0 from the ring cycle after STATUS first reads CORE_RESET 1, which is within 40 ns, and 0 after the reset until a frame's first carrying shot
+     - 0 from the ring cycle after STATUS first reads CORE_RESET 1 (Clocks and resets), and 0 after the reset until a frame's first carrying shot
    * - ``ring_rst_n`` alone
-     - 0 at edges 5 to 7, the core's value from edge 8 (the first status copy)
+     - as every status copy after a ring reset (Clocks and resets)
 
 The bound for a carrying shot follows from the pipeline: its add lands 8 ``clk`` cycles after its
 transfer, which is less than one ring cycle, and the copy then lags by at most 9 ring cycles. Where
@@ -398,8 +421,14 @@ Where requests meet
 * Two kernel writes in consecutive cycles: the second is answered RETRY.
 * A configuration write after a START answered DONE changes only the next frame.
 * A read of STATUS in the cycle after a START answered DONE reads BUSY 1 and CONVERGED 0.
-* Ring reset while a kernel write or start is crossing: it never acts; the answer to it, if
-  already sent, was DONE, so software that sees the ring reset must write it again.
+* A ring reset does not withdraw a START or kernel write whose answer has left the block
+  (``ring_rst_n`` falls after edge t + 2 for a request taken at edge t, so the next stop has
+  sampled the answer): it acts. A request whose answer the reset hid (``ring_rst_n`` falls
+  before edge t + 2) never acts, so software writes again only a request that got no answer.
+  A fall within the setup and hold window of edge t + 2 may go either way for the answer and,
+  on its own, for the request. Software that sees a ring reset so close to an answer reads
+  STATUS from edge 8 (BUSY tells whether a START acted) and writes a kernel pair again, which
+  writes the same coefficients.
 
 Scan
 ----

@@ -23,8 +23,8 @@ A frame runs through these phases in the core:
 #. **Idle.** ``shot_ready`` is low. After a core reset the four row-sum regfiles are cleared
    first (88 cycles); a frame cannot start before that is done.
 #. **Start.** A START written through the ring crosses into the core with the configuration
-   registers' values. The core takes them (frame start), clears its status counters and
-   opens the shot port.
+   registers' values. The core takes them (frame start), clears ITERATIONS, LAST_CHANGE,
+   DROPPED, CLAMPED and CONVERGED (and OVERFLOW in the ECO revision) and opens the shot port.
 #. **Intake.** Shots accumulate into the row sums; finished rows are flushed to the map as
    density, with the configured initial dose. After the record with the end bit the port
    closes and the remaining rows up to the map's last row are written.

@@ -180,7 +180,8 @@ chain's strobe is timed on ``ring_clk`` at 4 ns and is not checked, and the ring
 domain is not captured. One capture of two pulses from one shift pattern is
 simulated, so most of the mission logic's function is left to the RTL benches.
 The routed engine was shifted and captured in scan-8 (``SCAN_STAGE=6_1_finish``).
-The routed top was not run with the capture, because its database of 1.4 GB
-would have shared the machine's memory with a whole sign-off run. The check
+The routed top was not run with the capture here, because its database of 1.4 GB
+would have shared the machine's memory with a whole sign-off run; ``make signoff``'s
+own checks ran it later (fec-signoff-3). The check
 cannot tell whether ``ENGINE_DIR`` names the engine that a top was built with.
 It must be given the same folder as the flow run of that top.
