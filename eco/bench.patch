@@ -1,7 +1,7 @@
 diff -ruN a/designs/fec.json b/designs/fec.json
 --- a/designs/fec.json
 +++ b/designs/fec.json
-@@ -97,7 +97,8 @@
+@@ -98,7 +98,8 @@
        "+test=both_resets",
        "+test=drops",
        "+test=status",

@@ -85,6 +85,7 @@ bench-four-state:
 	    +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/four_state/$$run.log 2>&1; \
 	  printf "%-14s %s\n" $$run "$$(tail -1 $(BENCH_DIR)/four_state/$$run.log)"; \
 	done
+	@! grep -L "^BENCH PASS" $(addprefix $(BENCH_DIR)/four_state/,$(addsuffix .log,$(BENCH_RUNS))) | grep -q .
 
 reset-x:
 	SIM_FOUR_STATE=$(SIM_FOUR_STATE) tests/reset_x/run.sh

@@ -5,7 +5,7 @@
 set -e
 logs=build/bench/zero
 out=tests/cases/frame_cycles.txt
-runs="workload accumulate sizes ring backpressure core_reset ring_reset both_resets drops status quadrants"
+runs="workload accumulate sizes ring backpressure core_reset ring_reset ring_reset_status both_resets drops status quadrants"
 
 for run in $runs; do
   if [ ! -f $logs/$run.log ]; then
