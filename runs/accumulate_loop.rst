@@ -152,6 +152,7 @@ Run                               Loop slack  Worst loop path
 fec-signoff-3, base (fec-38)      +96.5 ps    ``select_file[1]`` to ``write_data[49]``
 fec-eco-3, ECO revision           +42.8 ps    ``select_file[1]`` to ``write_data[16]``
 fec-eco-4, ECO revision           +42.8 ps    ``select_file[1]`` to ``write_data[16]``
+fec-signoff-4, base (fec-40)      +96.5 ps    ``select_file[1]`` to ``write_data[49]``
 ================================  ==========  ==================================================
 
 Sign-off reads the loop some 8 to 12 ps better than the flow in both revisions (+88.7 and

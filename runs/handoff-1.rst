@@ -55,3 +55,14 @@ the helper.
 What is not covered: the timing models are not compared with flat timing, and the
 standalone constraints pick one reference register for all three corners (within 0.7 ps of
 each corner's mean), where sign-off picks one a corner.
+
+handoff-2
+---------
+
+The same two targets on fec-40 (the base with the STATUS fix) and fec-eco-5, at ``6d13d94``,
+each on four threads at low priority beside the top's whole sign-off run: 16 min 10 s (base)
+and 16 min 24 s (eco), neither rerunning a layout stage. Every file of the list above was
+written, and each standalone constraint file read back without a message and gave the worst
+slacks of the table above to the hundredth of a picosecond in both modes and revisions (func
+setup at SS 24.11 ps base and 23.51 ps eco, hold at FF 9.12 ps). The eight cells of the fix
+sit in the ring domain, where no worst slack of a group lies.

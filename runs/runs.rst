@@ -41,6 +41,11 @@ revision's first whole sign-off run to its end: 30 checks passed, and record fai
 a recorded row. fec-eco-4 is the same run with ``--record``: 30 checks passed and the figures
 were recorded, and record failed on the pending row that still named them. equiv-steps records
 the equivalence check made in steps, which proves the routed top and the ECO netlist.
+tile_engine-15 is the engine's whole sign-off on a fresh machine. fec-39 took the STATUS fix
+into the top by a new run, which missed setup and was not kept; fec-40 takes it as a patch of
+eight cells on the routed base of the frozen RTL, with fec-38's placement and routing, and
+fec-eco-5 is the overflow ECO built again on fec-40. bench-ratio runs the bench at the ends of
+the clock range.
 
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
 Run             Commit   Level        Stage      WNS     TNS         Hold   Overflow  DRC  Area     Cells
@@ -119,4 +124,8 @@ fec-eco-1       659b9de  fec ECO      ECO        +30.4   0           +10.8  n/a 
 fec-eco-2       365f381  fec ECO      ECO        +30.4   0           +10.8  n/a       0    n/a      n/a
 fec-eco-3       a09032a  fec ECO      sign-off   +23.0   0           +10.1  n/a       0    n/a      n/a
 fec-eco-4       455e470  fec ECO      sign-off   +23.0   0           +10.1  n/a       0    n/a      n/a
+tile_engine-15  11ebe23  tile_engine  sign-off   +14.9   0           +7.0   n/a       0    n/a      n/a
+fec-39          8dd1e15  fec          routed     -73.2   -169        +11.0  n/a       0    n/a      n/a
+fec-40          8dd1e15  fec          routed     +35.7   0           +11.2  n/a       0    n/a      n/a
+fec-eco-5       8dd1e15  fec ECO      ECO        +30.4   0           +10.8  n/a       0    n/a      n/a
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======

@@ -68,3 +68,25 @@ beside the top's flow and the start of its whole run. 37 minutes::
 Every figure equals tile_engine-12's: setup +14.9 ps (func, SS), hold +7.0 ps (FF), port
 register skew 23.5 ps, clock slew 33.1 ps at TT, 81.29 mW, IR drop 0.26%, coverage 99.8% of
 lines and 98.3% of branches, mutants 28 of 30 and 20 of 20 with the same two survivors.
+
+tile_engine-15
+--------------
+
+The whole run again on a fresh machine at ``11ebe23`` (the engine's RTL, bench and flow are
+unchanged since), from an empty build folder: ``make gds abstract LEVEL=tile_engine
+B=build/flow/tile_engine THREADS=6`` in under 3 minutes (final DEF sha256 ``4b156fb1...``,
+final database ``b9315d87...``, as before), then ``signoff run signoff/tile_engine.toml -j 6``
+into the default folder, beside the top's flow, 25 minutes::
+
+    PASS  drc          3 of 3 items passed, 1289 s
+    PASS  gatesim      22 of 22 items passed, 1293 s
+    PASS  mutants      2 of 2 items passed, 1506 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tile_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The goals check, which the lock now holds for the engine's outline, is the 29th. Every
+figure equals tile_engine-13's, with the same two mutant survivors. During the run, a make
+call of the top re-ran the engine's finish stage once (its script had changed to take its
+start stage from ``FINISH_FROM``): the final DEF, netlist, SPEF, database, GDS and views came
+out byte for byte as before, but they were rewritten in place while the run read them.
