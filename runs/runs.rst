@@ -44,8 +44,8 @@ the equivalence check made in steps, which proves the routed top and the ECO net
 tile_engine-15 is the engine's whole sign-off on a fresh machine. fec-39 took the STATUS fix
 into the top by a new run, which missed setup and was not kept; fec-40 takes it as a patch of
 eight cells on the routed base of the frozen RTL, with fec-38's placement and routing, and
-fec-eco-5 is the overflow ECO built again on fec-40. bench-ratio runs the bench at the ends of
-the clock range.
+fec-eco-5 is the overflow ECO built again on fec-40, and fec-signoff-4 the base top's whole
+sign-off run on fec-40, SIGNOFF PASS. bench-ratio runs the bench at the ends of the clock range.
 
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
 Run             Commit   Level        Stage      WNS     TNS         Hold   Overflow  DRC  Area     Cells
@@ -128,4 +128,5 @@ tile_engine-15  11ebe23  tile_engine  sign-off   +14.9   0           +7.0   n/a 
 fec-39          8dd1e15  fec          routed     -73.2   -169        +11.0  n/a       0    n/a      n/a
 fec-40          8dd1e15  fec          routed     +35.7   0           +11.2  n/a       0    n/a      n/a
 fec-eco-5       8dd1e15  fec ECO      ECO        +30.4   0           +10.8  n/a       0    n/a      n/a
+fec-signoff-4   8dd1e15  fec          sign-off   +24.0   0           +10.5  n/a       0    n/a      n/a
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======

@@ -5,7 +5,7 @@ fec,bench_intake_cycles,32384
 fec,bench_intake_shots,32384
 fec,bench_iteration_cycles,39838
 fec,bench_readout_cycles,7744
-fec,cell_area_um2,26210.8
+fec,cell_area_um2,26211.5
 fec,core_area_um2,357876
 fec,die_area_um2,363136
 fec,excepted_endpoints,1054
@@ -17,9 +17,9 @@ fec,multicycles,13
 fec,period_ns,0.7407
 fec,power_mw,674.248
 fec,setup_slack_ns,0.023989
-fec,synth_cells,91591
+fec,synth_cells,91479
 fec,timed_endpoints,135306
-fec,wire_length_um,2.93119e+06
+fec,wire_length_um,2.93186e+06
 fec_eco,bench_first_iteration_cycles,40048
 fec_eco,bench_frame_cycles,119936
 fec_eco,bench_intake_cycles,32384
