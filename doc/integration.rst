@@ -43,6 +43,12 @@ power the block.
 The placed cell count at the top includes the clock tree, the repeaters and about 15,200 hold
 buffers (fec-38).
 
+The base layout delivered is fec-40: the layout of fec-38 with the eight cells of the STATUS
+fix added at the ring stop, so that CONVERGED reads 0 while BUSY reads 1 after a ring reset.
+No cell moved, so the placement, clock tree, pins and grid are fec-38's, and the figures that
+these notes give from fec-38 and its sign-off runs came out the same in fec-40's own checks
+and sign-off run (fec-signoff-4), but for the eight cells.
+
 Ports and pins
 --------------
 
@@ -463,12 +469,13 @@ scale in a pixel sum. The ECO revision is for the next stepping's four-pass writ
      - reserved, reads 0
      - OVERFLOW
    * - Built by
-     - the flow, from the frozen RTL
+     - the flow from the RTL as frozen, with the STATUS fix added by a patch of eight cells
+       on the routed database (fec-40)
      - a script on the base's routed database, with the RTL change as a patch in ``eco/``
    * - Cells
      - as above
      - 64 top-level cells added, the overflow flop among them, none moved, and 13 given a
-       faster threshold voltage in place (fec-eco-1)
+       faster threshold voltage in place (fec-eco-1, and again on fec-40 in fec-eco-5)
    * - Chain 64
      - 462 flops
      - 463 flops
@@ -518,19 +525,20 @@ Sign-off state
      - Run
      - Verdict
    * - ``tile_engine``
-     - tile_engine-14 (``1f65f7c``, ``make signoff`` from an empty build folder), and before it
-       tile_engine-12 and tile_engine-13
-     - SIGNOFF PASS, 28 checks. Setup +14.9 ps at SS, hold +7.0 ps at FF
+     - tile_engine-15 (``11ebe23``), and before it tile_engine-14 (``make signoff``)
+     - SIGNOFF PASS, 29 checks. Setup +14.9 ps at SS, hold +7.0 ps at FF
    * - ``fec``, base
-     - fec-signoff-3 on fec-38 (``1f65f7c``, the same ``make signoff``)
-     - SIGNOFF PASS, 29 checks, among them slack (setup +24.0 ps at SS, hold +10.5 ps at FF),
-       clocks, routing, DRC, LVS, IR and equivalence, and every project check
+     - fec-signoff-4 on fec-40 (``8dd1e15``): fec-38 with the STATUS fix as eight cells on
+       its routed database
+     - SIGNOFF PASS, 30 checks, among them slack (setup +24.0 ps at SS, hold +10.5 ps at FF),
+       frozen (no cell moved), clocks, routing, DRC, LVS, IR and equivalence, and every
+       project check (fec-40)
    * - ``fec``, ECO
-     - fec-eco-4, its whole run with ``--record`` on the layout of fec-eco-1; equiv-steps
-     - not signed off yet: 30 of 31 checks passed (setup +23.0 ps at SS, hold +10.1 ps at FF,
-       64 cells added, none moved), and record failed on a stale row of the project's pending
-       list after the run had recorded the figures. Proved equal to the patched RTL by the
-       project's equivalence check in steps. Built within its bounds with 0 router violations
+     - fec-eco-5 on fec-40, partial runs; fec-eco-4, its whole run on the base before the fix
+     - not signed off yet. On fec-40: 64 cells added, none moved, frozen check passed, proved
+       equal to the patched RTL, 0 router violations, and no violated path in the mission-mode
+       timing reports of a partial run (fec-eco-5). Before the fix: 30 of 31 checks passed and record
+       failed on a stale row of the project's pending list (fec-eco-4)
 
 Note what sign-off does not cover on ASAP7. The DRC deck ran on 749 of the top's 3,744 windows and does not judge
 585,205 markers in 16 rules that stock blocks also break (fec-signoff-2). The kit has no LVS

@@ -58,3 +58,7 @@ priority beside the top's sign-off run) passed every check but one:
   netlist, every step EQUIVALENT.
 * The summed IR drop could not run: it reads the top's figures from sign-off's ir check, which
   had not yet run in fec-signoff-4. It was run again after that check (below).
+
+After fec-signoff-4 had written its report, ``make check-ir-sum PENDING=signoff/pending``
+passed: 1.76% on VDD (top 1.50% + engine 0.26%) and 1.88% on VSS (1.63% + 0.25%), at most 3%.
+With that, every own check passed on fec-40. fec-signoff-4 gives SIGNOFF PASS on this layout.

@@ -50,3 +50,20 @@ Checks
   against at most 200, was met. This is a partial run, not a sign-off.
 * Not run on fec-eco-5: the ECO revision's whole sign-off run.
 * ``make handoff REVISION=eco`` wrote its views (handoff-2).
+* ``signoff run signoff/fec_eco.toml --only slack,electrical,clocks --out
+  build/signoff/fec_eco_timing -j 8``, started once fec-signoff-4 had ended, was stopped after
+  45 minutes, when its mission-mode timing sessions at SS, TT and FF had written their reports
+  and before the shift-mode sessions and any verdict. Worst slacks of those reports (sign-off's
+  own extraction), with no violated path in any of them:
+
+  ======  ==========  ==========
+  Corner  Setup       Hold
+  ======  ==========  ==========
+  SS      +24.0 ps    +33.4 ps
+  TT      +135.8 ps   +18.6 ps
+  FF      +193.6 ps   +10.1 ps
+  ======  ==========  ==========
+
+  The loop's worst end at SS is ``select_file[1]`` to ``write_data[16]`` at +42.8 ps, as in
+  fec-eco-4. These are report lines of a partial run, not a verdict of the slack, electrical
+  or clocks checks.
