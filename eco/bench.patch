@@ -1,16 +1,3 @@
-diff -ruN a/designs/fec.json b/designs/fec.json
---- a/designs/fec.json
-+++ b/designs/fec.json
-@@ -98,7 +98,8 @@
-       "+test=both_resets",
-       "+test=drops",
-       "+test=status",
--      "+test=quadrants"
-+      "+test=quadrants",
-+      "+test=overflow"
-     ],
-     "timescale": "1ns/1ps"
-   },
 diff -ruN a/tb/fec_tb.sv b/tb/fec_tb.sv
 --- a/tb/fec_tb.sv
 +++ b/tb/fec_tb.sv
@@ -83,15 +70,20 @@ diff -ruN a/tb/fec_tb.sv b/tb/fec_tb.sv
      random_state = seed * 32'h9e37_79b9 + 32'h1234_5677;
      if (random_state == 0)
        random_state = 1;
-@@ -2161,6 +2168,7 @@
+@@ -2159,7 +2166,11 @@
+       "ring_reset_status": test_ring_reset_status();
+       "both_resets": test_both_resets();
        "drops": test_drops();
-       "status": test_status();
+-      "status": test_status();
++      "status": begin
++        // the ECO revision's STATUS bit 5 after the base run's status frames
++        test_status();
++        test_overflow();
++      end
        "quadrants": test_quadrants();
-+      "overflow": test_overflow();
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase
-     ring_idle(4);
-@@ -2169,4 +2177,6 @@
+@@ -2169,4 +2180,6 @@
  
    `include "tb/frame_cycles.svh"
  
@@ -101,8 +93,9 @@ diff -ruN a/tb/fec_tb.sv b/tb/fec_tb.sv
 diff -ruN a/tb/fec_tb_overflow.svh b/tb/fec_tb_overflow.svh
 --- a/tb/fec_tb_overflow.svh
 +++ b/tb/fec_tb_overflow.svh
-@@ -0,0 +1,257 @@
-+  // STATUS bit 5 of the ECO revision, judged in every STATUS read, and the overflow run
+@@ -0,0 +1,258 @@
++  // STATUS bit 5 of the ECO revision, judged in every STATUS read, and the overflow sequence
++  // that ends the status run
 +
 +  // clk edges from a shot's transfer to the add that loads its sum, when intake does not stall
 +  localparam int ADD_LATENCY = 8;
@@ -362,15 +355,6 @@ diff -ruN a/tb/fec_tb_overflow.svh b/tb/fec_tb_overflow.svh
 diff -ruN a/tests/bench.mk b/tests/bench.mk
 --- a/tests/bench.mk
 +++ b/tests/bench.mk
-@@ -11,7 +11,7 @@
- RANDOM_PLUSARGS ?=
- 
- BENCH_RUNS := workload accumulate sizes ring backpressure core_reset ring_reset ring_reset_status both_resets \
--  drops status quadrants
-+  drops status quadrants overflow
- 
- BENCH_SOURCES := rtl/fec_pkg.sv \
-   $(wildcard rtl/common/*.sv) \
 @@ -29,13 +29,13 @@
  .PHONY: bench bench-random bench-four-state reset-x proofs cases clean-bench
  

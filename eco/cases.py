@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Case files of the ECO revision's overflow run, written from the reference model.
+"""Case files of the overflow sequence that ends the ECO revision's status run, written from
+the reference model.
 
 Run as `python3 eco/cases.py ROOT`, where ROOT is the patched copy of the repository; the files
 go to ROOT/tests/cases beside the cases that `tests/gen_cases.py --revision eco` writes there.

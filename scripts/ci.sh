@@ -124,7 +124,7 @@ function_checks() {
 }
 
 # the ECO revision's bench on the patched RTL, and on the base RTL, where its
-# overflow run must fail
+# status run (which ends with the overflow sequence) must fail
 eco_function_checks() {
   step "eco bench" make --no-print-directory eco-bench ECO_THREADS=2
   step "eco bench, four-state" make --no-print-directory eco-bench-four-state
