@@ -94,7 +94,8 @@ Closed:
   cells added and none moved (at most 200), the overflow flop on an existing clock leaf of the
   loop and on the intake's chain (462 to 463 flops), no clock buffer, 0 router violations, setup
   +30.4 ps at SS and hold +10.8 ps at FF by the flow (fec-eco-1). Its bench passes on the patched
-  RTL and fails on the base RTL, as it must. Hand-off views of both revisions build (handoff-1),
+  RTL and fails on the base RTL, as it must; its status run ends with the overflow sequence, so
+  that the bench keeps the sign-off command's bound of twelve runs. Hand-off views of both revisions build (handoff-1),
   and `doc/integration.rst` gives the chip team ports, budgets, clocks, resets, scan, supplies,
   views and the revisions.
 - CI takes both levels through detailed routing to GDS, with the function checks, coverage, the
