@@ -534,11 +534,10 @@ Sign-off state
        frozen (no cell moved), clocks, routing, DRC, LVS, IR and equivalence, and every
        project check (fec-40)
    * - ``fec``, ECO
-     - fec-eco-5 on fec-40, partial runs; fec-eco-4, its whole run on the base before the fix
-     - not signed off yet. On fec-40: 64 cells added, none moved, frozen check passed, proved
-       equal to the patched RTL, 0 router violations, and no violated path in the mission-mode
-       timing reports of a partial run (fec-eco-5). Before the fix: 30 of 31 checks passed and record
-       failed on a stale row of the project's pending list (fec-eco-4)
+     - fec-eco-6 (``4d39fe4``) on fec-eco-5: the overflow ECO on fec-40's routed database
+     - SIGNOFF PASS, 30 checks, among them slack (setup +24.0 ps at SS, hold +10.1 ps at FF),
+       frozen (64 cells added, none moved), clocks, routing, DRC, LVS, IR and equivalence;
+       proved equal to the patched RTL in steps (fec-eco-5)
 
 Note what sign-off does not cover on ASAP7. The DRC deck ran on 749 of the top's 3,744 windows and does not judge
 585,205 markers in 16 rules that stock blocks also break (fec-signoff-2). The kit has no LVS

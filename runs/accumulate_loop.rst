@@ -153,8 +153,11 @@ fec-signoff-3, base (fec-38)      +96.5 ps    ``select_file[1]`` to ``write_data
 fec-eco-3, ECO revision           +42.8 ps    ``select_file[1]`` to ``write_data[16]``
 fec-eco-4, ECO revision           +42.8 ps    ``select_file[1]`` to ``write_data[16]``
 fec-signoff-4, base (fec-40)      +96.5 ps    ``select_file[1]`` to ``write_data[49]``
+fec-eco-6, ECO revision           +42.8 ps    ``select_file[1]`` to ``write_data[16]``
 ================================  ==========  ==================================================
 
 Sign-off reads the loop some 8 to 12 ps better than the flow in both revisions (+88.7 and
 +30.4 ps). The ECO spends 53.7 ps of it, and the loop stays 19.8 ps above the worst path of the
 design as a whole at sign-off (+23.0 ps at SS in fec-eco-3, +24.0 ps in fec-signoff-3).
+On the patched base (fec-eco-6) the loop reads +42.8 ps again, and the design as a whole
++24.0 ps.

@@ -46,6 +46,7 @@ into the top by a new run, which missed setup and was not kept; fec-40 takes it 
 eight cells on the routed base of the frozen RTL, with fec-38's placement and routing, and
 fec-eco-5 is the overflow ECO built again on fec-40, and fec-signoff-4 the base top's whole
 sign-off run on fec-40, SIGNOFF PASS. bench-ratio runs the bench at the ends of the clock range.
+fec-eco-6 is the ECO revision's whole sign-off run on fec-eco-5, SIGNOFF PASS.
 
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======
 Run             Commit   Level        Stage      WNS     TNS         Hold   Overflow  DRC  Area     Cells
@@ -129,4 +130,5 @@ fec-39          8dd1e15  fec          routed     -73.2   -169        +11.0  n/a 
 fec-40          8dd1e15  fec          routed     +35.7   0           +11.2  n/a       0    n/a      n/a
 fec-eco-5       8dd1e15  fec ECO      ECO        +30.4   0           +10.8  n/a       0    n/a      n/a
 fec-signoff-4   8dd1e15  fec          sign-off   +24.0   0           +10.5  n/a       0    n/a      n/a
+fec-eco-6       4d39fe4  fec ECO      sign-off   +24.0   0           +10.1  n/a       0    n/a      n/a
 ==============  =======  ===========  =========  ======  ==========  =====  ========  ===  =======  =======

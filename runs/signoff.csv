@@ -26,7 +26,7 @@ fec_eco,bench_intake_cycles,32384
 fec_eco,bench_intake_shots,32384
 fec_eco,bench_iteration_cycles,39838
 fec_eco,bench_readout_cycles,7744
-fec_eco,cell_area_um2,26217
+fec_eco,cell_area_um2,26217.7
 fec_eco,core_area_um2,357876
 fec_eco,die_area_um2,363136
 fec_eco,eco_cells_added_or_moved,64
@@ -40,10 +40,10 @@ fec_eco,max_delays_ns,0.7407
 fec_eco,multicycles,13
 fec_eco,period_ns,0.7407
 fec_eco,power_mw,674.251
-fec_eco,setup_slack_ns,0.022998
-fec_eco,synth_cells,92288
+fec_eco,setup_slack_ns,0.023989
+fec_eco,synth_cells,92285
 fec_eco,timed_endpoints,135310
-fec_eco,wire_length_um,2.93146e+06
+fec_eco,wire_length_um,2.93212e+06
 tile_engine,bench_first_iteration_cycles,40048
 tile_engine,bench_frame_cycles,119936
 tile_engine,bench_intake_cycles,32384

@@ -13,8 +13,8 @@ and status sit on a 100 MHz register ring. The top level `fec` holds 26 map and 
 **Status: the engine is signed off (tile_engine-15). The base top, fec-38's layout with the
 STATUS fix added as a patch of eight cells on its routed database (fec-40), gives SIGNOFF PASS
 in its whole run (fec-signoff-4). The overflow ECO revision, rebuilt on that base within its
-bounds and proved equal to its patched RTL (fec-eco-5), has no SIGNOFF PASS yet. Release 1.0 is
-not made.** The top `fec` and its four `tile_engine` copies are routed to GDS at full size with
+bounds and proved equal to its patched RTL (fec-eco-5), gives SIGNOFF PASS in its whole run
+(fec-eco-6). Release 1.0 is not made.** The top `fec` and its four `tile_engine` copies are routed to GDS at full size with
 no router violation. The STATUS fix makes CONVERGED read 0 while BUSY reads 1 after a ring
 reset during a frame; a new run of the top on the fixed RTL drew a placement that missed setup
 by 73 ps (fec-39), so the base keeps the netlist of the RTL as frozen up to its routed repair,
@@ -23,11 +23,8 @@ stepping (saturating pixel sums and a sticky OVERFLOW bit in STATUS) is made by 
 the base's routed database: 64 cells added, none moved (bound 200), loop setup +30.4 ps at SS
 by the flow (fec-eco-1, and again on the patched base in fec-eco-5). The equivalence check,
 made in steps, proves the routed top, the routed engine and the ECO's final netlist equal to
-their RTL (fec-40, fec-eco-5). The ECO revision's last whole sign-off run, on the base before
-the fix, passed 30 of its 31 checks (fec-eco-4). On the patched base its frozen check passed
-and the mission-mode timing reports of a partial run show no violated path (fec-eco-5); one
-whole run is the step to its SIGNOFF PASS. Open items
-stand in `signoff/pending`; run records are in `runs/`.
+their RTL (fec-40, fec-eco-5). The ECO revision's whole sign-off run on the patched base passed
+all 30 checks (fec-eco-6). Open items stand in `signoff/pending`; run records are in `runs/`.
 
 ## Targets and results
 
@@ -38,10 +35,10 @@ stand in `signoff/pending`; run records are in `runs/`.
 | `make signoff` from an empty build folder | SIGNOFF PASS at every level, own checks pass | both levels SIGNOFF PASS, every own check passes, 4 h 21 min, before the STATUS fix and without the ECO revision; not run since | fec-signoff-3, tile_engine-14, 1f65f7c |
 | STATUS fix on the routed base: cells | reported | 8 added, 0 moved, resized or removed, 29 nets routed again, 0 router violations | fec-40, fec-signoff-4 (frozen) |
 | ECO revision: cells added + moved | <= 200 | 64 added, 0 moved (13 resized in place, 0 removed); sign-off's frozen check 6 of 6 | fec-eco-5, 8dd1e15; fec-eco-1 |
-| ECO revision: sign-off | SIGNOFF PASS | not reached: on the patched base only partial runs, frozen 6 of 6, and mission-mode timing reports with no violated path (setup +24.0 ps at SS, hold +10.1 ps at FF; stopped before any verdict); on the base before the fix SIGNOFF FAIL with 30 checks passed and record failed on a stale pending row (3 h 45 min at -j 8) | fec-eco-5; fec-eco-4, 455e470 |
+| ECO revision: sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, frozen among them (2 h 58 min at -j 8); setup +24.0 ps at SS, hold +10.1 ps at FF | fec-eco-6 on fec-eco-5, 4d39fe4 |
 | ECO revision: equivalence to the patched RTL | proved | proved in steps: the patched RTL against its synthesized netlist, that netlist against the ECO's final netlist | fec-eco-5 (own checks at 6d13d94); equiv-steps, 56ad17c |
 | Accumulate loop, routed setup at SS (flow's extraction) | reported for both revisions | base +88.7 ps, ECO +30.4 ps | fec-38 (fec-40 the same), fec-eco-5 |
-| Accumulate loop, setup at SS at sign-off | reported for both revisions | base +96.5 ps, ECO +42.8 ps (worst of the design +24.0 and +23.0 ps) | fec-signoff-4; fec-eco-4 on the base before the fix (runs/accumulate_loop.rst) |
+| Accumulate loop, setup at SS at sign-off | reported for both revisions | base +96.5 ps, ECO +42.8 ps (worst of the design +24.0 ps in both) | fec-signoff-4, fec-eco-6 (runs/accumulate_loop.rst) |
 | Core clock, engine setup at SS (sign-off) | 740.7 ps, slack >= 0 | +14.9 ps | tile_engine-10 |
 | Engine hold at FF (sign-off) | >= 0 | +7.0 ps | tile_engine-10 |
 | Core clock, top setup at SS, placed | WNS >= about -37 ps | +8.3 ps, TNS 0 | fec-36, 70288a6 |
@@ -93,7 +90,9 @@ Closed:
 - The ECO revision is built by a script on the base's routed database within its bounds: 64
   cells added and none moved (at most 200), the overflow flop on an existing clock leaf of the
   loop and on the intake's chain (462 to 463 flops), no clock buffer, 0 router violations, setup
-  +30.4 ps at SS and hold +10.8 ps at FF by the flow (fec-eco-1). Its bench passes on the patched
+  +30.4 ps at SS and hold +10.8 ps at FF by the flow (fec-eco-1). Rebuilt on fec-40
+  (fec-eco-5), its whole sign-off run gives SIGNOFF PASS with the same figures as the base's
+  where they are shared (fec-eco-6). Its bench passes on the patched
   RTL and fails on the base RTL, as it must; its status run ends with the overflow sequence, so
   that the bench keeps the sign-off command's bound of twelve runs. Hand-off views of both revisions build (handoff-1),
   and `doc/integration.rst` gives the chip team ports, budgets, clocks, resets, scan, supplies,
@@ -114,16 +113,8 @@ Closed:
 
 Open (each in `signoff/pending` with its figure, or in its record):
 
-- The ECO revision has no SIGNOFF PASS yet (`fec_eco_signoff_whole`). On the base before the
-  STATUS fix its whole run with `--record` passed 30 of 31 checks and recorded the figures, and
-  record failed on a pending row that is gone now (fec-eco-4). Rebuilt on the patched base, it
-  has passed sign-off's frozen check, and a partial timing run shows no violated path
-  (fec-eco-5); one whole run (about 3 h 45 min) is the step
-  to the pass, and it cannot share the machine with the base's. fec-eco-4's own process peaked
-  at 41.5 GB, with a 32 GB swap file on the machine of which it used 1.3 GB; the first such run,
-  without swap, was killed at 48 GB (fec-eco-2).
-- `make signoff` with the ECO revision does not fit one session: about 8 h 20 min from the
-  measured parts, over the seven hours (Building, below; `make_signoff_session`). So release
+- `make signoff` with the ECO revision does not fit one session: about 7 h 40 min from the
+  measured parts (8 h 20 min with fec-eco-4's time for the ECO's sign-off), over the seven hours (Building, below; `make_signoff_session`). So release
   1.0, one `make signoff` from a clean checkout with SIGNOFF PASS at every level, is not made.
 - Several mutant proofs rest on harness assumptions argued from the RTL but not proved (beat
   order, pointers kept between passes, exposure columns 0 to 9 unread, the map size held through
@@ -216,15 +207,17 @@ waited up to an hour each behind the timing (38 to 158 minutes), power (38 to 11
 (119 to 184) sessions, and the last ended at 228 minutes. The machine's 48 GB therefore hold one
 top sign-off at a time, and the ECO revision's sign-off must follow the base's. With the engine's
 sign-off beside the top's build and the ECO's build (about 34 minutes with the engine's build),
-the two top sign-offs one after the other (3 h 46 min in fec-signoff-3 and 3 h 45 min in
-fec-eco-4) and the own checks after them (about 20 minutes: 4 min 38 s in fec-signoff-3, and
+the two top sign-offs one after the other (3 h 46 min in fec-signoff-3, and 2 h 58 min in
+fec-eco-6 or 3 h 45 min in fec-eco-4) and the own checks after them (about 20 minutes: 4 min 38 s in fec-signoff-3, and
 the equivalence checks of both routed levels and of the ECO netlist, 41 s, 2 min 3 s and
 10 min 54 s on two threads in equiv-steps), `make signoff` with the ECO revision comes to about
-8 h 20 min. That is about 1 h 20 min over the seven hours that a session allows, and no choice
+7 h 40 min, or 8 h 20 min with fec-eco-4's time. That is 40 min to 1 h 20 min over the seven
+hours that a session allows, and no choice
 of `-j` shortens the memory-bound part. No run of `make signoff` with the ECO revision has been
 made. The ECO revision's sign-off alone peaked at 41.5 GB in its own process (fec-eco-4) and
 ran with a 32 GB swap file, of which it used 1.3 GB; the first such run, without one, was
-killed at 48 GB (fec-eco-2).
+killed at 48 GB (fec-eco-2). fec-eco-6 ran with the same swap file, the CI rehearsal beside it
+for its first 43 minutes.
 
 ## Test command
 
@@ -240,17 +233,15 @@ violations, scan shift and gate-level four-state reset check; sign-off's early c
 checks on the routed engine; the equivalence check of both routed netlists and of the ECO's netlist against their RTL, in steps; the
 scan shift simulation, the four-state reset check and the flat timing check on the routed levels; the floorplan check and the
 project's own layout and timing checks, each also on a bad input that it must fail. Each step
-prints its start and elapsed time, and the run its total. The rehearsal on `5c6ff42` from a
-fresh clone with an empty HOME took 2,928 s (49 min) with every step passed, while the top's
-whole sign-off run (fec-signoff-4) shared the machine. On `181e7e9`, with the machine to
-itself, it took 2,291 s (38 min). That is over the 30 minutes aimed at: the top's flow to its
-finished layout takes about 1,180 s, and after it the ECO revision's build (606 s) and its
-equivalence check (498 s) follow one after the other, while the mutant proofs (1,587 s) and
-the sign-off command's function checks (1,324 s at the top) run beside the flow. The routed
-top's equivalence, now proved without a via since its placed netlist is the frozen one, took
-360 s on `5c6ff42` against 117 s on `181e7e9`. The commits after `5c6ff42` change records,
-documents and the bench's four-state target, which now fails on a failing run; `make
-eco-bench-four-state`, the CI step that calls it, passed by hand on `6d13d94`. CI calls it from
+prints its start and elapsed time, and the run its total. The rehearsal on `4d39fe4` from a
+fresh clone with an empty HOME took 2,571 s (43 min) with every step passed, while the ECO
+revision's whole sign-off run (fec-eco-6) shared the machine; on `5c6ff42`, beside fec-signoff-4,
+2,928 s. On `181e7e9`, with the machine to itself, it took 2,291 s (38 min). That is over the
+30 minutes aimed at: the top's flow to its finished layout takes about 1,180 s, and after it the
+ECO revision's build (606 s) and its equivalence check (498 s) follow one after the other, while
+the mutant proofs (1,587 s) and the sign-off command's function checks (1,324 s at the top) run
+beside the flow. The routed top's equivalence, now proved without a via since its placed
+netlist is the frozen one, took 360 s on `5c6ff42` against 117 s on `181e7e9`. CI calls it from
 `.ci/run`.
 
 The tools the project needs: the `signoff` command (the project's sign-off), the synthesis,
