@@ -236,11 +236,11 @@ project's own layout and timing checks, each also on a bad input that it must fa
 prints its start and elapsed time, and the run its total. The rehearsal on `4d39fe4` from a
 fresh clone with an empty HOME took 2,571 s (43 min) with every step passed, while the ECO
 revision's whole sign-off run (fec-eco-6) shared the machine; on `5c6ff42`, beside fec-signoff-4,
-2,928 s. On `181e7e9`, with the machine to itself, it took 2,291 s (38 min). That is over the
-30 minutes aimed at: the top's flow to its finished layout takes about 1,180 s, and after it the
-ECO revision's build (606 s) and its equivalence check (498 s) follow one after the other, while
-the mutant proofs (1,587 s) and the sign-off command's function checks (1,324 s at the top) run
-beside the flow. The routed top's equivalence, now proved without a via since its placed
+2,928 s. On `339c248`, with the machine to itself, it took 1,557 s (26 min), within the 30
+minutes aimed at (2,291 s on `181e7e9`). The top's flow to its finished layout comes first,
+and after it the ECO revision's build and checks (499 s) and its equivalence (300 s) follow one
+after the other, while the mutant proofs (1,188 s) and the sign-off command's function checks
+(1,048 s at the top) run beside the flow. The routed top's equivalence, now proved without a via since its placed
 netlist is the frozen one, took 360 s on `5c6ff42` against 117 s on `181e7e9`. CI calls it from
 `.ci/run`.
 
